@@ -211,7 +211,7 @@ $(1)/summary.txt: $(1)/report.json $(if $(filter strict,$(3)),$(1)/$$(TOP).bit) 
 $(1)/io.txt: $(1)/report.json flow/io_timing.py
 	$$(PYTHON) flow/io_timing.py --sdf $(1)/routed.sdf --netlist $(1)/routed.json --out $$@
 
-$(1)/cdc.txt: $(1)/report.json flow/check_cdc.py $$(CROSSINGS)
+$(1)/cdc.txt: $(1)/report.json flow/check_cdc.py flow/io_timing.py $$(CROSSINGS)
 	$$(PYTHON) flow/check_cdc.py $(1) --crossings $$(CROSSINGS) --lpf $$(LPF) \
 	  --netlist $$(SYN_DIR)/$$(TOP).json $(if $(filter record,$(3)),--record)
 endef

@@ -138,9 +138,12 @@ for index, side in enumerate(("l0", "l1", "l2", "r0", "r1", "r2")):
 UNITS = CAPTURE + UNITS
 
 # The loader's clk_core registers drive all three engines without a register on the engine
-# side, so they sit in the middle band.
+# side, so they sit in the middle band. A LUT of the unit goes with them when every flip-flop
+# that it reaches backward and forward through LUTs alone is clocked by clk_core, because the
+# logic between those registers would otherwise cross the boundary twice.
 CORE_SIDE = [("u_loader.", "engine1")]
 CORE_CLOCK = "clk_core"
+CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
 
 # The prefetch buffer is written from registers and read on clk_ctrl, and the result log is
 # read on clk_ctrl, so both reach row 82 from the top strip and only their EBRs leave it.
@@ -259,6 +262,9 @@ def assign_cells():
         region = unit_region(str(name))
         if str(cell.type) == "TRELLIS_FF" and CORE_CLOCK in net_name(cell, "CLK"):
             region = next((side for prefix, side in CORE_SIDE if str(name).startswith(prefix)), region)
+        core_side = next((side for prefix, side in CORE_SIDE if str(name).startswith(prefix)), None)
+        if core_side and str(cell.type) == "TRELLIS_COMB" and core_clocked(cell):
+            region = core_side
         if str(cell.type) in EBR_TYPES:
             region = next((side for prefix, side in MEMORY_ONLY if str(name).startswith(prefix)), region)
         if region is not None and region != unit_region(str(name)):
@@ -312,6 +318,36 @@ def assign_cells():
     for name, region in placement.items():
         ctx.constrainCellToRegion(name, region)
     return placement, inferred, moved, len(loose) - len(inferred)
+
+
+def core_clocked(lut):
+    """Whether every flip-flop that a LUT reaches through LUTs alone, backward and forward, is
+    clocked by CORE_CLOCK. A carry cell stays with its chain."""
+    if net_name(lut, "FCI") or net_name(lut, "FCO"):
+        return False
+    stack, seen, found = [(lut, True), (lut, False)], set(), False
+    while stack:
+        cell, backward = stack.pop()
+        for _, port in cell.ports:
+            net = port.net
+            if net is None or str(net.name) in CONSTANT_NETS:
+                continue
+            driver = net.driver.cell
+            if (driver is not None and str(driver.name) == str(cell.name)) == backward:
+                continue
+            for other in [driver] if backward else NET_MEMBERS.get(str(net.name), []):
+                if other is None:
+                    return False
+                if str(other.type) == "TRELLIS_FF":
+                    if CORE_CLOCK not in net_name(other, "CLK"):
+                        return False
+                    found = True
+                elif str(other.type) != "TRELLIS_COMB":
+                    return False
+                elif str(other.name) != str(cell.name) and (str(other.name), backward) not in seen:
+                    seen.add((str(other.name), backward))
+                    stack.append((other, backward))
+    return found
 
 
 def reserve_sets(placement, beside_memory):

@@ -277,8 +277,9 @@ plan. Each row below is a case that breaks the specification as it stands.
        55 % duty both margins become negative.
      - medium
      - The budgets carry the duty-cycle rows, marked assumed, and state the
-       negative margins as an open fault. A capture on rising edges alone,
-       from four PLL phases, would remove the read term.
+       negative margins as an open fault. A capture on rising edges of four
+       PLL B phases would remove the two capture terms of the read budget
+       but still leave -0.19 ns, because the CK term remains.
      - open (Interface timing, HyperRAM)
    * - H3
      - A read has no limit on its length. When RWDS framing drops words
@@ -294,9 +295,12 @@ plan. Each row below is a case that breaks the specification as it stands.
        clk_hram_90, so a 3.0 ns route on a 2.5 ns path passes the routed
        check.
      - medium
-     - Open. The rows must name both edges and the unbounded row must
-       match only the DELAYF output nets.
-     - open
+     - Every clk_hram row names both edges. The two unbounded rows from
+       rising clk_hram take only the DELAYF output nets (``pin_delayed``),
+       and the routed check bounds each register input on its own, so any
+       other path from rising clk_hram into clk_hram_90 has no row and
+       fails.
+     - ``cdc.txt`` of every routed run, test_delay_row_takes_only_its_nets
    * - H5
      - A run of exactly 40 taps passes training but leaves 19 whole taps
        (0.475 ns) on one side, below the 0.5 ns drift allowance.

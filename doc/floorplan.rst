@@ -216,12 +216,13 @@ g_sensor[i], which holds the same three units     side_l0 .. side_r2
 The busy-cycle Gray registers sit in the band of the engine that counts,
 and the flip-flops of the loader that run on clk_core sit in engine1,
 because they drove all three engines without a register on the engine side.
-The engines and heads now register the load bus in their own bands, and
-without this rule the boundary check of the joined netlist reports 5
-unregistered crossings instead of 10, because the loader's clock-crossing
-logic is no longer split between engine1 and bottom_left. The rule stays
-until the boundary test in ``flow/test_checks.py``, which expects the loader
-in engine1, is changed with it.
+A LUT of the loader goes to engine1 with them when every flip-flop that it
+reaches through LUTs alone, backward and forward, runs on clk_core. The
+request logic between those flip-flops therefore stays in engine1 and no
+net crosses the boundary twice. The boundary check runs the same
+assignment on the synthesized netlist, so it follows the rule. The rule
+stays until the boundary test in ``flow/test_checks.py``, which expects the
+loader in engine1, is changed with it.
 
 Synthesis maps each module on its own and flattens afterwards, so every
 cell keeps its instance path as a prefix. The nextpnr packer renames the
@@ -563,22 +564,33 @@ of that cell type in the speed 8 timing database. The routed reports hold
 no clock-skew segment, so neither figure includes skew of the global tree.
 
 nextpnr ignores false paths, so ``flow/check_cdc.py`` bounds every clock
-crossing of the specification in the routed report. ``flow/crossings.tsv``
+crossing of the specification in the routed delays. ``flow/crossings.tsv``
 lists each crossing in both directions with its bound, one period of the
-faster clock. For every pair of clock edges it takes the worst path of
-nextpnr's cross-domain report, less its setup time, and compares it with
-the bound. It fails when a listed crossing has no path in the report and
-when the report has a crossing that the table lacks. Crossings into and out
-of the pins, and the asynchronous ``pclk_reset``, are listed with no bound
-and only reported.
+faster clock. The check reads ``routed.sdf`` and ``routed.json`` of the run
+and walks the timing arcs forward from every register output, with global
+clock nets at zero delay as in nextpnr. At every register input (flip-flop,
+EBR or I/O register, either edge) that another clock reaches, it keeps the
+worst arrival before setup and the least arrival. Each such input must fall
+in one row, and the row's bound applies to it alone, so a slow reset path
+no longer hides the data paths of its pair. A row can be restricted to the
+nets that the launching register drives, the capturing cells or their pins.
+The check fails on an input in no row, an input over its bound, a row with
+no input and a missing or unreadable SDF. Crossings into and out of the
+pins, and the asynchronous resets that clk_ctrl asserts into reset
+synchronizers, are listed with no bound and only reported.
+
+As a cross-check, the worst arrival of each pair of clock edges must agree
+with nextpnr's critical path of that pair in ``report.json`` within
+0.05 ns, which shows that the walk follows nextpnr's own delays.
 
 The clk_hram pair is synchronous. The CK enable is launched on the falling
 edge of clk_hram and has 7.5 ns to its clk_hram_90 register, and read data
 from clk_hram_90 has 7.5 ns back to clk_hram. For these two rows the check
-also takes the least arrival from the detailed net timing and requires it,
-plus the 2.5 ns to the previous capture edge, to cover the largest hold
-time. A CK enable launched on the rising edge shows up as an unlisted
-crossing and fails.
+also requires the least arrival at each input, plus the 2.5 ns to the
+previous capture edge, to cover the largest hold time. The rows from the
+rising edge of clk_hram into either edge of clk_hram_90 take only the
+DELAYF output nets, so a CK enable launched on the rising edge, or any
+other register on that edge, has no row and fails.
 
 Status
 ======

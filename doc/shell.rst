@@ -284,13 +284,14 @@ reset, only their configuration values.
   stores a cycle later. Each head then raises ``load_taken`` for one cycle.
   Those registers are reset with clk_core, so a band in reset neither
   writes nor answers.
-* Four clk_core cycles after the bands take the write, the loader toggles
-  the acknowledge, with the dropped flag set unless all three
-  ``load_taken`` answers arrived since the write. A clk_core reset clears
-  the answers collected so far. No write is presented while one is
-  waiting for its answer.
-* clk_ctrl reads the dropped flag once the acknowledge has passed its
-  synchronizer, and loads the image again.
+* The loader registers each ``load_taken`` as it arrives from the heads'
+  bands. Four clk_core cycles after the bands take the write, it toggles
+  the acknowledge, with the dropped flag set unless all three answers
+  arrived since the write. A clk_core reset clears the answers collected
+  so far. No write is presented while one is waiting for its answer.
+* clk_ctrl takes the dropped flag into a register while the write is
+  outstanding, reads it once the acknowledge has passed its synchronizer,
+  and loads the image again.
 
 A clk_core reset between two writes costs nothing, since the stores keep
 what was written and the loader waits for clk_core before the next write.

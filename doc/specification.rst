@@ -952,7 +952,8 @@ lists every crossing. Its bound is the largest routed delay from the
 launching flop to the first flop of the receiving side. For Gray buses and
 handshake data it is one period of the faster clock, so that a value never
 overtakes the next one or the control that announces it. Paths from the
-pins and the asynchronous ``pclk_reset`` have no bound, because their first
+pins, and the resets that clk_ctrl asserts asynchronously into the reset
+synchronizers of PCLK i and clk_core, have no bound, because their first
 flop is a synchronizer.
 
 ============== ============== ================================================ ========
@@ -973,6 +974,9 @@ clk_ctrl       PCLK i         ``pclk_reset``, asserted asynchronously,         n
 clk_ctrl       clk_core       quasi-static registers with an update            11.1 ns
                               handshake, load bus by a toggle per write,
                               result acknowledge
+clk_ctrl       clk_core       sensor and soft resets (``pclk_reset`` into the  n/a
+                              capture unit's clear synchronizer), asserted
+                              asynchronously
 clk_core       clk_ctrl       result records by toggle handshake, busy         11.1 ns
                               counters in Gray code, update and load
                               acknowledges
@@ -988,14 +992,15 @@ clk_ctrl       qspi_sclk      acknowledge toggle with status and read data     2
                               held stable (registers, records, pre-roll)
 pads           clk_ctrl       CS#, RESET_N, SDA and SCL through two-flop       n/a
                               synchronizers, SDA and SCL also filtered
-clk_hram       clk_hram_90    CK enable, launched on the falling edge of       7.5 ns
-                              clk_hram (synchronous)
-clk_hram_90    clk_hram       read samples of capture phases 1 and 3,          7.5 ns
-                              launched on the rising edge of clk_hram_90
-                              (synchronous)
-clk_hram       clk_hram_90    DELAYF outputs into the phase 1 and 3 capture    n/a
-                              flip-flops, timed by nextpnr from the I/O
-                              cell's clock although no register launches them
+clk_hram       clk_hram_90    CK enable, from the falling edge of clk_hram to  7.5 ns
+                              the rising edge of clk_hram_90 (synchronous)
+clk_hram_90    clk_hram       read samples of capture phases 1 and 3, from     7.5 ns
+                              the rising edge of clk_hram_90 to the rising
+                              edge of clk_hram (synchronous)
+clk_hram       clk_hram_90    DELAYF outputs (``pin_delayed``) into the phase  n/a
+                              1 and 3 capture flip-flops, timed by nextpnr
+                              from the rising edge of the I/O cell's clock
+                              although no register launches them
 ============== ============== ================================================ ========
 
 The clk_hram pair is synchronous and is checked against the real phase. A
@@ -1016,12 +1021,23 @@ A sensor whose clock stops leaves its write side frozen, possibly after a
 runt pulse. The capture side is reset and resynchronized when the clock
 returns, and the read sides discard entries up to the next frame marker.
 
-nextpnr ignores ``set_false_path``, so the flow checks the crossings from the
-routed timing report instead. The crossing list is kept in
-``flow/crossings.tsv``, and ``flow/check_cdc.py`` must fail the build when a
-listed crossing exceeds its bound or has no path in the report, and when
-the report holds a crossing that the list lacks. For the clk_hram pair it
-checks routed setup and hold against the 7.5 ns and 2.5 ns above.
+nextpnr ignores ``set_false_path``, so the flow checks the crossings in the
+routed delays instead. The crossing list is kept in ``flow/crossings.tsv``.
+``flow/check_cdc.py`` walks the SDF of the routed design and takes, for
+every register input, the worst arrival from each clock edge of another
+clock. The arrival is clock-to-output plus routing and logic delays, with
+global clock nets at zero delay as nextpnr counts them. Every such input
+must fall in exactly one row of the list. A row may be restricted to the
+nets that the launching register drives, to the capturing cells or to
+their pins, and then it takes its inputs ahead of the unrestricted row of
+the same clocks. The asynchronous reset assertions and the DELAYF outputs
+have restricted rows, so one path never hides the others of its pair. The
+check must fail the build on an input that no row takes, an input over its
+row's bound and a row that takes no input. For the clk_hram pair it checks
+routed setup and hold against the 7.5 ns and 2.5 ns above, and any other
+path between clk_hram and clk_hram_90 has no row and fails. The worst
+arrival of each pair of clock edges must agree within 0.05 ns with the
+critical path that nextpnr reports for the pair.
 
 ``flow/check_sync.py`` (``make sync-check``, and a CI stage after synthesis)
 checks the structure of every crossing in the synthesized netlist. The
@@ -1220,9 +1236,16 @@ The read budget therefore fails at the assumed duty error, and holds only
 while each of the three edges stays within about 0.05 ns of its place.
 This is an open fault. The unit bench cannot show it, because its clocks
 are exact and its s is zero. Removing the two capture terms needs capture
-edges that do not depend on the duty cycle of clk_hram and clk_hram_90,
-and we have not worked such an arrangement out. The CK term remains in
-any arrangement.
+edges that do not depend on the duty cycle of clk_hram and clk_hram_90.
+PLL B has CLKOS2 and CLKOS3 free. With a divider of 8 and CPHASE of 8 and
+10 they would rise 5.0 and 7.5 ns after clk_hram, so all four capture
+phases would be rising edges placed by whole VCO periods, and the capture
+pair and overlap rows would lose their duty-cycle terms. Then L is
+1.9 ns, o is 0.675 ns, and with s at 0.9 ns the widest run at the worst
+eye position is 0.84 ns against the 1.025 ns that training asks for, a
+margin of -0.19 ns. The CK term remains in any arrangement, so this alone
+does not close the budget. It would take two more primary clocks (14 of
+16) and two more crossing rows, and it is not built.
 
 The spread s is the largest difference between the routed delays from one
 DELAYF to its four flip-flops, at most 0.7 ns, plus 0.2 ns of phase error

@@ -27,6 +27,9 @@ EXCEPTIONS = [
     ("u_clocks.u_*_reset.rst_n*", "reset",
      "domain reset from its own two-flop synchronizer in u_clocks, used only to set and "
      "reset flip-flops"),
+    ("u_clocks.soft_reset_hram*", "reset",
+     "the host's clk_hram reset gated with the base reset, asserted asynchronously into the "
+     "clk_hram reset synchronizer, which sits with the HyperRAM unit and releases it on clk_hram"),
     ("pclk_reset*", "any",
      "PCLK reset, asserted asynchronously and released through the two PCLK flops of the "
      "capture unit and of the pre-roll queue"),

@@ -1,27 +1,53 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
+import time
+from collections import deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from clocks import ClockNames, FlowError, load_json, parse_event, read_lpf  # noqa: E402
+import io_timing  # noqa: E402
+from clocks import ClockNames, FlowError, load_json, parse_event, read_lpf, top_module  # noqa: E402
 
 SENSORS = range(6)
 HOLD_TIME = 0.323  # largest register hold time of the speed 8 timing database, ns
+AGREEMENT = 0.05   # largest difference from nextpnr's worst path of a pair, ns
+RESTRICTIONS = ("net", "cell", "pin")
+CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "CLK0", "CLK1", "CLK2", "CLK3"}
+PADS = (None, "pads")
+
+
+# CROSSING TABLE
+def read_restriction(text, where):
+    """Terms key=regex of the fifth column, each matched in full."""
+    terms = {}
+    for term in text.split():
+        key, equals, pattern = term.partition("=")
+        if not equals or key not in RESTRICTIONS or key in terms:
+            raise FlowError(f"{where}: restriction {term!r} is not one of "
+                            f"{', '.join(key + '=regex' for key in RESTRICTIONS)}")
+        try:
+            terms[key] = re.compile(pattern)
+        except re.error as error:
+            raise FlowError(f"{where}: restriction {term!r}: {error}") from error
+    if not terms:
+        raise FlowError(f"{where}: empty restriction")
+    return terms
 
 
 def read_crossings(path):
-    """Rows of (from, to, scheme, bound); {i} in a clock name stands for each sensor.
+    """Rows of (line, from, to, scheme, bound, restriction); {i} stands for each sensor.
 
-    A bound of n/a lists a crossing whose delay is reported but not bounded."""
+    A bound of None lists a crossing whose delay is reported but not bounded."""
     rows = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 4:
-            raise FlowError(f"{path}:{number}: expected 4 tab-separated fields")
-        source, target, scheme, bound = fields
+        if len(fields) not in (4, 5):
+            raise FlowError(f"{path}:{number}: expected 4 tab-separated fields and an optional fifth")
+        source, target, scheme, bound = fields[:4]
         if bound == "n/a":
             bound = None
         else:
@@ -32,7 +58,8 @@ def read_crossings(path):
         indices = SENSORS if "{i}" in source + target else [None]
         for index in indices:
             expand = (lambda name: name.replace("{i}", str(index))) if index is not None else str
-            rows.append((number, expand(source), expand(target), scheme, bound))
+            restriction = read_restriction(expand(fields[4]), f"{path}:{number}") if len(fields) == 5 else {}
+            rows.append((number, expand(source), expand(target), scheme, bound, restriction))
     if not rows:
         raise FlowError(f"{path} lists no crossing")
     return rows
@@ -43,37 +70,221 @@ def split_edge(name):
     return (edge or None), clock
 
 
-def arrival(path):
-    """Data arrival at the capture pin: the path less its setup segment."""
-    return sum(segment["delay"] for segment in path if segment["type"] != "setup")
+def event_name(event):
+    return " ".join(part for part in event if part)
 
 
-def least_arrival(report, names, launch, capture):
-    """Least arrival over the routed endpoints of one pair of clock events, or None."""
-    least = None
-    for net in report.get("detailed_net_timings", []):
-        if parse_event(net["event"], names) != launch:
+# ROUTED DESIGN
+class Routed:
+    """Cells, net names and clock events of routed.json."""
+
+    def __init__(self, path, names):
+        module = top_module(load_json(path))
+        self.cells = module["cells"]
+        self.names = {}
+        for name, info in module["netnames"].items():
+            for bit in info["bits"]:
+                self.names.setdefault(bit, []).append(name)
+        self.clock_names = names
+        self.clocks = {}
+
+    def net_names(self, instance, pin):
+        bits = self.cells[instance]["connections"].get(pin, [])
+        return self.names.get(bits[0], []) if bits else []
+
+    def event(self, instance, pin, output=None):
+        """Clock event of a register pin: the clock net of its cell and the edge of its clock mux."""
+        cell = self.cells.get(instance)
+        if cell is None:
+            raise FlowError(f"SDF instance {instance} is not a cell of routed.json")
+        bits = cell["connections"].get(pin, [])
+        if not bits:
+            raise FlowError(f"clock pin {instance}/{pin} is not connected in routed.json")
+        if bits[0] not in self.clocks:
+            display = None
+            for name in self.names.get(bits[0], []):
+                display = self.clock_names.resolve(name)
+                if display:
+                    break
+            if display is None:
+                raise FlowError(f"clock net of {instance}/{pin} matches no FREQUENCY constraint "
+                                "of the LPF")
+            self.clocks[bits[0]] = display
+        mux = pin + "MUX"
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            mux = "CLKIMUX" if output and output.startswith(("INFF", "INDD", "RXDATA")) else "CLKOMUX"
+        edge = "negedge" if cell["parameters"].get(mux, "").strip() == "INV" else "posedge"
+        return edge, self.clocks[bits[0]]
+
+
+# SDF WALK
+def unread_line(path):
+    """The first delay or timing check line of the SDF that the I/O timing parser skips."""
+    kinds = (("(INTERCONNECT ", io_timing.INTERCONNECT), ("(IOPATH ", io_timing.IOPATH),
+             ("(SETUPHOLD ", io_timing.SETUPHOLD))
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            for word, pattern in kinds:
+                if word in line and not pattern.match(line):
+                    return number, line.strip()
+    return None
+
+
+def launch_class(restricted, names):
+    """Lines of the table whose net restriction matches a net driven by a launch pin."""
+    return tuple(sorted({number for number, pattern in restricted
+                         if any(pattern.fullmatch(name) for name in names)}))
+
+
+def crossing_paths(wires, paths, checks, routed, restricted):
+    """Worst and least arrival at every register input from every clock event of another clock.
+
+    Clock pins start no data arc, so global clock nets add no delay, as in nextpnr."""
+    fanout = {}
+    indegree = {}
+    seeds = {}
+
+    def arc(source, sink, delay):
+        fanout.setdefault(source, []).append((sink, delay[0], delay[1]))
+        indegree[sink] = indegree.get(sink, 0) + 1
+        indegree.setdefault(source, 0)
+
+    for (source, sink), delay in wires.items():
+        arc(source, sink, delay)
+    for (instance, inp, out), delay in paths.items():
+        kind = routed.cells.get(instance, {}).get("type")
+        if kind is None:
+            raise FlowError(f"SDF instance {instance} is not a cell of routed.json")
+        if kind == "DCCA":
             continue
-        for endpoint in net["endpoints"]:
-            if parse_event(endpoint["event"], names) == capture:
-                delay = endpoint["delay"][0]
-                least = delay if least is None else min(least, delay)
-    return least
+        if inp in CLOCK_PINS:
+            event = routed.event(instance, inp, out)
+            key = (event, launch_class(restricted, routed.net_names(instance, out)))
+            seeds.setdefault((instance, out), []).append((key, delay[1], delay[0], instance))
+        else:
+            arc((instance, inp), (instance, out), delay)
+    for instance, cell in routed.cells.items():
+        if cell["type"] == "TRELLIS_IO" and "O" in cell["connections"]:
+            key = (PADS, launch_class(restricted, routed.net_names(instance, "O")))
+            seeds.setdefault((instance, "O"), []).append((key, 0.0, 0.0, instance))
+
+    # topological walk
+    state = {}
+    for node, entries in seeds.items():
+        here = state.setdefault(node, {})
+        for key, worst, least, launch in entries:
+            merge(here, key, worst, least, launch)
+    queue = deque(node for node, count in indegree.items() if count == 0)
+    done = 0
+    while queue:
+        node = queue.popleft()
+        done += 1
+        here = state.get(node)
+        for sink, low, high, in fanout.get(node, ()):
+            if here:
+                there = state.setdefault(sink, {})
+                for key, (worst, least, launch) in here.items():
+                    merge(there, key, worst + high, least + low, launch)
+            indegree[sink] -= 1
+            if indegree[sink] == 0:
+                queue.append(sink)
+    if done != len(indegree):
+        stuck = sorted(node for node, count in indegree.items() if count > 0)[:3]
+        raise FlowError(f"combinational loop in the SDF through {stuck}")
+
+    # register inputs
+    endpoints = {}
+    for instance, pin, clock_pin in checks:
+        endpoints[instance, pin] = routed.event(instance, clock_pin)
+    for instance, cell in routed.cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            for pin in ("I", "T"):
+                if (instance, pin) in state:
+                    endpoints[instance, pin] = PADS
+
+    found = []
+    for (instance, pin), capture in endpoints.items():
+        for (launch, klass), (worst, least, source) in state.get((instance, pin), {}).items():
+            if launch[1] != capture[1]:
+                found.append({"launch": launch, "capture": capture, "class": klass,
+                              "cell": instance, "pin": pin, "worst": worst, "least": least,
+                              "source": source})
+    return found
 
 
-def check_hold(report, names, key, bound, lines):
-    """A synchronous pair must also hold: the previous capture edge is one period less the bound
-    before the launch, so the least arrival plus that gap must cover the hold time."""
-    least = least_arrival(report, names, *key)
-    if least is None:
-        return [f"no routed endpoint timing for the synchronous pair {key}, so hold is unchecked"]
-    gap = names.period(key[1][1]) - bound
-    margin = least + gap - HOLD_TIME
-    lines.append(f"{'':24} {'hold':24} {least:7.3f} {HOLD_TIME - gap:7.3f}  "
-                 f"{'ok' if margin >= 0 else 'SHORT'}  least arrival against hold")
-    return [] if margin >= 0 else [f"hold of {key} is short by {-margin:.3f} ns"]
+def merge(table, key, worst, least, launch):
+    entry = table.get(key)
+    if entry is None:
+        table[key] = (worst, least, launch)
+    elif worst > entry[0]:
+        table[key] = (worst, min(least, entry[1]), launch)
+    elif least < entry[1]:
+        table[key] = (entry[0], least, entry[2])
 
 
+# MATCHING
+def row_matches(row, path):
+    number, source, target, _, _, restriction = row
+    source_edge, source_clock = split_edge(source)
+    target_edge, target_clock = split_edge(target)
+    launch, capture = path["launch"], path["capture"]
+    if (source_clock, target_clock) != (launch[1], capture[1]):
+        return False
+    if source_edge not in (None, launch[0]) or target_edge not in (None, capture[0]):
+        return False
+    if "net" in restriction and number not in path["class"]:
+        return False
+    if "cell" in restriction and not restriction["cell"].fullmatch(path["cell"]):
+        return False
+    return "pin" not in restriction or bool(restriction["pin"].fullmatch(path["pin"]))
+
+
+def covering_row(rows, path):
+    """The one row of a path: a restricted row before an unrestricted one."""
+    matches = [row for row in rows if row_matches(row, path)]
+    restricted = [row for row in matches if row[5]]
+    chosen = restricted or matches
+    if len(chosen) > 1:
+        lines = " and ".join(str(row[0]) for row in chosen)
+        raise FlowError(f"{path['cell']}/{path['pin']} from {event_name(path['launch'])} "
+                        f"is matched by lines {lines} alike")
+    return chosen[0] if chosen else None
+
+
+def cross_check(report, names, found):
+    """Worst arrival of each pair of clock events against nextpnr's critical path of that pair."""
+    ours = {}
+    for path in found:
+        key = (path["launch"], path["capture"])
+        ours[key] = max(ours.get(key, 0.0), path["worst"])
+    theirs = {}
+    for entry in report["critical_paths"]:
+        launch = parse_event(entry["from"], names)
+        capture = parse_event(entry["to"], names)
+        if launch[1] != capture[1]:
+            theirs[launch, capture] = sum(segment["delay"] for segment in entry["path"]
+                                          if segment["type"] != "setup")
+    lines, problems = [], []
+    for key in sorted(set(ours) | set(theirs), key=lambda item: (item[0][1], item[1][1], str(item))):
+        pair = f"{event_name(key[0])} to {event_name(key[1])}"
+        if key not in theirs:
+            problems.append(f"{pair}: the SDF has a path that nextpnr does not report")
+            lines.append(f"{event_name(key[0]):24} {event_name(key[1]):24} {ours[key]:7.3f} {'none':>7}")
+            continue
+        if key not in ours:
+            problems.append(f"{pair}: nextpnr reports a path that the SDF walk does not find")
+            lines.append(f"{event_name(key[0]):24} {event_name(key[1]):24} {'none':>7} {theirs[key]:7.3f}")
+            continue
+        difference = ours[key] - theirs[key]
+        verdict = "ok" if abs(difference) <= AGREEMENT else "DIFFERS"
+        lines.append(f"{event_name(key[0]):24} {event_name(key[1]):24} {ours[key]:7.3f} "
+                     f"{theirs[key]:7.3f} {difference:+7.3f}  {verdict}")
+        if verdict != "ok":
+            problems.append(f"{pair}: SDF walk {ours[key]:.3f} ns, nextpnr {theirs[key]:.3f} ns")
+    return lines, problems
+
+
+# CHECK
 def check(args):
     report = load_json(args.directory / "report.json")
     if "critical_paths" not in report:
@@ -82,43 +293,83 @@ def check(args):
     names = ClockNames(lpf_clocks, load_json(args.netlist))
     rows = read_crossings(args.crossings)
 
-    # worst path of every pair of clock events across domains
-    found = {}
-    for entry in report["critical_paths"]:
-        launch = parse_event(entry["from"], names)
-        capture = parse_event(entry["to"], names)
-        if launch[1] != capture[1]:
-            found[(launch, capture)] = entry
+    sdf = args.directory / "routed.sdf"
+    if not sdf.is_file():
+        raise FlowError(f"{sdf} is missing")
+    try:
+        wires, paths, checks = io_timing.read_sdf(sdf)
+    except io_timing.FlowError as error:
+        raise FlowError(str(error)) from error
+    if not checks:
+        raise FlowError(f"{sdf}: no SETUPHOLD checks")
+    unread = unread_line(sdf)
+    if unread:
+        raise FlowError(f"{sdf}:{unread[0]}: line not read: {unread[1]}")
+    routed = Routed(args.directory / "routed.json", names)
+    restricted = [(row[0], row[5]["net"]) for row in rows if "net" in row[5]]
+    found = crossing_paths(wires, paths, checks, routed, restricted)
 
-    problems, lines, used = [], [], set()
-    for number, source, target, scheme, bound in rows:
-        source_edge, source_clock = split_edge(source)
-        target_edge, target_clock = split_edge(target)
-        matches = [(key, entry) for key, entry in found.items()
-                   if key[0][1] == source_clock and key[1][1] == target_clock
-                   and source_edge in (None, key[0][0]) and target_edge in (None, key[1][0])]
-        if not matches:
-            problems.append(f"line {number}: no routed path from {source} to {target} in the report")
+    # paths by row
+    by_row = {id(row): [] for row in rows}
+    problems = []
+    uncovered = {}
+    for path in found:
+        row = covering_row(rows, path)
+        if row is None and PADS not in (path["launch"], path["capture"]):
+            uncovered.setdefault((path["launch"], path["capture"]), []).append(path)
+        elif row is not None:
+            by_row[id(row)].append(path)
+    for (launch, capture), group in sorted(uncovered.items(), key=lambda item: str(item[0])):
+        worst = max(group, key=lambda path: path["worst"])
+        problems.append(f"crossing {event_name(launch)} to {event_name(capture)} is not in "
+                        f"{args.crossings.name}: {len(group)} endpoints, worst {worst['worst']:.3f} ns "
+                        f"from {worst['source']} to {worst['cell']}/{worst['pin']}")
+
+    lines = []
+    for row in rows:
+        number, source, target, scheme, bound, restriction = row
+        group = by_row[id(row)]
+        if not group:
+            problems.append(f"line {number}: no routed path from {source} to {target}"
+                            + (" within its restriction" if restriction else ""))
+            lines.append(f"{number:4} {source:18} {target:18} {0:5} {'':>7} {'':>7}  NONE  {scheme}")
             continue
-        for key, entry in matches:
-            used.add(key)
-            delay = arrival(entry["path"])
-            launch = " ".join(part for part in key[0] if part)
-            capture = " ".join(part for part in key[1] if part)
-            if bound is None:
-                lines.append(f"{launch:24} {capture:24} {delay:7.3f} {'n/a':>7}  --  {scheme}")
-                continue
-            verdict = "ok" if delay <= bound else "OVER"
-            lines.append(f"{launch:24} {capture:24} {delay:7.3f} {bound:7.3f}  {verdict}  {scheme}")
-            if delay > bound:
-                problems.append(f"{launch} to {capture}: routed {delay:.3f} ns over {bound:.3f} ns")
-            if "(synchronous)" in scheme:
-                problems += check_hold(report, names, key, bound, lines)
+        worst = max(group, key=lambda path: path["worst"])
+        count = len({(path["cell"], path["pin"]) for path in group})
+        where = f"{'':4} {worst['source']} to {worst['cell']}/{worst['pin']}"
+        if bound is None:
+            lines += [f"{number:4} {source:18} {target:18} {count:5} {worst['worst']:7.3f} {'n/a':>7}"
+                      f"  --    {scheme}", where]
+            continue
+        over = [path for path in group if path["worst"] > bound]
+        verdict = "OVER" if over else "ok"
+        lines += [f"{number:4} {source:18} {target:18} {count:5} {worst['worst']:7.3f} {bound:7.3f}"
+                  f"  {verdict:4}  {scheme}", where]
+        if over:
+            problems.append(f"line {number}: {len(over)} endpoints from {source} to {target} over "
+                            f"{bound:.3f} ns, worst {worst['worst']:.3f} ns from {worst['source']} "
+                            f"to {worst['cell']}/{worst['pin']}")
+        if "(synchronous)" in scheme:
+            problems += check_hold(names, group, bound, lines, number)
 
-    for key, entry in sorted(found.items(), key=lambda item: str(item[0])):
-        if key not in used and "pads" not in (key[0][1], key[1][1]):
-            problems.append(f"crossing {entry['from']} to {entry['to']} is not in {args.crossings}")
-    return lines, problems
+    cross_lines, cross_problems = cross_check(report, names, found)
+    lines += ["", f"Worst arrival of each pair against nextpnr's critical path (within {AGREEMENT} ns)",
+              f"{'Launch':24} {'Capture':24} {'SDF':>7} {'nextpnr':>7} {'diff':>7}", "-" * 78]
+    return lines + cross_lines, problems + cross_problems
+
+
+def check_hold(names, group, bound, lines, number):
+    """A synchronous pair must also hold: the previous capture edge is one period less the bound
+    before the launch, so the least arrival plus that gap must cover the hold time."""
+    least = min(group, key=lambda path: path["least"])
+    gap = names.period(least["capture"][1]) - bound
+    short = [path for path in group if path["least"] + gap < HOLD_TIME]
+    lines.append(f"{'':4} {'':18} {'hold':18} {'':5} {least['least']:7.3f} {HOLD_TIME - gap:7.3f}"
+                 f"  {'SHORT' if short else 'ok':4}  least arrival against hold")
+    if not short:
+        return []
+    return [f"line {number}: hold of {len(short)} endpoints is short by "
+            f"{HOLD_TIME - gap - least['least']:.3f} ns at {least['cell']}/{least['pin']}"]
 
 
 def main():
@@ -132,13 +383,18 @@ def main():
                         help="write failures into cdc.txt instead of failing")
     args = parser.parse_args()
 
+    start = time.monotonic()
     try:
         lines, problems = check(args)
     except FlowError as error:
         sys.exit(f"check_cdc: {error}")
 
-    header = [f"{'Launch':24} {'Capture':24} {'Routed':>7} {'Bound':>7}  Result", "-" * 78]
+    header = [f"Routed arrival at each register input from another clock, worst per line of "
+              f"{args.crossings.name}, in ns", "",
+              f"{'Line':4} {'Launch':18} {'Capture':18} {'Ends':>5} {'Worst':>7} {'Bound':>7}  Result",
+              "-" * 78]
     text = "\n".join(header + lines) + "\n"
+    text += f"\nchecked in {time.monotonic() - start:.0f} s\n"
     if problems and args.record:
         text += "FAILED\n" + "".join(f"  {problem}\n" for problem in problems)
     (args.directory / "cdc.txt").write_text(text)

@@ -23,35 +23,117 @@ LOCATE COMP "sen0_pclk" SITE "K4";
 """
 
 
-def segment(kind, delay):
-    return {"type": kind, "delay": delay}
+CLOCK_NETS = {"clk_core": "$glbnet$clk_core", "clk_ctrl": "$glbnet$clk_ctrl",
+              "clk_hram": "$glbnet$clk_hram", "clk_hram_90": "$glbnet$clk_hram_90",
+              "sen0_pclk": "$glbnet$sen0_pclk$TRELLIS_IO_IN"}
+CLOCK_TO_Q = 0.5
+CLOCK_TO_Q_LEAST = 0.1
+SETUP = 0.2
 
 
-def crossing(launch, capture, delay):
-    return {"from": launch, "to": capture,
-            "path": [segment("clk-to-q", 0.5), segment("routing", delay - 0.5), segment("setup", 0.2)]}
+def sdf_name(name):
+    return "".join("\\" + char if char in "[]$" else char for char in name)
+
+
+def sdf_delay(low, high):
+    return f"({low * 1000:.0f}:{(low + high) * 500:.0f}:{high * 1000:.0f})"
+
+
+class RoutedPaths:
+    """A routed design of register pairs, written as nextpnr writes routed.sdf, routed.json
+    and the critical paths of report.json."""
+
+    def __init__(self):
+        self.cells = {}
+        self.wires = []
+        self.report = {}
+
+    def register(self, name, clock, edge="posedge", kind="TRELLIS_FF", output="Q"):
+        if name not in self.cells:
+            bit = 10 + len(self.cells)
+            mux = {"TRELLIS_FF": "CLKMUX", "SIOLOGIC": "CLKIMUX"}[kind]
+            self.cells[name] = {"type": kind, "clock": clock, "edge": edge, "output": output,
+                                "parameters": {mux: "INV" if edge == "negedge" else "CLK"},
+                                "connections": {"CLK": [CLOCK_BITS[clock]], output: [bit]}}
+        return self.cells[name]
+
+    def path(self, launch, capture, delay, least=None, net=None, pin="M", kind="TRELLIS_FF"):
+        """launch and capture are (cell, edge, clock); delay is the arrival at the capture pin."""
+        source = self.register(launch[0], launch[2], launch[1], kind, "INDD" if kind == "SIOLOGIC" else "Q")
+        self.register(capture[0], capture[2], capture[1])["connections"][pin] = source["connections"][source["output"]]
+        source["net"] = net or launch[0] + "_q"
+        least = delay - 0.2 if least is None else least
+        self.wires.append((launch[0], source["output"], capture[0], pin,
+                           least - CLOCK_TO_Q_LEAST, delay - CLOCK_TO_Q))
+        key = (f"{launch[1]} {CLOCK_NETS[launch[2]]}", f"{capture[1]} {CLOCK_NETS[capture[2]]}")
+        if delay > self.report.get(key, (0,))[0]:
+            self.report[key] = (delay, launch[0], capture[0], pin)
+
+    def write(self, work, report=True):
+        lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', "  (DIVIDER /)", "  (TIMESCALE 1ps)", "  (CELL",
+                 '    (CELLTYPE "top")', "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
+        lines += [f"        (INTERCONNECT {sdf_name(a)}/{pa} {sdf_name(b)}/{pb} {sdf_delay(low, high)} "
+                  f"{sdf_delay(low, high)})" for a, pa, b, pb, low, high in self.wires]
+        lines += ["      )", "    )", "  )"]
+        for name, cell in self.cells.items():
+            clock_to_q = sdf_delay(CLOCK_TO_Q_LEAST, CLOCK_TO_Q)
+            lines += ["  (CELL", f'    (CELLTYPE "{cell["type"]}")', f"    (INSTANCE {sdf_name(name)})",
+                      "    (DELAY", "      (ABSOLUTE",
+                      f"        (IOPATH CLK {cell['output']} {clock_to_q} {clock_to_q})", "      )", "    )"]
+            pins = [pin for pin in cell["connections"] if pin not in ("CLK", cell["output"])]
+            if pins:
+                lines.append("    (TIMINGCHECK")
+                lines += [f"      (SETUPHOLD (posedge {pin}) ({cell['edge']} CLK) {sdf_delay(0, SETUP)} "
+                          f"{sdf_delay(0, 0.2)})" for pin in pins]
+                lines.append("    )")
+            lines.append("  )")
+        (work / "routed.sdf").write_text("\n".join(lines + [")"]) + "\n")
+
+        netnames = {net: {"bits": [bit]} for net, bit in
+                    ((CLOCK_NETS[clock], bit) for clock, bit in CLOCK_BITS.items())}
+        for cell in self.cells.values():
+            netnames[cell.get("net", "")] = {"bits": cell["connections"][cell["output"]]}
+        cells = {name: {key: cell[key] for key in ("type", "parameters", "connections")}
+                 for name, cell in self.cells.items()}
+        routed = {"modules": {"aq_top": {"attributes": {"top": 1}, "cells": cells, "netnames": netnames}}}
+        (work / "routed.json").write_text(json.dumps(routed))
+
+        paths = []
+        for (launch, capture), (delay, source, sink, pin) in self.report.items():
+            paths.append({"from": launch, "to": capture, "path": [
+                {"type": "clk-to-q", "delay": CLOCK_TO_Q, "from": {"cell": source}, "to": {"cell": source}},
+                {"type": "routing", "delay": delay - CLOCK_TO_Q, "from": {"cell": source},
+                 "to": {"cell": sink, "port": pin}},
+                {"type": "setup", "delay": SETUP, "from": {"cell": sink}, "to": {"cell": sink}}]})
+        if report:
+            (work / "report.json").write_text(json.dumps({"critical_paths": paths}))
+
+
+CLOCK_BITS = {"clk_core": 2, "clk_hram": 3, "clk_hram_90": 4, "sen0_pclk": 5, "clk_ctrl": 6}
 
 
 class CrossingCheck(unittest.TestCase):
     def setUp(self):
         self.work = Path(tempfile.mkdtemp())
         self.addCleanup(shutil.rmtree, self.work)
-        (self.work / "aq_top.lpf").write_text(LPF)
+        (self.work / "aq_top.lpf").write_text(LPF + 'FREQUENCY NET "u_clocks.clk_ctrl" 50.00 MHz;\n')
         netnames = {"clk_core": {"bits": [2]}, "u_clocks.clk_core": {"bits": [2]},
                     "clk_hram": {"bits": [3]}, "clk_hram_90": {"bits": [4]},
-                    "sen0_pclk": {"bits": [5]}}
+                    "sen0_pclk": {"bits": [5]}, "u_clocks.clk_ctrl": {"bits": [6]}}
         netlist = {"modules": {"aq_top": {"netnames": netnames, "attributes": {"top": 1}}}}
         (self.work / "netlist.json").write_text(json.dumps(netlist))
-        self.paths = [crossing("posedge $glbnet$sen0_pclk$TRELLIS_IO_IN", "posedge $glbnet$clk_core", 3.0),
-                      crossing("posedge $glbnet$clk_hram", "posedge $glbnet$clk_hram_90", 1.5),
-                      crossing("posedge $glbnet$clk_core", "posedge $glbnet$clk_core", 9.0)]
-        self.timings = []
+        self.design = RoutedPaths()
+        self.design.path(("u_capture.gray", "posedge", "sen0_pclk"),
+                         ("u_capture.u_sync.meta", "posedge", "clk_core"), 3.0)
+        self.design.path(("u_phy.ck_enable", "posedge", "clk_hram"),
+                         ("u_phy.ck_q", "posedge", "clk_hram_90"), 1.5)
+        self.design.path(("u_engine.state", "posedge", "clk_core"),
+                         ("u_engine.next", "posedge", "clk_core"), 9.0)
         self.table = ["sen0_pclk\tclk_core\tinput ring\t11.1",
                       "posedge clk_hram\tclk_hram_90\tCK enable\t2.5"]
 
-    def run_check(self):
-        (self.work / "report.json").write_text(json.dumps(
-            {"critical_paths": self.paths, "detailed_net_timings": self.timings}))
+    def run_check(self, report=True):
+        self.design.write(self.work, report)
         (self.work / "crossings.tsv").write_text("\n".join(self.table) + "\n")
         return subprocess.run([sys.executable, str(FLOW / "check_cdc.py"), str(self.work),
                                "--crossings", str(self.work / "crossings.tsv"),
@@ -77,14 +159,18 @@ class CrossingCheck(unittest.TestCase):
         self.assertIn("is not in", self.run_check().stderr)
 
     def test_unknown_clock_fails(self):
-        self.paths.append(crossing("posedge $glbnet$mystery", "posedge $glbnet$clk_core", 1.0))
+        CLOCK_NETS["mystery"], CLOCK_BITS["mystery"] = "$glbnet$mystery", 7
+        self.addCleanup(CLOCK_NETS.pop, "mystery")
+        self.addCleanup(CLOCK_BITS.pop, "mystery")
+        self.design.path(("u_odd.q", "posedge", "mystery"), ("u_odd.meta", "posedge", "clk_core"), 1.0)
         self.assertIn("matches no FREQUENCY", self.run_check().stderr)
 
     def test_synchronous_pair_checks_hold(self):
-        self.table[1] = "posedge clk_hram\tclk_hram_90\tCK enable (synchronous)\t7.5"
-        self.assertIn("hold is unchecked", self.run_check().stderr)
-        self.timings = [{"event": "posedge $glbnet$clk_hram", "net": "ck_enable", "endpoints": [
-            {"cell": "ck_q", "port": "DI", "event": "posedge $glbnet$clk_hram_90", "delay": [0.4, 1.5]}]}]
+        self.table[1] = "posedge clk_hram\tclk_hram_90\tCK enable (synchronous)\t9.9"
+        self.design.path(("u_phy.ck_enable", "posedge", "clk_hram"),
+                         ("u_phy.ck_fast", "posedge", "clk_hram_90"), 0.6, least=0.15)
+        self.assertIn("hold of 1 endpoints is short", self.run_check().stderr)
+        self.design.wires.pop()
         result = self.run_check()
         self.assertEqual(result.returncode, 0, result.stderr)
         self.assertIn("least arrival against hold", (self.work / "cdc.txt").read_text())
@@ -94,14 +180,76 @@ class CrossingCheck(unittest.TestCase):
         self.assertIn("4 tab-separated", self.run_check().stderr)
 
     def test_missing_section_fails(self):
-        (self.work / "crossings.tsv").write_text("\n".join(self.table) + "\n")
+        self.run_check()
         (self.work / "report.json").write_text(json.dumps({"fmax": {}}))
-        result = subprocess.run([sys.executable, str(FLOW / "check_cdc.py"), str(self.work),
-                                 "--crossings", str(self.work / "crossings.tsv"),
-                                 "--lpf", str(self.work / "aq_top.lpf"),
-                                 "--netlist", str(self.work / "netlist.json")],
-                                capture_output=True, text=True)
-        self.assertIn("critical_paths", result.stderr)
+        self.assertIn("critical_paths", self.run_check(report=False).stderr)
+
+    def test_endpoint_in_no_row_fails(self):
+        self.table[0] += "\tcell=u_capture\\.u_sync\\.meta"
+        self.design.path(("u_capture.epoch", "posedge", "sen0_pclk"),
+                         ("u_capture.epoch_meta", "posedge", "clk_core"), 2.0)
+        result = self.run_check()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("1 endpoints, worst 2.000 ns from u_capture.epoch to u_capture.epoch_meta/M",
+                      result.stderr)
+
+    def test_endpoint_over_bound_behind_reset_path_fails(self):
+        self.table += ["clk_ctrl\tclk_core\tquasi-static registers\t11.1",
+                       "clk_ctrl\tclk_core\treset assertion\tn/a\tpin=LSR"]
+        self.design.path(("u_regs.soft_reset", "posedge", "clk_ctrl"),
+                         ("u_reset.rst_n", "posedge", "clk_core"), 12.6, pin="LSR")
+        self.design.path(("u_regs.config", "posedge", "clk_ctrl"),
+                         ("u_core.config", "posedge", "clk_core"), 11.5)
+        result = self.run_check()
+        self.assertIn("1 endpoints from clk_ctrl to clk_core over 11.100 ns, worst 11.500 ns",
+                      result.stderr)
+        self.assertIn("12.600     n/a", (self.work / "cdc.txt").read_text())
+
+    def test_delay_row_takes_only_its_nets(self):
+        self.table[1] = ("posedge clk_hram\tposedge clk_hram_90\tDELAYF outputs\tn/a"
+                         "\tnet=u_phy\\.pin_delayed\\[\\d+\\]")
+        self.design.path(("u_phy.g_pin[0].u_buffer$IOL", "posedge", "clk_hram"),
+                         ("u_phy.g_pin[0].capture_rise_90", "posedge", "clk_hram_90"), 1.2,
+                         net="u_phy.pin_delayed[0]", kind="SIOLOGIC")
+        result = self.run_check()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("crossing posedge clk_hram to posedge clk_hram_90 is not in", result.stderr)
+        self.assertIn("worst 1.500 ns from u_phy.ck_enable to u_phy.ck_q/M", result.stderr)
+
+        self.table[1] = "posedge clk_hram\tposedge clk_hram_90\tDELAYF outputs\tn/a"
+        self.assertEqual(self.run_check().returncode, 0)
+
+    def test_missing_or_bad_sdf_fails(self):
+        self.run_check()
+        (self.work / "routed.sdf").unlink()
+        check = [sys.executable, str(FLOW / "check_cdc.py"), str(self.work),
+                 "--crossings", str(self.work / "crossings.tsv"),
+                 "--lpf", str(self.work / "aq_top.lpf"), "--netlist", str(self.work / "netlist.json")]
+        result = subprocess.run(check, capture_output=True, text=True)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("routed.sdf is missing", result.stderr)
+        (self.work / "routed.sdf").write_text("(DELAYFILE\n  (CELL (INSTANCE x) garbled\n")
+        result = subprocess.run(check, capture_output=True, text=True)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no INTERCONNECT", result.stderr)
+        self.design.write(self.work)
+        sdf = (self.work / "routed.sdf").read_text()
+        (self.work / "routed.sdf").write_text(sdf.replace("(IOPATH CLK Q (100", "(IOPATH CLK Q (-100", 1))
+        result = subprocess.run(check, capture_output=True, text=True)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("line not read: (IOPATH CLK Q (-100", result.stderr)
+
+    def test_malformed_restriction_fails(self):
+        self.table[0] += "\tnets=u_capture"
+        self.assertIn("is not one of net=regex", self.run_check().stderr)
+        self.table[0] = "sen0_pclk\tclk_core\tinput ring\t11.1\tcell=u_capture[("
+        self.assertIn("restriction 'cell=u_capture[('", self.run_check().stderr)
+
+    def test_disagreement_with_nextpnr_fails(self):
+        self.design.report[("posedge $glbnet$clk_hram", "posedge $glbnet$clk_hram_90")] = \
+            (1.7, "u_phy.ck_enable", "u_phy.ck_q", "M")
+        result = self.run_check()
+        self.assertIn("SDF walk 1.500 ns, nextpnr 1.700 ns", result.stderr)
 
 
 class ReportCheck(unittest.TestCase):

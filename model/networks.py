@@ -306,6 +306,13 @@ def bound_violations(network):
             found.append(f"layer {layer.index}: {layer.slots} output slots, its consumer "
                          f"(k {consumer.k}, stride {consumer.stride}) needs {needed}")
 
+    rings = [layer for layer in layers if layer.ring_bytes]
+    for position, layer in enumerate(rings):
+        for other in rings[:position]:
+            if layer.ring_base < other.ring_base + other.ring_bytes and \
+                    other.ring_base < layer.ring_base + layer.ring_bytes:
+                found.append(f"layer {layer.index}: ring overlaps the ring of layer {other.index}")
+
     if network.tail_mac > MAX_TAIL_MAC:
         found.append(f"tail work {network.tail_mac:,} MAC exceeds the bound of "
                      f"{MAX_TAIL_MAC:,}")

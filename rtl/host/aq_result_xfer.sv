@@ -29,6 +29,7 @@ module aq_result_xfer (
     logic         send_sync;
     logic         ack_toggle;
     logic         ack_dropped;
+    logic         answer_due;
 
     initial begin
         send_toggle   = 1'b0;
@@ -40,6 +41,7 @@ module aq_result_xfer (
         send_sync     = 1'b0;
         ack_toggle    = 1'b0;
         ack_dropped   = 1'b0;
+        answer_due    = 1'b0;
         dropped_count = '0;
         out_valid     = 1'b0;
         out_data      = '0;
@@ -91,8 +93,10 @@ module aq_result_xfer (
         end
     end
 
+    // No head is pending while clk_core is in reset, because offer_seen and head_take are
+    // cleared, so send needs no reset term.
     logic send;
-    assign send = idle && core_rst_n && grant_any;
+    assign send = idle && grant_any;
 
     always_comb begin
         rec_ready = 3'b000;
@@ -143,20 +147,26 @@ module aq_result_xfer (
     end
 
     // CONTROL SIDE
+    // The clk_ctrl reset reaches only the reset pin of out_valid. The arrival is answered a
+    // cycle later, as dropped unless out_valid carried the record through that cycle, so a
+    // record is either delivered or counted, even when the reset asserts in between.
     logic arrived;
-    assign arrived = (send_sync != ack_toggle);
+    assign arrived = (send_sync != ack_toggle) && !answer_due;
 
-    // The output pulse is outside the reset too, so a record is either
-    // delivered or counted, even when the reset asserts in between.
+    always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+        if (!ctrl_rst_n) out_valid <= 1'b0;
+        else             out_valid <= arrived;
+
     always_ff @(posedge ctrl_clk) begin
-        send_meta <= send_toggle;
-        send_sync <= send_meta;
-        out_valid <= arrived && ctrl_rst_n;
-        if (arrived) begin
+        send_meta  <= send_toggle;
+        send_sync  <= send_meta;
+        answer_due <= arrived;
+        if (arrived)
+            out_data <= held_record;
+        if (answer_due) begin
             ack_toggle  <= send_sync;
-            ack_dropped <= !ctrl_rst_n;
-            out_data    <= held_record;
-            if (!ctrl_rst_n)
+            ack_dropped <= !out_valid;
+            if (!out_valid)
                 dropped_count <= dropped_count + 8'd1;
         end
     end

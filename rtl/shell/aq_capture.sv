@@ -270,12 +270,16 @@ module aq_capture (
   wire       commit     = commit_wait && pipe_idle;
   wire       group_line = line[1:0] == 2'd3;
 
-  wire err_size = joined && ((href && column >= line_pixels)
-                          || (line_end && column != line_pixels)
-                          || (line_start && line >= frame_lines));
-  wire err_overflow = joined && up && line_start && group_line && line < frame_lines && ring_full;
+  // The window checks need the configuration. In the cycle in which cfg_on falls the stream
+  // still counts as joined and drops for that reason alone, so the 640x480 default must not
+  // judge its line.
+  wire windowed = joined && cfg_on;
+  wire err_size = windowed && ((href && column >= line_pixels)
+                            || (line_end && column != line_pixels)
+                            || (line_start && line >= frame_lines));
+  wire err_overflow = windowed && up && line_start && group_line && line < frame_lines && ring_full;
   wire err_ack  = joined && ((commit && !up) || (up && (ack_stable != epoch || !core_ok)));
-  wire err_runt = joined && frame_end && (line != frame_lines || href);
+  wire err_runt = windowed && frame_end && (line != frame_lines || href);
   wire drop     = err_size || err_overflow || err_ack || err_runt
                || (joined && (!cfg_on || !core_ok));
 
@@ -390,10 +394,12 @@ module aq_capture (
     end
 
   // After either reset the core side waits to see the stream down before it passes up again.
-  // The clear asserts at once and is released on clk_core through its own synchronizer.
+  // The clear asserts at once and is released on clk_core through its own synchronizer. It
+  // comes from the PCLK reset synchronizer, which pclk_reset clears at once, so that pclk_reset
+  // itself, a clk_ctrl signal from outside the region, ends in the PCLK domain.
   logic up_clear_n;
 
-  aq_reset_sync u_up_clear (.clk(core_clk), .arst_n(core_rst_n & ~pclk_reset), .rst_n(up_clear_n));
+  aq_reset_sync u_up_clear (.clk(core_clk), .arst_n(core_rst_n & rst_n), .rst_n(up_clear_n));
 
   always_ff @(posedge core_clk or negedge up_clear_n)
     if (!up_clear_n) begin

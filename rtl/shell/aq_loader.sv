@@ -360,6 +360,7 @@ module aq_loader #(
   // The toggles and the data held with them take no domain reset, so a write in flight when
   // either side is reset completes once, or comes back with the dropped flag.
   logic        req_toggle, ack_toggle, ack_dropped, ack_sync, ack_seen, presenting;
+  logic        dropped_seen;   // ack_dropped, taken on clk_ctrl
   logic [31:0] bus_data;
   logic [13:0] bus_addr;
   logic [1:0]  bus_target;
@@ -374,6 +375,7 @@ module aq_loader #(
     ack_toggle  = 1'b0;
     ack_dropped = 1'b0;
     ack_seen    = 1'b0;
+    dropped_seen = 1'b0;
     presenting  = 1'b0;
     bus_data    = '0;
     bus_addr    = '0;
@@ -390,6 +392,7 @@ module aq_loader #(
   // The data is set a cycle ahead of the toggle, so it has settled when clk_core sees the toggle.
   always_ff @(posedge clk) begin
     ack_seen <= ack_sync;
+    if (req_toggle != ack_sync) dropped_seen <= ack_dropped;
     if (req_pending) req_toggle <= ~req_toggle;
     if (issue) begin
       bus_data   <= word_hold;
@@ -408,8 +411,10 @@ module aq_loader #(
       else if (word_done)      word_ready <= 1'b1;
     end
 
-  // The dropped flag is read once the acknowledge has passed the synchronizer.
-  wire answer_dropped = ack_sync != ack_seen && ack_dropped;
+  // The dropped flag is read once the acknowledge has passed the synchronizer. It comes from
+  // the middle band, so it is taken in a register while the write is outstanding, last on the
+  // edge on which the acknowledge leaves the synchronizer, when it has settled for a cycle.
+  wire answer_dropped = ack_sync != ack_seen && dropped_seen;
 
   always_ff @(posedge clk) begin
     if (byte_in)   word <= {rx_shift, word[23:8]};
@@ -621,6 +626,7 @@ module aq_loader #(
   // LOAD BUS, CLK_CORE SIDE
   logic req_sync, core_up, image_sync;
   logic [3:0] answer_wait;
+  logic [2:0] taken_in;      // load_taken of each band, registered as it arrives
   logic [2:0] taken_seen;
 
   initial answer_wait = '0;
@@ -645,9 +651,13 @@ module aq_loader #(
   // The collected answers are cleared by the clk_core reset itself, not at the next edge, so a
   // reset that asserts after the heads have answered still drops the write.
   always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) taken_in <= '0;
+    else             taken_in <= load_taken;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)  taken_seen <= '0;
     else if (request) taken_seen <= '0;
-    else              taken_seen <= taken_seen | load_taken;
+    else              taken_seen <= taken_seen | taken_in;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

@@ -352,14 +352,11 @@ again after each move with no RESET# pulse (3,497 reads in all against
 there, and it now passes, because the bench counts only RESET# pulses when
 it checks that training did not run again.
 
-Two gaps remain open:
-
-* The prefetch buffer shows each unit to clk_ctrl as soon as it is stored,
-  so units that a mis-framed read stored before it was cut off can reach
-  the host before ``hram_ready`` falls, and they can be wrong. A fix would
-  hold a read's units back until the read ends without error.
-* Only framing faults are seen. Drift that moves DQ out of its eye while
-  RWDS still frames every word gives wrong bytes and no error.
+The units that a read stored before it was cut off never reach the host,
+because the prefetch buffer shows a read's units only once it has ended in
+full (Prefetch buffer). One gap remains open. Only framing faults are seen,
+and drift that moves DQ out of its eye while RWDS still frames every word
+gives wrong bytes and no error.
 
 Timing budget
 =============
@@ -407,12 +404,25 @@ A read burst asks for the free units up to the next 512-byte boundary, at
 least 8 units or the rest of the block. The offer is registered and waits
 three cycles after each read, so that it counts every unit the read stored.
 
+clk_hram keeps two write pointers. The local one moves with every unit
+stored and sets the free space and the length of the next read. The shown
+pointer is the one that crosses to clk_ctrl and the one that a flush answer
+carries. It takes the local pointer only when a read ends in full
+(``ended`` without ``timed_out``), so the host never gets a unit of a read
+that is still running or that failed. A read that ends short is forgotten.
+Its units are dropped, the local pointer and the fetch address go back to
+where the read started, and the same units are fetched again once the unit
+has retrained. A read cut by a clk_hram reset is dropped in the same way.
+
 The buffer's EBRs are placed below row 82, and the host unit in the other
 half of the top strip. Every net between them is registered at both ends:
 
 * clk_hram writes an entry from registers one cycle after its last word.
-  The write pointer is registered once more before it crosses, so clk_ctrl
-  never sees an entry before it is written.
+  The sequencer reports the end of a read one cycle after its last word
+  too, so the last entry is written on the edge at the end of the ``ended``
+  cycle, which also moves the shown pointer. The shown pointer is
+  registered once more before it crosses, so clk_ctrl never sees an entry
+  before it is written.
 * clk_ctrl loads a unit in four cycles. Both halves are addressed from
   registers, and the block's output is registered in the top strip before
   it enters the cache. At one unit per 34 SCLK cycles the host needs a

@@ -336,12 +336,16 @@ Cause Name           The image
 9     tail work      has more than 3,000,000 MAC of tail work
 10    cell pitch     (locate only) has no even cell pitch that is the same in
                      x and y
+11    value range    has a weight byte of 0x80, a parameter entry with ``n``
+                     above 42, or a classify head bias outside -2^30 to 2^30
 ===== ============== ==========================================================
 
 The checks run as the image is read, so a layer table entry that breaks
-several bounds reports the lowest of causes 6, 8, 9 and 10 among them. A
-refused image leaves bit 8 of LOADER_STATUS low, every stream out of
-STREAM_STATUS, the BUSY counters unchanged and the result log without records,
+several bounds reports the lowest of causes 6, 8, 9 and 10 among them. Cause
+11 is reported only when the whole image has been read and the CRC and every
+other check have passed, so a corrupted image gives cause 5 even where a
+byte is out of range. A refused image leaves bit 8 of LOADER_STATUS low,
+every stream out of STREAM_STATUS, the BUSY counters unchanged and the result log without records,
 until a write to LOADER_CONTROL loads an image that passes.
 
 The error bits of a sensor are the capture unit's sticky flags. They clear
@@ -518,8 +522,9 @@ The pre-roll read command streams 16-byte units from a prefetch buffer of
 4 KB. The low four address bits are ignored. The first request of the
 transaction compares the address with PREROLL_NEXT. If they differ, or no
 stream is open, the buffer is flushed and refilled from the new address, and
-units report 0xA1 until the first 16 bytes are in. If they are equal, the
-burst carries on where the previous one stopped. Each consumed unit advances
+units report 0xA1 until the first HyperRAM read from there has ended without a
+read error. Bytes of a read that ends in a read error are never delivered. If
+the addresses are equal, the burst carries on where the previous one stopped. Each consumed unit advances
 PREROLL_NEXT by 16.
 
 Every flush starts a new pre-roll stream, and so does the end of a clk_ctrl

@@ -250,11 +250,18 @@ Cause               Checks
 10 cell pitch       locate only: ``4 * W_in`` of layer 0 divided by the last
                     layer's ``W_out`` is exact and even, and times its
                     ``H_out`` gives ``4 * H_in``
+11 value range      every weight byte other than 0x80, byte 6 (``n``) of every
+                    parameter entry at most 42, and each classify head bias
+                    (head bytes 32 to 47, four int32) within -2^30 to 2^30
+                    with both ends allowed
 =================== ==========================================================
 
 An entry that fails several checks reports the lowest of causes 6, 8, 9 and
-10 that it fails. A layer table entry is checked in 25 cycles after its last
-byte. The row and ring products and the layer's tail rows times its taps
+10 that it fails. The value ranges are checked on each byte as it arrives,
+but only marked, and the image is refused with cause 11 at its end, after
+the CRC and the head weights have passed. A head bias is judged at its top
+byte, from bits 31:30 and whether any lower bit is set. A layer table
+entry is checked in 25 cycles after its last byte. The row and ring products and the layer's tail rows times its taps
 are formed in the first 8 cycles, one bit a cycle, the tail product in the
 next 14, and the pitch division in the first 10 with its product in the
 next 8. The rings of the earlier layers sit in a LUT RAM of 16 entries and

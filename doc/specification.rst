@@ -649,9 +649,11 @@ store bound above itself, the ring overlap, the tail work and the locate
 cell pitch included. For the tail work it follows the first dependent row
 down the layers as in Tail work: ``d`` starts at ``H_in - 1`` of layer 0, a
 layer's tail rows run from ``max(0, ceil((d - p) / s))`` to ``H_out - 1``,
-and that first row is ``d`` of the next layer. The value ranges that the
-builder also checks (weights of -127 to 127, ``n`` at most 42, head biases
-within 2^30) are not checked by the loader.
+and that first row is ``d`` of the next layer. The loader also refuses an
+image with a weight byte of -128 (0x80, in any lane of any word), a
+parameter entry with ``n`` above 42, or a classify head bias ``e[j]`` outside
+-2^30 to 2^30 (both ends allowed). The builder refuses the same values, and
+the head weights ``V`` may take the full int8 range.
 
 Store maps
 ==========

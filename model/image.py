@@ -153,6 +153,8 @@ def parse_image(data, name="image"):
 
     # WEIGHTS
     raw = np.frombuffer(data, dtype=np.int8, count=WORD_BYTES * words, offset=offset)
+    if raw.size and raw.min() < -127:
+        raise ImageError("a weight byte is -128")
     word_array = raw.astype(np.int64).reshape(words, LANES)
     offset += WORD_BYTES * words
     layer_params = []
@@ -167,13 +169,13 @@ def parse_image(data, name="image"):
                                                       ("shift", "u1"), ("zero", "u1")]),
                                 count=entries, offset=offset)
     offset += PARAM_BYTES * entries
+    if entries and entry_array["shift"].max() > MAX_SHIFT:
+        raise ImageError(f"a parameter entry has a shift above {MAX_SHIFT}")
     for layer, params in zip(layers, layer_params):
         part = entry_array[layer.param_base:layer.param_base + layer.cout]
         params.bias = part["bias"].astype(np.int64)
         params.mult = part["mult"].astype(np.int64)
         params.shift = part["shift"].astype(np.int64)
-        if params.shift.max() > MAX_SHIFT:
-            raise ImageError(f"layer {layer.index}: shift above {MAX_SHIFT}")
 
     parameters = Parameters(network, layer_params)
     if head_kind == HEAD_CLASSIFY:

@@ -390,6 +390,7 @@ module aq_hram (
       .words           (prefetch_words),
       .started         (prefetch_started),
       .ended           (prefetch_ended),
+      .timed_out       (timed_out),
       .receiving       (prefetch_receiving),
       .receive_take    (receive_take),
       .receive_word    (receive_word),

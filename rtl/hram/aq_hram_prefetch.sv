@@ -10,6 +10,7 @@ module aq_hram_prefetch (
     output logic [8:0]    words,
     input  logic          started,
     input  logic          ended,
+    input  logic          timed_out,         // with ended: the read ended short
     input  logic          receiving,         // a read is pending or running
     input  logic          receive_take,
     input  logic [15:0]   receive_word,
@@ -55,6 +56,7 @@ module aq_hram_prefetch (
   logic [8:0]  acknowledge_unit;
   logic        acknowledge_seen;
   logic [9:0]  write_entry;
+  logic [8:0]  shown_unit;                 // units of the reads that ended in full
   logic [8:0]  write_gray;
   logic [8:0]  read_unit;
   logic [8:0]  read_gray;
@@ -70,6 +72,7 @@ module aq_hram_prefetch (
     acknowledge_unit   = '0;
     acknowledge_seen   = 1'b0;
     write_entry        = '0;
+    shown_unit         = '0;
     write_gray         = '0;
     read_unit          = '0;
     read_gray          = '0;
@@ -96,6 +99,7 @@ module aq_hram_prefetch (
   logic        copying;                    // waiting for clk_ctrl to take the flush
   logic        live;                       // the running read belongs to the current request
   logic [22:0] fetch_address;
+  logic [22:4] start_address;              // fetch address of the running read
   logic [3:0]  fetch_tag;
   logic [1:0]  word_index;
   logic [63:0] packed_words;
@@ -136,7 +140,8 @@ module aq_hram_prefetch (
 
   // The buffer sits below EBR row 82, so each entry is written from registers a cycle after
   // its last word. The first word of the next entry replaces its bits on that same edge,
-  // after the block has taken them. The write pointer crosses a cycle later still.
+  // after the block has taken them. The shown pointer is registered once more before it
+  // crosses, so it moves no earlier than the edge that writes the last entry of a read.
   logic       entry_write;
   logic [8:0] entry_address;
 
@@ -153,9 +158,9 @@ module aq_hram_prefetch (
     if (flush && !receiving) begin
       request_seen       <= request_sync;
       acknowledge_toggle <= request_sync;
-      acknowledge_unit   <= write_unit;
+      acknowledge_unit   <= shown_unit;
     end
-    write_gray <= to_gray(write_unit);
+    write_gray <= to_gray(shown_unit);
   end
 
   // A clk_ctrl reset stops the fill, so the emptied buffer is not refilled from the old
@@ -166,6 +171,7 @@ module aq_hram_prefetch (
       copying       <= 1'b0;
       live          <= 1'b0;
       fetch_address <= '0;
+      start_address <= '0;
       fetch_tag     <= '0;
       word_index    <= '0;
       packed_words  <= '0;
@@ -197,12 +203,26 @@ module aq_hram_prefetch (
         if (word_index == 2'd3 && write_entry[0]) fetch_address <= fetch_address + 23'd16;
       end
       if (ended) word_index <= '0;
+
+      if (started)            start_address <= fetch_address[22:4];
+      if (ended && timed_out) fetch_address <= {start_address, 4'h0};
     end
 
-  // A read that ends inside a unit leaves its partial unit to be overwritten.
+  // A read that ends inside a unit leaves its partial unit to be overwritten. A read that
+  // ends short gives back every unit it stored, because the capture was failing, and they
+  // are fetched again once the unit is ready. So does a read that a clk_hram reset cuts.
+  logic [9:0] next_entry;
+  assign next_entry = write_entry + 10'(store && word_index == 2'd3);
+
   always_ff @(posedge clk_hram)
-    if (ended && !(store && word_index == 2'd3))    write_entry[0] <= 1'b0;
-    else if (store && word_index == 2'd3)          write_entry <= write_entry + 10'd1;
+    if (!receiving || (ended && timed_out)) begin
+      write_entry <= {shown_unit, 1'b0};
+    end else if (ended) begin
+      write_entry <= {next_entry[9:1], 1'b0};
+      shown_unit  <= next_entry[9:1];
+    end else begin
+      write_entry <= next_entry;
+    end
 
   // CLK_CTRL SIDE
 

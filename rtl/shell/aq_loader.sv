@@ -46,7 +46,8 @@ module aq_loader #(
     CAUSE_TIMEOUT = 4'd7,
     CAUSE_OVERLAP = 4'd8,
     CAUSE_TAIL    = 4'd9,
-    CAUSE_PITCH   = 4'd10
+    CAUSE_PITCH   = 4'd10,
+    CAUSE_RANGE   = 4'd11
   } cause_t;
 
   typedef enum logic [3:0] {
@@ -356,6 +357,26 @@ module aq_loader #(
         head_weight_stray <= !image_kind;
     end
 
+  // VALUE RANGES
+  // A weight byte of 0x80, a shift n above 42 or a head bias beyond 2^30 is only marked here, and
+  // the image is refused after its CRC has passed, so a corrupted image still reports cause 5.
+  logic value_stray;
+  logic bias_low_set;   // a lower byte of this head bias is nonzero
+
+  wire weight_stray = in_weights && rx_shift == 8'h80;
+  wire shift_stray  = in_params && position[2:0] == 3'd6 && rx_shift > 8'd42;
+  // Top bits 10 lie below -2^30, and top bits 01 above 2^30 unless every lower bit is zero.
+  wire bias_stray   = in_head && head_offset[5] && position[1:0] == 2'd3
+                   && (rx_shift[7:6] == 2'b10
+                       || (rx_shift[7:6] == 2'b01 && (bias_low_set || rx_shift[5:0] != 6'd0)));
+
+  always_ff @(posedge clk) begin
+    if (begin_load) value_stray <= 1'b0;
+    else if (byte_in && (weight_stray || shift_stray || bias_stray)) value_stray <= 1'b1;
+
+    if (byte_in) bias_low_set <= (position[1:0] != 2'd0 && bias_low_set) || rx_shift != 8'd0;
+  end
+
   // LOAD BUS, CLK_CTRL SIDE
   // The toggles and the data held with them take no domain reset, so a write in flight when
   // either side is reset completes once, or comes back with the dropped flag.
@@ -579,6 +600,9 @@ module aq_loader #(
                 state <= REFUSED;
               end else if (head_weight_stray) begin
                 cause <= CAUSE_BOUND;
+                state <= REFUSED;
+              end else if (value_stray) begin
+                cause <= CAUSE_RANGE;
                 state <= REFUSED;
               end else if (!write_dropped) begin
                 cfg_width  <= width_first;

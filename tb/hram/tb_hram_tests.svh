@@ -410,6 +410,196 @@ task automatic test_eye();
     tb_error("no refresh collision was exercised");
 endtask
 
+// PREFETCH READ CUT SHORT
+
+// Each prefetch read is recorded at its request, with the stream tag its units carry, and
+// closed at done. A unit may reach clk_ctrl only after a read of the current stream that
+// covered it has ended in full, so every unit counted in preroll_level is looked up here.
+// The head is the host's count of units taken six cycles back, which is never ahead of
+// the pops that the level already includes.
+bit         watch_units = 0;
+int         watch_base;
+longint     full_at[longint];               // tag and unit address to the end of its full read
+int         read_start = -1, read_bytes;
+longint     read_tag;
+int         short_reads = 0;
+int         taken_seen[6];
+int         units_taken = 0;
+int         units_checked = 0;
+int         early_units = 0;
+bit         watch_read_done = 0;
+
+function automatic longint unit_key(longint tag, int address);
+  return (tag << 24) + longint'(address);
+endfunction
+
+always @(posedge clk_hram) begin
+  if (u_hram.accepted && u_hram.request_read && !u_hram.request_register && u_hram.ready) begin
+    read_start = 2 * int'(u_hram.request_address);
+    read_bytes = 2 * int'(u_hram.request_words);
+    read_tag   = longint'(u_hram.u_prefetch.fetch_tag);
+  end else if (u_hram.done && read_start >= 0) begin
+    if (u_hram.timed_out) begin
+      short_reads += 1;
+      tb_note($sformatf("prefetch read of %0d bytes at %h ended short at %0t ps", read_bytes,
+                        read_start, $time));
+    end else begin
+      for (int a = read_start; a < read_start + read_bytes; a += 16)
+        full_at[unit_key(read_tag, a)] = $time;
+    end
+    read_start = -1;
+  end
+end
+
+always @(posedge clk_ctrl) begin
+  if (watch_units) begin
+    automatic int     head = taken_seen[5];
+    automatic longint tag  = longint'(u_hram.u_prefetch.tag);
+    for (int i = 5; i > 0; i--) taken_seen[i] = taken_seen[i - 1];
+    taken_seen[0] = units_taken;
+    for (int unit = units_checked; unit < head + int'(preroll_level); unit++) begin
+      automatic bit early = !full_at.exists(unit_key(tag, watch_base + 16 * unit));
+      if (early && early_units == 0)
+        tb_error($sformatf("unit %0d at %h counted in preroll_level before a read of it ended in full",
+                           unit, watch_base + 16 * unit));
+      early_units += int'(early);
+      units_checked = unit + 1;
+    end
+  end
+end
+
+// Stream 0 writes a few frames and is frozen. One held frame is read back, and the device
+// pauses for 80 clocks in the middle of the second burst of that read, longer than the
+// 48-cycle time-out allows. The read ends short and the unit retrains. The host stops while
+// hram_ready is low and then starts a new pre-roll read at its first unit not taken, and
+// the frame must read back byte for byte with every unit from a read that ended in full.
+task automatic test_prefetch_short_read();
+  int number, id, falls, written, wrong = 0, first_wrong = -1;
+  int units, since = 0, restarts = 0, resumed_at = -1;
+  bit paused = 0, stopped = 0;
+  longint deadline;
+  byte unsigned got[$];
+  set_streams(64, 32, 160, 36, 0, 1);
+  start_up();
+  run_streams(6'h01);
+  wait_frame_end(0, 2);
+  ctrl_cycles(200);
+  pulse_freeze(6'b000001, 0);
+  wait_frozen(0, 10);
+  ctrl_cycles(20);
+  number = incomplete[0] ? frozen_frame[0] - 1 : frozen_frame[0];
+  id = find_frame(0, number, generation_of(0));
+  if (id < 0 || !fully_written(id)) begin
+    tb_error($sformatf("frame %0d of stream 0 was not written whole", number));
+    return;
+  end
+
+  // Adjacent units must differ, or a repeated or skipped unit could read back equal.
+  units = frame_bytes() / 16;
+  for (int u = 16; u < frame_bytes(); u += 16) begin
+    bit same = 1;
+    for (int b = 0; b < 16; b++) if (frames[id].pixels[u + b] != frames[id].pixels[u - 16 + b]) same = 0;
+    if (same) tb_error($sformatf("units at %0d and %0d of the frame are equal", u - 16, u));
+  end
+
+  falls = ready_lost;
+  written = training_writes;
+  full_at.delete();
+  taken_seen = '{default: 0};
+  units_taken = 0;
+  units_checked = 0;
+  watch_base = slot_base(0, number);
+  watch_units = 1;
+  watch_read_done = 0;
+  deadline = $time + longint'(5000) * 1_000_000;
+  fork
+    begin
+      // Host, one unit every 8 cycles at most
+      @(posedge clk_ctrl);
+      preroll_start <= 1;
+      preroll_address <= 23'(watch_base);
+      @(posedge clk_ctrl);
+      preroll_start <= 0;
+      while (units_taken < units && $time < deadline) begin
+        @(posedge clk_ctrl);
+        preroll_pop <= 0;
+        since++;
+        if (!hram_ready) begin
+          stopped = 1;
+        end else if (stopped) begin
+          // New start after the retraining
+          stopped = 0;
+          restarts++;
+          if (resumed_at < 0) resumed_at = units_taken;
+          units_checked = units_taken;
+          preroll_start <= 1;
+          preroll_address <= 23'(watch_base + 16 * units_taken);
+          @(posedge clk_ctrl);
+          preroll_start <= 0;
+          since = 0;
+        end else if (preroll_level > 0 && since >= 8) begin
+          for (int b = 0; b < 16; b++) got.push_back(preroll_data[8 * b +: 8]);
+          units_taken++;
+          units_read++;
+          since = 0;
+          preroll_pop <= 1;
+        end
+      end
+      @(posedge clk_ctrl);
+      preroll_pop <= 0;
+      watch_read_done = 1;
+    end
+    begin
+      // Word 44 of a read in the second 512-byte block, in the middle of its sixth unit
+      while (!paused && !watch_read_done) begin
+        @(hr_ck or posedge watch_read_done);
+        if (u_ram.active && u_ram.is_read && !u_ram.is_register && u_ram.beat == 88 &&
+            2 * u_ram.start_word >= watch_base + 512 &&
+            2 * u_ram.start_word < watch_base + frame_bytes()) begin
+          u_ram.pause_left = 160;
+          paused = 1;
+          tb_note($sformatf("device pauses 80 clocks in a read at %h", 2 * u_ram.start_word));
+        end
+      end
+    end
+  join
+  watch_units = 0;
+
+  foreach (got[i]) begin
+    if (got[i] != frames[id].pixels[i]) begin
+      wrong++;
+      if (first_wrong < 0) first_wrong = i;
+    end
+  end
+  tb_note($sformatf("short read: %0d prefetch reads ended short, hram_ready fell %0d times, host started again %0d times at unit %0d",
+                    short_reads, ready_lost - falls, restarts, resumed_at));
+  tb_note($sformatf("short read: %0d units taken, %0d units checked, %0d counted early",
+                    units_taken, units_checked, early_units));
+  if (!paused) tb_error("the device never paused in the prefetch read");
+  if (short_reads == 0) tb_error("no prefetch read ended short");
+  if (ready_lost == falls || training_writes == written)
+    tb_error("the unit did not retrain after the short read");
+  if (restarts == 0) tb_error("the host never saw hram_ready fall and start again");
+  if (!hram_ready) tb_error("hram_ready low at the end");
+  if (units_taken < units)
+    tb_error($sformatf("host took %0d of %0d units", units_taken, units));
+  if (units_checked < units)
+    tb_error($sformatf("%0d of %0d units reached clk_ctrl", units_checked, units));
+  if (early_units > 0)
+    tb_error($sformatf("%0d units counted in preroll_level before a read of them ended in full",
+                       early_units));
+  if (wrong > 0) begin
+    automatic int held_unit = -1;
+    for (int u = 0; u < units && held_unit < 0; u++) begin
+      automatic bit same = 1;
+      for (int b = 0; b < 16; b++) if (got[first_wrong / 16 * 16 + b] != frames[id].pixels[16 * u + b]) same = 0;
+      if (same) held_unit = u;
+    end
+    tb_error($sformatf("frame %0d read across the short read: %0d of %0d bytes differ, first at %0d, where unit %0d holds unit %0d",
+                       number, wrong, got.size(), first_wrong, first_wrong / 16, held_unit));
+  end else frames_verified++;
+endtask
+
 task automatic run_test(string name);
   case (name)
     "smoke":             test_smoke();
@@ -423,6 +613,7 @@ task automatic run_test(string name);
     "pclk_reset":        test_pclk_reset();
     "device_timing":     test_device_timing();
     "eye":               test_eye();
+    "prefetch_short_read": test_prefetch_short_read();
     default:             tb_error($sformatf("no test named %s", name));
   endcase
 endtask

@@ -104,6 +104,55 @@ module tb_loader;
     end
   endfunction
 
+  // PLANTED VALUES
+  // A list such as weight:first:-128,shift:last:43,bias:3:-1073741825 writes each value into
+  // the image, which is then sealed again with its CRC so that only the value can be refused.
+  function automatic void split(string text, byte separator, ref string parts[$]);
+    int from = 0;
+    parts.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == separator) begin
+        parts.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic longint signed_value(string text);
+    if (text.len() > 1 && text[0] == "-") return -longint'(text.substr(1, text.len() - 1).atoi());
+    return longint'(text.atoi());
+  endfunction
+
+  function automatic void plant_values(string list);
+    string plants[$], fields[$];
+    int weights_at = 64 + 32 * image[7];
+    int params_at = weights_at + 32 * u16_at(8);
+    int head_at = params_at + 8 * u16_at(10);
+    split(list, ",", plants);
+    foreach (plants[p]) begin
+      int count, index, offset, size;
+      longint value;
+      split(plants[p], ":", fields);
+      if (fields.size() != 3) $fatal(1, "TEST FAILED: plant %s is not section:position:value", plants[p]);
+      case (fields[0])
+        "weight": begin count = 32 * u16_at(8); offset = weights_at; size = 1; end
+        "shift":  begin count = u16_at(10); offset = params_at + 6; size = 1; end
+        "bias":   begin count = u16_at(12) >= 48 ? 4 : 0; offset = head_at + 32; size = 4; end
+        default:  $fatal(1, "TEST FAILED: no section %s to plant in", fields[0]);
+      endcase
+      index = fields[1] == "first" ? 0 : fields[1] == "last" ? count - 1 : fields[1].atoi();
+      if (index < 0 || index >= count)
+        $fatal(1, "TEST FAILED: %s has no position %s in this image", fields[0], fields[1]);
+      offset += (fields[0] == "shift" ? 8 : size) * index;
+      value = signed_value(fields[2]);
+      for (int b = 0; b < size; b++) image[offset + b] = value[8 * b +: 8];
+      tb_note($sformatf("planted %0d as %s %0d at byte %0d", value, fields[0], index, offset));
+    end
+    begin
+      bit [31:0] crc = crc32(image, image.size() - 4);
+      for (int b = 0; b < 4; b++) image[image.size() - 4 + b] = crc[8 * b +: 8];
+    end
+  endfunction
+
   // CORE RESETS DURING THE LOAD
   // A reset on a presented write drops it and the load starts again. A reset between two
   // writes only pauses the load.
@@ -115,7 +164,7 @@ module tb_loader;
     if (rst_ctrl_n && u_loader.answer_dropped) dropped_seen++;
 
   initial begin
-    string path;
+    string path, plants;
     int expect_cause, kind;
     realtime limit;
 
@@ -124,6 +173,7 @@ module tb_loader;
     if (!$value$plusargs("kind=%d", kind)) kind = 0;
     void'($value$plusargs("core_event=%s", core_event));
     if (!read_byte_file(path, image)) $fatal(1, "TEST FAILED: cannot read %s", path);
+    if ($value$plusargs("plant=%s", plants)) plant_values(plants);
     image_kind = kind[0];
     u_flash.image = image;
     u_flash.base = (kind != 0) ? 32'h44_0000 : 32'h40_0000;

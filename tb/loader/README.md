@@ -11,4 +11,4 @@ The bench drives one `aq_loader` against the SPI flash model (`tb/models/aq_flas
 
 ## Tests
 
-`make -C tb/loader` builds the bench, writes the images and runs every test in `tests.txt`, ending with `N passed, N failed`. `make -C tb/loader <test>` runs one. Builds go to `build/tbloader/`, or under `AQ_BUILD`. The images are the test network in both head kinds, the full-size classify and locate networks, and the three refused images of `tb/make_case.py refused` (rings that overlap, 4.8 M MAC of tail work, and a cell pitch of 14 in x and 16 in y). The last test runs a good image while expecting cause 8, and must fail.
+`make -C tb/loader` builds the bench, writes the images and runs every test in `tests.txt`, ending with `N passed, N failed`. `make -C tb/loader <test>` runs one. Builds go to `build/tbloader/`, or under `AQ_BUILD`. The images are the test network in both head kinds, the full-size classify and locate networks, and the three refused images of `tb/make_case.py refused` (rings that overlap, 4.8 M MAC of tail work, and a cell pitch of 14 in x and 16 in y). The range tests take the test network and write values into it with `+plant=section:position:value` (sections `weight`, `shift` and `bias`, positions `first`, `last` or an index), then rebuild the CRC, so that only the value can be refused. The last test runs a good image while expecting cause 8, and must fail.

@@ -186,7 +186,8 @@ plan. Each row below is a case that breaks the specification as it stands.
        clk_ctrl was reset, pops nothing and shows no VALID unit. The
        HyperRAM design note (Stream tag) and the interface (Pre-roll) state
        the rule.
-     - top_preroll_restart_during_fill (see Test plan)
+     - top_preroll_restart_during_fill (the clk_ctrl reset case, see Test
+       plan)
    * - D3
      - Stream 2 is frozen with frames 96 to 99. The host releases it during
        frame 140, so writing resumes with 141. Frame 141 wakes and the

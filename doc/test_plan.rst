@@ -70,7 +70,18 @@ Short frames in CI
      - WAKE_N rises within 2 clk_ctrl cycles of the reset. The record
        arrives 1 to 3 cycles after the reset ends (its request passes two
        flops), WAKE_N falls within 2 cycles of it and LOG_COUNT shows it.
+       Up to twelve resets are tried, each aimed halfway between a delay
+       that ended the reset too early and one that dropped the record.
      - first access after reset, wake line
+   * - top_ctrl_reset_line_end
+     - Writes to RESET_CONTROL.CTRL timed so that sensor 2's capture unit
+       loses the configuration in the PCLK cycle in which one of its lines
+       ends, then in the cycle in which its VSYNC rises, with the stream
+       joined both times.
+     - Both cases are reached. After each reset STREAM_ERROR of sensor 2
+       has no frame-size, overflow or runt bit, and the stream rejoins with
+       rows matching the model.
+     - capture window rule, clk_ctrl reset
    * - top_ctrl_self_reset
      - A write to RESET_CONTROL.CTRL in mid traffic, with a record in
        flight.
@@ -118,10 +129,14 @@ Short frames in CI
      - R3, clk_hram reset
    * - top_pclk_reset_alone
      - RESET_CONTROL holds sensor 1's PCLK domain in reset while engine 1
-       runs its long task and holds a task of sensor 4 next, then releases
-       it with a pixel in the first PCLK cycle.
+       runs a row task of sensor 1 in one of the longest layers (layers 1
+       and 3 of the test network tie) and holds a task of sensor 4 next,
+       found in any frame of the ``long`` case that leaves sensor 1 two
+       more to send, then releases it with a pixel in the first PCLK
+       cycle.
      - The stream drops and rejoins at its next full frame with frame
-       number 0. The partner's rows and records match the model.
+       number 0, counted from the first VSYNC after the release. The
+       partner's rows and records match the model.
      - R3, PCLK reset
    * - top_sensor_stop_restart
      - Sensor 4's PCLK stops in the second half of a longest-layer row,
@@ -175,6 +190,12 @@ Short frames in CI
      - Refusal cause 10, then the locate image loads and its records match
        the model.
      - loader bounds
+   * - top_loader_refuse_range
+     - An image whose first weight byte is -128, with its CRC rebuilt, loaded
+       through LOADER_CONTROL in mid traffic.
+     - Refusal cause 11, no stream running and no row begun for 1.5 frames,
+       then the right image loads and the rows match the model.
+     - loader value ranges
    * - top_head_saturation
      - Head biases at 2^30, so that most scores saturate at 2^31 - 1, and a
        threshold of 0x7FFFFFFF.
@@ -195,11 +216,17 @@ Short frames in CI
    * - top_preroll_restart_during_fill
      - Streams 0 and 3 frozen. Ten pairs of reads, 34 units from a slot of
        stream 0 and then 40 units from a slot of stream 3, with gaps of 0
-       to 0.9 us, and one pair around a clk_ctrl reset.
+       to 0.9 us, and one pair around a clk_ctrl reset. Then 34 units of
+       stream 0, so that a refill is under way, a write to
+       RESET_CONTROL.CTRL and at once a 40-unit burst from stream 3, whose
+       first request meets the reset and whose later ones come after it.
      - Every VALID unit of the second read carries stream 3's bytes in
        order, PREROLL_NEXT follows the VALID units, and the pre-roll reads
-       correctly after the clk_ctrl reset. The test also passes on the RTL
-       before the stream tag, so it may not reach the race of the review.
+       correctly after the clk_ctrl reset. The burst that started in the
+       reset shows no VALID unit, although the buffer refills from stream 0
+       after the reset. On the RTL before the stream tag that burst shows
+       36 VALID units and the test fails. The pairs of reads alone pass
+       there, so the restart during a fill is not shown to reach its race.
      - D2
    * - top_freeze_held_count
      - Stream 3 released in mid frame r and woken by frame r+1, then reset
@@ -219,7 +246,11 @@ Short frames in CI
      - A release one cycle after the wake leaves the stream released and
        not armed. A release in the same cycle or earlier leaves it armed.
        The channel is idle before the wake, so the two cross in separate
-       transfers. The case of both in one transfer is not reached.
+       transfers. The case of both in one transfer is not reached, because
+       the channel would have to be busy with an earlier request when the
+       wake enters. One QSPI host cannot place another request that close
+       to its release, so only a record of another stream could, and no
+       test lines up two records within the channel's round trip.
      - D5
    * - top_late_before_lock
      - clk_ref held low, so the PLLs do not lock. Two SCRATCH writes and an
@@ -263,9 +294,25 @@ We ran each new test once on a design that must fail it, where we had one:
   cycle late, and top_preroll_restart_during_fill fails when the prefetch
   buffer shows the unit after the right one.
 * top_ctrl_reset_wake fails when WAKE_N is not reset with clk_ctrl.
+* top_preroll_restart_during_fill fails on the RTL of the commit before
+  the stream tag, in its burst that starts in a clk_ctrl reset (36 VALID
+  units of the stream that was open before the reset). The bench was built
+  against that RTL with two probe names changed to its hierarchy.
+* top_ctrl_reset_line_end fails on the capture unit that judged the window
+  without the configuration (the one before the window checks needed
+  cfg_on). STREAM_ERROR of sensor 2 reads 1 after the reset at the line
+  end and 9 after the one at the VSYNC rise, the frame-size and runt bits.
 * top_hram_reset_alone fails on the present RTL. The read-back of
   top_freeze_held_count and top_freeze_short_frame failed on an
   intermediate state of the RTL whose pre-roll reads returned wrong bytes.
+* On the loader before its value-range check, the nine loader_range refusal
+  tests and top_loader_refuse_range fail, because the images load (status
+  done). The images at the limits load on both.
+* On the prefetch buffer before the change for short reads,
+  hram/hram_prefetch_short_read fails: 212 units are counted in
+  ``preroll_level`` before their read has ended. With the change it passes.
+  The host takes 7 units before ``hram_ready`` falls and starts again at
+  unit 7.
 * These have not been seen to fail on a bad design: the HELD and INCOMPLETE
   checks of the two freeze tests, top_late_before_lock,
   top_wake_release_adjacent and top_reset_pulse_during_write.
@@ -323,6 +370,11 @@ access at the first cycle after the reset ends and checks where it landed.
      - High within the reset, and low again for the first record that can
        arrive after it
      - top_ctrl_reset_wake
+   * - clk_ctrl
+     - configuration of the capture units
+     - The configuration dropped in the cycle of a line end and of a VSYNC
+       rise
+     - top_ctrl_reset_line_end
    * - clk_ctrl
      - I2C masters
      - Reset inside an entry, and RESET_B rising in the first cycle after
@@ -425,6 +477,25 @@ Unit and model tests in CI
        refresh collisions.
      - Training finds a window and the pre-roll matches.
      - HyperRAM timing
+   * - hram/hram_prefetch_short_read
+     - A held frame read through the prefetch port while the device pauses
+       for 80 clocks at word 44 of the second read burst, past the 48-cycle
+       time-out. The host stops while ``hram_ready`` is low and then starts
+       a new pre-roll read at the first unit it has not taken.
+     - The read ends short and the unit retrains. No unit is counted in
+       ``preroll_level`` before a read of the current stream that covers it
+       has ended in full, and the frame reads back byte for byte, with no
+       unit skipped or repeated.
+     - short reads
+   * - loader/loader_range_*
+     - Images with a weight byte of -128, a shift n of 43 or 128 and a head
+       bias of 2^30 + 1 or -2^30 - 1, at the first and last position of
+       their sections, each with its CRC rebuilt. Images with every value
+       at its limit (weights of -127 and 127, n of 42, biases of 2^30 and
+       -2^30).
+     - Refusal cause 11 for each out-of-range value. The images at the
+       limits load, with every word in every band.
+     - loader value ranges
    * - i2c/i2c_start_up_fast_classify, i2c/i2c_start_up_standard_locate
      - I2C target models with clock stretching, in fast and standard mode.
      - The start-up table is written in order, with the SCL low and high
@@ -439,6 +510,15 @@ Unit and model tests in CI
        and the largest legal word counts.
      - The first is refused and the others accepted.
      - R9
+   * - tests/test_model_ring_overlap.py
+     - Three-layer tables whose first two rings share 2 or 256 bytes, start
+       at one base, or overlap in the other order, tables whose rings only
+       touch, and a last layer whose ring base lies inside another ring.
+     - The bound check and the image parser (on an image built with the
+       check off) refuse every overlap. Touching rings and the last layer,
+       which has no ring, are accepted and read back. With the overlap check
+       removed from a copy of the model, the nine refusal tests fail.
+     - loader bounds
    * - tests/test_schedule.py
      - The task-level scheduler model over partner phases and drifts for
        both networks, with and without a stop and rejoin.

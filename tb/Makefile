@@ -25,7 +25,8 @@ ENGINE_TB := $(TB_PKG) $(ROOT)/tb/engine/tb_engine.sv
 MODELS := $(addprefix $(ROOT)/tb/models/,aq_sensor_model.sv aq_flash_model.sv aq_qspi_host.sv \
             hyperram.sv)
 TOP_TB := $(TB_PKG) $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv $(ROOT)/tb/top/tb_top.sv
-TOP_INCLUDES := $(ROOT)/tb/top/long_run.svh $(ROOT)/tb/top/tests_reset.svh $(ROOT)/tb/top/tests_review.svh
+TOP_INCLUDES := $(ROOT)/tb/top/long_run.svh $(ROOT)/tb/top/tests_reset.svh $(ROOT)/tb/top/tests_review.svh \
+                $(ROOT)/tb/top/tests_range.svh
 MODEL_SRC := $(wildcard $(ROOT)/model/*.py)
 
 RUN := $(PYTHON) $(ROOT)/tb/run.py
@@ -43,7 +44,8 @@ DIRECTED := top_rgb_pass_rate top_qspi_first_after_reset top_qspi_back_to_back \
             top_ctrl_reset_first_access top_ctrl_reset_wake top_loader_refuse_bounds \
             top_join_wrap_core_reset top_preroll_restart_during_fill top_freeze_held_count \
             top_freeze_short_frame top_wake_release_adjacent top_late_before_lock \
-            top_reset_pulse_during_write top_pclk_low_limit
+            top_reset_pulse_during_write top_pclk_low_limit top_ctrl_reset_line_end \
+            top_loader_refuse_range
 TOP_CASES := $(CASES)/test/case.txt $(CASES)/long/case.txt $(CASES)/tiny/case.txt \
              $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex
 

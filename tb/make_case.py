@@ -245,19 +245,12 @@ def pitch_network():
     ])
 
 
-def ring_overlaps(network):
-    rings = sorted((layer.ring_base, layer.ring_base + layer.ring_bytes)
-                   for layer in network.layers if not layer.last)
-    return [(a, b) for a, b in zip(rings, rings[1:]) if b[0] < a[1]]
-
-
 def write_refused_images(out, seed):
     """One image per fault, built with the builder's own bound check turned off."""
     os.makedirs(out, exist_ok=True)
     cases = {"overlap": overlap_network(), "tail": tail_network(), "pitch": pitch_network()}
     for name, network in cases.items():
-        found = bound_violations(network) + [f"rings {a} and {b} overlap"
-                                             for a, b in ring_overlaps(network)]
+        found = bound_violations(network)
         if len(found) != 1:
             raise SystemExit(f"{name} image breaks {len(found)} rules, not one: {found}")
         with mock.patch.object(model.image, "check_bounds", lambda network: None):

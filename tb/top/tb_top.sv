@@ -1191,31 +1191,45 @@ module tb_top #(
   // Holds one sensor's PCLK domain in reset in mid frame, and releases it in mid line.
   int partner_check = -1;
 
+  // Row tasks of the longest layers, which several layers can share.
+  function automatic bit longest_task(int layer);
+    int longest = top_image.longest_layer();
+    return top_image.layers[layer].width_out * ((top_image.layers[layer].cout + 31) / 32) *
+           top_image.layers[layer].k * top_image.layers[layer].k * top_image.layers[layer].cin ==
+           top_image.layers[longest].width_out * ((top_image.layers[longest].cout + 31) / 32) *
+           top_image.layers[longest].k * top_image.layers[longest].k * top_image.layers[longest].cin;
+  endfunction
+
   task automatic test_pclk_reset_alone();
     bit [31:0] value;
     int target = 1;
-    longint start;
+    int task_layer, next_layer;
+    longint start, search;
     partner_check = 4;
     wait_first_records(6'h12);
 
-    // The reset lands in mid frame while engine 1 runs a long task of sensor 1 and holds a task
-    // of the partner, sensor 4, in its next-task slot, so the partner's task is the next to start.
+    // The reset lands in mid frame while engine 1 runs a longest row task of sensor 1 and holds
+    // a task of the partner, sensor 4, in its next-task slot, so the partner's task is the next
+    // to start. The search runs on while sensor 1 has two frames left to send, so that its
+    // rejoin is still seen.
     phase = "pclk reset alone: waiting for a long task with the partner's task next";
     `WAIT_FOR(sensor[1].u_model.in_frame && sensor[1].u_model.line >= 8, 2.0 * frame_period_ps(), 100ns,
               "line 8 of sensor 1")
     timed_write_start(RESET_CONTROL, 32'h1 << (8 + target));
-    `WAIT_FOR(probe_task_running && !probe_task_stream && probe_task_layer == 4'(top_image.longest_layer()) &&
+    search = longint'((frames - 2 - sending_frame(target)) * frame_period_ps());
+    `WAIT_FOR(probe_task_running && !probe_task_stream && longest_task(int'(probe_task_layer)) &&
               probe_next_valid && probe_next_stream,
-              2.0 * frame_period_ps(), 5ns, "long task of sensor 1 with a task of sensor 4 next")
+              search, 5ns, "long task of sensor 1 with a task of sensor 4 next")
+    task_layer = int'(probe_task_layer);
+    next_layer = int'(probe_next_layer);
     start = $time;
     timed_write_release();
     timed_write_finish();
-    $display("NOTE: sensor %0d PCLK reset during its layer %0d task, partner task of layer %0d next",
-             target, probe_task_layer, probe_next_layer);
+    $display("NOTE: sensor %0d PCLK reset during its layer %0d task in frame %0d, partner task of layer %0d next",
+             target, task_layer, sending_frame(target), next_layer);
     #2us;
     reg_read(STREAM_STATUS, value);
     if (value[target]) tb_error("STREAM_STATUS shows the reset stream running");
-    renumber[target]++;
 
     // Release inside a line, so that a pixel arrives in the first PCLK cycle after it. The
     // write waits before its last edge and goes as the line starts.
@@ -1224,6 +1238,10 @@ module tb_top #(
     timed_write_release();
     timed_write_finish();
     if (!href[target]) tb_error("the PCLK reset was not released inside a line");
+
+    // The sensor numbers from the first VSYNC after the release, because a reset that starts
+    // in the blanking can span a VSYNC, and the frame that follows it begins in the reset.
+    renumber[target]++;
     // The reset also clears the tail work of a frame that ended before it, which then gives no
     // record, as after a clk_core reset.
     excuse(target, start - DEADLINE, $time);
@@ -1725,6 +1743,7 @@ module tb_top #(
 
   `include "tests_reset.svh"
   `include "tests_review.svh"
+  `include "tests_range.svh"
 
   // MAIN SEQUENCE
 
@@ -1777,7 +1796,8 @@ module tb_top #(
     if (!INNER_PROBES && test_name inside {"top_pclk_reset_alone", "top_core_reset_during_record",
                                            "top_wake_rule", "top_log_overflow", "top_ctrl_self_reset",
                                            "top_hram_reset_alone", "top_ctrl_reset_first_access",
-                                           "top_wake_release_adjacent", "top_ctrl_reset_wake"})
+                                           "top_wake_release_adjacent", "top_ctrl_reset_wake",
+                                           "top_ctrl_reset_line_end"})
       $fatal(1, "TEST FAILED: %s needs signals inside the units and cannot run on the netlist", test_name);
     top_case_ready = 1;
     $display("NOTE: test %s, case %s, seed %0d, %0d frames, line %0.2f us", test_name, top_case_dir,
@@ -1843,6 +1863,7 @@ module tb_top #(
           "top_hram_reset_alone": test_hram_reset_alone();
           "top_core_reset_during_load": test_core_reset_during_load();
           "top_loader_refuse_bounds": test_loader_refuse_bounds();
+          "top_loader_refuse_range": test_loader_refuse_range();
           "top_join_wrap_core_reset": test_join_wrap_core_reset();
           "top_preroll_restart_during_fill": test_preroll_restart_during_fill();
           "top_freeze_held_count": test_freeze_held_count();
@@ -1850,6 +1871,7 @@ module tb_top #(
           "top_wake_release_adjacent": test_wake_release_adjacent();
           "top_pclk_low_limit": test_pclk_low_limit();
           "top_ctrl_reset_wake": test_ctrl_reset_wake();
+          "top_ctrl_reset_line_end": test_ctrl_reset_line_end();
           "top_long": test_long_run();
           default: tb_error($sformatf("no test named %s", test_name));
         endcase

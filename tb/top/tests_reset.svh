@@ -356,6 +356,7 @@
   task automatic test_ctrl_reset_wake();
     bit [31:0] value;
     longint start, release_delay, arrival_delay = -1, done_at, release_at, offset = -1;
+    longint early = -1, late = -1;    // delays whose resets ended too early, and too late
     int frame, hits = 0, dropped_before;
     string key;
     wait_first_records(6'h08);
@@ -387,9 +388,17 @@
     $display("NOTE: clk_ctrl leaves reset %0d ns after the write is let go, a record arrives %0d ns after frame_done",
              release_delay / 1000, arrival_delay / 1000);
 
-    // Resets that end just before a record of stream 3 arrives
-    for (int attempt = 0; attempt < 6 && hits == 0; attempt++) begin
+    // Resets that end just before a record of stream 3 arrives. The window is one clk_ctrl
+    // cycle wide, so the aim is halved between a delay that ended the reset too early and one
+    // that dropped the record.
+    for (int attempt = 0; attempt < 12 && hits == 0; attempt++) begin
       phase = $sformatf("ctrl reset wake: attempt %0d", attempt);
+
+      // Bounds closer than the arrival varies are spread apart again
+      if (early >= 0 && late >= 0 && late - early < CTRL_PERIOD / 4) begin
+        early = arrival_delay - CTRL_PERIOD / 2;
+        late = arrival_delay + CTRL_PERIOD / 2;
+      end
       wait_loaded(60000);
       excuse_all(start - DEADLINE, $time);
       timed_write_start(RESET_CONTROL, 32'h4);
@@ -412,7 +421,8 @@
                 "record of stream 3")
       if (!log_time.exists(key)) begin
         $display("NOTE: attempt %0d: the record met the reset and was dropped", attempt);
-        arrival_delay -= 2 * CTRL_PERIOD;
+        late = arrival_delay;
+        arrival_delay = early >= 0 ? (early + late) / 2 : arrival_delay - 2 * CTRL_PERIOD;
         continue;
       end
       offset = log_time[key] - ctrl_release_time;
@@ -425,10 +435,118 @@
         reg_read(LOG_COUNT, value);
         if (value[9:0] == 0) tb_error("the record that arrived after the clk_ctrl reset is not in the log");
       end
-      arrival_delay += offset - 5 * CTRL_PERIOD / 2;
+      if (offset > 0) begin
+        early = arrival_delay;
+        arrival_delay = late >= 0 ? (early + late) / 2 : arrival_delay + offset - 5 * CTRL_PERIOD / 2;
+      end else begin
+        late = arrival_delay;
+        arrival_delay = early >= 0 ? (early + late) / 2 : arrival_delay + offset - 5 * CTRL_PERIOD / 2;
+      end
     end
     if (hits == 0) tb_error("no waking record arrived within three cycles of a clk_ctrl reset ending");
     hold_log = 0;
+    wait_loaded(60000);
+    excuse_all(start - DEADLINE, $time);
+  endtask
+
+  // A clk_ctrl reset whose drop of the configuration reaches sensor 2's capture unit in the
+  // cycle in which a line of that sensor ends, or in which its VSYNC rises. The stream drops
+  // for the lost configuration alone, without a window error.
+  localparam int EDGE_SENSOR = 2;
+  longint edge_line_end = -1, edge_frame_end = -1, edge_config_off = -1, ctrl_reset_at = -1;
+  bit edge_joined, edge_at_line_end, edge_at_frame_end;
+
+  always @(negedge dut.u_clocks.rst_ctrl_n) if (reset_n) ctrl_reset_at = $time;
+
+  // The flags are sampled half a PCLK cycle after the edge that clears cfg_on, in the cycle
+  // that the window checks judge.
+`ifndef AQ_NETLIST
+  always @(negedge dut.g_sensor[EDGE_SENSOR].u_capture.href) edge_line_end = $time;
+  always @(posedge dut.g_sensor[EDGE_SENSOR].u_capture.vsync) edge_frame_end = $time;
+  always @(negedge dut.g_sensor[EDGE_SENSOR].u_capture.cfg_on) begin
+    edge_config_off = $time;
+    @(negedge pclk[EDGE_SENSOR]);
+    edge_joined = dut.g_sensor[EDGE_SENSOR].u_capture.joined;
+    edge_at_line_end = dut.g_sensor[EDGE_SENSOR].u_capture.href_last && !dut.g_sensor[EDGE_SENSOR].u_capture.href;
+    edge_at_frame_end = !dut.g_sensor[EDGE_SENSOR].u_capture.vsync_last && dut.g_sensor[EDGE_SENSOR].u_capture.vsync;
+  end
+
+  function automatic bit edge_sensor_joined();
+    return dut.g_sensor[EDGE_SENSOR].u_capture.joined;
+  endfunction
+`else
+  function automatic bit edge_sensor_joined();
+    return 0;
+  endfunction
+`endif
+
+  task automatic test_ctrl_reset_line_end();
+    bit [31:0] value;
+    longint start, release_delay, lead, target, release_at, line_time, seen;
+    int hits[2] = '{0, 0};
+    string names[2] = '{"line end", "VSYNC rise"};
+    wait_first_records(6'h3F);
+    line_time = longint'(sensor[EDGE_SENSOR].u_model.line_time_ps());
+
+    // The delay from a released write to the reset
+    phase = "ctrl reset at a line end: timing the write";
+    timed_write_start(RESET_CONTROL, 32'h4);
+    ctrl_reset_window = 1;
+    start = $time;
+    timed_write_release();
+    `WAIT_FOR(dut.u_clocks.rst_ctrl_n && ctrl_release_time > start, 10_000_000, 1ns, "end of the clk_ctrl reset")
+    timed_write_finish();
+    ctrl_reset_window = 0;
+    release_delay = ctrl_reset_at - start;
+    lead = edge_config_off - ctrl_reset_at;
+    $display("NOTE: clk_ctrl reset %0d ns after the write is let go, cfg_on of sensor %0d falls %0d ns after the reset",
+             release_delay / 1000, EDGE_SENSOR, lead / 1000);
+
+    // Resets aimed so that cfg_on falls at the edge that ends a line, then at a VSYNC rise
+    for (int attempt = 0; attempt < 6 && (hits[0] == 0 || hits[1] == 0); attempt++) begin
+      int kind = hits[0] == 0 ? 0 : 1;
+      bit hit;
+      phase = $sformatf("ctrl reset at a line end: attempt %0d", attempt);
+      wait_loaded(60000);
+      excuse_all(start - DEADLINE, $time);
+      `WAIT_FOR(edge_sensor_joined() && sensor[EDGE_SENSOR].u_model.in_frame &&
+                sensor[EDGE_SENSOR].u_model.line >= 4 && sensor[EDGE_SENSOR].u_model.line < 20,
+                3.0 * frame_period_ps(), 100ns, "sensor 2 joined and in mid frame")
+      seen = kind == 0 ? edge_line_end : edge_frame_end;
+      `WAIT_FOR((kind == 0 ? edge_line_end : edge_frame_end) != seen, 1.5 * frame_period_ps(), 1ns,
+                names[kind])
+      target = kind == 0 ? edge_line_end + 2 * line_time :
+               edge_frame_end + longint'(frame_period_ps() * line_time / line_ps);
+      timed_write_start(RESET_CONTROL, 32'h4);
+      release_at = target - lead - release_delay;
+      if (release_at > $time) #(release_at - $time);
+      ctrl_reset_window = 1;
+      start = $time;
+      timed_write_release();
+      `WAIT_FOR(dut.u_clocks.rst_ctrl_n && ctrl_release_time > start, 10_000_000, 1ns, "end of the clk_ctrl reset")
+      timed_write_finish();
+      ctrl_reset_window = 0;
+      excuse_all(start - DEADLINE, $time);
+
+      hit = edge_joined && edge_config_off > start &&
+            (kind == 0 ? edge_at_line_end : edge_at_frame_end);
+      $display("NOTE: attempt %0d: cfg_on of sensor %0d fell %0d ns from the aimed %s, joined %0d, line end %0d, VSYNC rise %0d",
+               attempt, EDGE_SENSOR, (edge_config_off - target) / 1000, names[kind], edge_joined,
+               edge_at_line_end, edge_at_frame_end);
+      #1us;
+      reg_read(STREAM_ERROR, value);
+      if ((value[4 * EDGE_SENSOR +: 4] & 4'b1011) != 0)
+        tb_error($sformatf("STREAM_ERROR of sensor %0d is %h after a clk_ctrl reset that met its %s",
+                           EDGE_SENSOR, value[4 * EDGE_SENSOR +: 4], names[kind]));
+      if (hit) hits[kind]++;
+
+      // Aim the next attempt by the error of this one
+      release_delay = ctrl_reset_at - start;
+      lead += edge_config_off - target;
+    end
+    if (hits[0] == 0 || hits[1] == 0)
+      tb_error($sformatf("cfg_on of sensor %0d fell with the stream joined at %0d line ends and %0d VSYNC rises, one of each is needed",
+                         EDGE_SENSOR, hits[0], hits[1]));
     wait_loaded(60000);
     excuse_all(start - DEADLINE, $time);
   endtask

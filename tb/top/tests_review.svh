@@ -92,7 +92,7 @@
 
   task automatic test_preroll_restart_during_fill();
     bit [31:0] value, status;
-    int frame_x, frame_y, valid_units;
+    int frame_x, frame_y, valid_units, in_reset, empty, served;
     longint reset_time;
     reg_write(FREEZE_ON_WAKE, 0);
     wait_first_records(6'h09);
@@ -134,6 +134,30 @@
     read_and_match(3, frame_y, 1024, 40, valid_units);
     if (valid_units == 0) tb_error("no pre-roll unit after the clk_ctrl reset");
     read_and_match(0, frame_x, 16 * 34, 40, valid_units);
+
+    // A burst that starts while clk_ctrl is in reset, with the buffer refilling from the
+    // stream open before it. No unit of it may be VALID. The log reads stop first, so that no
+    // other transaction comes between the reset write and the burst.
+    phase = "preroll restart: burst starting in a clk_ctrl reset";
+    wait_loaded(60000);
+    hold_log = 1;
+    #30us;
+    read_and_match(0, frame_x, 0, 34, valid_units);
+    ctrl_reset_window = 1;
+    reset_time = $time;
+    excuse_all(reset_time - DEADLINE, reset_time);
+    ctrl_reset_write();
+    preroll_statuses(24'(slot_address(3, frame_y) + 2048), 40, in_reset, empty, served);
+    ctrl_reset_window = 0;
+    hold_log = 0;
+    $display("NOTE: burst from the clk_ctrl reset: %0d units IN_RESET, %0d empty, %0d VALID; clk_ctrl left reset %0.3f us after the reset write began, the burst ended %0.3f us after it",
+             in_reset, empty, served, (ctrl_release_time - reset_time) / 1.0e6, ($time - reset_time) / 1.0e6);
+    if (in_reset == 0 || ctrl_release_time < reset_time || ctrl_release_time > $time)
+      tb_error("the burst did not start in the clk_ctrl reset and outlast it, so the case was not made");
+    if (served != 0)
+      tb_error($sformatf("%0d VALID units in a burst whose first request met the clk_ctrl reset", served));
+    read_and_match(3, frame_y, 1024, 40, valid_units);
+    if (valid_units == 0) tb_error("no pre-roll unit after the burst that met the clk_ctrl reset");
     wait_loaded(60000);
     excuse_all(reset_time - DEADLINE, $time);
     reg_write(FREEZE_CONTROL, 32'h09 << 8);

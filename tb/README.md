@@ -68,7 +68,7 @@ The synthesized netlist keeps the unit ports and the nets between units only. Wi
 | top_ctrl_self_reset | long, 26 frames | RESET_CONTROL.CTRL let go so that a record reaches the crossing during the reset: one reset, registers at reset values, LOG_DROPPED, image loaded again, every stream back |
 | top_core_reset_during_record | long, 30 frames | twelve clk_core resets swept from before the grant to after the acknowledge: a granted record arrives once, a record not granted never arrives, both middle cases reached |
 | top_core_reset_alone | test | clk_core reset with every input ring holding rows, released two clk_core cycles before a VSYNC |
-| top_pclk_reset_alone | test | sensor 1 reset while engine 1 runs its long task and holds a task of sensor 4 next, released inside a line |
+| top_pclk_reset_alone | long, 12 frames | sensor 1 reset while engine 1 runs a task of one of its two longest layers and holds a task of sensor 4 next, released inside a line |
 | top_sensor_stop_restart | test | sensor 4 stopped in the second half of a longest-layer row, flagged in CLOCK_STATUS within two frame times, restarted two frames later |
 | top_frame_error | test | short line (sensor 0), long frame (sensor 2), HREF in the blanking (sensor 5): the stream drops with the frame-size bit alone and rejoins |
 | top_wake_rule | long, 28 frames | nine settings of class mask, threshold and stream mask, then WAKE_STREAM_MASK written in the cycle of a record's arrival, with WAKE_STATUS, WAKE_LAST and WAKE_COUNT read back |
@@ -80,10 +80,12 @@ The synthesized netlist keeps the unit ports and the nets between units only. Wi
 | top_hram_reset_alone | tiny, 14 frames | clk_hram reset in mid-traffic, a pre-roll read in the first cycle after training, the frames written after it read back |
 | top_core_reset_during_load | tiny, 16 frames | a clk_core reset in the answer window of a load-bus write: the write is dropped and the image read again |
 | top_ctrl_reset_first_access | tiny | a register access in the first clk_ctrl cycle after its reset |
-| top_ctrl_reset_wake | tiny, 30 frames | WAKE_N and the wake registers across a clk_ctrl reset |
+| top_ctrl_reset_wake | tiny, 60 frames | WAKE_N and the wake registers across a clk_ctrl reset |
+| top_ctrl_reset_line_end | tiny, 50 frames | a clk_ctrl reset whose configuration drop meets a line end, then a VSYNC: no frame-size, overflow or runt bit |
 | top_loader_refuse_bounds | tiny, 12 frames | images with overlapping rings and tail work over the bound, refused with causes 8 and 9 |
+| top_loader_refuse_range | tiny, 20 frames | an image with a weight byte of -128 in mid-traffic, refused with cause 11, then the right image |
 | top_join_wrap_core_reset | tiny, 30 frames | a stream's sixteenth join with a clk_core reset in the blanking (review row D1) |
-| top_preroll_restart_during_fill | tiny, 20 frames | pre-roll restarts while a read of the old stream fills the buffer, and after a clk_ctrl reset (D2) |
+| top_preroll_restart_during_fill | tiny, 26 frames | pre-roll restarts while a read of the old stream fills the buffer, after a clk_ctrl reset, and a burst whose first request meets a clk_ctrl reset (D2) |
 | top_freeze_held_count | tiny, 24 frames | the count of frames written since writing started, in FREEZE_STATUS (D3) |
 | top_freeze_short_frame | tiny, 14 frames | an armed stream whose next frame ends early freezes at the next marker (D4) |
 | top_wake_release_adjacent | tiny, 24 frames | a wake and a release that cross in adjacent cycles (D5) |

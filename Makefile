@@ -45,10 +45,11 @@ ci:
 
 # Full-size runs, outside CI
 # Every figure of a release: the full-size and two-second simulations, the locate image at the
-# top level, the HyperRAM eye sweep, the four place-and-route seeds with the shell checks, the
-# simulation sign-off checks and the scheduler sweep. Run it as make -k -j3 full, so that one
+# top level, the HyperRAM eye sweep, the four place-and-route seeds and the strict run with the
+# shell checks, the locate image placed on the frozen shell, the simulation sign-off checks and
+# the scheduler sweep. Run it as make -k -j3 full, so that one
 # failing part still lets the others finish and the make fails at the end.
-.PHONY: full full-sim full-sweep full-pnr full-signoff full-schedule
+.PHONY: full full-sim full-sweep full-pnr full-pnr-classify full-pnr-locate full-signoff full-schedule
 full: full-sim full-sweep full-pnr full-signoff full-schedule
 
 full-sim:
@@ -57,8 +58,13 @@ full-sim:
 full-sweep:
 	$(MAKE) -C tb/hram sweep
 
-full-pnr:
+full-pnr: full-pnr-classify full-pnr-locate
+
+full-pnr-classify:
 	$(MAKE) -k pnr pnr-seeds shell-netlist
+
+full-pnr-locate:
+	$(MAKE) IMAGE=locate pnr
 
 full-signoff:
 	$(MAKE) -k -C signoff all

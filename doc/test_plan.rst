@@ -91,7 +91,9 @@ Short frames in CI
      - R4
    * - top_core_reset_during_record
      - Twelve clk_core resets swept from before the head's grant to after
-       the acknowledge reaches clk_core.
+       the acknowledge reaches clk_core. A reset counts as after the take
+       when it lands on or after the clk_ctrl edge at which the crossing
+       takes the record, and the sweep must reach both middle cases.
      - A record that the crossing took before the reset arrives once, and
        a record not yet taken never arrives. No other record appears, and
        WAKE_N follows only real records.

@@ -1300,13 +1300,18 @@ module tb_top #(
 
   // A clk_core reset swept across a record's trip through the crossing. The reset lands
   // before the grant, between the grant and clk_ctrl taking the record, or between that and
-  // the acknowledge reaching clk_core.
+  // the acknowledge reaching clk_core. clk_ctrl takes the record on the edge at which the
+  // crossing sees it arrive. The log stores it a few cycles later, closer to the acknowledge
+  // than one clk_ctrl period, so the log time would leave the third case almost unreachable.
   longint ack_time = -1;
+  longint take_times[$];
   bit ack_before;
   always @(posedge dut.u_xfer.core_clk) begin
     if (probe_ack_sync != ack_before) ack_time = $time;
     ack_before = probe_ack_sync;
   end
+  always @(posedge dut.u_xfer.ctrl_clk)
+    if (probe_arrived) take_times.push_back($time);
 
   task automatic test_core_reset_during_record();
     longint assert_delay = -1;
@@ -1316,7 +1321,7 @@ module tb_top #(
     error_allowed = '{default: 4'b0100};
     wait_first_records(6'h3F);
     foreach (offsets[attempt]) begin
-      longint done_at, release_delay, reset_at, granted, arrived_at, acknowledged;
+      longint done_at, release_delay, reset_at, granted, arrived_at, taken, acknowledged;
       int engine, slot, sensor_index, frame;
       string key, outcome;
       phase = $sformatf("core reset during record: attempt %0d", attempt);
@@ -1357,14 +1362,17 @@ module tb_top #(
             granted < 0)
           granted = grant_time[0][i];
       arrived_at = log_time.exists(key) ? log_time[key] : -1;
-      acknowledged = (arrived_at >= 0 && ack_time > arrived_at) ? ack_time : -1;
+      taken = -1;
+      foreach (take_times[i])
+        if (granted >= 0 && take_times[i] > granted && taken < 0) taken = take_times[i];
+      acknowledged = (taken >= 0 && ack_time > taken) ? ack_time : -1;
       if (granted < 0) begin
         outcome = "before the grant";
         reached[0]++;
         if (arrived_at >= 0)
           tb_error($sformatf("attempt %0d: record %s arrived, its head was reset before the grant",
                              attempt, key));
-      end else if (arrived_at < 0 || arrived_at > reset_at) begin
+      end else if (taken < 0 || taken > reset_at) begin
         outcome = "between the grant and clk_ctrl taking the record";
         reached[1]++;
       end else if (acknowledged < 0 || acknowledged > reset_at) begin
@@ -1376,9 +1384,10 @@ module tb_top #(
       end
       if (granted >= 0 && arrived_at < 0)
         tb_error($sformatf("attempt %0d: record %s was granted and never arrived", attempt, key));
-      $display("NOTE: attempt %0d, record %s: frame_done %0.4f us, grant %0.4f, arrival %0.4f, acknowledge %0.4f, reset %0.4f, %s",
-               attempt, key, done_at / 1.0e6, granted / 1.0e6, arrived_at / 1.0e6,
+      $display("NOTE: attempt %0d, record %s: frame_done %0.4f us, grant %0.4f, taken %0.4f, logged %0.4f, acknowledge %0.4f, reset %0.4f, %s",
+               attempt, key, done_at / 1.0e6, granted / 1.0e6, taken / 1.0e6, arrived_at / 1.0e6,
                acknowledged / 1.0e6, reset_at / 1.0e6, outcome);
+      take_times.delete();
       reg_write(RESET_CONTROL, 32'h0);
       excuse_all(done_at - DEADLINE, $time);
     end

@@ -389,6 +389,12 @@ tiles, with one EBR site and 14 DSP sites to spare in each band. The
 locate image is the smaller of the two at this commit, so the core regions
 are sized by the classify image for now.
 
+On commit 1cef99f the need check, which every run prints before placement,
+gives the engine bands 11,156 to 11,487 LUTs (64 to 65 %) in the locate
+image and 11,650 to 12,076 (66 to 69 %) in the classify image, with 47 of
+48 EBR and 38 of 52 multiplier sites in every band. Synthesis gives 41,051
+and 42,377 LUT4 equivalents, 165 EBR and 114 MULT18 in each image.
+
 Shell freeze
 ============
 
@@ -427,10 +433,6 @@ flip-flops of the loader are core cells and are left out. The step fails
 on any difference and writes ``checks/shell_netlist.txt``, grouped by
 instance. With ``make -j3`` it takes 3 min 42 s for both images.
 
-``make pnr`` still places the netlist of ``make synth``, a single synthesis.
-The locate image can only match the frozen shell once ``make synth`` writes
-the joined netlist instead.
-
 The placement is carried between runs by cell name. Two syntheses of the
 same source gave byte-identical netlists, and the packed cells keep their
 synthesized names, with one exception. The carry cells that the packer adds
@@ -465,8 +467,50 @@ The freeze works as follows:
 Shell freeze status
 ===================
 
-No shell placement is committed yet. It must come from the classify release
-run on the final RTL. What was run:
+The committed shell placement comes from seed 1 of the classify run of
+commit 074acaf, which placed the shell freely, met every clock and every
+crossing bound on all four seeds, and has the RTL of the release
+(``make shell-freeze``, 25,874 cells: 14,256 LUT cells, 11,508
+flip-flops, 86 LUT RAM cells and 24 EBR). The release run, ``make pnr``
+and ``make pnr-seeds`` on commit 1cef99f from an empty build folder,
+bound every frozen cell and found 0 differences on each of its five
+runs, and every clock was met (place-and-route record of the classify
+image, release run F). Its region table follows.
+
+================ ======== ======= ===== ====== ======== =========
+Region           LUT      LUTs    Use   FFs    EBR      MULT18
+                 sites
+================ ======== ======= ===== ====== ======== =========
+engine0          17,424   11,338  65 %  8,602  47 of 48 38 of 52
+engine1          17,424   11,764  68 %  9,346  47 of 48 38 of 52
+engine2          17,424   11,431  66 %  8,605  47 of 48 38 of 52
+top_left         4,248    2,940   69 %  2,475
+top_left block   1,440    530     37 %  867
+top_right        3,328    1,686   51 %  2,007
+top_right block  1,440    296     21 %  293
+bottom_left      2,600    2,285   88 %  1,001  0 of 15
+hram_memory      5,856    1,274   22 %  1,610  8 of 15
+host_memory                                    4 of 14
+side_l0, r0      1,216    874     72 %  497    2 of 2
+side_l1, r1      2,080    874     42 %  497    2 of 2
+side_l2, r2      2,272    874     38 %  497    2 of 2
+================ ======== ======= ===== ====== ======== =========
+
+The locate image has not been placed against this shell. Its run stops in
+nextpnr 0.11.1 before the first placement step with an uncaught
+``dict::at()``. In the locate netlist the packer pairs ``$PACKER_GND`` with
+a flip-flop of the result crossing in engine1 instead of a shell flip-flop,
+so the freeze binds the root of a LUT and flip-flop pair and leaves its
+child free, which the heap placer cannot seed. Binding only whole packed
+clusters lets the heap placer run and leaves the classify binding
+unchanged, but 17 frozen cells then lie outside their region in the
+locate netlist (among them engine flip-flops that the floorplan rules move
+into a side strip, whose ``_N`` names Yosys numbers differently in the two
+images), and six bound pairs sit in different slices. So the freeze must
+first be made independent of the packer's pairing and of those numbered
+names. That work is open.
+
+The earlier work on commit d3c704c:
 
 * On the single synthesis of commit d3c704c, 9,153 of 20,443 classify shell
   cells differ between the images. Three units take HEAD_KIND as a
@@ -595,10 +639,13 @@ other register on that edge, has no row and fails.
 Status
 ======
 
-The pin plan passes ``make pins-check``. The flow has been run from
-synthesis to a packed bitstream, with the LPF, the PLL sites and the
-regions above, on a stand-in top level that has the real ports and a small
-block of logic in place of every unit. The stand-in is not part of the
+The pin plan passes ``make pins-check``. The release run (``make pnr`` on
+commit 1cef99f) took the whole classify design from synthesis to a packed
+bitstream with the LPF, the PLL sites, the regions and the frozen shell
+above. It met every clock, placed no cell outside its region and used 12
+primary clocks. Before the units were written, the flow was run the same
+way on a stand-in top level that has the real ports and a small block of
+logic in place of every unit. The stand-in is not part of the
 repository. It met every clock on all four seeds, placed no cell outside
 its region, used 12 primary clocks with clk_ref on its own DCCA, and gave
 the same region table in both images. The same runs saw each check fail

@@ -590,9 +590,11 @@ Flow checks
      - 12 global nets of 16, with clk_ref on a primary clock to PLL B.
      - R11
    * - cdc_routed_check
-     - ``flow/check_cdc.py`` on the routed report of ``make pnr`` and the
-       crossing list.
-     - Every crossing is listed, synchronized and within its routed bound.
+     - ``flow/check_cdc.py`` on the routed SDF and netlist of every run and
+       the crossing list.
+     - Every register input timed from another clock falls under one row
+       and within its bound, and the worst arrival of each pair of clock
+       events agrees with nextpnr's critical path within 0.05 ns.
      - clock crossings
    * - cdc_hram_phase_check
      - The routed clk_hram to clk_hram_90 paths in both directions, and a

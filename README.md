@@ -52,7 +52,7 @@ listed there, or on a listed one that now passes.
 | Command | What it does |
 |---|---|
 | `make ci` | everything CI runs |
-| `make -k -j3 full` | every release figure, outside CI: the full-size and two-second simulations, the locate image at the top level, the HyperRAM eye sweep, place and route on four seeds with the shell and I/O checks, the simulation sign-off checks and the scheduler sweep |
+| `make -k -j3 full` | every release figure, outside CI: the full-size and two-second simulations, the locate image at the top level, the HyperRAM eye sweep, the strict place and route with its bitstream and four seeds with the shell, crossing and I/O checks, the locate image on the frozen shell (which fails, Known issues), the simulation sign-off checks and the scheduler sweep |
 | `make synth`, `make pack-check` | synthesis (shell and core apart, then joined), and packing for the device |
 | `make pnr`, `make pnr-seeds` | place and route with the floorplan on the committed seed, and on it and three others |
 | `make boundary-check`, `make sync-check`, `make shell-netlist` | the netlist checks of region boundaries, clock crossings and the shell of both images |
@@ -69,133 +69,134 @@ listed there, or on a listed one that now passes.
 
 ## Status
 
-Release 1.0 is not declared: the routed crossing check still fails on one
-pair of clocks, and the HyperRAM budgets are negative under an assumed
-duty-cycle error (Known issues). The RTL has not changed since commit 5208589; later
-commits changed the floorplan (place and route ran on commit a45664a), the
-flow scripts, three bench checks and the documents.
-Each figure names the run record or command that gave it.
+Release 1.0 is tagged `v1.0`. Its RTL is that of commit 074acaf and its
+benches are those of commit edb463a. The place-and-route figures come from
+commit 1cef99f, and the commits after it change only documents and run
+records. The simulation figures come from 074acaf and edb463a, as each
+item says. Each figure names the run record or command that gave it.
 
 ### Met
 
-- The whole classify design is built and integrated, with the HyperRAM read
+- The whole classify design is built and integrated: the HyperRAM read
   capture on both edges of clk_hram and clk_hram_90, every net between
-  floorplan regions registered at both ends but ten (Known issues), an
-  engine that answers load-bus writes during its reset, a loader that
-  refuses overlapping rings, tail work over the bound and a wrong locate
-  pitch, and a clock monitor that accepts PCLKs of 5.11 to 27 MHz.
-- CI (`.ci/run` on a clean clone with an empty HOME, commit 02e3906)
-  passes in 14 min 38 s, the simulation and flow lanes side by side: 560
-  checks passed, and the one that failed is the listed boundary check.
-- The two-second run of the classify image at full size passes on the
-  RTL of 7a27046: 2.23 s of six-stream traffic after the image loads, 372
-  frames (62 a sensor) with every row and record matching the model under
-  drift of -2 to +2 %, a stopped and rejoined sensor (flagged after 107 us),
+  floorplan regions registered at both ends, an engine that answers
+  load-bus writes during its reset, a loader that refuses overlapping
+  rings, tail work over the bound, a wrong locate pitch and out-of-range
+  weights, shifts and head biases, a pre-roll prefetch that shows only the
+  units of reads that ended in full, and a clock monitor that accepts PCLKs
+  of 5.11 to 27 MHz.
+- Place and route of the classify image with the committed shell placement,
+  from an empty build folder on commit 1cef99f, meets every clock, setup and
+  hold, and every crossing bound on the strict run, which packed its
+  bitstream, and on all four seeds. On the strict run (seed 1): clk_core
+  98.55 MHz (target 90), clk_hram 109.82 (100), clk_ctrl 89.40 (50),
+  qspi_sclk 157.58 (50) and the PCLKs 86.72 or more (27.54), least hold
+  margin 0.107 ns after 0.30 ns of assumed skew, 12 of 16 global clocks, 0
+  of 25,874 shell cells away from their frozen BEL. On seeds 2 to 4 clk_core
+  reaches 97.57 to 102.69 MHz and clk_hram 114.12 to 117.32 (run record:
+  Place and route of the classify image, release run F, with its placement
+  picture).
+- The shell placement was frozen from seed 1 of run E (commit 074acaf,
+  shell placed freely), on which every clock and every crossing bound was
+  met on all four seeds (same record).
+- The routed crossing check bounds every register input timed from
+  another clock, from the routed SDF, and agrees with nextpnr's worst path
+  of every pair of clock events within 0.05 ns. On the strict run the
+  clk_ctrl to clk_core data crossings reach 4.350 ns against 11.1 ns, where
+  run D failed at 12.68 ns on a reset path.
+- The netlist checks: no net crosses a region boundary unregistered
+  (`make boundary-check`, 0 findings, was 10), no clock crossing lacks its
+  synchronizer (`make sync-check`, 0 findings), both images synthesize the
+  shell identically (`make shell-netlist`), and the routed spread of every
+  HyperRAM pin's four capture paths is at most 0.435 ns against 0.7 ns
+  (strict run).
+- CI (`.ci/run` on a clean clone with an empty HOME) passes in 11 min 21 s
+  on commit 2bd7adb, the simulation and flow lanes side by side: 595 checks
+  passed and none failed, with no known miss listed.
+- The two-second run of the classify image at full size passes on commit
+  074acaf: 2.23 s of six-stream traffic after the image loads, 372 frames
+  (62 a sensor) with every row and record matching the model under drift
+  of -2 to +2 %, a stopped and rejoined sensor (flagged after 119 us),
   HyperRAM read pauses and host reads at 20 MB/s; no frame over 4 ms, worst
   1.108 ms to the result log and 0.951 ms to WAKE_N, lane use 99.30 % (run
   record: Two-second run of the classify image).
 - HyperRAM eye sweep: training finishes and four frames read back, also
   after a drift of 0.5 ns either way, at all 153 eye positions (tCKD 1, 4
   and 7 ns, board delay 2.0 to 7.0 ns in 0.1 ns steps), where the old
-  capture failed 43 (run record: HyperRAM eye sweep).
+  capture failed 43 (run record: HyperRAM eye sweep, on the capture RTL
+  that the release keeps). A read that ends short shows none of its units
+  to the host (`hram_prefetch_short_read`, which fails on the RTL before
+  074acaf).
 - The locate image runs at the top level: the `test_locate` case matches
   the model row for row and record for record, and a wrong cell pitch is
-  refused (`make -C tb top-locate`).
-- The locate image fits the core regions. On commit 81e0c11 it takes
-  40,999 LUT4 equivalents (LUT4 plus two per CCU2C), 165 EBR and 114
-  MULT18 against the requirements' estimate of 48,000, 152 and 108, and
-  the floorplan's need check puts its engine bands at 64 to 65 % of their
-  LUTs (`IMAGE=locate make region-need`). The classify image takes 42,331,
-  165 and 114. Both images synthesize the shell identically
-  (`make shell-netlist`); the only pins that differ are tied to the
-  constant image kind.
-- The netlist checks: no clock crossing lacks its synchronizer
-  (`make sync-check`, 0 findings), and the routed spread of every HyperRAM
-  pin's four capture paths is at most 0.525 ns against 0.7 ns (seed 1 of the
-  final place and route).
+  refused (`make -C tb top-locate`). It fits the core regions: on commit
+  1cef99f it takes 41,051 LUT4 equivalents (LUT4 plus two per CCU2C), 165
+  EBR and 114 MULT18 against the requirements' estimate of 48,000, 152 and
+  108, and the floorplan's need check puts its engine bands at 64 to 65 %
+  of their LUTs (the need report of `IMAGE=locate make pnr`). The classify
+  image takes 42,377 LUT4 equivalents, 165 EBR and 114 MULT18.
 - Scheduler model with the engine's measured cycles: worst latency 1.184 ms
   (classify) and 1.636 ms (locate), no overflow or deadlock, a stopped
   stream never delays its partner (run record: Row scheduler sweep).
-- Simulation sign-off: line coverage 97.9 % (3,364 of 3,437 lines, target
-  90 %) with all 68 tests passing (commit 65fe57d); the netlist smoke test
-  (30 records and 480 rows match on the synthesized netlist) and the
+- Simulation sign-off on commit edb463a: line coverage 98.1 % (3,396 of
+  3,463 lines, target 90 %) with all 71 tests passing, the netlist smoke
+  test (30 records and 480 rows match on the synthesized netlist) and the
   four-state run (22 control signals known from 0.12 us, no X or Z in
-  532,569 samples) on commit 81e0c11, whose RTL is the same (run record:
-  Simulation sign-off checks).
-- Place and route of the classify image with the floorplan regions, from
-  an empty build folder on commit a45664a, meets every clock, setup and
-  hold, on the committed seed and on all three others. On seed 1: clk_core
-  108.14 MHz (target 90), clk_hram 124.91 (100), clk_ctrl 89.07 (50),
-  qspi_sclk 141.48 (50) and the PCLKs 87.59 or more (27.54), least hold
-  margin 0.107 ns after 0.30 ns of assumed skew, 12 of 16 global clocks.
-  Its shell placement is committed as `constraints/shell_placement.tsv`
-  (run record: Place and route of the classify image, with its placement
-  picture).
-- Interface budgets take their FPGA figures from the routed run and the
+  532,569 samples) (run record: Simulation sign-off checks).
+- Interface budgets take their FPGA figures from the strict run and the
   speed-grade database: sensor setup 9.49 ns and hold 13.15 ns, QSPI output
-  5.45 ns and input 2.21 ns (specification, Interface timing).
+  5.92 ns and input 1.37 ns (specification, Interface timing).
+- Every domain's reset is tested alone in mid-traffic with an access in the
+  first cycle after it at every port it serves (test plan), and
+  top_pclk_reset_alone and top_ctrl_reset_wake reach their triggers on
+  seeds 1 to 8.
 
 ### Known issues
 
 Missed targets, failing tests, unbuilt parts and known weaknesses:
 
-1. `make pnr` (the strict run with its bitstream) was not run on the final
-   floorplan, so no bitstream of it was packed; the four seeds of
-   `make pnr-seeds` give the figures.
-2. The routed crossing check fails on the pair clk_ctrl to clk_core (12.39
-   to 13.01 ns against 11.1 ns on the four seeds of the final run). The path is the asynchronous
-   assertion of a sensor's `pclk_reset` into the capture unit's core-side
-   clear synchronizer, through a top-level OR gate that the floorplan
-   leaves near the host. The check takes one worst path per pair of
-   clocks, so this reset path hides the pair's data crossings. Placing the
-   OR with the clock monitor, or bounding crossings by endpoint, would fix
-   it (run record: Place and route of the classify image).
-3. With the duty-cycle rows that the HyperRAM budgets now carry (45 to 55 %,
+1. With the duty-cycle rows that the HyperRAM budgets carry (45 to 55 %,
    *assumed*, because no ECP5 figure was found), the write setup margin of
-   a falling CK edge is -0.004 ns and the read margin is negative, so the
+   a falling CK edge is -0.004 ns and the read margin -0.94 ns, so the
    HyperRAM interface is not shown to close at 100 MHz (review row H2,
    specification, Interface timing, HyperRAM). A capture on rising edges of
-   four PLL phases would remove the read terms; it is not built.
-4. The crossing rows of the clk_hram pair name no launch edge for
-   clk_hram_90 to clk_hram and leave rising clk_hram into clk_hram_90
-   unbounded, so the routed check would pass a 3.0 ns route on a 2.5 ns path
-   (review row H4).
-5. The region-boundary check finds 10 nets that still cross a region
-   boundary into logic: the clk_core and clk_ctrl resets used in the result
-   crossing's logic, the heads' `load_taken` into the loader, and the
-   loader's clk_core halves that the CORE_SIDE rule splits between engine1
-   and bottom_left. CI lists the check as a known miss.
-6. In the cycle in which a clk_ctrl reset drops the configuration, the
-   capture unit judges the line against the 640-pixel default and sets the
-   frame-size error bit. The fix (judge the window only while the
-   configuration is on) is worked out but not applied, so that the RTL stays
-   the one that was placed and routed (run record: Simulation sign-off
-   checks).
-7. On seed 4, top_pclk_reset_alone never finds its trigger (a long task of
-   sensor 1 with one of sensor 4 next) and top_ctrl_reset_wake never lands
-   a record in its three-cycle window; CI runs seed 1.
-8. The HyperRAM prefetch shows each unit as soon as it is stored, so the
-   units of a read that later ends with an error can reach the host before
-   the unit retrains, and drift that moves DQ but not RWDS is not detected.
-9. Review rows D2, D5 and D7 are fixed, but their tests do not reach the
-    whole race: D2's also passes on the RTL before its fix, D5's reaches
-    only the order in which the wake and the release cross in separate
-    transfers, and D7's needs a routing delay that zero-delay simulation
-    lacks.
-10. The loader checks ring overlap, the tail bound and the locate cell
-    pitch, but not the value ranges of the image (weights, n, head biases),
-    and the model's image builder does not check ring overlap.
-11. The locate image is simulated at the top level (one short case) and fits
-    its regions, but it has not been placed and routed, so the frozen shell
-    placement has not been applied to a run of it.  The motion
-    gate is not built.
-12. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
-    delay, so the interface budgets take those from the speed-grade
-    database or keep them assumed, and hold is judged with an assumed
-    0.30 ns of clock skew. Setup is nextpnr's, without skew.
-13. Both images take 165 EBR and 114 MULT18 against the requirements'
-    estimate of 152 and 108 (the engine's third parameter EBR and its two
-    requantizers), and the loader takes about 1,970 LUTs against 1,800.
-14. The two-second run cannot resume from a checkpoint, because Verilator
-    5.046 refuses `--savable` with `--timing`, and its lane-use figure counts
-    the cycles in which a task runs, so gaps between tasks do not lower it.
+   four PLL B phases would remove the two capture terms but still leave
+   -0.19 ns, because the CK term remains. It is not built.
+2. The locate image has not been placed and routed. Against the frozen
+   shell nextpnr stops with an uncaught `dict::at()`, because the packer
+   pairs `$PACKER_GND` with a core flip-flop in the locate netlist, so the
+   freeze binds half of a LUT and flip-flop pair. Binding whole clusters
+   avoids the crash but still leaves 17 frozen cells outside their region
+   in the locate netlist, among them engine flip-flops whose numbered names
+   differ between the images (run record: Place and route of the classify
+   image). The motion gate is not built.
+3. The frozen shell cost the core margin: on the strict run clk_core keeps
+   9.5 % and clk_hram 9.8 % over target, on paths through engine 0's
+   requantizer multiplier, placed 42 columns from its registers, and
+   through the drain engine's next-state logic. Neither path is fixed, so
+   the locate image and the motion gate may not close at these clocks.
+4. Drift that moves DQ but not RWDS is not detected, so the capture does not
+   retrain for it.
+5. Review rows D2, D5 and D7 are fixed, but their tests do not reach the
+   whole race: the restart-during-fill half of D2's test also passes on
+   the RTL before its fix (the reset half fails there), D5's reaches only
+   the order in which the wake and the release cross in separate
+   transfers, and D7's needs a routing delay that zero-delay simulation
+   lacks.
+6. The result crossing has no unit bench, and no test places a record
+   exactly in the first clk_ctrl cycle after a clk_ctrl reset or in the
+   cycle in which one asserts. top_freeze_frames renumbers sensor 2 after
+   its reset, as top_pclk_reset_alone did before its fix, so it can fail if
+   that reset ever spans a VSYNC.
+7. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
+   delay, so the interface budgets take those from the speed-grade
+   database or keep them assumed, and hold is judged with an assumed
+   0.30 ns of clock skew. Setup is nextpnr's, without skew. The reset
+   assertions from clk_ctrl into the PCLK and clk_core reset synchronizers
+   are reported but not bounded.
+8. Both images take 165 EBR and 114 MULT18 against the requirements'
+   estimate of 152 and 108 (the engine's third parameter EBR and its two
+   requantizers), and bottom_left, which holds the loader, uses 2,285 of
+   its 2,600 LUTs (88 %).
+9. The two-second run cannot resume from a checkpoint, because Verilator
+   5.046 refuses `--savable` with `--timing`.

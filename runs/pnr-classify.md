@@ -26,9 +26,9 @@ We repeated it on commit 9c9563e (`make -j4 OUT=build/base pnr-seeds`):
 The worst clk_core path ran from `u_loader.image_valid` across two regions
 into the engine's scheduler (3.7 ns of routing), and the worst clk_hram
 paths from the drain engine through `queue_pop` into a queue below EBR row
-82 (4.6 to 5.1 ns of routing). Both are registered at each end now, as is
-every other net that the boundary check finds between regions except the
-ten listed in the README.
+82 (4.6 to 5.1 ns of routing). Both are registered at each end now, and from
+commit 5edddc8 on the boundary check finds no net between regions that is
+not registered at both ends.
 
 ## Release runs
 
@@ -37,80 +37,91 @@ ten listed in the README.
 | A | 7a27046 | new RTL, new floorplan rules | seeds 1, 2 and 4 stop in strict legalisation on flip-flops crowded into the top strip's side block by a rule that moved registers read only there |
 | B | eae6beb | that rule removed, no per-cell legalisation limit | all four seeds legalise; nextpnr estimates clk_hram at 46.9 to 48.0 MHz after placement, so the runs were stopped |
 | C | 81e0c11 | top strips keep their fed and larger unfed sets | seeds 1 and 3 routed: clk_hram 84.18 and 84.73 MHz (target 100), clk_core 106.86 and 105.14, clk_ctrl 92.28 and 89.61 |
-| D | a45664a | clk_hram reset synchronizer placed with the HyperRAM unit | every clock met, setup and hold, on all four seeds |
+| D | a45664a | clk_hram reset synchronizer placed with the HyperRAM unit | every clock met on all four seeds, but the crossing check fails on clk_ctrl to clk_core (12.39 to 13.01 ns against 11.1) |
+| E | 074acaf | every region boundary registered, capture clear from its own PCLK synchronizer, prefetch and loader changes, shell placed freely | every clock and every crossing bound met on all four seeds; seed 1 frozen as the shell placement |
+| F | 1cef99f | frozen shell of run E applied, strict run with bitstream | every clock and every crossing bound met on the strict run and all four seeds, 0 shell cells moved |
 
-In run C clk_hram missed on one path only. The release of the clk_hram
-reset leaves `u_clocks.u_hram_reset`, which the floorplan had put in the
-top strip's block at the right side strip, and reaches the reset of the
-falling-edge CK enable at the left end of the device:
+In run C clk_hram missed on one path only, the release of the clk_hram
+reset from `u_clocks.u_hram_reset`, which the floorplan had put at the
+right side strip, into the falling-edge CK enable at the left end of the
+device (4.56 ns of routing). Run D placed the synchronizer in the HyperRAM
+region. In run D the crossing check's one worst path per pair of clocks
+was the asynchronous assertion of a sensor's `pclk_reset`, from the clock
+monitor (12,68) through a top-level OR placed at (73,9) to the capture
+unit's core-side clear synchronizer (7,79), which hid the data crossings
+of the pair. Commit 5edddc8 takes that clear from the capture unit's own
+PCLK reset synchronizer and makes the crossing check bound every register
+input on its own, from the routed SDF.
 
-```
-Info: Critical path report for clock '$glbnet$clk_hram' (posedge -> negedge):
-Info:   clk-to-q  0.40  0.40 Source u_clocks.u_hram_reset.rst_n_TRELLIS_FF_Q.Q
-Info:    routing  4.56  4.96 Net rst_hram_n (114,13) -> (14,6)
-Info:      logic  0.18  5.14 Source u_hram.u_phy.rst_n_LUT4_D.F
-Info:    routing  0.51  5.65 Net u_hram.u_phy.rst_n_LUT4_D_Z (14,6) -> (13,2)
-Info:      setup  0.29  5.94 Source u_hram.u_phy.ck_enable_fall_TRELLIS_FF_Q.LSR
-```
+## Run E
 
-Every other clk_hram endpoint kept 1.74 ns of slack or more (drain
-eligibility and the stream table's write data). Run D places the
-synchronizer in the HyperRAM region. In run C a seed took about 60
-minutes: 15 to 19 minutes in the heap placer, 7 in annealing and 34 to 36
-in router1, which is slower than before because the router still had
-20,000 to 90,000 overused wires after 25 minutes.
-
-## Final run
-
-Run D, `make -k -j4 THREADS=3 pnr-seeds` on a checkout of commit a45664a
-with an empty build folder. The summaries were written again with the
-`flow/report.py` of commit 0cf36c6, whose only change is that it also
-judges hold on paths between the two edges of one clock (clk_hram_90 had
-no figure before).
+`make -k -j4 THREADS=3 FROZEN_SHELL= pnr-seeds` on a checkout of commit
+074acaf with an empty build folder, four seeds side by side beside two
+simulations.
 
 | Seed | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | Crossings |
 |---|---|---|---|---|---|---|---|
-| 1 (committed) | 108.14 | 124.91 | 89.07 | 141.48 | 87.59 | 0.107 (0.177 on clk_hram_90) | clk_ctrl to clk_core 12.68 ns over 11.1 |
-| 2 | 106.87 | 120.55 | 85.79 | 168.18 | 87.50 | 0.107 (0.166) | 12.39 ns over 11.1 |
-| 3 | 105.85 | 116.13 | 88.67 | 152.84 | 84.25 | 0.107 | 12.58 ns over 11.1 |
-| 4 | 102.98 | 114.76 | 90.98 | 153.56 | 85.43 | 0.107 (0.166) | 13.01 ns over 11.1 |
+| 1 | 103.91 | 115.41 | 91.59 | 158.25 | 86.86 | 0.107 | all within bound |
+| 2 | 105.57 | 123.67 | 91.68 | 145.24 | 88.40 | 0.107 | all within bound |
+| 3 | 104.23 | 120.12 | 88.10 | 155.35 | 86.88 | 0.107 | all within bound |
+| 4 | 105.46 | 121.80 | 89.74 | 143.33 | 87.16 | 0.027 (an EBR address of engine 0) | all within bound |
+
+Each seed took 1,400 to 2,550 s in the heap placer and 1,570 to 2,150 s in
+router1. The shell placement of seed 1 is committed as
+`constraints/shell_placement.tsv` (commit 1cef99f, 25,874 cells).
+
+## Release run F
+
+`make -k -j5 pnr pnr-seeds` on a checkout of commit 1cef99f whose build
+folder was empty, with the committed shell placement applied to every run.
+The strict run (`make pnr`) packed its bitstream. It is seed 1, and
+`pnr-seeds/seed1` gave the same checksum.
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | Crossings | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|
+| `make pnr`, seed 1 (committed) | 98.55 | 109.82 | 89.40 | 157.58 | 86.72 | 0.107 (0.310 on clk_hram_90) | all within bound | 0 of 25,874 |
+| seed 1 | 98.55 | 109.82 | 89.40 | 157.58 | 86.72 | 0.107 (0.310) | all within bound | 0 |
+| seed 2 | 102.69 | 117.32 | 88.87 | 163.03 | 87.47 | 0.027 (an EBR address of engine 0) | all within bound | 0 |
+| seed 3 | 97.57 | 114.12 | 90.07 | 163.27 | 87.44 | 0.107 (0.310) | all within bound | 0 |
+| seed 4 | 98.40 | 115.98 | 86.95 | 162.58 | 86.69 | 0.107 (0.310) | all within bound | 0 |
+
+`flow/report.py seeds` reports the committed seed and all three others as
+met. The heap placer took 149 to 178 s on each seed and router1 3,032 to
+4,987 s, with five runs and two simulations side by side.
 
 Fmax is in MHz against targets of 90 (clk_core), 100 (clk_hram), 50
 (clk_ctrl and qspi_sclk) and 27.54 (PCLK); clk_hram_90 reached 530 MHz.
-The least setup slack on seed 1 was 1.864 ns (clk_core), 1.994 ns
-(clk_hram) and 8.773 ns (clk_ctrl). Every seed used 12 of 16 global clocks
-and placed no cell outside its region. Seed 1 took 1,190 s in the heap
-placer, 528 s in annealing and 3,619 s in router1, and seeds 2 to 4 took
-1,886 to 3,447 s to route, with four runs side by side.
 
 ```
-clk_core          90.00    108.14     1.864     met
-clk_ctrl          50.00     89.07     8.773     met
-clk_hram         100.00    124.91     1.994     met
-clk_hram_90      100.00    532.48     8.122     met
-qspi_sclk         50.00    141.48    12.932     met
+clk_core          90.00     98.55     0.964     met
+clk_ctrl          50.00     89.40     8.814     met
+clk_hram         100.00    109.82     0.894     met
+clk_hram_90      100.00    530.22     8.114     met
+qspi_sclk         50.00    157.58    13.654     met
 ```
 
-`flow/report.py seeds` still reports every seed as failed, because the
-routed crossing check fails on each (below). With the crossing check
-aside, the committed seed and all three others meet every clock.
+With the shell bound, HeAP took 173 s against 1,400 s or more for a free
+shell, annealing 190 s and router1 3,003 s. Every run used 12 of 16 primary
+clocks and placed no cell outside its region, and the region table equals
+the one that the locate netlist gets (`regions.json`).
 
-| Region | LUT sites | LUTs | Use | FFs | EBR | MULT18 |
-|---|---|---|---|---|---|---|
-| engine0 | 17,424 | 11,338 | 65 % | 8,602 | 47 of 48 | 38 of 52 |
-| engine1 | 17,424 | 11,763 | 68 % | 9,342 | 47 of 48 | 38 of 52 |
-| engine2 | 17,424 | 11,431 | 66 % | 8,605 | 47 of 48 | 38 of 52 |
-| top_left | 4,248 | 2,909 | 68 % | 2,447 | | |
-| top_left block in the left side strip | 1,440 | 531 | 37 % | 867 | | |
-| top_right | 3,328 | 1,686 | 51 % | 2,007 | | |
-| bottom_left | 2,600 | 2,279 | 88 % | 997 | 0 of 15 | |
-| hram_memory | 5,856 | 1,273 | 22 % | 1,612 | 8 of 15 | |
-| side strips | 1,216 to 2,272 | 872 | 38 to 72 % | 497 | 2 of 2 | |
+The frozen shell costs the core some freedom: clk_core fell from 103.91 to
+98.55 MHz and clk_hram from 115.41 to 109.82 MHz against seed 1 of run E.
+The limiting paths are:
 
-The shell placement of seed 1 is committed as `constraints/shell_placement.tsv`
-(25,794 cells, `make shell-freeze SHELL_RUN=build/pnr-seeds/seed1`). The
-check of a run against it passes on seed 1 and fails on seed 2, where
-25,377 cells sit elsewhere.
+```
+clk_core, 0.964 ns slack: 3.46 ns logic, 6.69 ns routing
+  u_engine0.u_requant0.mult_in (67,11) -> low_in_MULT18X18D (109,10) -> low_product (74,11)
+clk_hram, 0.894 ns slack: the drain engine's visit and state logic
+  u_hram.u_drain.last_visit (59,7) -> LUT, LUT, carry chain -> u_hram.u_drain.state
+```
+
+The requantizer's multiplier of engine 0 was placed 42 columns from its
+registers, and the drain engine's next-state logic runs through two LUTs
+and a carry chain. Pinning each engine's requantizer multipliers to DSP
+sites beside their registers, and registering the drain's visit compare,
+would remove both, but neither is built, so the margins for the locate
+image and the motion gate are 9.5 % (clk_core) and 9.8 % (clk_hram).
 
 ## How hold is judged
 
@@ -131,27 +142,56 @@ because nextpnr prints no such line.
 
 ## Crossings and I/O
 
-The routed crossing check passed every listed crossing of runs C and D but one:
-the pair clk_ctrl to clk_core reported 12.73 ns against 11.1 ns. That worst
-path is not a data crossing. It is the asynchronous assertion of a
-sensor's `pclk_reset`, from the clock monitor (12,68) through the
-top-level OR with the host's sensor reset, which the floorplan left at
-(73,9), down to the capture unit's core-side clear synchronizer (7,79). The
-check takes one worst path per pair of clocks, so this reset path hides
-the data crossings of the pair; it is listed in the README.
+`flow/check_cdc.py` walks the routed SDF from every register and takes
+the worst and least arrival at every register input timed from another
+clock. Every input must fall under one row of `flow/crossings.tsv`, and
+the worst arrival of each pair of clock events agrees with nextpnr's own
+critical path within 0.05 ns. On the strict run of F:
 
-On seed 1 of run D each HyperRAM pin's four capture paths from its DELAYF
-differed by 0.242 to 0.525 ns against the read budget's 0.7 ns (`io.txt`),
-because each pin's capture flip-flops sit in a block of 2 by 2 tiles at its
-pad (0.245 to 0.399 ns in run C). The routed I/O delays that the interface
-budgets use come from the same file. The crossing check of run D gives
-12.39 to 13.01 ns for the clk_ctrl to clk_core pair, for the reason above.
+```
+  14 clk_ctrl           clk_core              58   4.350  11.100  ok    quasi-static registers, load bus toggle per write, result handshake acknowledge
+  15 clk_ctrl           clk_core               2   2.894     n/a  --    sensor and soft resets, asserted asynchronously into reset synchronizers
+  23 negedge clk_hram   posedge clk_hram_90     2   1.386   7.500  ok    CK enable into the CK output register (synchronous)
+  24 posedge clk_hram_90 posedge clk_hram      18   2.000   7.500  ok    read samples of capture phases 1 and 3 (synchronous)
+```
+
+The clk_ctrl to clk_core data crossings reach 4.350 to 4.846 ns on the
+five runs of F, against 12.39 to 13.01 ns for the reset path that failed
+run D. The largest difference from nextpnr was 0.021 ns (pads to
+qspi_sclk, seed 4 of F), within the check's 0.05 ns.
+
+The routed I/O delays that the interface budgets use come from `io.txt` of
+the strict run. Each HyperRAM pin's four capture paths from its DELAYF
+differ by 0.197 to 0.435 ns against the read budget's 0.7 ns.
+
+## Locate image on the frozen shell
+
+`make IMAGE=locate pnr` on the same checkout stopped in nextpnr right
+after the frozen cells were bound:
+
+```
+shell freeze: 25874 cells bound to their BELs from constraints/shell_placement.tsv
+Info: Placed 26065 cells based on constraints.
+terminate called after throwing an instance of 'std::out_of_range'
+  what():  dict::at()
+```
+
+A diagnosis with a copy of `regions.py` found the cause. In the locate
+netlist the packer pairs `$PACKER_GND` with a flip-flop of the result
+crossing in engine1 (in the classify netlist, with a shell flip-flop of a
+pre-roll queue), so the freeze binds the root of a LUT and flip-flop pair
+and leaves its child free, and the heap placer never gives the child a
+location. Binding whole packed clusters only let the heap placer run nine
+iterations on the locate netlist and left the classify binding the same
+on all 87,887 cells. The locate netlist still puts 17 frozen cells outside
+their region, among them twelve engine flip-flops whose `_N` names Yosys
+numbers differently in the two images, and six bound pairs in different
+slices, so it was not routed. The freeze has to be made independent of
+the packer's pairing and of those names first.
 
 ## Unchecked and open
 
-- `make pnr` (the strict run with a bitstream) was not run separately,
-  so no bitstream was packed from run D; the committed seed is seed 1 of
-  `make pnr-seeds`, whose summary and crossing check are the ones quoted.
-- The frozen shell placement has not yet been applied to a run: the locate
-  image was not placed, and no classify run has bound to it.
-- Setup is nextpnr's figure, without clock skew.
+- The locate image is not placed (above).
+- Setup is nextpnr's figure, without clock skew, and hold takes an assumed
+  0.30 ns of skew.
+- The clk_core and clk_hram paths above are not fixed.

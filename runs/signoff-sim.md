@@ -1,15 +1,15 @@
 # Simulation sign-off checks
 
 The three simulation checks of a release are the targets of
-`signoff/Makefile`, and each exits non-zero on failure. We ran them with
-`make -k -C signoff all` on a checkout of commit 81e0c11. Its RTL is the RTL
-of every later commit up to the one that the README names, and its benches
-differ from the later ones only by the three check fixes listed under
-Coverage.
+`signoff/Makefile`, and each exits non-zero on failure. The release figures
+come from `make -k -C signoff all` on a checkout of commit edb463a, whose
+RTL and benches are those of the release commit (the commits after it
+change only the shell placement, documents and run records). It took
+58 min beside place-and-route runs.
 
-| Target | Result | Figure |
+| Target | Result on edb463a | Figure |
 |---|---|---|
-| `make -C signoff coverage` | fails on 81e0c11 (three tests), passes on 65fe57d | 3,364 of 3,437 lines, 97.9 % (target 90 %) |
+| `make -C signoff coverage` | passes, all 71 tests pass | 3,396 of 3,463 lines, 98.1 % (target 90 %) |
 | `make -C signoff netlist-smoke` | passes | 480 rows and 30 records match, as on the RTL |
 | `make -C signoff four-state` | passes | 22 signals, 532,569 samples, no X or Z |
 
@@ -17,15 +17,25 @@ Coverage.
 
 The benches are built a second time with `verilator --coverage-line` into
 the sign-off folder, and `signoff/coverage.py` runs the CI list of engine,
-unit, smoke and directed tests and the HyperRAM and I2C unit lists, 68
+unit, smoke and directed tests and the HyperRAM and I2C unit lists, 71
 tests, and merges their coverage files. A test counts only with exit code
-0, `TEST PASSED` and no `ERROR` line. The coverage run before commit 963c742
-made only four of the cases, and most top-level tests failed for want of
-theirs; `make -C tb cases` now makes every case CI reads.
-
-65 tests passed and three failed. The coverage build draws another
+0, `TEST PASSED` and no `ERROR` line. The coverage build draws another
 scenario from the same seed as the plain build, so it acts as a further
-seed, and each failure was traced to a check of the bench:
+seed.
+
+On commit 2bd7adb, 70 of the 71 tests passed. top_core_reset_during_record
+reached no reset between clk_ctrl taking a record and the acknowledge (0
+of 12 attempts). The bench took the record's arrival from the log, which
+stores it a few cycles after the crossing takes it and less than one
+clk_ctrl period before the acknowledge, while the reset lands on clk_ctrl
+edges. So that case was reached only when the reset fell on the log's
+edge. Commit edb463a times the take at the crossing itself. Seeds 1 to 6 of
+the plain build then reached every case (16, 14, 25 and 17 resets), and the
+coverage run passed.
+
+Earlier runs found three other bench faults (commit 0cf36c6) and the
+capture unit's frame-size fault, which commit 5edddc8 fixed and
+top_ctrl_reset_line_end now covers.
 
 | Test | Failure | Cause | Fix |
 |---|---|---|---|
@@ -33,24 +43,17 @@ seed, and each failure was traced to a check of the bench:
 | top_hram_reset_alone | 114 bytes of a pre-roll frame differ | the reads of six sensors took longer than four frames, so frame 13 had overwritten frame 9 | freeze all six streams before reading |
 | top_ctrl_reset_wake | no waking record in the window | each retry tested a run-wide dropped count, so every attempt after the first drop gave up at once | compare the count with its value before the attempt |
 
-With the three fixes (commit 0cf36c6) the coverage target was run again on
-a checkout of commit 65fe57d: all 68 tests passed, and the figure is the
-same, 3,364 of 3,437 lines (97.9 %). The same trace also
-found an RTL fault, listed in the README: in the cycle in which a clk_ctrl
-reset drops the configuration, the capture unit judges a line against the
-640-pixel default and sets the frame-size bit.
-
-Least covered files:
+Least covered files on edb463a:
 
 ```
-rtl/hram/aq_hram_train.sv 92.6 %: 282-283,314-317,327-330,335,345-346
 rtl/engine/aq_layer_table.sv 94.0 %: 157-158,164-165,188
 rtl/host/aq_head.sv 94.1 %: 71-74,76,264-270
 rtl/host/aq_host_regs.sv 95.6 %: 360-361,439,443,448-449,463,465-466
+rtl/hram/aq_hram_train.sv 96.0 %: 282-283,314-317,335
 ```
 
 Verilator counts only elaborated lines, so the locate branches of
-`aq_head` that the classify build leaves out are outside the 3,437 lines.
+`aq_head` that the classify build leaves out are outside the 3,463 lines.
 
 ## Netlist smoke test
 

@@ -28,15 +28,15 @@ the others. The bench copies the expected rows and records of frames 6 to
 
 ## Run
 
-Commit 7a27046 (its RTL and long-run bench are those of the later
-commits), one thread, `-O2`:
+Commit 074acaf, whose RTL and long-run bench are those of the release, one
+thread, `-O2`:
 
 ```
 AQ_BUILD=<folder> make -C tb top-long
 ```
 
 The run passed. It simulated 2,238 ms, of which 2,227 ms after the image
-loaded, in 14,655 s of wall time (155 us a second, beside place-and-route
+loaded, in 10,276 s of wall time (218 us a second, beside place-and-route
 runs). From its summary:
 
 ```
@@ -57,25 +57,31 @@ engine 0 frames_done 124 task_cycles 127968000 mac_cycles 127968000 lane_use_per
 engine 1 frames_done 124 task_cycles 127968000 mac_cycles 127968000 lane_use_percent 99.30 lanes_busy_percent 100.00
 engine 2 frames_done 124 task_cycles 127981824 mac_cycles 127981824 lane_use_percent 99.29 lanes_busy_percent 100.00
 lane_use_percent 99.30
-stop_sensor 2 stopped_ms 824.748 flagged_after_us 107.1 limit_us 66675.0 restarted_ms 958.098 rejoined_ms 958.809
+stop_sensor 2 stopped_ms 824.748 flagged_after_us 119.1 limit_us 66675.0 restarted_ms 958.098 rejoined_ms 958.808
 partner 5 worst_log_ms before 0.8866 (24 frames) stopped 0.7203 (5) after 0.9192 (33)
 freezes 61 releases 61 held_frames_compared 63 differ 0 held_bytes 19353600
-hram reads 349350 writes 1588624 refresh_hidden 483389 collisions 0 pauses 84642 longest_pause_ck 12 longest_cs_low_ns 2890
-host preroll_bytes_clocked 47317120 preroll_bytes_served 44529920 served_mb_s 20.00 log_bytes 1480428 transactions 56405
+hram reads 349441 writes 1588740 refresh_hidden 483437 collisions 0 pauses 85141 longest_pause_ck 12 longest_cs_low_ns 2890
+host preroll_bytes_clocked 47323648 preroll_bytes_served 44530688 served_mb_s 20.00 log_bytes 1480496 transactions 56412
 ```
 
 Every layer row, binned row, record and pre-roll write of the 372
 required frames (62 of each sensor) matched the model, and no frame missed
 the 4 ms deadline. The worst latency to the result log was 1.108 ms and
 to WAKE_N 0.951 ms, against the scheduler model's worst case of 1.184 ms.
-Sensor 2 was flagged lost 107 us after its clock stopped at 824.7 ms,
+Sensor 2 was flagged lost 119 us after its clock stopped at 824.7 ms,
 against 66.7 ms for two frame times, and rejoined at 958.8 ms at the first
 frame after its restart. Its partner, sensor 5, had a worst latency of
 0.720 ms while sensor 2 was stopped, against 0.887 ms before and 0.919 ms
 after. Lane use by the specification's measure was 99.30 %. The HyperRAM
-model paused reads 84,642 times, for up to 12 CK, and the host read 44.5 MB
+model paused reads 85,141 times, for up to 12 CK, and the host read 44.5 MB
 of pre-roll at 20.00 MB/s while 61 freezes and releases took place, with
 63 held frames read back unchanged.
+
+The same bench passed on the RTL of 7a27046 (14,655 s) and of 5edddc8
+(11,039 s, before the prefetch and loader changes), with the same rows,
+records, latencies and lane use. On 5edddc8 the stopped sensor was
+flagged after 107.1 us, and the HyperRAM and host counts differ slightly,
+because the prefetch now shows a read's units only when the read ends.
 
 ## Trial at reduced length
 
@@ -108,7 +114,7 @@ frames differ) and with a lane-use limit of 99.9 %, which 99.26 % misses.
 
 - The run cannot resume from a checkpoint: Verilator 5.046 refuses
   `--savable` together with `--timing`. Four threads ran slower than one.
-- Lane use is counted over the cycles in which the issuer runs a task, so
-  gaps between tasks do not lower it.
+- Lane use is counted, as the specification measures it, over the cycles
+  in which the issuer runs a task, so gaps between tasks do not lower it.
 - The scheduler model's worst case (1.184 ms) comes from the two streams of
   one engine ending a frame together, which this run reaches only by drift.

@@ -110,9 +110,10 @@ item says. Each figure names the run record or command that gave it.
   shell identically (`make shell-netlist`), and the routed spread of every
   HyperRAM pin's four capture paths is at most 0.435 ns against 0.7 ns
   (strict run).
-- CI (`.ci/run` on a clean clone with an empty HOME) passes in 11 min 21 s
-  on commit 2bd7adb, the simulation and flow lanes side by side: 595 checks
-  passed and none failed, with no known miss listed.
+- CI (`.ci/run` on a clean clone with an empty HOME) passes in 11 min 20 s
+  on commit c95036e, whose files differ from the release only in this
+  README and the eye-sweep record, the simulation and flow lanes side by
+  side: 595 checks passed and none failed, with no known miss listed.
 - The two-second run of the classify image at full size passes on commit
   074acaf: 2.23 s of six-stream traffic after the image loads, 372 frames
   (62 a sensor) with every row and record matching the model under drift
@@ -123,8 +124,8 @@ item says. Each figure names the run record or command that gave it.
 - HyperRAM eye sweep: training finishes and four frames read back, also
   after a drift of 0.5 ns either way, at all 153 eye positions (tCKD 1, 4
   and 7 ns, board delay 2.0 to 7.0 ns in 0.1 ns steps), where the old
-  capture failed 43 (run record: HyperRAM eye sweep, on the capture RTL
-  that the release keeps). A read that ends short shows none of its units
+  capture failed 43 (run record: HyperRAM eye sweep, commit c95036e, whose
+  RTL is the release RTL). A read that ends short shows none of its units
   to the host (`hram_prefetch_short_read`, which fails on the RTL before
   074acaf).
 - The locate image runs at the top level: the `test_locate` case matches

@@ -112,7 +112,7 @@ item says. Each figure names the run record or command that gave it.
   (strict run).
 - CI (`.ci/run` on a clean clone with an empty HOME) passes in 11 min 20 s
   on commit c95036e, whose files differ from the release only in this
-  README and the eye-sweep record, the simulation and flow lanes side by
+  README and two run records, the simulation and flow lanes side by
   side: 595 checks passed and none failed, with no known miss listed.
 - The two-second run of the classify image at full size passes on commit
   074acaf: 2.23 s of six-stream traffic after the image loads, 372 frames

@@ -91,6 +91,20 @@ met. The heap placer took 149 to 178 s on each seed and router1 3,032 to
 
 Fmax is in MHz against targets of 90 (clk_core), 100 (clk_hram), 50
 (clk_ctrl and qspi_sclk) and 27.54 (PCLK); clk_hram_90 reached 530 MHz.
+The least setup slack and hold margin of each clock, in ns, on every run
+of E and F (seed 1 of F is the strict run):
+
+| Clock | F strict | F seed 2 | F seed 3 | F seed 4 | E seed 1 | E seed 2 | E seed 3 | E seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 0.964 / 0.107 | 1.373 / 0.027 | 0.862 / 0.107 | 0.948 / 0.107 | 1.487 / 0.107 | 1.639 / 0.107 | 1.517 / 0.107 | 1.629 / 0.027 |
+| clk_hram | 0.894 / 0.107 | 1.476 / 0.107 | 1.237 / 0.107 | 1.378 / 0.107 | 1.335 / 0.107 | 1.914 / 0.107 | 1.675 / 0.107 | 1.790 / 0.107 |
+| clk_hram_90 | 8.114 / 0.310 | 8.114 / 0.310 | 8.114 / 0.310 | 8.114 / 0.310 | 8.114 / 0.310 | 8.118 / 0.166 | 8.114 / 0.177 | 8.118 / 0.166 |
+| clk_ctrl | 8.814 / 0.107 | 8.747 / 0.107 | 8.897 / 0.107 | 8.499 / 0.107 | 9.082 / 0.107 | 9.093 / 0.107 | 8.649 / 0.107 | 8.857 / 0.107 |
+| qspi_sclk | 13.654 / 0.107 | 13.866 / 0.107 | 13.875 / 0.107 | 13.849 / 0.107 | 13.681 / 0.107 | 13.115 / 0.107 | 13.563 / 0.107 | 13.023 / 0.107 |
+| PCLKs, least | 24.779 / 0.107 | 24.879 / 0.107 | 24.874 / 0.107 | 24.775 / 0.107 | 24.798 / 0.107 | 24.999 / 0.107 | 24.801 / 0.107 | 24.838 / 0.107 |
+
+The hold margins of 0.027 ns are EBR address inputs of engine 0's
+activation store.
 
 ```
 clk_core          90.00     98.55     0.964     met

@@ -44,32 +44,42 @@ ci:
 	$(PYTHON) tools/ci.py
 
 # Full-size runs, outside CI
-# Every figure of a release: the full-size and two-second simulations, the locate image at the
-# top level, the HyperRAM eye sweep, the four place-and-route seeds and the strict run with the
-# shell checks, the locate image placed on the frozen shell, the simulation sign-off checks and
-# the scheduler sweep. Run it as make -k -j3 full, so that one
-# failing part still lets the others finish and the make fails at the end.
+# Every figure of a release: the full-size and two-second simulations of both images, the
+# HyperRAM eye sweep, the strict place-and-route run and four seeds of each image on the frozen
+# shell with the shell, crossing and I/O checks, the simulation sign-off checks and the scheduler
+# sweep. Run it as make -k -j12 THREADS=2 full, so that one failing part still lets the others
+# finish and the make fails at the end.
 .PHONY: full full-sim full-sweep full-pnr full-pnr-classify full-pnr-locate full-signoff full-schedule
 full: full-sim full-sweep full-pnr full-signoff full-schedule
 
+# The two-second runs come first, so that under make -j they take the first job slots.
 full-sim:
-	$(MAKE) -k -C tb top-full top-long top-locate
+	$(MAKE) -k -C tb top-long top-locate-long top-full top-locate-full top-locate
 
 full-sweep:
 	$(MAKE) -C tb/hram sweep
 
 full-pnr: full-pnr-classify full-pnr-locate
+	$(MAKE) pnr-table
+
+# One table of setup slack and hold margin per clock over the strict runs and seeds of both images.
+SLACK_RUNS = $(foreach out,build build/locate,$(out)/pnr $(foreach seed,$(SEEDS),$(out)/pnr-seeds/seed$(seed)))
+
+.PHONY: pnr-table
+pnr-table:
+	$(PYTHON) flow/report.py slack $(SLACK_RUNS) --output build/checks/slack.txt
 
 full-pnr-classify:
 	$(MAKE) -k pnr pnr-seeds shell-netlist
 
 full-pnr-locate:
-	$(MAKE) IMAGE=locate pnr
+	$(MAKE) -k IMAGE=locate pnr pnr-seeds
 
 full-signoff:
 	$(MAKE) -k -C signoff all
 
 full-schedule:
+	@mkdir -p $(OUT)/schedule
 	$(PYTHON) model/schedule.py sweep --output $(OUT)/schedule/sweep.json
 
 # PIN PLAN

@@ -465,15 +465,81 @@ def seeds(directories):
     return [] if committed and any(others) else ["the seed rule is not met"]
 
 
+# SLACK TABLE
+def summary_section(text, title):
+    """Rows of one table of a run summary, from its title to the first empty line."""
+    lines = text.splitlines()
+    if title not in lines:
+        raise FlowError(f"summary has no {title} section")
+    start = lines.index(title) + 1
+    rows = []
+    for line in lines[start:]:
+        if not line.strip():
+            break
+        rows.append(line.split())
+    if len(rows) < 3 or not set(rows[1][0]) <= {"-"}:
+        raise FlowError(f"the {title} section of the summary is not a table")
+    return rows[0], rows[2:]
+
+
+def slack(directories, output):
+    """Least setup slack and hold margin of every clock over the runs of both images."""
+    runs, setup, hold, problems = [], {}, {}, []
+    for directory in directories:
+        summary = directory / "summary.txt"
+        text = log_text(summary)
+        header = text.splitlines()[0]
+        found = re.search(r"(\w+) image, seed (\d+)", header)
+        if not found:
+            raise FlowError(f"{summary}: no image and seed in its first line")
+        kind = "strict" if directory.name == "pnr" else "seeds"
+        run = f"{found[1]} {found[2]} {kind}"
+        runs.append(run)
+        _, rows = summary_section(text, "SETUP")
+        for row in rows:
+            if len(row) != 5:
+                raise FlowError(f"{summary}: unparsed SETUP row {' '.join(row)}")
+            setup.setdefault(row[0], {})[run] = float(row[3])
+        hold_lines = text.splitlines()
+        start = hold_lines.index("HOLD") if "HOLD" in hold_lines else -1
+        if start < 0:
+            raise FlowError(f"{summary}: no HOLD section")
+        table_start = next((i for i in range(start, len(hold_lines))
+                            if hold_lines[i].startswith("Clock ")), None)
+        if table_start is None:
+            raise FlowError(f"{summary}: the HOLD section has no table")
+        for line in hold_lines[table_start + 2:]:
+            if not line.strip():
+                break
+            cells = line.split()
+            if len(cells) != 3:
+                raise FlowError(f"{summary}: unparsed HOLD row {line}")
+            hold.setdefault(cells[0], {})[run] = float(cells[1])
+        if "FAILED" in text:
+            problems.append(f"{run} failed")
+    lines = ["Least setup slack and hold margin, ns, per clock and run", ""]
+    for title, figures in (("SETUP SLACK", setup), ("HOLD MARGIN", hold)):
+        rows = [[clock] + [f"{figures[clock][run]:.3f}" if run in figures[clock] else "-" for run in runs]
+                for clock in sorted(figures)]
+        lines += [title] + table(["Clock"] + runs, rows) + [""]
+        problems += [f"{clock} {run}: {value:.3f} ns" for clock in figures
+                     for run, value in figures[clock].items() if value < 0]
+    lines += ["RESULT", "met" if not problems else "FAILED"] + [f"  {p}" for p in problems]
+    output.parent.mkdir(parents=True, exist_ok=True)
+    write(output, lines)
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarize a run of the flow.")
-    parser.add_argument("stage", choices=("synth", "pack", "pnr", "ooc", "seeds"))
+    parser.add_argument("stage", choices=("synth", "pack", "pnr", "ooc", "seeds", "slack"))
     parser.add_argument("directories", nargs="+", type=Path)
     parser.add_argument("--lpf", type=Path, default=Path("constraints/aq_top.lpf"))
     parser.add_argument("--netlist", type=Path, default=Path("build/synth/aq_top.json"))
     parser.add_argument("--image", default="classify")
     parser.add_argument("--seed", default="?")
     parser.add_argument("--other", type=Path, help="the same run of the other image")
+    parser.add_argument("--output", type=Path, default=Path("build/checks/slack.txt"))
     parser.add_argument("--record", action="store_true",
                         help="write a failed result into the summary instead of failing")
     args = parser.parse_args()
@@ -488,6 +554,8 @@ def main():
             problems = pnr(directory, args.lpf, args.netlist, args.image, args.seed, args.other)
         elif args.stage == "ooc":
             problems = ooc(directory)
+        elif args.stage == "slack":
+            problems = slack(args.directories, args.output)
         else:
             problems = seeds(args.directories)
     except (FlowError, KeyError) as error:

@@ -50,6 +50,7 @@ TOP_CASES := $(CASES)/test/case.txt $(CASES)/long/case.txt $(CASES)/tiny/case.tx
              $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex
 
 .PHONY: all ci engine engine-full units selftest mult top-short top-full top-locate top-long top-long-trial full \
+        top-locate-full top-locate-long top-locate-long-trial \
         lint-engine lint-top clean \
         $(DIRECTED)
 
@@ -87,6 +88,15 @@ $(CASES)/classify/case.txt: $(MODEL_SRC)
 $(CASES)/classify_long/case.txt: $(MODEL_SRC)
 	cd $(ROOT) && $(PYTHON) -m model case --network classify --streams 0-5 --frames 0-5 \
 	    --send-frames 62 --seed 1 --out $(CASES)/classify_long
+
+$(CASES)/locate/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network locate --streams 0-5 --frames 0-2 \
+	    --seed 1 --out $(CASES)/locate
+
+# Six distinct frames per sensor, sent 31 times over, which is 2 s at 15 fps and the slowest drift.
+$(CASES)/locate_long/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network locate --streams 0-5 --frames 0-5 \
+	    --send-frames 31 --seed 1 --out $(CASES)/locate_long
 
 $(CASES)/classify_engine/case.txt: $(MODEL_SRC)
 	cd $(ROOT) && $(PYTHON) -m model case --network classify --streams 0,3 --frames 0-1 \
@@ -214,6 +224,21 @@ $(OBJ)/top_long/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
 	    -o tb $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
 	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_long.build.log 2>&1 || (tail -30 $(OBJ)/top_long.build.log; false)
 
+$(OBJ)/top_locate_full/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) $(RTL_LIBS) --top-module tb_top -GHEAD_KIND=1 -Mdir $(OBJ)/top_locate_full \
+	    -o tb $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
+	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_locate_full.build.log 2>&1 \
+	    || (tail -30 $(OBJ)/top_locate_full.build.log; false)
+
+$(OBJ)/top_locate_long/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) --threads $(LONG_THREADS) -CFLAGS $(LONG_CFLAGS) $(RTL_LIBS) --top-module tb_top \
+	    -GHEAD_KIND=1 -Mdir $(OBJ)/top_locate_long \
+	    -o tb $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
+	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_locate_long.build.log 2>&1 \
+	    || (tail -30 $(OBJ)/top_locate_long.build.log; false)
+
 # LINT
 
 # A lint step that cannot run is a failure, so each writes fail before it starts.
@@ -260,7 +285,7 @@ top-short: $(CASES)/test/case.txt $(BUILD)/lint_top.result
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb
 	$(RUN) --extra lint_top=$$(cat $(BUILD)/lint_top.result) top_smoke
 
-LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch
+LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short
 
 top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex
 	-$(MAKE) --no-print-directory $(OBJ)/top_locate/tb
@@ -279,7 +304,19 @@ top-long-trial: $(CASES)/classify_long/case.txt
 	-$(MAKE) --no-print-directory $(OBJ)/top_long/tb
 	$(RUN) --timeout 7200 top_long_trial
 
-full: top-full top-long
+top-locate-full: $(CASES)/locate/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_locate_full/tb
+	$(RUN) --timeout 20000 top_full_locate
+
+top-locate-long: $(CASES)/locate_long/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_locate_long/tb
+	$(RUN) --timeout 36000 top_long_locate
+
+top-locate-long-trial: $(CASES)/locate_long/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_locate_long/tb
+	$(RUN) --timeout 7200 top_long_locate_trial
+
+full: top-full top-long top-locate top-locate-full top-locate-long
 
 $(DIRECTED): $(TOP_CASES)
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb

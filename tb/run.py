@@ -150,6 +150,19 @@ TESTS["top_long_trial"] = (binary("top_long"), LONG + ["+frames=4", "+long_stop_
                                                        "+long_summary=" + BUILD + "/long_trial_summary.txt"],
                            None)
 
+# The locate image at full size, and its two seconds at 15 fps with the same events. The short
+# run sends the test network's frames through the same events, for CI.
+TESTS["top_full_locate"] = (binary("top_locate_full"), ["+case=" + CASES + "/locate", "+test=top_full",
+                                                      "+summary=" + BUILD + "/full_locate_summary.txt"], None)
+LONG_LOCATE = ["+case=" + CASES + "/locate_long"] + LONG[1:]
+TESTS["top_long_locate"] = (binary("top_locate_long"),
+                            LONG_LOCATE + ["+long_summary=" + BUILD + "/long_locate_summary.txt"], None)
+TESTS["top_long_locate_trial"] = (binary("top_locate_long"), LONG_LOCATE + [
+    "+frames=4", "+long_stop_at=1", "+long_stop_frames=1.5", "+long_restart_frames=2",
+    "+long_summary=" + BUILD + "/long_locate_trial_summary.txt"], None)
+TESTS["top_long_locate_short"] = (binary("top_locate"), ["+case=" + CASES + "/test_locate"] + LONG[1:] + [
+    "+long_summary=" + BUILD + "/long_locate_short_summary.txt"], None)
+
 
 def run(name, timeout, log_dir, seed):
     program, arguments, must_fail_with = TESTS[name]

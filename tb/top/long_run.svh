@@ -346,6 +346,11 @@
 
   // MAIN TASK
 
+  function automatic int long_full_frames();
+    return int'(2.0e12 / frame_period_ps());
+  endfunction
+
+
   task automatic test_long_run();
     string key;
     bit [31:0] value;
@@ -411,12 +416,14 @@
       tb_error($sformatf("partner sensor %0d: worst latency %0.3f ms while its partner was stopped, %0.3f ms otherwise",
                          LONG_PARTNER, long_partner_worst[1] / 1.0e9, long_partner_outside / 1.0e9));
 
-    // Full length: two seconds of traffic and at least 60 frames from every sensor
-    if (frames >= 60) begin
+    // Full length: two seconds of traffic and two seconds of frames from every sensor, 60 at
+    // 30 fps and 30 at 15 fps
+    if (frames >= long_full_frames()) begin
       if (traffic_end - long_start < 64'd2_000_000_000_000)
         tb_error($sformatf("traffic lasted %0.3f s after the image loaded", (traffic_end - long_start) / 1.0e12));
       for (int s = 0; s < 6; s++)
-        if (total_sent[s] < 60) tb_error($sformatf("sensor %0d sent %0d whole frames", s, total_sent[s]));
+        if (total_sent[s] < long_full_frames())
+          tb_error($sformatf("sensor %0d sent %0d whole frames", s, total_sent[s]));
     end
     if (long_lane_use() < long_lane_use_min)
       tb_error($sformatf("lane use %0.2f %%, under %0.1f %%", long_lane_use(), long_lane_use_min));

@@ -144,6 +144,17 @@ $(SYN_DIR)/$(TOP).json: $(SYN_DIR)/shell.json $(SYN_DIR)/core.json
 $(SYN_DIR)/utilization.txt: $(SYN_DIR)/$(TOP).json flow/report.py
 	$(PYTHON) flow/report.py synth $(SYN_DIR) --lpf $(LPF)
 
+# UNIT TABLE
+# Cells of the joined netlist by unit, each placed by its instance path in the shell and core
+# parts. It fails unless the units add up to the utilization report.
+.PHONY: unit-table
+UNIT_DIR := $(OUT)/units
+
+unit-table: $(UNIT_DIR)/units.txt
+
+$(UNIT_DIR)/units.txt: $(SYN_DIR)/utilization.txt flow/unit_table.py
+	$(PYTHON) flow/unit_table.py $(SYN_DIR) --image $(IMAGE) --output $(@D)
+
 # NETLIST CHECKS
 # Both read the netlist that synthesis already wrote. boundary-placed reads the region dump
 # and routed netlist of a place-and-route run instead (PLACED, by default that of make pnr),

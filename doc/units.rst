@@ -284,3 +284,110 @@ status[7:0]            out clk_ctrl: busy, done, error code
 The image is written to the stores as it is read, with ``image_valid`` low.
 Only when the CRC and every bound have passed does ``image_valid`` rise. A
 refused image leaves it low and sets the error code.
+
+Resources by unit
+=================
+
+We count the cells of each image's joined netlist by unit. A cell takes the
+unit of its instance path in the shell and core parts of the split
+synthesis, and a cell of ``aq_top`` itself is glue. ``make unit-table``
+(``flow/unit_table.py``) writes ``units/units.txt`` and ``units/units.json``
+and fails if a cell of the joined netlist is missing from the parts, if a
+cell lies below an instance of no unit, if a unit has the wrong number of
+instances, or if the units do not add up to the utilization report of
+``make synth`` cell type by cell type. LUT4 equivalents are LUT4 plus two per
+CCU2C, as in the README. LUT RAM (TRELLIS_DPR16X4) is counted apart and is
+not in that figure.
+
+The figures below are from the RTL of commit 837608c, made with::
+
+    make IMAGE=locate synth unit-table
+    make IMAGE=classify synth unit-table
+
+Both runs passed the check. The locate image against the requirements'
+estimate:
+
+======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
+Unit                                     Count LUT4 eq each LUT4 eq  Estimate FF     EBR   Estimate MULT18 Estimate
+======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
+Sensor capture and binning               6     494          2,964    6,600    2,508  12    12       0      0
+Clock monitor                            6     72           432      (above)  180    0     (above)  0      (above)
+Inference engine with its weights        3     8,421-8,431  25,283   27,000   20,127 141   120      108    102
+Result head (box decode)                 3     921-934      2,786    3,600    3,330  0     6        6      6
+Sensor I2C master                        6     214          1,284    2,100    456    0     0        0      0
+HyperRAM controller, pre-roll queues     1     3,988        3,988    3,600    5,019  8     8        0      0
+Host QSPI target, registers, wake line   1     1,959        1,959    2,400    2,382  4     4        0      0
+Flash weight loader                      1     2,023        2,023    1,800    1,075  0     2        0      0
+Clocks and resets                        1     25           25       900      16     0     0        0      0
+Result crossing                          1     319          319      none     672    0     none     0      none
+Glue in ``aq_top``                                          22       none     60     0     none     0      none
+Total                                                       41,085   48,000   35,825 165   152      114    108
+======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
+
+The estimate has one row for the capture unit and its clock monitor, so
+6,600 stands against their sum of 3,396. The whole locate image is 6,915
+LUT4 equivalents (14 %) under the estimate, and 13 EBR and 6 MULT18 over
+it. It also has 506 DPR16X4 of LUT RAM: 140 in each engine, 76 in the
+HyperRAM unit and 10 in the loader.
+
+* The capture unit is one module, so the netlist does not split binning from
+  the input ring's addressing, frame checks and crossings in it. A binning
+  unit of 494 LUT4 equivalents, 418 flip-flops and 2 EBR a sensor is
+  therefore the upper bound to size the motion gate against, and a tenth of
+  it is 49 LUT4 equivalents.
+* Each engine has 47 EBR against 40: 16 of weights, 28 of activations and 3
+  of parameters. Each has 36 MULT18 against 34: 32 lane multipliers and two
+  requantizers of two each. The three engines are 21 EBR and 6 MULT18 over,
+  while the heads use no EBR (6 under) and the loader none (2 under), which
+  gives 165 EBR and 114 MULT18 against 152 and 108. The engines are 1,717
+  LUT4 equivalents under.
+* The HyperRAM unit is 388 LUT4 equivalents (11 %) over and the loader 223
+  (12 %) over. The netlist shows no single cause. In the HyperRAM unit the
+  six pre-roll queues take 1,176, the stream state 830 and the drain
+  engine 700. In the loader 381 CCU2C, 762 of its 2,023, are carry chains.
+* The clock unit holds only the two PLLs, a DCCA, its reset synchronizers
+  and the stretch of the soft reset, 25 LUT4 equivalents against 900. The counters of the
+  estimate's row are counted in the units that keep them, such as the frame
+  counters of the capture units and the busy-cycle counters of the engines.
+* The result crossing (319 LUT4 equivalents, 672 flip-flops) has no row of
+  its own in the estimate. The glue is the 60 sensor pin registers, 22 LUT4
+  of I/O enables and PCLK resets, 16 I/O buffers of the I2C and QSPI pins
+  and USRMCLK.
+
+The engine's sub-blocks, summed over the three engines of the locate image:
+
+=================== ======== ====== ======= ===== ======
+Sub-block           LUT4 eq  FF     DPR16X4 EBR   MULT18
+=================== ======== ====== ======= ===== ======
+u_scheduler         7,388    5,253  327     0     0
+u_lanes             6,852    5,613  0       0     96
+u_act               2,772    2,085  0       84    0
+u_weights           2,433    2,655  0       48    0
+u_requant0, 1       3,738    2,466  0       0     12
+u_issue             1,584    1,155  0       0     0
+u_drain             282      495    93      0     0
+u_params            123      84     0       9     0
+own cells           111      321    0       0     0
+Total               25,283   20,127 420     141   108
+=================== ======== ====== ======= ===== ======
+
+The join removes cells of the parts whose outputs the joined design leaves
+unused, so they are in neither the table nor the utilization report. In the
+locate image these are 204 flip-flops and 18 DPR16X4 of the engines' drain,
+issue and scheduler blocks, and in the classify image 378 flip-flops, 18
+CCU2C and 42 DPR16X4 of the same blocks.
+
+The two images, whole design:
+
+========= ====== ===== ======= ====== ======= === ======
+Image     LUT4   CCU2C LUT4 eq FF     DPR16X4 EBR MULT18
+========= ====== ===== ======= ====== ======= === ======
+locate    29,819 5,633 41,085  35,825 506     165 114
+classify  31,139 5,636 42,411  36,236 554     165 114
+========= ====== ===== ======= ====== ======= === ======
+
+The shell units and the result crossing have the same counts in both
+images. The classify image's engines take 25,211 LUT4 equivalents, and its heads, which
+pool and apply the FC layer, take 4,184 LUT4 equivalents and 72 DPR16X4.
+The classify heads are therefore 584 over the estimate's 3,600, which was
+made for the locate image's box decode.

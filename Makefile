@@ -52,6 +52,22 @@ ci:
 .PHONY: full full-sim full-sweep full-pnr full-pnr-classify full-pnr-locate full-signoff full-schedule
 full: full-sim full-sweep full-pnr full-signoff full-schedule
 
+# Both images' netlists and the simulation cases are made once before the parts start, because
+# the parts run as separate makes that would otherwise write the same files at the same time.
+.PHONY: full-prepare full-prepare-classify full-prepare-locate full-prepare-cases
+full-prepare: full-prepare-classify full-prepare-locate full-prepare-cases
+
+full-prepare-classify:
+	$(MAKE) IMAGE=classify synth
+
+full-prepare-locate:
+	$(MAKE) IMAGE=locate synth
+
+full-prepare-cases:
+	$(MAKE) -C tb cases full-cases
+
+full-sim full-sweep full-pnr-classify full-pnr-locate full-signoff full-schedule: full-prepare
+
 # The two-second runs come first, so that under make -j they take the first job slots.
 full-sim:
 	$(MAKE) -k -C tb top-long top-locate-long top-full top-locate-full top-locate

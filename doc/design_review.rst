@@ -178,16 +178,18 @@ plan. Each row below is a case that breaks the specification as it stands.
        as the first units of Y. After a clk_ctrl reset, clk_hram likewise
        refills the emptied buffer from the old stream.
      - medium
-     - Each prefetched unit carries a 4-bit stream tag, which clk_ctrl
-       advances on every ``preroll_start`` and when its reset ends. clk_ctrl
-       drops a unit of an older tag without a pop and counts none in the
-       level. A clk_ctrl reset also stops clk_hram filling until the next
-       start. A burst whose first request was not served, or during which
-       clk_ctrl was reset, pops nothing and shows no VALID unit. The
-       HyperRAM design note (Stream tag) and the interface (Pre-roll) state
-       the rule.
-     - top_preroll_restart_during_fill (the clk_ctrl reset case, see Test
-       plan)
+     - clk_hram answers a start only after the running read, with the
+       pointer that read reached, and clk_ctrl shows no unit until it has
+       moved its read pointer there. The first HyperRAM RTL already did
+       this, so the restart never had the race. Each prefetched unit also
+       carries a 4-bit stream tag, which clk_ctrl advances on every
+       ``preroll_start`` and when its reset ends. clk_ctrl drops a unit of
+       an older tag without a pop and counts none in the level. A clk_ctrl
+       reset also stops clk_hram filling until the next start. A burst
+       whose first request was not served, or during which clk_ctrl was
+       reset, pops nothing and shows no VALID unit. The HyperRAM design
+       note (Stream tag) and the interface (Pre-roll) state the rule.
+     - top_preroll_restart_during_fill (both cases, see Test plan)
    * - D3
      - Stream 2 is frozen with frames 96 to 99. The host releases it during
        frame 140, so writing resumes with 141. Frame 141 wakes and the

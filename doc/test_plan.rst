@@ -577,9 +577,262 @@ Unit and model tests in CI
      - deadline, R5
 
 The HyperRAM and I2C benches list all their tests, planted faults included,
-in their own ``tests.txt``. The result crossing has no bench of its own that
-sweeps a reset over every cycle offset of one transfer, so C1 rests on
-top_core_reset_during_record.
+in their own ``tests.txt``. The result crossing's own bench (Result crossing,
+below) sweeps a reset of either domain over the cycle offsets of one
+transfer (``xfer/xfer_reset_sweep``).
+
+Result head
+===========
+
+The head bench (``make -C tb/head``) drives one ``aq_head`` with the bytes
+that the drain gives for the last layer of a full-size network, and compares
+every field of every record with the model's. The locate build takes the
+20x15 grid of eight channels of the locate network and the classify build
+that of the classify network, and both sit at engine 1 (streams 1 and 4).
+Each pass gives its channel pairs in consecutive cycles and lasts 32 cycles,
+and inner-layer bytes with ``wr_last`` low come between the rows in some
+tests. A crossing model takes each record 1 to 8 cycles after its offer. In
+every test the bench also checks that a record is offered within 64 cycles
+of its ``frame_done`` (or of the take of the record before it), that
+``rec_offer`` toggles only after the take and ``rec_data`` changes only with
+an offer, and that ``load_taken`` follows each load-bus write by two cycles.
+The vectors are written by ``tb/head/make_vectors.py`` at build time, and the
+tests run in CI with the other unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 33 15
+
+   * - Test
+     - Drives
+     - Checks
+     - Covers
+   * - head/head_every_cell
+     - 300 frames with the best cell on each cell of the grid in turn, the
+       two slots in turn, frame numbers across the 16-bit wrap.
+     - Every record against the model.
+     - locate head
+   * - head/head_clip_corners, head/head_clip_edges
+     - Best cells at the four corners and on every edge. Each box end that
+       faces an edge is placed one past its limit, on it, one inside it and
+       as far out as the fields reach, and at the corners boxes lie wholly
+       outside the frame.
+     - x0, y0, x1 and y1 against the model, clipped to 0, 639 and 479 and
+       just not clipped.
+     - locate head
+   * - head/head_tie_first
+     - Equal highest objectness in two to five cells, in the first and last
+       cells, and in every cell at 127, 0 and -128. A later cell one above a
+       tie, and objectness of both signs.
+     - The first cell in raster order wins a tie, and objectness compares
+       signed.
+     - locate head
+   * - head/head_empty_scene
+     - Objectness of -128 in every cell, then below 0 at random.
+     - Records against the model, and every score below the reset
+       WAKE_THRESHOLD of 0.
+     - wake rule
+   * - head/head_extreme_fields
+     - dx, dy, w and h in every combination of -128 and 127 at the corners
+       and the centre, and offsets from -5 to 5.
+     - The box against the model, so the arithmetic shift and ``w + 128``
+       at their limits.
+     - locate head
+   * - head/head_interleaved_streams, head/head_slow_crossing
+     - Rows of both slots interleaved, with inner-layer rows between and the
+       frame end of one slot among the other's writes. Each slot's
+       objectness is high where the partner's best cell is low. The second
+       test takes each record 4,000 cycles after its offer.
+     - Records against the model. In the second test at least one record
+       waits for the take of the one before.
+     - locate head, result offer
+   * - head/head_stream_clear
+     - A slot cleared in mid-frame after its highest cell, with the
+       partner's frame running across the clear.
+     - The slot's next record holds nothing of the cleared frame, and the
+       partner's record is unchanged.
+     - stream clear
+   * - head/head_classify, head/head_classify_saturating
+     - The classify head on rows all 127, all -128, all zero, with one
+       channel high, and at random, both slots, partly interleaved. Classes 1
+       and 2 have equal head weights and biases. The second image has biases
+       of -2^30 and 2^30.
+     - Class, score and both logits against the model, with the lowest
+       class on a tie and 20 saturated scores.
+     - classify head
+   * - top_locate_empty_scene
+     - The locate image of the test network on the ``locate_empty`` case of
+       ``make_case.py``: six streams of five frames, with the objectness bias
+       at -2^31. With the team weights the same scenes give 10 waking
+       records.
+     - Every row and record against the model, no waking record, and no
+       fall of WAKE_N.
+     - wake rule
+
+We planted one fault at a time in copies of the head (``make -C tb/head
+selftest``, run in CI), and each test above failed on its fault:
+
+* head_tie_first with the tie rule reversed (``>=``), x0 of 572 against 0
+* head_clip_corners with the x limit at 640, x1 of 640 against 639
+* head_clip_edges with a lower clamp that lets -1 through, 65535 against 0
+* head_extreme_fields with dx shifted without its sign, x0 of 48 against 0
+* head_every_cell with objectness compared unsigned
+* head_empty_scene with the score not sign-extended, a score of 128 that is
+  not below WAKE_THRESHOLD
+* head_interleaved_streams with both slots taking every byte
+* head_stream_clear with the clear ignored, a score of 127 against 20
+* head_slow_crossing with an offer that does not wait for the take, and with
+  ``rec_data`` loaded in every cycle
+* head_classify with the classify tie rule reversed, class 2 against 1
+* head_classify_saturating with the score not saturated
+* head_every_cell with the second stream numbered 3
+
+The offer deadline and the ``load_taken`` check fail when the bench expects
+4 cycles and 3 cycles. top_locate_empty_scene fails on the locate image
+whose head does not sign-extend the score (``make -C tb/head
+top-selftest``). Every record then wakes, WAKE_N falls 23 times and the
+bench reports the wake rule giving 1 where the model gives 0. That run
+needs a top-level build of its own, so it is not part of CI. No test found
+a difference between the head and the model.
+
+Result crossing
+===============
+
+The crossing bench (``make -C tb/xfer``) drives one ``aq_result_xfer`` from
+three head models on clk_core and takes ``out_valid`` on clk_ctrl as the log
+would. Each head offers as ``aq_head`` does and is reset with clk_core.
+clk_ctrl runs at 50 MHz from a phase drawn for each seed, and clk_core
+wanders around 90 MHz by up to 40 ps a cycle, so the two clocks pass through
+every relative phase. Resets are asserted at any moment and released just
+after an edge of their own clock, and a clk_ctrl reset lasts at least 18
+cycles. The crossing reads only the stream field and sets lost-before, so it
+is the same in both images. The bench makes records in both layouts of the
+specification's Result record and carries them through unchanged.
+
+A reference queue holds every record that the crossing took, with the
+lost-before bit it must carry. Each must end once, delivered whole outside
+the clk_ctrl reset or counted by one step of ``dropped_count``, within 10
+clk_ctrl cycles. A drop is an error unless clk_ctrl was reset after the take,
+and a take is an error for a head with nothing on offer or while a record is
+still in flight. A record seen on ``out_valid`` before the fourth clk_ctrl
+edge after its take has passed fewer than two synchronizer flops. A record
+still at its head when clk_core is reset must never arrive. The tests run in
+CI with the other unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 33 15
+
+   * - Test
+     - Drives
+     - Checks
+     - Covers
+   * - xfer/xfer_heads_classify, xfer/xfer_heads_locate
+     - 150 records a head, let go on one edge and offered back to back,
+       then 150 more with gaps of 0 to 40 cycles.
+     - All 900 records in order, a waiting head taken within two takes of
+       the others.
+     - result crossing
+   * - xfer/xfer_ctrl_reset_first_cycle
+     - A record taken during a clk_ctrl reset, released on edge 0 to 4
+       after the take. On edge 0 the head offers after the release, within
+       the first clk_ctrl cycle.
+     - A record that reaches clk_ctrl in the first cycle after the reset
+       (release on edge 2) is delivered, one that reaches it in the reset
+       (edges 3 and 4) is counted. First-cycle arrivals in every quarter of
+       the clk_ctrl cycle.
+     - first access after reset, clk_ctrl reset
+   * - xfer/xfer_ctrl_reset_assert
+     - A clk_ctrl reset asserted in the cycle before the record arrives, in
+       its arrival cycle, in the cycle in which ``out_valid`` is high and in
+       the one after, at five phases each.
+     - All 20 placements reached. Each record is delivered or counted, the
+       first three placements give counted records and the last a delivered
+       one.
+     - ordering at a reset
+   * - xfer/xfer_core_reset_first_cycle
+     - Records of one to three heads queued during a clk_core reset.
+     - Each head offers on the first edge after the release and every
+       record is delivered, with releases in every quarter of the clk_ctrl
+       cycle.
+     - first access after reset, clk_core reset
+   * - xfer/xfer_core_reset_assert
+     - A clk_core reset asserted in the cycle in which the head offers and
+       in the three after, at five phases each.
+     - A record still at the head (first two cycles) is lost without a
+       record, a taken one arrives once, and nothing is counted.
+     - clk_core reset
+   * - xfer/xfer_reset_sweep
+     - One transfer with a clk_ctrl reset on each of 8 clk_ctrl edges after
+       the take, then a clk_core reset on each of 16 clk_core edges, at
+       three phases each. The stream's next record follows each.
+     - clk_ctrl resets give counted records up to edge 3 and delivered ones
+       from edge 4, with lost-before on the next record after a drop.
+       clk_core resets deliver every record once.
+     - C1, R4
+   * - xfer/xfer_lost_across_core_reset
+     - A record dropped in a clk_ctrl reset, then a clk_core reset before
+       its stream's next record, with the answer reaching clk_core before
+       that reset and during it, on all six streams.
+     - The next record of the stream carries lost-before.
+     - result log
+
+The first six tests pass on seeds 1 to 12, and the 20 placements of
+xfer_ctrl_reset_assert give the same outcomes on seeds 1 to 4. xfer_lost_across_core_reset fails
+on the crossing as built, on every stream and in both variants, because the
+crossing clears its lost flags with clk_core. The interface (Result log)
+gives no exception for a clk_core reset, so the test follows it. A copy of
+the crossing that keeps its lost flags outside the clk_core reset passes all
+seven tests.
+
+We planted one fault at a time in copies of the crossing, made by the
+bench's Makefile, and each test failed on its fault:
+
+* xfer_heads_classify with the arbiter searching from the same head every
+  time, a head waiting for 150 takes of the others
+* xfer_heads_locate with the next head in turn granted whenever any head has
+  a record, a take without an offer
+* xfer_ctrl_reset_first_cycle with ``out_valid`` gated by a flop released a
+  cycle after the reset, the record of the first cycle dropped
+* xfer_ctrl_reset_assert with ``out_valid`` reset on the clock edge, a
+  record neither delivered nor counted when the reset meets it high
+* xfer_core_reset_first_cycle with the take toggles kept through the
+  clk_core reset, a take without an offer
+* xfer_core_reset_assert with the request toggle copying the synchronized
+  acknowledge in the clk_core reset (the earlier rule of the
+  specification's Toggle handshakes), a taken record that never arrives
+* xfer_reset_sweep with a one-flop synchronizer for the request, a record
+  seen on the third clk_ctrl edge after its take
+
+The one-flop synchronizer and the grant to any head fail all six tests, and
+the other five faults each fail one to three of them.
+Zero-delay simulation cannot show metastability, so the synchronizer depth
+is caught only by the latency it adds. With this bench C1 no longer rests on
+top_core_reset_during_record alone.
+
+top_freeze_frames now renumbers sensor 2's frames after the release of its
+PCLK reset, as top_pclk_reset_alone does, and excuses stream 2 from the
+reset to one frame after the release. It passes on seeds 1 to 4. A reset
+that spans a VSYNC was not made, so the old numbering is not shown to fail.
+
+top_preroll_restart_during_fill now counts the pairs of reads in which the
+prefetch buffer stored units of stream 0 after clk_ctrl had sent the start
+for stream 3 and before clk_hram answered it, which is the race of review
+row D2, and fails if none did. On the present RTL 4 to 8 of the 10 pairs do
+so on seeds 1 to 3, with 27 to 48 such units, and the test passes. It fails
+when the second read waits 50 us for the refill to end. We built the bench
+against the RTL before the stream tag (commit c0c19e4, the parent of the
+fix), with the two probe names of the earlier hierarchy changed. There 5 of
+the 10 pairs meet a fill, with 33 and 36 units on seeds 1 and 2, and every
+pair passes, while the burst that starts in the clk_ctrl reset fails (36
+and 39 VALID units). The restart race cannot fail there, because that RTL
+already answered a start only after the running read, with the write
+pointer it had reached, stopped storing from the cycle in which it saw the
+start, and showed no unit in clk_ctrl until it had moved its read pointer to
+the answered one. A planted copy of that prefetch buffer whose clk_ctrl side
+restarts from its own synchronized write pointer without waiting, as the
+review assumed, fails on seeds 1 and 2 with 28 to 37 VALID units of wrong
+bytes in the reads of both streams.
 
 Full-size and sign-off runs
 ===========================

@@ -77,6 +77,10 @@ $(CASES)/test_locate/case.txt: $(MODEL_SRC)
 	cd $(ROOT) && $(PYTHON) -m model case --network test --head locate --streams 0-5 --frames 0-23 \
 	    --seed 1 --out $(CASES)/test_locate
 
+$(CASES)/locate_empty/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py locate_empty --streams 0-5 --frames 5 --seed 1 \
+	    --out $(CASES)/locate_empty
+
 $(CASES)/refused/pitch.hex: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py refused --seed 3 --out $(CASES)/refused
 
@@ -285,9 +289,9 @@ top-short: $(CASES)/test/case.txt $(BUILD)/lint_top.result
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb
 	$(RUN) --extra lint_top=$$(cat $(BUILD)/lint_top.result) top_smoke
 
-LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short
+LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short top_locate_empty_scene
 
-top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex
+top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt
 	-$(MAKE) --no-print-directory $(OBJ)/top_locate/tb
 	$(RUN) $(LOCATE_TESTS)
 
@@ -322,31 +326,39 @@ $(DIRECTED): $(TOP_CASES)
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb
 	$(RUN) $(if $(SEEDS),--seeds $(SEEDS) --jobs 3) $@
 
-# The HyperRAM, I2C and loader unit benches keep their own Makefiles and test lists, and their
-# tests run here in the same pool as the rest. The benches build four at a time and the tests
-# run CI_JOBS at a time.
+# The HyperRAM, I2C, loader, head and result crossing unit benches keep their own Makefiles and
+# test lists, and their tests run here in the same pool as the rest. The benches build four at a
+# time and the tests run CI_JOBS at a time.
 CI_JOBS ?= 5
 CI_BINS := $(addprefix $(OBJ)/,$(addsuffix /tb,top top_locate engine engine_ref engine_model \
              engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered))
 
-ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt \
+ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
     $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
-	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins
+	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins head-bins xfer-bins
 	$(RUN) --jobs $(CI_JOBS) --extra lint_engine=$$(cat $(BUILD)/lint_engine.result) \
 	    --extra lint_top=$$(cat $(BUILD)/lint_top.result) \
 	    $(SELF_TESTS) $(ENGINE_TESTS) $(UNIT_TESTS) $(MULT_TESTS) top_smoke $(DIRECTED) $(LOCATE_TESTS) \
 	    units-hram-i2c
 
-# Every case that the CI tests read, for the coverage run of the sign-off checks.
-cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt
+# The full-size cases, made before the parts of make full start.
+full-cases: $(CASES)/classify/case.txt $(CASES)/classify_long/case.txt $(CASES)/locate/case.txt \
+            $(CASES)/locate_long/case.txt
 
-.PHONY: cases hram-bins i2c-bins loader-bins
+# Every case that the CI tests read, for the coverage run of the sign-off checks.
+cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt
+
+.PHONY: cases full-cases hram-bins i2c-bins loader-bins head-bins xfer-bins
 hram-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/hram bins
 i2c-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/i2c bins
 loader-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/loader bins images
+head-bins:
+	$(MAKE) --no-print-directory -C $(ROOT)/tb/head bins vectors
+xfer-bins:
+	$(MAKE) --no-print-directory -C $(ROOT)/tb/xfer bins
 
 clean:
 	rm -rf $(OBJ) $(BUILD)/logs $(BUILD)/*.result $(BUILD)/*.log

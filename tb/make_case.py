@@ -19,6 +19,7 @@ from model.image import build_image, hex_bytes, write_hex  # noqa: E402
 from model.networks import (HEAD_CLASSIFY, HEAD_LOCATE, TEST_ROWS,  # noqa: E402
                             bound_violations, check_bounds,
                             make_network, network_by_name)
+from model.scene import Scene  # noqa: E402
 from model.weights import LayerParameters, Parameters, team_parameters  # noqa: E402
 
 SAT_HIGH = (1 << 31) - 1
@@ -205,6 +206,36 @@ def head_saturation_report(out):
         raise SystemExit("head saturation case misses the limit or has nothing below it")
 
 
+# LOCATE IMAGE WITHOUT OBJECTS
+
+def locate_empty_parameters(seed):
+    """Team weights for the test network with the locate head, with the objectness bias at the
+    int32 minimum, so that objectness is -128 in every cell of every frame."""
+    parameters, _ = team_parameters(network_by_name("test", "locate"), seed)
+    last = parameters.layers[-1]
+    last.bias[0] = SAT_LOW
+    last.mult[0] = 65535
+    last.shift[0] = 16
+    return parameters
+
+
+def locate_empty_report(summary, seed):
+    """No record may wake or score above -128, although the same scenes wake with the team
+    weights."""
+    team, _ = team_parameters(network_by_name("test", "locate"), seed)
+    network = team.network
+    team_wakes = 0
+    for stream, frame, _, _, _ in summary:
+        raw = Scene(seed + stream, 4 * network.width, 4 * network.height).raw(frame)
+        team_wakes += wakes(run_frame(team, raw)[2], HEAD_LOCATE, stream)
+    scores = {item[3]["score"] for item in summary}
+    woken = sum(item[4] for item in summary)
+    print(f"locate empty case: scores {sorted(scores)}, {woken} of {len(summary)} records wake, "
+          f"{team_wakes} with the team weights")
+    if woken or scores != {-128} or team_wakes == 0:
+        raise SystemExit("locate empty case wakes, scores above -128, or holds no scene that wakes")
+
+
 # IMAGES THAT THE LOADER MUST REFUSE
 
 def random_parameters(network, seed):
@@ -297,7 +328,7 @@ def corrupt_copy(source, out, what):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["saturation", "rgb", "tiny", "head_saturation", "flipped",
-                                         "flipped_binned", "bad_crc", "refused"])
+                                         "flipped_binned", "bad_crc", "refused", "locate_empty"])
     parser.add_argument("--source", help="case to copy for flipped and bad_crc")
     parser.add_argument("--streams", default="0,3")
     parser.add_argument("--frames", type=int, default=3)
@@ -332,6 +363,10 @@ def main():
         parameters = head_saturation_parameters(args.seed)
         write_case(args.out, parameters, streams, list(range(args.frames)), args.seed, args.seed)
         head_saturation_report(args.out)
+    elif args.kind == "locate_empty":
+        parameters = locate_empty_parameters(args.seed)
+        summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed, args.seed)
+        locate_empty_report(summary, args.seed)
     else:
         network = rgb_network()
         parameters, _ = team_parameters(network, args.seed)

@@ -113,16 +113,20 @@ TESTS["top_locate_smoke"] = (binary("top_locate"), [
 TESTS["top_loader_refuse_pitch"] = (binary("top_locate"), [
     "+case=" + CASES + "/test_locate", "+test=top_loader_refuse_bounds", "+frames=22",
     "+refused=" + CASES + "/refused"], None)
+TESTS["top_locate_empty_scene"] = (binary("top_locate"), [
+    "+case=" + CASES + "/locate_empty", "+test=top_smoke"], None)
 
 
-# The HyperRAM, I2C and loader unit benches list their tests in tests.txt: name, binary, the text
-# that a planted fault must give (or -), arguments. They are named here as hram/<name>, i2c/<name>
-# and loader/<name>, and @IMAGES@ in the arguments names the loader bench's image folder.
+# The HyperRAM, I2C, loader, head and result crossing unit benches list their tests in tests.txt:
+# name, binary, the text that a planted fault must give (or -), arguments. They are named here as
+# hram/<name>, i2c/<name>, loader/<name>, head/<name> and xfer/<name>. @IMAGES@ in the
+# arguments names the loader bench's image folder and @VECTORS@ the head bench's vector folder.
 def unit_suite(prefix, path, binaries):
     images = os.path.join(BUILD_ROOT, "tbloader", "images")
+    vectors = os.path.join(BUILD_ROOT, "tbhead", "vectors")
     with open(path) as handle:
         for line in handle:
-            fields = shlex.split(line.strip().replace("@IMAGES@", images))
+            fields = shlex.split(line.strip().replace("@IMAGES@", images).replace("@VECTORS@", vectors))
             if not fields or fields[0].startswith("#"):
                 continue
             name, program, expect = fields[:3]
@@ -134,7 +138,12 @@ unit_suite("hram", os.path.join(ROOT, "tb", "hram", "tests.txt"), os.path.join(B
 unit_suite("i2c", os.path.join(ROOT, "tb", "i2c", "tests.txt"), os.path.join(BUILD_ROOT, "tbhram", "obj"))
 unit_suite("loader", os.path.join(ROOT, "tb", "loader", "tests.txt"),
            os.path.join(BUILD_ROOT, "tbloader", "obj"))
-SUITE_TESTS = sorted(name for name in TESTS if name.startswith(("hram/", "i2c/", "loader/")))
+unit_suite("head", os.path.join(ROOT, "tb", "head", "tests.txt"),
+           os.path.join(BUILD_ROOT, "tbhead", "obj"))
+unit_suite("xfer", os.path.join(ROOT, "tb", "xfer", "tests.txt"),
+           os.path.join(BUILD_ROOT, "tbxfer", "obj"))
+SUITE_TESTS = sorted(name for name in TESTS
+                     if name.startswith(("hram/", "i2c/", "loader/", "head/", "xfer/")))
 
 TESTS["top_full_classify"] = (binary("top_full"), ["+case=" + CASES + "/classify", "+test=top_full",
                                     "+summary=" + BUILD + "/full_summary.txt"], None)

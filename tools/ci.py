@@ -24,7 +24,7 @@ SIMULATION = [
 ]
 FLOW = [
     ("pytest", "python3 -m pytest -q -p no:cacheprovider --junitxml={build}/pytest.xml "
-               "tests flow/test_checks.py flow/test_shell.py", "pytest"),
+               "tests flow", "pytest"),
     ("lint", "make lint", "make"),
     ("pins_check", "make pins-check", "make"),
     ("synth_pack", "make pack-check", "make"),

@@ -1677,7 +1677,7 @@ module tb_top #(
     bit [31:0] value, frame_value;
     int n, others_frame, lost_frame;
     bit near_boundary;
-    longint wake_at;
+    longint wake_at, reset_at;
     phase = "freeze: no wakes yet";
     reg_write(WAKE_STREAM_MASK, 0);
     reg_write(FREEZE_WITH_WAKE, 32'h05);
@@ -1705,9 +1705,8 @@ module tb_top #(
     `WAIT_FOR(sensor[2].u_model.in_frame && sensor[2].u_model.line > 8, 2.0 * frame_period_ps(), 1us,
               "mid frame of sensor 2")
     lost_frame = sending_frame(2);
+    reset_at = $time;
     reg_write(RESET_CONTROL, 32'h1 << 10);
-    excuse(2, $time, $time + longint'(frame_period_ps()));
-    renumber[2]++;
     reg_read(FREEZE_STATUS, value);
     if (!value[2] || !value[16 + 2])
       tb_error($sformatf("FREEZE_STATUS %08x: stream 2 not frozen incomplete after its reset", value));
@@ -1716,6 +1715,11 @@ module tb_top #(
       tb_error($sformatf("FREEZE_FRAME2 %08x, stream 2 was writing frame %0d with %0d whole frames before it",
                          frame_value, lost_frame, lost_frame < 3 ? lost_frame : 3));
     reg_write(RESET_CONTROL, 0);
+
+    // The sensor numbers from the first VSYNC after the release, because a reset that spans a
+    // VSYNC hides that frame's start from the capture unit.
+    renumber[2]++;
+    excuse(2, reset_at, $time + longint'(frame_period_ps()));
 
     // Stream 4 and stream 0 freeze after their next frames
     phase = "freeze: waiting for streams 4 and 0";

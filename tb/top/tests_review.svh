@@ -61,6 +61,16 @@
     if (!hr_cs_n) restarts_in_burst++;
   end
 
+  // Units of the old stream that the buffer stores after clk_ctrl has sent the start and
+  // before clk_hram has answered it, which is the race of the review
+  int window_stores = 0;
+`ifndef AQ_NETLIST
+  always @(posedge dut.u_hram.u_prefetch.clk_hram)
+    if (dut.u_hram.u_prefetch.store &&
+        dut.u_hram.u_prefetch.request_toggle != dut.u_hram.u_prefetch.request_seen)
+      window_stores++;
+`endif
+
   function automatic int slot_address(int sensor, int frame);
     return (4 * sensor + frame % 4) * SLOT_BYTES;
   endfunction
@@ -92,7 +102,7 @@
 
   task automatic test_preroll_restart_during_fill();
     bit [31:0] value, status;
-    int frame_x, frame_y, valid_units, in_reset, empty, served;
+    int frame_x, frame_y, valid_units, in_reset, empty, served, stores_before, restarts_in_fill = 0;
     longint reset_time;
     reg_write(FREEZE_ON_WAKE, 0);
     wait_first_records(6'h09);
@@ -114,13 +124,18 @@
       phase = $sformatf("preroll restart: attempt %0d", attempt);
       read_and_match(0, frame_x, 0, 34, valid_units);
       #(attempt * 100ns);
+      stores_before = window_stores;
       read_and_match(3, frame_y, 512, 40, valid_units);
+      if (window_stores > stores_before) restarts_in_fill++;
       reg_read(PREROLL_NEXT, value);
       if (value[22:0] != 23'(slot_address(3, frame_y) + 512 + 16 * valid_units))
         tb_error($sformatf("PREROLL_NEXT %08x after %0d units from %06x", value, valid_units,
                            slot_address(3, frame_y) + 512));
     end
-    $display("NOTE: %0d of %0d pre-roll starts came while a HyperRAM burst was on", restarts_in_burst, restarts);
+    $display("NOTE: %0d of %0d pre-roll starts came while a HyperRAM burst was on, %0d of 10 restarts met a fill with %0d units of the old stream stored after the start",
+             restarts_in_burst, restarts, restarts_in_fill, window_stores);
+    if (restarts_in_fill == 0)
+      tb_error("no restart met a fill of the old stream, so the race of the review was not reached");
 
     // After a clk_ctrl reset, from a new address and from where the old stream stopped
     phase = "preroll restart: clk_ctrl reset";

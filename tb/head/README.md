@@ -1,0 +1,45 @@
+# Result head testbench
+
+The bench drives one `aq_head` with the bytes that an engine's drain would give for the last layer of a full-size network, and compares every record that the head offers with the record of the bit-exact model. It is built twice, with `HEAD_KIND=1` on the locate network (a 20x15 grid of eight channels) and with `HEAD_KIND=0` on the classify network, both as the head of engine 1 (streams 1 and 4).
+
+## Stimulus
+
+The bench first writes the weight image over the load bus in image order, with random gaps, as the loader would. It then plays an event file line by line:
+
+| Line | Action |
+|---|---|
+| `W slot frame row hex` | one row of the last layer, one pass per pixel |
+| `N slot frame layer row n` | `n` pixels of an inner layer (`wr_last` low) with random bytes |
+| `D slot frame delay` | `frame_done`, `delay` cycles after the line before ends, beside the next line |
+| `C slot` | `stream_clear` for one cycle |
+| `G cycles` | idle cycles |
+| `R stream frame w0 w1 w2 w3 note` | the model's record, matched by stream and frame |
+
+A pass gives its channel pairs in consecutive cycles, as the drain does, and lasts 32 cycles (the 1x1 last layer with 32 input channels), with a stall of up to 3 cycles now and then. While `wr_valid` is low the other `wr_*` fields carry random values.
+
+## Checks
+
+- Every field of every record equals the model's: stream, class, wake bit (zero at the head), head kind, lost before, the zero bits, frame number, score, and the box (locate) or the two logits (classify). Each record is offered once, and every record of the file is offered.
+- A record is offered at most 64 cycles after its `frame_done`, or after the crossing took the record before it.
+- `rec_offer` toggles only after the crossing has taken the previous record, and `rec_data` changes only with a new offer. The crossing model takes a record 1 to 8 cycles after its offer, or after `+take_cycles`.
+- `load_taken` follows each load-bus write by two cycles, and `head_kind` equals the parameter.
+- With `+below_threshold=N` every score must be below `N` (the reset WAKE_THRESHOLD is 0).
+
+## Tests
+
+`make -C tb/head` writes the vectors, builds the benches and runs every test in `tests.txt`, ending with `N passed, N failed`. `make -C tb/head <test>` runs one, and `make -C tb/head selftest` runs the planted faults alone. Builds go to `build/tbhead/`, or under `AQ_BUILD`. `make_vectors.py` writes the images and event files from the model at build time, so nothing expected is committed.
+
+| Test | Events |
+|---|---|
+| head_every_cell | 300 frames, the best cell on each cell of the grid in turn, both slots, frame numbers across the 16-bit wrap |
+| head_clip_corners | the four corner cells, each box end placed at one past its limit, on it, one inside and as far out as the fields reach (0 and 639 in x, 0 and 479 in y), and boxes wholly outside |
+| head_clip_edges | every edge cell, with the end that faces the edge placed as above |
+| head_tie_first | equal highest objectness in two or more cells, the first and last cells included, every cell equal at 127, 0 and -128, and a later cell that wins by one |
+| head_empty_scene | objectness -128 everywhere, then at random below 0, with `+below_threshold=0` |
+| head_extreme_fields | every combination of -128 and 127 for dx, dy, w and h at the corners and the centre, and offsets near zero where an arithmetic shift differs from a truncating one |
+| head_interleaved_streams | rows of the two slots interleaved, inner-layer rows between, and frame ends of one slot while the other writes. Each slot's objectness is higher where the partner's best cell is low |
+| head_stream_clear | a slot cleared in mid-frame after its highest cell, while the partner's frame runs across the clear |
+| head_slow_crossing | the interleaved events with the crossing taking each record 4,000 cycles after its offer, so that some records wait |
+| head_classify, head_classify_saturating | the classify head with rows all 127, all -128, zero, one channel high and at random, both slots, partly interleaved. Head weights of classes 1 and 2 are equal, so those logits tie. The second image has biases of -2^30 and 2^30, so that scores saturate |
+
+The planted faults are copies of the head with one line changed, each run on the test that must catch it: the tie rule reversed (head_tie_first), the x limit one too high (head_clip_corners), a lower clamp that passes -1 (head_clip_edges), dx shifted without its sign (head_extreme_fields), objectness compared unsigned (head_every_cell), the score not sign-extended (head_empty_scene), both slots taking every byte (head_interleaved_streams), the stream clear ignored (head_stream_clear), an offer while the previous one waits and `rec_data` loaded every cycle (head_slow_crossing events), the second stream numbered 3 (head_every_cell), the classify tie rule reversed (head_classify) and the score not saturated (head_classify_saturating). Two more runs check the bench against a wrong expectation: a 4-cycle record limit and load answers expected after three cycles.

@@ -18,23 +18,27 @@ RTL_SIM := $(wildcard $(ROOT)/rtl/sim/*.sv)
 all: coverage netlist-smoke four-state
 
 # COVERAGE
-# The benches are built again by their own rules, with line coverage and into our folder.
+# The benches are built again by their own rules, with line coverage and into our folder. The
+# locate tests run on the top-level bench built with HEAD_KIND=1, so the lines that only the
+# locate image elaborates are counted as well.
 COV := $(BUILD)/coverage
 COV_VERILATOR := verilator --coverage-line
-TB_TESTS = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(ROOT)/tb \
-             --eval 'print-tests: ; @echo $$(ENGINE_TESTS) $$(UNIT_TESTS) top_smoke $$(DIRECTED)' \
-             print-tests)
+TB_PRINT = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(ROOT)/tb \
+             --eval 'print-tests: ; @echo $(1)' print-tests)
+TB_TESTS = $(call TB_PRINT,$$(ENGINE_TESTS) $$(UNIT_TESTS) top_smoke $$(DIRECTED))
+TB_LOCATE_TESTS = $(call TB_PRINT,$$(LOCATE_TESTS))
 
 coverage:
 	@mkdir -p $(COV)/obj
 	$(MAKE) --no-print-directory -C $(ROOT)/tb cases
 	$(MAKE) --no-print-directory -C $(ROOT)/tb OBJ=$(COV)/obj VERILATOR='$(COV_VERILATOR)' \
-	  $(addprefix $(COV)/obj/,$(addsuffix /tb,engine engine_ref band host top))
+	  $(addprefix $(COV)/obj/,$(addsuffix /tb,engine engine_ref band host top top_locate))
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/hram OBJ=$(COV)/obj_hram VERILATOR='$(COV_VERILATOR)' \
 	  $(COV)/obj_hram/hram/tb
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/i2c OBJ=$(COV)/obj_i2c VERILATOR='$(COV_VERILATOR)' \
 	  $(COV)/obj_i2c/i2c_fast_classify/tb $(COV)/obj_i2c/i2c_standard_locate/tb
 	$(PYTHON) coverage.py --out $(COV) --obj $(COV)/obj --jobs $(JOBS) --tests '$(TB_TESTS)' \
+	  --locate-tests '$(TB_LOCATE_TESTS)' \
 	  --unit $(ROOT)/tb/hram/tests.txt:$(COV)/obj_hram:hram \
 	  --unit $(ROOT)/tb/i2c/tests.txt:$(COV)/obj_i2c:i2c_fast_classify,i2c_standard_locate
 
@@ -95,48 +99,62 @@ models: $(MOD)/planted/swap/DP16KD.sv $(MOD)/planted/unsigned/MULT18X18D.sv \
 	done
 
 # NETLIST SMOKE TEST
+# Each image is synthesized with its own HEAD_KIND into its own folder and runs its own smoke test.
 # The bench is taken from the committed tree, so work in progress under tb/ does not reach the
 # netlist build. TB_REV= uses the working tree instead.
 NET := $(BUILD)/netlist
+IMAGES := classify locate
 TB_REV ?= HEAD
-BENCH := $(if $(TB_REV),$(NET)/bench/tb,$(ROOT)/tb)
+BENCH = $(if $(TB_REV),$(NET)/$*/bench/tb,$(ROOT)/tb)
 NET_FLAGS := --binary --timing --timescale 1ps/1ps --build-jobs $(JOBS) -CFLAGS -O1 -Wno-fatal \
              -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP
 SMOKE_TIMEOUT ?= 7200
 
-$(NET)/aq_top.v: $(RTL) $(ROOT)/flow/files.f $(ROOT)/flow/primitives.sv netlist.tcl
-	@mkdir -p $(@D)
-	cd $(ROOT) && FILELIST=flow/files.f NETLIST=$@ PARAMETERS='-G HEAD_KIND=0' \
-	  SYNTH_FLAGS='-nowidelut' SLANG_FLAGS='--keep-hierarchy' \
-	  yosys -q -l $(NET)/yosys.log -c signoff/netlist.tcl
+HEAD_KIND_classify := 0
+HEAD_KIND_locate := 1
+SMOKE_TEST_classify := top_smoke
+SMOKE_TEST_locate := top_locate_smoke
+IMAGE_CASE_classify := test
+IMAGE_CASE_locate := test_locate
 
-$(NET)/aq_top_sim.v: $(NET)/aq_top.v sim_netlist.py
+$(addprefix $(NET)/,$(addsuffix /aq_top.v,$(IMAGES))): $(NET)/%/aq_top.v: $(RTL) $(ROOT)/flow/files.f \
+    $(ROOT)/flow/primitives.sv netlist.tcl
+	@mkdir -p $(@D)
+	cd $(ROOT) && FILELIST=flow/files.f NETLIST=$@ PARAMETERS='-G HEAD_KIND=$(HEAD_KIND_$*)' \
+	  SYNTH_FLAGS='-nowidelut' SLANG_FLAGS='--keep-hierarchy' \
+	  yosys -q -l $(@D)/yosys.log -c signoff/netlist.tcl
+
+$(NET)/%/aq_top_sim.v: $(NET)/%/aq_top.v sim_netlist.py
 	$(PYTHON) sim_netlist.py $< $@ --blackboxes $(CELLS)/cells_bb.v \
 	  $(addprefix --model $(ROOT)/rtl/sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYF.sv)
 
-netlist-smoke: $(NET)/aq_top_sim.v models
-	rm -rf $(NET)/bench $(NET)/obj
-	mkdir -p $(NET)/bench
-	$(if $(TB_REV),git -C $(ROOT) archive $(TB_REV) tb | tar -x -C $(NET)/bench)
-	$(MAKE) --no-print-directory -C $(ROOT)/tb $(CASES)/test/case.txt
+.PHONY: $(addprefix netlist-smoke-,$(IMAGES))
+netlist-smoke: $(addprefix netlist-smoke-,$(IMAGES))
+
+$(addprefix netlist-smoke-,$(IMAGES)): netlist-smoke-%: $(NET)/%/aq_top_sim.v models
+	rm -rf $(NET)/$*/bench $(NET)/$*/obj
+	mkdir -p $(NET)/$*/bench
+	$(if $(TB_REV),git -C $(ROOT) archive $(TB_REV) tb | tar -x -C $(NET)/$*/bench)
+	$(MAKE) --no-print-directory -C $(ROOT)/tb $(CASES)/$(IMAGE_CASE_$*)/case.txt
 	verilator $(NET_FLAGS) +define+AQ_NETLIST $(BENCH)/lint.vlt -I$(BENCH)/common -I$(BENCH)/top \
 	  -I$(CELLS) \
-	  --top-module tb_top \
-	  -Mdir $(NET)/obj -o tb \
+	  --top-module tb_top -GHEAD_KIND=$(HEAD_KIND_$*) \
+	  -Mdir $(NET)/$*/obj -o tb \
 	  $$(MAKEFLAGS= make -s --no-print-directory -C $(BENCH) --eval 'print-tb: ; @echo $$(TOP_TB)' print-tb) \
-	  $(NET)/aq_top_sim.v $(MODELS) -v $(CELLS)/cells_sim.v -y $(ROOT)/rtl/sim \
-	  > $(NET)/build.log 2>&1 || { grep -m 20 "%Error" $(NET)/build.log; exit 1; }
-	cd $(ROOT) && timeout $(SMOKE_TIMEOUT) $(NET)/obj/tb \
+	  $< $(MODELS) -v $(CELLS)/cells_sim.v -y $(ROOT)/rtl/sim \
+	  > $(NET)/$*/build.log 2>&1 || { grep -m 20 "%Error" $(NET)/$*/build.log; exit 1; }
+	cd $(ROOT) && timeout $(SMOKE_TIMEOUT) $(NET)/$*/obj/tb \
 	  $$($(PYTHON) -c "import sys; sys.path.insert(0, '$(BENCH)'); import run; \
-	      print(' '.join(a.replace(run.ROOT, '$(ROOT)') for a in run.TESTS['top_smoke'][1]))") \
-	  > $(NET)/top_smoke.log 2>&1 \
-	  || { grep -m 10 -E "ERROR|FAILED|%Error" $(NET)/top_smoke.log; tail -3 $(NET)/top_smoke.log; exit 1; }
-	grep -E "required frames|records read" $(NET)/top_smoke.log
-	grep -q "TEST PASSED" $(NET)/top_smoke.log
-	! grep -q "^ERROR" $(NET)/top_smoke.log
+	      print(' '.join(a.replace(run.ROOT, '$(ROOT)') for a in run.TESTS['$(SMOKE_TEST_$*)'][1]))") \
+	  > $(NET)/$*/smoke.log 2>&1 \
+	  || { grep -m 10 -E "ERROR|FAILED|%Error" $(NET)/$*/smoke.log; tail -3 $(NET)/$*/smoke.log; exit 1; }
+	grep -E "required frames|records read" $(NET)/$*/smoke.log
+	grep -q "TEST PASSED" $(NET)/$*/smoke.log
+	! grep -q "^ERROR" $(NET)/$*/smoke.log
 
 # FOUR-STATE RUN
-# The planted copy of aq_host_regs leaves wake_n without its reset value, and must fail.
+# Each image loads its own test case. The planted copy of aq_host_regs leaves wake_n without its
+# reset value, and must fail before either image runs.
 FOUR := $(BUILD)/four_state
 FOUR_TIMEOUT ?= 3600
 PLANTED_REGS := $(FOUR)/planted/aq_host_regs.sv
@@ -146,27 +164,34 @@ $(PLANTED_REGS): $(ROOT)/rtl/host/aq_host_regs.sv
 	sed "/wake_n             <= 1'b1;/d" $< > $@
 	! cmp -s $< $@
 
-$(FOUR)/tb.vvp: four_state/tb_four_state.sv $(RTL) $(RTL_SIM)
+$(addprefix $(FOUR)/,$(addsuffix /tb.vvp,$(IMAGES))): $(FOUR)/%/tb.vvp: four_state/tb_four_state.sv \
+    $(RTL) $(RTL_SIM)
 	@mkdir -p $(@D)
-	iverilog -g2012 -o $@ -s tb_four_state $< $(RTL) $(RTL_SIM) > $(FOUR)/build.log 2>&1 \
-	  || { grep -v "sorry: constant selects" $(FOUR)/build.log | head -20; exit 1; }
+	iverilog -g2012 -P tb_four_state.HEAD_KIND=$(HEAD_KIND_$*) -o $@ -s tb_four_state $< $(RTL) $(RTL_SIM) \
+	  > $(@D)/build.log 2>&1 || { grep -v "sorry: constant selects" $(@D)/build.log | head -20; exit 1; }
 
-$(FOUR)/planted.vvp: four_state/tb_four_state.sv $(PLANTED_REGS) $(RTL) $(RTL_SIM)
+$(FOUR)/planted/tb.vvp: four_state/tb_four_state.sv $(PLANTED_REGS) $(RTL) $(RTL_SIM)
 	iverilog -g2012 -o $@ -s tb_four_state $< $(PLANTED_REGS) \
-	  $(filter-out %/aq_host_regs.sv,$(RTL)) $(RTL_SIM) > $(FOUR)/planted.build.log 2>&1 \
-	  || { grep -v "sorry: constant selects" $(FOUR)/planted.build.log | head -20; exit 1; }
+	  $(filter-out %/aq_host_regs.sv,$(RTL)) $(RTL_SIM) > $(@D)/build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/build.log | head -20; exit 1; }
 
-# Relative $readmemh paths in the RTL need the run to start at the top of the tree.
-four-state: $(FOUR)/tb.vvp $(FOUR)/planted.vvp
+.PHONY: four-state-planted $(addprefix four-state-,$(IMAGES))
+four-state: $(addprefix four-state-,$(IMAGES))
+
+# Relative $readmemh paths in the RTL need the runs to start at the top of the tree.
+four-state-planted: $(FOUR)/planted/tb.vvp
 	$(MAKE) --no-print-directory -C $(ROOT)/tb $(CASES)/test/case.txt
-	cd $(ROOT) && ! timeout $(FOUR_TIMEOUT) vvp -n $(FOUR)/planted.vvp +image=$(CASES)/test/image.hex \
-	  > $(FOUR)/planted.log 2>&1
-	grep -m 1 "^ERROR: wake_n" $(FOUR)/planted.log
-	cd $(ROOT) && timeout $(FOUR_TIMEOUT) vvp -n $(FOUR)/tb.vvp +image=$(CASES)/test/image.hex \
-	  > $(FOUR)/run.log 2>&1 || { grep -m 10 -E "ERROR|FAILED" $(FOUR)/run.log; exit 1; }
-	grep -E "known from|signals checked" $(FOUR)/run.log
-	grep -q "TEST PASSED" $(FOUR)/run.log
-	! grep -q "^ERROR" $(FOUR)/run.log
+	cd $(ROOT) && ! timeout $(FOUR_TIMEOUT) vvp -n $< +image=$(CASES)/test/image.hex \
+	  > $(FOUR)/planted/run.log 2>&1
+	grep -m 1 "^ERROR: wake_n" $(FOUR)/planted/run.log
+
+$(addprefix four-state-,$(IMAGES)): four-state-%: $(FOUR)/%/tb.vvp four-state-planted
+	$(MAKE) --no-print-directory -C $(ROOT)/tb $(CASES)/$(IMAGE_CASE_$*)/case.txt
+	cd $(ROOT) && timeout $(FOUR_TIMEOUT) vvp -n $< +image=$(CASES)/$(IMAGE_CASE_$*)/image.hex \
+	  > $(FOUR)/$*/run.log 2>&1 || { grep -m 10 -E "ERROR|FAILED" $(FOUR)/$*/run.log; exit 1; }
+	grep -E "^NOTE|known from|signals checked" $(FOUR)/$*/run.log
+	grep -q "TEST PASSED" $(FOUR)/$*/run.log
+	! grep -q "^ERROR" $(FOUR)/$*/run.log
 
 clean:
 	rm -rf $(BUILD)

@@ -3,6 +3,7 @@ import argparse
 import concurrent.futures
 import glob
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -94,7 +95,7 @@ def rtl_files():
     return [path for path in files if not path.startswith("rtl/sim/")]
 
 
-def report(info, target, out):
+def report(info, target, out, notes):
     lines = read_info(info)
     rows = []
     failures = []
@@ -118,6 +119,8 @@ def report(info, target, out):
     text.append(f"{'total':40} {covered:8} {total:6} {percent:8.1f}")
     text.append(f"target {target:.0f} %: {'met' if percent >= target else 'missed'}")
     text.append("")
+    text += notes
+    text.append("")
     text.append("Least covered files, with their first missed lines:")
     ranked = sorted((row for row in rows if row[2]), key=lambda row: row[1] / row[2])
     for path, hit, count, missed in ranked[:8]:
@@ -130,6 +133,33 @@ def report(info, target, out):
     if percent < target:
         failures.append(f"line coverage {percent:.1f} % is under {target:.0f} %")
     return failures
+
+
+def merge(paths, stem, out):
+    merged = os.path.join(out, stem + ".dat")
+    info = os.path.join(out, stem + ".info")
+    for path in (merged, info):
+        if os.path.exists(path):
+            os.remove(path)
+    if paths:
+        subprocess.run(["verilator_coverage", "--write", merged] + paths, check=True,
+                       stdout=subprocess.DEVNULL)
+        subprocess.run(["verilator_coverage", "--write-info", info, merged], check=True,
+                       stdout=subprocess.DEVNULL)
+    return info if os.path.exists(info) else None
+
+
+def locate_only(all_info, locate_info, other_info):
+    every = read_info(all_info)
+    locate = read_info(locate_info)
+    other = read_info(other_info)
+    rows = []
+    for path in rtl_files():
+        numbers = sorted(set(locate.get(path, {})) - set(other.get(path, {})))
+        if numbers:
+            hit = sum(1 for number in numbers if every.get(path, {}).get(number, 0) > 0)
+            rows.append((path, hit, len(numbers)))
+    return rows
 
 
 def compress(numbers):
@@ -147,6 +177,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--obj", required=True, help="coverage builds of the tb benches")
     parser.add_argument("--tests", default="", help="tb/run.py test names")
+    parser.add_argument("--locate-tests", default="",
+                        help="tb/run.py test names that run on the bench built with HEAD_KIND=1")
     parser.add_argument("--unit", action="append", default=[],
                         help="test list:coverage build folder:bench,bench")
     parser.add_argument("--jobs", type=int, default=3)
@@ -154,13 +186,22 @@ def main():
     parser.add_argument("--target", type=float, default=90.0)
     args = parser.parse_args()
 
-    tests = top_tests(args.tests.split(), args.obj)
+    locate_names = args.locate_tests.split()
+    tests = top_tests(args.tests.split() + locate_names, args.obj)
     for spec in args.unit:
         tests += unit_tests(spec)
     if not tests:
         sys.exit("no tests to run")
+    names = [test[0] for test in tests]
+    if len(set(names)) != len(names):
+        sys.exit("a test is listed twice")
+
+    # Data left by an earlier run would be merged with this one's, so it is removed first.
     for folder in ("logs", "data"):
-        os.makedirs(os.path.join(args.out, folder), exist_ok=True)
+        path = os.path.join(args.out, folder)
+        if folder == "data" and os.path.isdir(path):
+            shutil.rmtree(path)
+        os.makedirs(path, exist_ok=True)
 
     failures = []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
@@ -170,23 +211,38 @@ def main():
                 failures.append(f"test {name} failed")
 
     # Merge whatever was written, so a failing test still leaves a figure to look at.
-    data = sorted(glob.glob(os.path.join(args.out, "data", "*.dat")))
-    merged = os.path.join(args.out, "merged.dat")
-    info = os.path.join(args.out, "merged.info")
-    for path in (merged, info):
-        if os.path.exists(path):
-            os.remove(path)
-    if data:
-        subprocess.run(["verilator_coverage", "--write", merged] + data, check=True,
-                       stdout=subprocess.DEVNULL)
-        subprocess.run(["verilator_coverage", "--write-info", info, merged], check=True,
-                       stdout=subprocess.DEVNULL)
-    if not os.path.exists(info):
+    data = {name: os.path.join(args.out, "data", name + ".dat") for name in names}
+    data = {name: path for name, path in data.items() if os.path.exists(path)}
+    info = merge(sorted(data.values()), "merged", args.out)
+    notes = ["Each RTL line is counted once over the lines that the coverage builds elaborate: every "
+             "bench as CI builds it"
+             + (", and the top-level bench with HEAD_KIND=1 as well" if locate_names else "")
+             + ". A line is covered when a test on any build reaches it."]
+    if locate_names:
+        locate_info = merge(sorted(path for name, path in data.items() if name in locate_names),
+                            "merged_locate", args.out)
+        other_info = merge(sorted(path for name, path in data.items() if name not in locate_names),
+                           "merged_classify", args.out)
+        if info and locate_info and other_info:
+            rows = locate_only(info, locate_info, other_info)
+            hit = sum(row[1] for row in rows)
+            count = sum(row[2] for row in rows)
+            notes.append(f"{count} of these lines are elaborated only in the HEAD_KIND=1 build, "
+                         f"{hit} of them covered:")
+            notes += [f"  {path} {row_hit} of {row_count}" for path, row_hit, row_count in rows]
+            if count == 0:
+                failures.append("the HEAD_KIND=1 build adds no lines, so it did not elaborate "
+                                "the locate head")
+        else:
+            failures.append("no coverage data from the locate tests or from the others")
+    if info is None:
         failures.append("no merged coverage file")
     else:
-        failures += report(info, args.target, args.out)
+        failures += report(info, args.target, args.out, notes)
 
-    print(f"{len(data)} coverage files from {len(tests)} tests")
+    passed = len(tests) - sum(1 for failure in failures if failure.startswith("test "))
+    print(f"{len(data)} coverage files from {len(tests)} tests, {passed} passed "
+          f"({len(locate_names)} on the HEAD_KIND=1 build)")
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0

@@ -2,7 +2,9 @@
 
 `timescale 1ps/1ps
 
-module tb_four_state;
+module tb_four_state #(
+  parameter bit HEAD_KIND = 1'b0     // 1 for the locate image
+);
 
   // BOARD
   reg clk_ref = 1'b0;
@@ -46,7 +48,7 @@ module tb_four_state;
   endgenerate
   pulldown (hr_rwds);
 
-  aq_top dut (
+  aq_top #(.HEAD_KIND(HEAD_KIND)) dut (
     .clk_ref      (clk_ref),
     .reset_n      (reset_n),
     .qspi_sclk    (qspi_sclk),
@@ -79,8 +81,8 @@ module tb_four_state;
   );
 
   // FLASH
-  // Serves commands 0x0B and 0x03 from the weight image at 0x400000 and 0xFF elsewhere.
-  localparam integer BASE = 32'h40_0000;
+  // Serves commands 0x0B and 0x03 from the weight image at the image's base and 0xFF elsewhere.
+  localparam integer BASE = HEAD_KIND ? 32'h44_0000 : 32'h40_0000;
   reg [7:0] image [0:131071];
   integer image_bytes;
   reg [7:0] command;
@@ -199,7 +201,7 @@ module tb_four_state;
       end
     end
     $fclose(file);
-    $display("NOTE: image of %0d bytes", image_bytes);
+    $display("NOTE: image of %0d bytes at 0x%06h, HEAD_KIND %0d", image_bytes, BASE, HEAD_KIND);
 
     #2us;
     reset_n = 1'b1;

@@ -1,27 +1,38 @@
 # Simulation sign-off checks
 
-The three simulation checks of a release are the targets of
-`signoff/Makefile`, and each exits non-zero on failure. The current figures
-come from `make -k -C signoff all` on a checkout of commit afea3fc, which
-holds the engine's products in the MULT18X18D output registers, and from
-`make -C signoff four-state` on commit 34a9fb2. On afea3fc the four-state
-run did not build: Icarus Verilog stopped on the new MULT18X18D model
-(`eval_tree.cc:570: failed assertion lv.len() == rv.len()`, a constant
-comparison of two strings of different lengths), and 34a9fb2 changes only
-that model so that it compares its modes at run time. The RTL of both
-commits is that of the release. The run took about an hour beside
-place-and-route runs.
+The three simulation checks of a release are the targets of `signoff/Makefile`.
+Each now runs for both images, the classify image (`HEAD_KIND=0`) and the
+locate image (`HEAD_KIND=1`), and each exits non-zero on failure. The current
+figures come from `make -k -C signoff all JOBS=3` on a clone of commit
+837608c with the sign-off changes described here, whose RTL is that of
+release 1.1. The two four-state runs were made on the same clone with
+`make -C signoff four-state-locate` and `make -C signoff four-state-classify`
+beside the coverage run, and the `all` run was stopped when it reached them
+again. The machine also ran place-and-route and other simulation jobs, so
+the times are only a guide.
 
-| Target | Result | Figure |
+| Target | Result | Figure | Time |
+|---|---|---|---|
+| `make -C signoff coverage` | passes, all 74 tests pass | 3,517 of 3,584 lines, 98.1 % (target 90 %) | 21 min |
+| `make -C signoff netlist-smoke-classify` | passes | 480 rows and 30 records match, as on the RTL | 29 min |
+| `make -C signoff netlist-smoke-locate` | passes | 2,304 rows and 144 records match, as on the RTL | 41 min |
+| `make -C signoff four-state-classify` | passes | 22 signals, 532,569 samples, no X or Z | 22 min |
+| `make -C signoff four-state-locate` | passes | 22 signals, 531,801 samples, no X or Z | 21 min |
+
+`make netlist-smoke` and `make four-state` run both images, and `make all`
+runs every target.
+
+Until this run the checks covered the classify image only. The figures
+before and after:
+
+| Figure | afea3fc and 34a9fb2 | 837608c |
 |---|---|---|
-| `make -C signoff coverage` | passes on afea3fc, all 71 tests pass | 3,401 of 3,464 lines, 98.2 % (target 90 %) |
-| `make -C signoff netlist-smoke` | passes on afea3fc | 480 rows and 30 records match, as on the RTL |
-| `make -C signoff four-state` | passes on 34a9fb2, fails to build on afea3fc | 22 signals, 532,569 samples, no X or Z |
-
-The model check that the netlist smoke test depends on (`make -C signoff
-models`) now also compares the MULT18X18D model with a netlist of
-`aq_mult`, which keeps the block's output register, and a model copy
-without the register fails it (`registered product held at cycle 2`).
+| Coverage builds | classify | classify, and the top-level bench with `HEAD_KIND=1` |
+| Lines counted | 3,464 | 3,584 |
+| Lines covered | 3,401 (98.2 %) | 3,517 (98.1 %) |
+| Tests | 71 | 74, two of them on the locate build |
+| Netlist smoke test | classify | classify and locate |
+| Four-state run | classify | classify and locate |
 
 The earlier release figures, on commit edb463a, were 3,396 of 3,463 lines
 (98.1 %) with all 71 tests passing, the same netlist smoke result and the
@@ -30,12 +41,50 @@ same four-state figures.
 ## Coverage
 
 The benches are built a second time with `verilator --coverage-line` into
-the sign-off folder, and `signoff/coverage.py` runs the CI list of engine,
-unit, smoke and directed tests and the HyperRAM and I2C unit lists, 71
-tests, and merges their coverage files. A test counts only with exit code
-0, `TEST PASSED` and no `ERROR` line. The coverage build draws another
-scenario from the same seed as the plain build, so it acts as a further
-seed.
+the sign-off folder, and the top-level bench a third time with
+`HEAD_KIND=1`, as the testbench's `top_locate` binary is built.
+`signoff/coverage.py` runs the CI list of engine, unit, smoke and directed
+tests, the locate tests (`top_locate_smoke` and `top_loader_refuse_pitch`)
+on the locate build, and the HyperRAM and I2C unit lists, 74 tests, and
+merges their coverage files. A test counts only with exit code 0, `TEST
+PASSED`, no `ERROR` line and a coverage file. A missing binary, an RTL file
+that no build elaborates, and a locate build that adds no line all fail the
+target. We gave it a binary that prints an `ERROR` line, one that passes
+without writing coverage, an empty build folder and a locate list of engine
+tests, and each failed it. The coverage build draws another scenario from
+the same seed as the plain build, so it acts as a further seed.
+
+Verilator counts only the lines that a build elaborates, and the two images
+elaborate different branches of `aq_head`. The figure therefore counts each
+RTL line once over the lines that any build elaborates, and a line is
+covered when a test on any build reaches it. 120 lines, all in the locate
+branch of `aq_head`, are elaborated only by the locate build, and 115 of
+them are covered. This is exactly the rise from 3,464 to 3,584 lines. The
+locate tests and the other tests, merged apart, give the same lines and the
+same covered lines as the merge of all 74 files.
+
+The five missed locate lines are the body of `aq_head`'s `clamp` function
+(lines 601 to 606), whose first line counts 232 calls. The same holds for
+`saturate32` in the classify branch (lines 71 to 76, 2,838 calls).
+Verilator 5.046 does not count the lines inside these functions, so these
+misses do not show which branches ran, and the figure errs low.
+
+```
+3517 of 3584 lines, 98.1 %, target 90 %: met
+120 of these lines are elaborated only in the HEAD_KIND=1 build, 115 of them covered
+74 coverage files from 74 tests, 74 passed (2 on the HEAD_KIND=1 build)
+```
+
+Least covered files on 837608c:
+
+```
+rtl/engine/aq_layer_table.sv 94.0 %: 157-158,164-165,188
+rtl/host/aq_head.sv 94.7 %: 71-74,76,264-270,601-604,606
+rtl/host/aq_host_regs.sv 95.6 %: 360-361,439,443,448-449,463,465-466
+rtl/hram/aq_hram_train.sv 96.0 %: 282-283,314-317,335
+```
+
+### Earlier coverage runs
 
 On commit 2bd7adb, 70 of the 71 tests passed. top_core_reset_during_record
 reached no reset between clk_ctrl taking a record and the acknowledge (0
@@ -57,51 +106,61 @@ top_ctrl_reset_line_end now covers.
 | top_hram_reset_alone | 114 bytes of a pre-roll frame differ | the reads of six sensors took longer than four frames, so frame 13 had overwritten frame 9 | freeze all six streams before reading |
 | top_ctrl_reset_wake | no waking record in the window | each retry tested a run-wide dropped count, so every attempt after the first drop gave up at once | compare the count with its value before the attempt |
 
-Least covered files on edb463a:
-
-```
-rtl/engine/aq_layer_table.sv 94.0 %: 157-158,164-165,188
-rtl/host/aq_head.sv 94.1 %: 71-74,76,264-270
-rtl/host/aq_host_regs.sv 95.6 %: 360-361,439,443,448-449,463,465-466
-rtl/hram/aq_hram_train.sv 96.0 %: 282-283,314-317,335
-```
-
-Verilator counts only elaborated lines, so the locate branches of
-`aq_head` that the classify build leaves out are outside the 3,463 lines.
-
 ## Netlist smoke test
 
-`signoff/netlist.tcl` synthesizes the sources with the hierarchy kept and
-`signoff/sim_netlist.py` prepares the netlist for Verilator with the Yosys
-cell models and our DP16KD, MULT18X18D and TRELLIS_IO models, which `make
-models` first compares with their own synthesis (two planted copies must
-fail, and did). The bench is built with `AQ_NETLIST` defined, which the
-target now passes itself, and from commit 963c742 on it takes the result
-crossing's grants from the take toggles that the netlist keeps.
+`signoff/netlist.tcl` synthesizes the sources with the hierarchy kept, once
+with `HEAD_KIND=0` and once with `HEAD_KIND=1`, each into its own folder,
+and `signoff/sim_netlist.py` prepares each netlist for Verilator with the
+Yosys cell models and our DP16KD, MULT18X18D and TRELLIS_IO models, which
+`make models` first compares with their own synthesis (the three planted
+copies failed, as they must). The bench is taken from the committed tree
+and built with `AQ_NETLIST` defined and with the image's `HEAD_KIND`. The
+classify netlist runs the arguments of `top_smoke` and the locate netlist
+those of `top_locate_smoke`, both from the testbench's test list. From
+commit 963c742 on, the bench takes the result crossing's grants from the
+take toggles that the netlist keeps.
+
+Classify, 1,026 s of simulation after a 10 min build:
 
 ```
 30 required frames, 480 layer rows match, 0 differ, 240 binned rows read (1111353 bytes, 0 bad)
 30 records read, 30 match, 30 reached clk_ctrl, 0 dropped there, 30 granted by the crossing, 0 refused by the log, 10 WAKE_N falls
 ```
 
+Locate, 1,787 s of simulation after a 9 min build:
+
+```
+144 required frames, 2304 layer rows match, 0 differ, 1152 binned rows read (5183839 bytes, 0 bad)
+144 records read, 144 match, 144 reached clk_ctrl, 0 dropped there, 144 granted by the crossing, 0 refused by the log, 51 WAKE_N falls
+```
+
 ## Four-state run
 
 `signoff/four_state/tb_four_state.sv` runs `aq_top` with our primitive
 models in Icarus 13.0 from power-on, releases RESET_N at 2 us, serves the
-`test` image from a small flash responder, and samples 22 control outputs
-and internal resets at every clk_ref edge until 20 us after `image_valid`.
-A planted copy of `aq_host_regs.sv` without the reset value of `wake_n` must
-fail first, and did (`ERROR: wake_n is 000000000000000x at 2.000 us`).
+image's test case from a small flash responder, and samples 22 control
+outputs and internal resets at every clk_ref edge until 20 us after
+`image_valid`. The image's `HEAD_KIND` is a parameter of the bench (set with
+`iverilog -P`), and the responder serves the image at the base that the
+loader reads for it, 0x400000 for the `test` case and 0x440000 for the
+`test_locate` case. A planted copy of `aq_host_regs.sv` without the reset
+value of `wake_n` must fail before either image runs, and did (`ERROR:
+wake_n is 000000000000000x at 2.000 us`).
 
-```
-22 signals checked at 532569 clk_ref edges after reset, 0 unknown
-TEST PASSED
-```
+| Image | Case | Image valid | Samples after reset | Unknown | Time |
+|---|---|---|---|---|---|
+| classify | test (33,204 bytes) | 10,633.4 us | 532,569 | 0 | 22 min |
+| locate | test_locate (33,156 bytes) | 10,618.0 us | 531,801 | 0 | 21 min |
 
-Every signal was known from 0.12 us, before RESET_N rises. The capture
-resets are now read as `g_sensor[i].u_capture.rst_n`, after the top level
-built its sensor blocks in a generate loop.
+In both images every signal was known by 0.12 us, before RESET_N rises.
 
 ## Not run
 
-- The locate image was neither covered nor simulated as a netlist.
+- The netlists run only their smoke tests, so the netlist of neither image
+  was simulated with resets, drift or lost sensors.
+- The lines inside `clamp` and `saturate32` are not counted (see Coverage).
+  Other functions were not checked for this.
+- The head and result-crossing unit benches are not in the coverage run.
+- On 837608c the testbench's locate list held two tests. It now also holds
+  top_long_locate_short and top_locate_empty_scene, which the coverage
+  target takes from it but which this run did not include.

@@ -856,15 +856,32 @@ Full-size and sign-off runs
        sensor stop, HyperRAM pauses and the host reading pre-roll.
      - The same checks over every frame.
      - requirements
-   * - full_size_locate
-     - The locate image under the same traffic at 15 fps.
-     - Boxes against the model and the same latency limit. Not built.
+   * - top_full_locate
+     - ``make -C tb top-locate-full``: the locate image at 640x480, six
+       streams, three frames each at 15 fps, with drift.
+     - Every row and record, box included, against the model, and each
+       frame's latency within 4 ms.
+     - requirements
+   * - top_long_locate
+     - ``make -C tb top-locate-long``: 2 s of six-stream locate traffic at
+       15 fps (31 frames a sensor) with the classify run's drift, sensor
+       stop and restart, HyperRAM refreshes and pauses, freezes and host
+       reads at 20 MB/s.
+     - The same checks over every frame, at least 30 frames from every
+       sensor and 2 s of traffic, the stopped sensor flagged within two
+       frame times and rejoining at its first full frame, its partner held
+       up by no more than one task, lane use of at least 90 %.
+     - requirements
+   * - top_long_locate_short
+     - CI: the same events on the test network with the locate head, 24
+       frames a sensor.
+     - The same checks, without the full-length ones.
      - requirements
    * - sign-off simulation
-     - ``make -C signoff``: line coverage of the CI benches, the smoke test
-       on the synthesized netlist, and a four-state Icarus run of power-on
-       and each reset alone.
-     - At least 90 % of RTL lines, a matching netlist run, no unknown
+     - ``make -C signoff``: line coverage of the CI benches on both images,
+       the smoke test on the synthesized netlist of each image, and a
+       four-state Icarus run of power-on and each reset alone for each.
+     - At least 90 % of RTL lines, matching netlist runs, no unknown
        control output after reset (run record Simulation sign-off checks).
      - release check
 
@@ -904,10 +921,24 @@ Flow checks
        copy must fail.
      - C2
    * - flow_seeds
-     - ``make pnr-seeds``, the committed seed and three others.
+     - ``make pnr-seeds`` and ``IMAGE=locate make pnr-seeds``, the
+       committed seed and three others of each image on the frozen shell.
      - Every clock met, hold too, on the committed seed and at least one
-       other, all four reported.
+       other, all four reported, and 0 shell cells away from their frozen
+       BEL.
      - release check
+   * - flow_slack_table
+     - ``make pnr-table`` after the strict runs and seeds of both images
+       (``flow/test_slack_table.py`` gives it bad summaries).
+     - One table of least setup slack and hold margin per clock and run,
+       failing on a negative figure or an unparsed summary.
+     - release check
+   * - flow_unit_table
+     - ``make unit-table`` on each image (``flow/test_unit_table.py``
+       gives it bad netlists and reports).
+     - Every cell of the joined netlist assigned to one unit, and the units
+       adding up to the utilization report type by type.
+     - resource estimate
    * - flow_pins
      - ``make pins-check`` and the port check of synthesis.
      - Every port has its pin and I/O standard, and banks match their

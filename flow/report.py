@@ -467,14 +467,15 @@ def seeds(directories):
 
 # SLACK TABLE
 def summary_section(text, title):
-    """Rows of one table of a run summary, from its title to the first empty line."""
+    """Rows of one table of a run summary, from its title to the notes or the first empty line.
+    A note is a sentence, so it ends with a period."""
     lines = text.splitlines()
     if title not in lines:
         raise FlowError(f"summary has no {title} section")
     start = lines.index(title) + 1
     rows = []
     for line in lines[start:]:
-        if not line.strip():
+        if not line.strip() or (len(rows) > 2 and line.rstrip().endswith(".")):
             break
         rows.append(line.split())
     if len(rows) < 3 or not set(rows[1][0]) <= {"-"}:

@@ -15,6 +15,8 @@ Clock     Target MHz  Fmax MHz  Slack ns  Result
 --------  ----------  --------  --------  ------
 clk_core       90.00    {fmax}     {slack}  met
 clk_hram      100.00    121.40     1.763  met
+clk_ref only feeds PLLs and has no register path.
+clk_hram_90 has no path of its own, only the crossing into it.
 
 HOLD
 nextpnr prints no hold check.
@@ -64,6 +66,12 @@ class SlackTable(unittest.TestCase):
 
     def test_unparsed_row_fails(self):
         text = SUMMARY.format(image="classify", seed=1, fmax="102.06", slack="1.313 extra", hold="0.1")
+        with self.assertRaises(report.FlowError):
+            report.slack([self.run_dir("pnr", "classify", 1, text=text)], self.output)
+
+    def test_row_that_is_no_sentence_fails(self):
+        text = SUMMARY.format(image="classify", seed=1, fmax="1", slack="1", hold="1").replace(
+            "clk_ref only feeds PLLs and has no register path.", "clk_ref only feeds PLLs")
         with self.assertRaises(report.FlowError):
             report.slack([self.run_dir("pnr", "classify", 1, text=text)], self.output)
 

@@ -52,16 +52,19 @@ listed there, or on a listed one that now passes.
 | Command | What it does |
 |---|---|
 | `make ci` | everything CI runs |
-| `make -k -j3 full` | every release figure, outside CI: the full-size and two-second simulations, the locate image at the top level, the HyperRAM eye sweep, the strict place and route with its bitstream and four seeds with the shell, crossing and I/O checks, the locate image's strict run on the frozen shell, the simulation sign-off checks and the scheduler sweep |
+| `make -k -j12 THREADS=2 full` | every release figure, outside CI: the full-size and two-second simulations of both images, the HyperRAM eye sweep, the strict place and route with its bitstream and four seeds of each image on the frozen shell with the shell, crossing and I/O checks and one slack table, the simulation sign-off checks and the scheduler sweep |
 | `make synth`, `make pack-check` | synthesis (shell and core apart, then joined), and packing for the device |
 | `make pnr`, `make pnr-seeds` | place and route with the floorplan on the committed seed, and on it and three others |
 | `make boundary-check`, `make sync-check`, `make shell-netlist` | the netlist checks of region boundaries, clock crossings and the shell of both images |
 | `make shell-freeze` | writes the shell placement of a classify run to `constraints/shell_placement.tsv` |
 | `make ooc UNIT=aq_engine` | out-of-context timing of one unit |
 | `make lint`, `make pins-check` | Verilator lint, pin plan against the Trellis database |
-| `make -C tb top-full`, `top-long`, `top-locate` | the full-size, two-second and locate top-level simulations |
+| `make -C tb top-full`, `top-long` | the full-size and two-second simulations of the classify image |
+| `make -C tb top-locate-full`, `top-locate-long`, `top-locate` | the same of the locate image, and its short top-level tests |
+| `make -C tb/head`, `make -C tb/xfer` | the result head and result crossing unit benches |
+| `make pnr-table`, `make unit-table` | the slack table of both images' runs, and the resources by unit |
 | `make -C tb/hram sweep` | the HyperRAM eye sweep, 153 points |
-| `make -C signoff all` | line coverage, the netlist smoke test and the four-state run |
+| `make -C signoff all` | line coverage, and the netlist smoke test and the four-state run of each image |
 | `python3 -m model case ...` | model case files for the testbench (see model/README.md) |
 | `IMAGE=locate make ...` | the locate image |
 
@@ -69,13 +72,18 @@ listed there, or on a listed one that now passes.
 
 ## Status
 
-Release 1.1 is tagged `v1.1` (release 1.0 is `v1.0`). Its RTL is that of
-commit 0aaa429, whose netlist is byte for byte that of afea3fc, with the
-MULT18X18D simulation model of 34a9fb2. The place-and-route figures come
-from commit c95db9e. The commits after it change no input of synthesis
-or of nextpnr, and the crossing check of 2cd431a was run again on its
-routed files. The simulation figures come from afea3fc and 34a9fb2, as
-each item says. Each figure names the run record or command that gave it.
+Release 2.0 is tagged `v2.0` (earlier releases are `v1.0` and `v1.1`). Its
+RTL is that of release 1.1 (commit 0aaa429, netlist identical to afea3fc).
+The figures of the full-size simulations, the place-and-route runs of both
+images, the HyperRAM eye sweep and the scheduler sweep come from one run of
+`make -k -j12 THREADS=2 full` on a clean clone of commit 0184029, which
+ran every part to its end and failed in one step only, `make pnr-table`,
+whose parser commit dee7052 fixes (Known issues); run again on the same
+routed files the table is met. The sign-off figures come from `make -C
+signoff all` on a clean clone of commit 7571a1a, which adds the sign-off
+of both images, and CI from `.ci/run` on 7571a1a. The commits after
+0184029 change no RTL, constraint or input of synthesis or nextpnr. Each
+figure names the run record or command that gave it.
 
 ### Met
 
@@ -88,151 +96,141 @@ each item says. Each figure names the run record or command that gave it.
   weights, shifts and head biases, a pre-roll prefetch that shows only the
   units of reads that ended in full, and a clock monitor that accepts PCLKs
   of 5.11 to 27 MHz.
-- Both images are placed and routed on one frozen shell. Release run H,
-  `make full-pnr` from an empty build folder on commit c95db9e, meets every
-  clock, setup and hold, and every crossing bound on the strict classify
-  run, which packed its bitstream, on all four seeds, and on the locate
-  image's strict run, which packed its own. On the classify strict run
-  (seed 1):
-  clk_core 102.06 MHz (target 90), clk_hram 121.40 (100), clk_ctrl 85.71
-  (50), qspi_sclk 136.05 (50) and the PCLKs 88.82 or more (27.54), least
-  hold margin 0.107 ns after 0.30 ns of assumed skew, 12 of 16 global
-  clocks, 0 of 25,936 shell cells away from their frozen BEL. The locate
-  image reaches clk_core 107.30 MHz and clk_hram 124.95 with 0 shell cells
-  moved (run record: Place and route of the classify image, release run H,
-  with its placement picture).
-- Margin over target: clk_core keeps 13.4 % and clk_hram 21.4 % on the
-  committed seed, at least 17.3 % and 16.8 % on the other seeds, and
-  19.2 % and 25.0 % in the locate image, against 9.5 % and 9.8 % on
-  release 1.0. The
-  two paths that limited release 1.0 (a requantizer multiplier placed 42
-  columns from its registers, and the drain engine's choice of the visited
-  queue's end pointer in front of its fetch logic) are gone: the products
-  are held in the MULT18X18D output registers and the end pointer is
-  registered (same record, run G). The engine out of context reaches
-  134.23 MHz against 130.3 (`make ooc UNIT=aq_engine`).
-- The shell placement was frozen from seed 2 of run G (commit afea3fc,
-  shell placed freely), on which every clock and every crossing bound was
-  met on all four seeds, clk_core 103.21 to 109.39 MHz and clk_hram 123.55
-  to 136.56 (same record). The frozen shell is chosen by cell name, and the
-  freeze makes the packer's LUT and flip-flop pairs agree with it, so both
-  images take it unchanged (floorplan, Shell freeze).
 - The routed crossing check bounds every register input timed from
-  another clock, from the routed SDF, and at the endpoint of nextpnr's
-  critical path of every pair of clock events agrees with nextpnr within
-  0.05 ns (0.000 ns on all six runs of H). On the strict run the clk_ctrl
-  to clk_core data crossings reach 4.625 ns against 11.1 ns. `make
-  full-pnr` on c95db9e reported seed 4 as failed because the check then
-  compared the pair's worst arrival with nextpnr's path, which ends at
-  another input; commit 2cd431a compares at nextpnr's endpoint, and run
-  again on the same routed files it passes on every run (same record).
-- The netlist checks: no net crosses a region boundary unregistered
-  (`make boundary-check`, 0 findings), no clock crossing lacks its
-  synchronizer (`make sync-check`, 0 findings), both images synthesize the
-  shell identically, 22,740 cells, the loader's clk_core registers among
-  them (`make shell-netlist`), and the routed spread of every HyperRAM
-  pin's four capture paths is at most 0.484 ns against 0.7 ns (strict
-  run).
-- CI (`.ci/run` on a clean clone with an empty HOME) passes in 13 min 55 s
-  on commit 3ebf270, whose files differ from the release only in this
-  README and run records, the simulation and flow lanes side by side: 614
-  checks passed and none failed, with no known miss listed. An earlier
-  clone of cb91807 stopped in the synchronizer check, which did not yet
-  know the registered multipliers.
-- The two-second run of the classify image at full size passes on commit
-  afea3fc: 2.23 s of six-stream traffic after the image loads, 372 frames
-  (62 a sensor) with every row and record matching the model under drift
-  of -2 to +2 %, a stopped and rejoined sensor (flagged after 118 us),
-  HyperRAM read pauses and host reads at 20 MB/s; no frame over 4 ms, worst
-  1.108 ms to the result log and 0.951 ms to WAKE_N, lane use 99.30 % (run
-  record: Two-second run of the classify image).
-- HyperRAM eye sweep: training finishes and four frames read back, also
-  after a drift of 0.5 ns either way, at all 153 eye positions (tCKD 1, 4
-  and 7 ns, board delay 2.0 to 7.0 ns in 0.1 ns steps), where the old
-  capture failed 43 (run record: HyperRAM eye sweep, commit afea3fc). A
-  read that ends short shows none of its units to the host
-  (`hram_prefetch_short_read`).
-- The locate image runs at the top level: the `test_locate` case matches
-  the model row for row and record for record, and a wrong cell pitch is
-  refused (`make -C tb top-locate`). On commit 1cef99f it took 41,051 LUT4
-  equivalents (LUT4 plus two per CCU2C), 165 EBR and 114 MULT18 against
-  the requirements' estimate of 48,000, 152 and 108, and the floorplan's
-  need check put its engine bands at 64 to 65 % of their LUTs. The classify
-  image takes 42,411 LUT4 equivalents and 36,236 flip-flops, 165 EBR and
-  114 MULT18 on commit afea3fc (`make synth`).
-- Scheduler model with the engine's measured cycles: worst latency 1.184 ms
-  (classify) and 1.636 ms (locate), no overflow or deadlock, a stopped
-  stream never delays its partner (run record: Row scheduler sweep).
-- Simulation sign-off: line coverage 98.2 % (3,401 of 3,464 lines, target
-  90 %) with all 71 tests passing and the netlist smoke test (30 records
-  and 480 rows match on the synthesized netlist) on commit afea3fc, and
-  the four-state run (22 control signals known from 0.12 us, no X or Z in
-  532,569 samples) on 34a9fb2 (run record: Simulation sign-off checks).
+  another clock, from the routed SDF, and agrees with nextpnr at the
+  endpoint of nextpnr's critical path of every pair of clock events within
+  0.05 ns. It passed on all ten runs of release 2.0. The netlist checks
+  find no net that crosses a region boundary unregistered and no clock
+  crossing without its synchronizer, and both images synthesize the shell
+  identically (22,740 cells).
 - The registered multiplier is tested at the engine's three operand widths
-  and at 18 x 18 (`make -C tb mult`), a visit that follows a visit of a
-  queue far ahead fetches only the words before its own queue's end
-  (`hram_drain_end_pointer`), and a read that ends as a unit's fourth word
-  is stored shows that unit (`hram_prefetch_end_with_store`). Each fails on
-  a planted copy (test plan).
-- Interface budgets take their FPGA figures from the strict run of H and
-  the speed-grade database: sensor setup 9.49 ns and hold 13.15 ns, QSPI
-  output 5.94 ns and input 2.40 ns (specification, Interface timing).
+  and at 18 x 18 (`make -C tb mult`), and the drain and prefetch fixes of
+  release 1.1 have tests that fail on planted copies (test plan).
+- Interface budgets take their FPGA figures from the strict classify run
+  and the speed-grade database: sensor setup 9.49 ns and hold 13.15 ns,
+  QSPI output 5.94 ns and input 2.40 ns (specification, Interface timing).
 - Every domain's reset is tested alone in mid-traffic with an access in the
-  first cycle after it at every port it serves (test plan), and
-  top_pclk_reset_alone and top_ctrl_reset_wake reach their triggers on
-  seeds 1 to 8.
+  first cycle after it at every port it serves (test plan).
+- Both images are built from one source and closed on one frozen shell.
+  `make full` places and routes the strict run (seed 1, with bitstream)
+  and four seeds of each image on the shell placement committed in
+  `constraints/shell_placement.tsv`. Every clock is met, hold too, on all
+  ten runs, every crossing is within its bound, and 0 of the 25,936 shell
+  cells is away from its frozen BEL in any run, so the shell placement is
+  identical in both images (`make shell-netlist`: the shell netlists are
+  identical too, 22,740 cells). On the committed seed:
+
+  | Image | clk_core (90) | clk_hram (100) | clk_ctrl (50) | qspi_sclk (50) | Least PCLK (27.54) | Least hold margin |
+  |---|---|---|---|---|---|---|
+  | classify | 102.06 (13.4 %) | 121.40 (21.4 %) | 85.71 | 136.05 | 88.82 | 0.107 ns |
+  | locate | 107.30 (19.2 %) | 124.95 (25.0 %) | 85.01 | 138.52 | 89.43 | 0.107 ns |
+
+  The other seeds reach clk_core 105.61 to 110.56 MHz and clk_hram 116.75
+  to 121.11 in the classify image, and clk_core 91.73 to 113.11 MHz and clk_hram
+  124.73 to 130.09 in the locate image, where seed 3 keeps only 1.9 % on
+  clk_core (91.73 MHz) on the known scheduler path (Known issues). `make
+  pnr-table` gives one table of least setup slack and hold margin per clock
+  and run for both images (run record: Place and route of the classify
+  image, release run I).
+- The locate image at full size agrees with the model and meets the
+  deadline. The full-size run (three frames from each of six sensors at
+  15 fps) matches all 4,320 layer rows and 18 records, boxes included, with
+  a worst latency of 1.411 ms. The two-second run (31 frames from each sensor, 2.42 s of traffic at 15 fps with drift of -2 to +2 %, a stopped and rejoined sensor flagged after 96 us, HyperRAM read pauses and refreshes, 30 freezes and host reads at 20 MB/s) matches all 186 records and 44,642 rows with no frame over 4 ms: worst 1.518 ms to the result log and 1.489 ms to WAKE_N, against the scheduler model's 1.636 ms, lane use 99.65 % (run record:
+  Full-size and two-second runs of the locate image).
+- The classify image's two-second run passes again on the release RTL:
+  372 frames (62 a sensor) over 2.23 s, every row and record matching, no frame over 4 ms, worst 1.108 ms to the log and 0.951 ms to WAKE_N, lane use 99.30 % (run record: Two-second run of the classify image).
+- The locate head is tested on its own against the model's box decode
+  (`make -C tb/head`): the best cell on every one of the 300 cells of the
+  20x15 grid, boxes clipped at 0, 639 and 479 at every corner and edge,
+  equal scores (first cell in raster order wins), an empty scene, extreme
+  offsets and sizes, interleaved streams and stream clears. An empty scene
+  at the top level wakes nothing (`top_locate_empty_scene`). Each of the
+  13 planted faults in copies of the head is caught.
+- The result crossing has a bench of its own (`make -C tb/xfer`), which
+  offers records from three heads in both record layouts around resets of
+  either clock domain, in the first cycle after a reset and in the cycle
+  in which one asserts, at swept phases. Seven of its eight tests pass,
+  and each of seven planted faults is caught. The eighth fails (Known
+  issues).
+- Per-unit resources of the locate image from its synthesis, beside the
+  requirements' estimate (`make IMAGE=locate unit-table`, units design
+  note, Resources by unit): 41,085 LUT4 equivalents against 48,000, 165 EBR
+  against 152 and 114 MULT18 against 108. Capture and binning take 494
+  LUT4 equivalents a sensor and the clock monitor 72, counted apart.
+- Simulation sign-off of both images on commit 7571a1a: line coverage 98.2 % (3,519 of 3,584 lines over the builds of both images, target 90 %) with all 76 tests passing, the netlist smoke test of each image (30 records and 480 rows match on the classify netlist, 144 records and 2,304 rows on the locate netlist), and the four-state run of each image (22 control signals known from 0.12 us, no X or Z) (run
+  record: Simulation sign-off checks).
+- CI (`.ci/run` on a clean clone of 7571a1a with an empty HOME) passes: 672
+  checks passed, and the one failure is the listed known miss. It took
+  25 min 49 s beside the release runs on the same machine, which had a
+  load of about 25 on its 15 cores.
+- HyperRAM eye sweep (153 points) passes on all 153 points again (tCKD 1, 4 and 7 ns, board delay 2.0 to 7.0 ns in 0.1 ns steps), with training finished and four frames read back after a drift of 0.5 ns either way (run record: HyperRAM eye sweep). It runs with exact clocks; the duty-cycle errors are Known issue 1.
+- Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate) over 3,600 cases each, no overflow, deadlock or miss, and a stopped stream never delays its partner (run record: Row scheduler sweep).
 
 ### Known issues
 
-Missed targets, failing tests, unbuilt parts and known weaknesses:
+Missed targets, failing tests, unbuilt parts and known weaknesses of
+release 2.0:
 
-1. With the duty-cycle rows that the HyperRAM budgets carry (45 to 55 %,
-   *assumed*, because no ECP5 figure was found), the write setup margin of
-   a falling CK edge is -0.004 ns and the read margin -0.94 ns, so the
-   HyperRAM interface is not shown to close at 100 MHz (review row H2,
-   specification, Interface timing, HyperRAM). A capture on rising edges of
-   four PLL B phases would remove the two capture terms but still leave
-   -0.19 ns, because the CK term remains. It is not built.
-2. The motion gate is not built, so its cost in LUTs and margin is not
-   known. The locate image was not run at the top level for two seconds.
-3. clk_core is now limited by the scheduler's stream clear in engine 0,
+1. The HyperRAM capture of release 2.0 is that of release 1.1. With the
+   duty-cycle rows that the HyperRAM budgets carry (0.5 ns an edge,
+   *assumed*, because no ECP5 figure was found) and the 0.2 ns phase error
+   between PLL B outputs (*assumed*), its write margin is -0.204 ns and
+   its worst read run 14 taps against the 41 that training asks for, so
+   the interface is not shown to close at 100 MHz (review row H2). The
+   unit bench's duty sweep fails 193 of 834 points on it. The eye sweep of
+   the release passes only because the bench clocks are exact.
+2. Drift that moves DQ but not RWDS is not detected by the release 2.0
+   capture, so it does not retrain for it (two of the four drift tests of
+   the duty sweep's bench fail on it).
+3. The motion gate is not built, so its cost in LUTs and margin is not
+   known. The binning unit it is sized against is 494 LUT4 equivalents a
+   sensor at most (units design note, Resources by unit).
+4. clk_core is limited by the scheduler's stream clear in engine 0,
    decoded at the band's left edge, routed to the free-slot registers at
-   its right and back as `stream_closing` (8.68 ns of routing on the strict
-   run), and on some seeds by the readiness scan or by an activation EBR's
-   read data routed across the band (run G, seeds 1 and 3). A registered
-   copy of the clear for the far loads, and the EBR output registers for
-   the activation reads, would shorten them. Neither is built. The frozen
-   shell costs the core about 7 % against the free placement it was taken
-   from (clk_core 109.39 to 102.06 MHz).
-4. Drift that moves DQ but not RWDS is not detected, so the capture does not
-   retrain for it.
-5. Review rows D2, D5 and D7 are fixed, but their tests do not reach the
-   whole race: the restart-during-fill half of D2's test also passes on
-   the RTL before its fix (the reset half fails there), D5's reaches only
-   the order in which the wake and the release cross in separate
-   transfers, and D7's needs a routing delay that zero-delay simulation
-   lacks.
-6. The result crossing has no unit bench, and no test places a record
-   exactly in the first clk_ctrl cycle after a clk_ctrl reset or in the
-   cycle in which one asserts. top_freeze_frames renumbers sensor 2 after
-   its reset, as top_pclk_reset_alone did before its fix, so it can fail if
-   that reset ever spans a VSYNC.
+   its right and back as `stream_closing` (8 to 10 ns of routing). Seed 3
+   of the locate image keeps only 1.9 % over target on it (91.73 MHz), and
+   seeds 3 and 4 of the locate image keep 0.027 ns of hold on an EBR
+   address input. A registered copy of the clear for the far loads, with a
+   change to the drain's stale rule, would shorten it. It is not built.
+   The frozen shell costs the core about 7 % against its free placement.
+5. The result crossing clears its lost-before flags on a clk_core reset,
+   so a record refused during a clk_ctrl reset and followed by a clk_core
+   reset leaves its stream's next record without the lost-before bit
+   (`xfer/xfer_lost_across_core_reset` fails, listed in
+   `tests/known_misses.tsv`). Read in the RTL but not simulated: the
+   crossing's take state is cleared asynchronously by the clk_core reset
+   beside flip-flops without reset, so a reset released close to a clock
+   edge could repeat or tear one record.
+6. Review rows D5 and D7 are fixed, but their tests do not reach the whole
+   race: D5's reaches only the order in which the wake and the release
+   cross in separate transfers, and D7's needs a routing delay that
+   zero-delay simulation lacks. D2's restart half passes on the RTL before
+   its fix too, because that RTL never had the restart race (the reset
+   half fails there).
 7. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
    delay, so the interface budgets take those from the speed-grade
    database or keep them assumed, and hold is judged with an assumed
-   0.30 ns of clock skew. Setup is nextpnr's, without skew. The reset
-   assertions from clk_ctrl into the PCLK and clk_core reset synchronizers
-   are reported but not bounded.
+   0.30 ns of clock skew. The reset assertions from clk_ctrl into the PCLK
+   and clk_core reset synchronizers are reported but not bounded.
 8. Both images take 165 EBR and 114 MULT18 against the requirements'
-   estimate of 152 and 108 (the engine's third parameter EBR and its two
+   estimate of 152 and 108 (each engine's third parameter EBR and its two
    requantizers), and bottom_left, which holds the loader, uses 2,285 of
    its 2,600 LUTs (88 %).
-9. The two-second run cannot resume from a checkpoint, because Verilator
-   5.046 refuses `--savable` with `--timing`.
+9. The two-second runs cannot resume from a checkpoint, because Verilator
+   5.046 refuses `--savable` with `--timing`, and each was run once, on
+   seed 1.
 10. Nothing checks that the MULT18X18D block, nextpnr and the bitstream
     give the one-cycle output register that our model and the netlist
-    check assume; only the model is simulated. The freeze feeds a frozen
-    flip-flop through M when the packer pairs it with another LUT than in
-    the frozen run (five `shown_unit` bits of the prefetch in the locate
-    image) and sets its `SD` selection to match; the bitstream's selection
-    was read in the configuration of a test run, not simulated.
+    check assume. The freeze feeds a frozen flip-flop through M where the
+    packer pairs it with another LUT than in the frozen run, and that was
+    read in a configuration, not simulated. No bitstream was loaded into a
+    device.
+11. `make full` on 0184029 failed in one step, `make pnr-table`, whose
+    parser took the notes under a summary's table for rows; commit dee7052
+    fixes it, and run again on the same ten routed runs the table is met.
+    The sign-off in that `make full` was still that of the classify image
+    alone, so the sign-off of both images was run on its own on 7571a1a.
+12. CI took 25 min 49 s, over the twenty minutes it aims at, on a machine
+    loaded by the release runs; it was not timed on an idle machine.
+    Verilator 5.046 does not count the lines inside two functions of the
+    head, so the coverage figure is slightly low there.

@@ -261,6 +261,59 @@ clk_hram_90      100.00    532.48     8.122     met
 qspi_sclk         50.00    136.05    12.650     met
 ```
 
+## Release run I (release 2.0)
+
+`make -k -j12 THREADS=2 full` on a clean clone of commit 0184029 placed and
+routed the strict run (seed 1, with its bitstream) and four seeds of each
+image on the frozen shell of run H, beside the two-second runs and the
+sign-off checks. The RTL and the shell placement are those of run H, and
+the classify strict run, classify seed 1 and the locate strict run gave
+exactly the figures of run H.
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | Crossings | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 102.06 | 121.40 | 85.71 | 136.05 | 88.82 | 0.107 | all within bound | 0 of 25,936 |
+| classify, seed 2 | 106.62 | 116.75 | 85.68 | 137.91 | 89.58 | 0.107 | all within bound | 0 |
+| classify, seed 3 | 105.61 | 117.11 | 86.36 | 136.31 | 89.15 | 0.107 | all within bound | 0 |
+| classify, seed 4 | 110.56 | 121.11 | 86.21 | 141.02 | 89.43 | 0.107 | all within bound | 0 |
+| locate, strict, seed 1 (committed) | 107.30 | 124.95 | 85.01 | 138.52 | 89.43 | 0.107 | all within bound | 0 of 25,936 |
+| locate, seed 2 | 109.33 | 129.55 | 85.31 | 135.87 | 89.61 | 0.107 | all within bound | 0 |
+| locate, seed 3 | 91.73 | 130.09 | 85.39 | 138.79 | 89.37 | 0.027 | all within bound | 0 |
+| locate, seed 4 | 113.11 | 124.73 | 85.48 | 141.52 | 88.78 | 0.027 | all within bound | 0 |
+
+Every clock and hold is met on all ten runs, with 12 of 16 primary clocks,
+and both strict runs packed their bitstreams. `make shell-netlist` found
+the shell cells of both netlists identical, so the shell placement and the
+shell netlist are the same in both images.
+
+`make pnr-table` stopped the make: its parser took the notes under each
+summary's SETUP table (`clk_ref only feeds PLLs and has no register path.`)
+for rows. Commit dee7052 ends a table at its first sentence, and run again
+on the same ten routed runs it gives, in ns:
+
+```
+SETUP SLACK   classify 1  c 2    c 3    c 4    locate 1  l 2    l 3    l 4
+clk_core         1.313   1.732  1.642  2.066    1.791   1.964  0.210  2.270
+clk_hram         1.763   1.435  1.461  1.743    1.997   2.281  2.313  1.983
+HOLD MARGIN
+clk_core         0.107   0.107  0.107  0.107    0.107   0.107  0.027  0.027
+RESULT  met
+```
+
+Locate seed 3 keeps only 0.210 ns on clk_core, on the scheduler's stream
+clear of engine 0 again, with 9.79 ns of routing:
+
+```
+u_engine0.u_scheduler.stream_epoch_ack (14,26) -> scrub logic (16,26)
+  -> free_q CE, 3.87 ns -> clear_now (98,18) -> stream_closing, 4.11 ns -> (16,27)
+```
+
+The clear logic was placed 82 columns from the scheduler, at the free-slot
+registers. The committed seeds keep 13.4 % (classify) and 19.2 % (locate)
+on clk_core, above the 10 % asked of them, so the path was not changed for
+this release. Locate seeds 3 and 4 keep 0.027 ns of hold on an EBR address
+input of engine 1 and engine 0, the least of any run.
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock
@@ -341,6 +394,6 @@ paired them with another LUT than in the classify run, and met every clock
   0.30 ns of skew.
 - The limiting clk_core path of run H, the scheduler's stream clear, is
   not fixed (above).
-- The locate image was run on seed 1 only, and its figures are those of a
-  shell frozen from the classify image.
+- The locate image's figures are those of a shell frozen from the
+  classify image.
 - The bitstreams were packed but not loaded into a device.

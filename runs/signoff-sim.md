@@ -22,6 +22,25 @@ the times are only a guide.
 `make netlist-smoke` and `make four-state` run both images, and `make all`
 runs every target.
 
+## Release 2.0
+
+`make -k -C signoff all JOBS=3` on a clean clone of commit 7571a1a, whose
+RTL is that of release 1.1 and whose tb Makefile adds
+`top_long_locate_short` and `top_locate_empty_scene` to the locate tests,
+ran every target in one make and passed in 160 min, beside the release's
+place-and-route runs and two-second simulations:
+
+| Target | Result | Figure |
+|---|---|---|
+| coverage | passes, all 76 tests pass, 4 on the locate build | 3,519 of 3,584 lines, 98.2 % (target 90 %) |
+| netlist-smoke-classify | passes | 480 rows and 30 records match, 10 WAKE_N falls |
+| netlist-smoke-locate | passes | 2,304 rows and 144 records match, 51 WAKE_N falls |
+| four-state-classify | passes | 22 signals known from 0.12 us, no X or Z |
+| four-state-locate | passes | 22 signals, 531,801 samples, no X or Z |
+
+The new head and result-crossing unit benches are not among the coverage
+builds; their lines are counted through the top-level tests only.
+
 Until this run the checks covered the classify image only. The figures
 before and after:
 

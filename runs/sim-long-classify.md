@@ -100,6 +100,17 @@ records, latencies and lane use. On 5edddc8 the stopped sensor was
 flagged after 107.1 us, and the HyperRAM and host counts differ slightly,
 because the prefetch now shows a read's units only when the read ends.
 
+## Release 2.0
+
+Run as part of `make full` on a clean clone of commit 0184029 (the RTL of
+afea3fc, and a bench whose full-length check now takes its frame count
+from the case's frame rate), the same command passed in 11,857 s of wall
+time (190 us a second, beside the locate two-second run and ten
+place-and-route runs) with exactly the figures of the afea3fc run above:
+372 frames, 89,282 rows and 372 records matched, no frame over 4 ms, worst
+1.108 ms to the log and 0.951 ms to WAKE_N, lane use 99.30 %, sensor 2
+flagged after 117.5 us, 61 freezes with 63 held frames read back.
+
 ## Trial at reduced length
 
 `make -C tb top-long-trial` runs the same bench for four frames with the

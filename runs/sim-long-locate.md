@@ -1,0 +1,101 @@
+# Full-size and two-second runs of the locate image
+
+The locate image has to give every frame's best box in agreement with the
+model and within the 4 ms deadline, under the same conditions as the
+classify image: six VGA sensors, drifting and lost sensor clocks, HyperRAM
+stalls and host reads. Both runs use the locate network at 640x480 and
+15 fps (66 M MAC a frame, grid 20x15) on the top-level bench built with
+`HEAD_KIND=1`, and compare every layer row, binned row, record (box and
+score included) and pre-roll write with the model.
+
+## Full-size run
+
+`make -C tb top-locate-full` sends three frames from each sensor, with the
+bench's drifts of -1.7 to +1.6 % (seed 1). Run as part of `make full` on
+commit 0184029:
+
+```
+test top_full, case locate, seed 1, simulated_ms 273.927
+required_frames 18, rows_matched 4320, rows_differ 0, binned_rows_read 2160, binned_bytes_bad 0
+records_read 18, records_matched 18, preroll_bytes_checked 4915200, preroll_bytes_bad 0
+sensor 1 drift_ppm 11594 frames 3 worst_log_ms 1.3766 wake_frames 3 worst_wake_ms 1.3766
+sensor 2 drift_ppm 15723 frames 3 worst_log_ms 1.4113 wake_frames 0
+sensor 4 drift_ppm 7058 frames 3 worst_log_ms 0.7995 wake_frames 3 worst_wake_ms 0.7995
+```
+
+All 4,320 layer rows, 2,160 binned rows, 18 records and 4,915,200 pre-roll
+bytes matched. The worst latency to the result log was 1.411 ms
+(sensor 2, frame 2), and every waking record (sensors 1 and 4) dropped
+WAKE_N within the same time. The run simulated 273.9 ms in 2,178 s.
+
+## Two-second run
+
+`make -C tb top-locate-long` runs the two-second events of the classify
+run (run record Two-second run of the classify image) on the locate case:
+31 frames a sensor from six distinct frames, sensor drifts of +2.0, -2.0,
+-1.0, +1.8, +0.5 and +1.2 %, sensor 2 stopped in frame 12 for four frame
+times and restarted, HyperRAM read pauses of up to 12 CK once a burst and
+refreshes, host reads of results and pre-roll at 20 MB/s, and a freeze of
+every waking stream with its held frames read back and released. At 15 fps
+two seconds are 30 frames, so the bench's full-length check asks for at
+least 30 frames from every sensor and 2 s of traffic.
+
+Run as part of `make full` on a clean clone of commit 0184029, one thread,
+`-O2`, it passed in 11,827 s of wall time (206 us of simulated time a
+second, beside the classify two-second run, ten place-and-route runs and
+the sign-off checks). From its summary:
+
+```
+image_loaded_ms 10.350
+traffic_ms 2416.771
+sensor 0..5 drift_ppm 20000 -20000 -10000 18000 5000 12000, frames_sent 31 each
+required_frames 186
+rows_matched 44642
+rows_differ 0
+binned_rows_read 22324
+binned_bytes_bad 0
+records_read 186
+records_matched 186
+preroll_writes_checked 47934080
+preroll_writes_bad 0
+frames_over_deadline 0
+worst_log_ms 1.5181 sensor 2 generation 0 frame 1
+worst_wake_ms 1.4890 sensor 1 generation 0 frame 28
+lane_use_percent 99.65
+stop_sensor 2 stopped_ms 880.945 flagged_after_us 96.4 limit_us 133350.0 restarted_ms 1147.645 rejoined_ms 1149.126
+partner 5 worst_log_ms before 1.3190 (12 frames) stopped 1.1046 (5) after 1.5174 (14)
+freezes 30 releases 30 held_frames_compared 32 differ 0 held_bytes 9830400
+hram reads 379095 writes 851735 refresh_hidden 307014 collisions 0 pauses 91469 longest_pause_ck 12 longest_cs_low_ns 2890
+host preroll_bytes_served 48335712 served_mb_s 20.00 log_bytes 1607452 transactions 66438
+```
+
+Every layer row, binned row, record (box and score included) and
+pre-roll write of the 186 required frames, 31 from each sensor over
+2.42 s of traffic, matched the model, and no frame missed the 4 ms
+deadline. The worst latency was 1.518 ms to the result log and 1.489 ms
+to WAKE_N, against the scheduler model's worst case of 1.636 ms for the
+locate network (run record Row scheduler sweep). Sensor 2 was flagged
+lost 96 us after its clock stopped, against 133 ms for two frame times,
+and rejoined at the first frame after its restart. Its partner, sensor 5,
+had a worst latency of 1.105 ms while sensor 2 was stopped, against
+1.319 ms before and 1.517 ms after, so the stop held it up by nothing.
+Lane use by the specification's measure was 99.65 %. The HyperRAM model
+paused reads 91,469 times for up to 12 CK, and the host read 48.3 MB of
+pre-roll at 20.00 MB/s while 30 freezes and releases took place, with 32
+held frames read back unchanged.
+
+## Trial and short run
+
+`make -C tb top-locate-long-trial` runs the same bench for four frames. On
+commit 63f9359 it passed in 2,812 s: 23 required frames, 5,522 rows and 23
+records matched, worst latency 1.481 ms to the log (sensor 2's first frame
+after its restart) and 1.326 ms to WAKE_N, lane use 99.63 %.
+
+`top_long_locate_short` runs the same events on the test network with the
+locate head (24 frames a sensor) in CI, in about 160 to 340 s.
+
+## Not covered
+
+- The runs use the bench's drifts and one stop of one sensor. A stop of a
+  sensor whose stream wakes, or of two sensors, is not run at full size.
+- The two-second run was made once, on seed 1.

@@ -104,7 +104,7 @@ for name in SHELL_REGIONS:
 PIN_BLOCKS = {"rwds": 6, "dq0": 9, "dq1": 9, "dq2": 11, "dq3": 11, "dq4": 15, "dq5": 15, "dq6": 18,
               "dq7": 18}             # first column, the column of the pad
 CK_COLUMN = 13
-CAPTURE_STAGES = ("capture_rise", "capture_rise_90", "capture_fall", "capture_fall_90", "fall_90_held")
+CAPTURE_STAGES = ("capture_0", "capture_90", "capture_180", "capture_270", "held_270")
 CAPTURE = []
 for pin, column in PIN_BLOCKS.items():
     top = TOP[0] + 2 if pin in ("dq1", "dq3", "dq5", "dq7") else TOP[0]

@@ -9,8 +9,11 @@ to R11 are the findings on the plan. Rows C1 to C3 came from working the
 reset, clock and freeze rules through while the specification was
 completed. Rows H1 to H6 came from a review of the HyperRAM read capture on
 four clock edges, which replaced the capture on clk_hram alone, made from
-the requirements and that scheme. The last column names the test or run of
-the test plan that covers each row.
+the requirements and that scheme. Rows T1 to T10 came from a review of the
+rising-edge capture, the CK placement and the eye tracking (HyperRAM design
+note, Capture, launch and tracking), made from the requirements and that
+note. The last column names the test or run of the test plan that covers
+each row, and a test marked planned is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +280,13 @@ plan. Each row below is a case that breaks the specification as it stands.
        forwarded CK or of clk_hram and clk_hram_90. At an assumed 45 to
        55 % duty both margins become negative.
      - medium
-     - The budgets carry the duty-cycle rows, marked assumed, and state the
-       negative margins as an open fault. A capture on rising edges of four
-       PLL B phases would remove the two capture terms of the read budget
-       but still leave -0.19 ns, because the CK term remains.
-     - open (Interface timing, HyperRAM)
+     - The budgets carry the duty-cycle rows, marked assumed. The capture
+       on rising edges of four PLL B clocks, CK at 2.75 ns and the eye
+       tracking (HyperRAM design note, Capture, launch and tracking) leave
+       0.046 ns on writes and 20 taps over the 9 that training needs on
+       reads, with the duty rows and the phase error in (rows T1 to T10).
+     - open until hram_eye_track_* and the 153-point sweep pass on that
+       RTL in a recorded run
    * - H3
      - A read has no limit on its length. When RWDS framing drops words
        after drift, CS# stays low up to 5.9 us against tCSM of 4 us, and
@@ -315,3 +320,89 @@ plan. Each row below is a case that breaks the specification as it stands.
      - The figure is corrected and bounded by the read limit of H3
        (3.36 us for 256 words).
      - hram_eye_pause_*
+   * - T1
+     - The write budget leaves out the phase error between clk_hram and
+       clk_hram_90. With CK 0.2 ns late and clk_hram falling 0.5 ns early
+       the rising edge loses 0.0165 ns of hold at every FPHASE of an
+       800 MHz VCO, and the capture pairs are not exactly 5.0 ns apart.
+     - high
+     - The phase error (0.2 ns, assumed) is in the write budget and in the
+       read model's pair spacing. PLL B runs at 500 MHz and puts CK at
+       2.75 ns, the middle of the 92 ps window, which leaves 0.046 ns. The
+       thin margin and the 200 MHz single-rate launch that is not built are
+       stated in the specification.
+     - model (``python3 -m model.hram_eye write``),
+       hram_clock_errors_* (planned, with the PLL model's phase and duty
+       plusargs)
+   * - T2
+     - A probe read that fails RWDS judges no DQ pin, so drift common to
+       all lanes at 3 taps an interval moves a DQ setting out of its run
+       with no error, and the stated k taps an interval is not followed.
+     - medium
+     - The specification states the limit of k / 2 = 2 taps an interval
+       for common drift, and why separate RWDS and DQ probes are not
+       built (four reads a round, a second judgement of every lane).
+     - model (``track``), hram_eye_track_common_up and _down
+   * - T3
+     - Tracking never changes a lane's phase, so a lane whose run reaches
+       tap 0 or 127 retrains after n - 2k taps of one-way drift, and each
+       retraining cuts the frames of every active stream.
+     - medium
+     - None in this change. The specification lists it as a known
+       weakness with the cost of a retraining (about 1 ms, queues full
+       after 58 us, no pre-roll data for the host until it ends).
+     - open
+   * - T4
+     - The bounds of the new crossings equal the time between the edges,
+       so they leave nothing for the phase error, a duty error or setup.
+     - medium
+     - Each PLL B row of ``flow/crossings.tsv`` gives the time, the phase
+       error, the duty error of a falling launch and the setup as terms,
+       and ``check_cdc.py`` takes the bound and the hold gap from them.
+     - test_bound_terms_give_bound_and_hold_gap, ``cdc.txt`` of the next
+       routed run
+   * - T5
+     - The DELAYF-to-flip-flop rows carry no bound, so a routed spread of
+       1.0 ns, which cuts the worst run to 22 taps, would pass unseen.
+     - medium
+     - The routed I/O check fails a run in which one pin's four delays
+       differ by more than 0.7 ns, as it did for the release capture.
+     - test_spread_over_bound_fails, ``io.txt`` of the next routed run
+   * - T6
+     - A device pause that ends a probe read short moves RWDS a tap, and
+       repeated pauses walk the setting away from the middle of its run.
+     - low
+     - A probe read that ends short without RWDS reading high where a
+       second beat should be drops the round, which runs again with no tap
+       moved. Four dropped rounds in a row retrain.
+     - hram_eye_track_pause (planned)
+   * - T7
+     - The cost of a round left out the quiet cycles and the repeated
+       rounds.
+     - low
+     - The specification gives 177 cycles for a round (0.54 %,
+       0.76 MB/s), 1.50 MB/s for two in a row and 2.97 MB/s for four,
+       from the RTL's states.
+     - model (``track``)
+   * - T8
+     - No reset was stated for the new clocks or the taps. A clk_hram reset
+       clears the trainer's tap count while DELAYF keeps its delay.
+     - low
+     - The capture flip-flops hold data only and have no reset. A
+       clk_hram reset holds LOADN low on every DELAYF, and ready stays low
+       until training ends.
+     - hram_reset_alone, hram_reset_taps (planned)
+   * - T9
+     - The rule "within k of tap 0 or 127" can be read so that a 9-tap run
+       at taps 0 to 8 is a read error at once, and retraining finds the
+       same run again.
+     - low
+     - The probes are judged first, the setting then moves, and a new
+       setting below k or above 127 - k is a read error.
+     - hram_eye_track_edge (planned)
+   * - T10
+     - The clocks were described as 90 and 270 degrees, and the worst case
+       named the wrong neighbouring pair.
+     - low
+     - The names stay and the specification gives 99 and 279 degrees.
+     - none needed

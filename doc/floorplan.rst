@@ -117,17 +117,28 @@ clk_core        PLL A CLKOP, UR       u_clocks.clk_core       90       promoted 
 clk_ctrl        PLL A CLKOS, UR       u_clocks.clk_ctrl       50       promoted by nextpnr
 clk_hram        PLL B CLKOP, UL       u_clocks.clk_hram       100      promoted by nextpnr
 clk_hram_90     PLL B CLKOS, UL       u_clocks.clk_hram_90    100      promoted by nextpnr
+clk_hram_180    PLL B CLKOS2, UL      u_clocks.clk_hram_180   100      promoted by nextpnr
+clk_hram_270    PLL B CLKOS3, UL      u_clocks.clk_hram_270   100      promoted by nextpnr
 sen0..5 PCLK    PCLKT pins above      sen0_pclk .. sen5_pclk  27.54    promoted by nextpnr
 qspi_sclk       D13, PCLKT1_0         qspi_sclk (port)        50       promoted by nextpnr
 =============== ===================== ======================= ======== =====================================
 
-The nets ``clk_core``, ``clk_ctrl``, ``clk_hram`` and ``clk_hram_90`` are
-the output ports of that name on instance ``u_clocks`` of ``aq_top``, and
-the LPF constrains them by those hierarchical names. The PCLK limit is
-27 MHz plus the 2 % drift. The global count is 1 (clk_ref) + 4 (PLL
-outputs) + 6 (PCLK) + 1 (SCLK) = 12 of the 16 primary clocks, so every
-quadrant can take all of them. The place-and-route summary counts the DCCA
-cells of the routed netlist and fails above 16.
+The nets of the PLL outputs are the output ports of that name on instance
+``u_clocks`` of ``aq_top``, and the LPF constrains them by those
+hierarchical names. The PCLK limit is 27 MHz plus the 2 % drift. The global
+count is 1 (clk_ref) + 6 (PLL outputs) + 6 (PCLK) + 1 (SCLK) = 14 of the 16
+primary clocks, so every quadrant can take all of them.
+
+The rising-edge HyperRAM capture (HyperRAM design note, Capture, launch and
+tracking) takes clk_hram_180 and clk_hram_270 from CLKOS2 and CLKOS3 of
+PLL B, whose VCO runs at 500 MHz. clk_hram_90 rises 2.75 ns after clk_hram,
+clk_hram_180 5.0 ns and clk_hram_270 7.75 ns. clk_hram_180 and
+clk_hram_270 each drive only the nine capture flip-flops of their phase, in
+the pin blocks beside the HyperRAM pads, so both stay in the top left
+quadrant. Release 1.1 had 12 of 16 without them. The LPF has a FREQUENCY
+line for each. The
+place-and-route summary counts the DCCA cells of the routed netlist and
+fails above 16.
 
 Floorplan
 =========
@@ -277,8 +288,8 @@ until each one is legal. The clk_hram reset synchronizer
 release reaches the falling-edge CK enable in half a clk_hram period.
 
 The four capture flip-flops of each HyperRAM DQ and RWDS pin
-(``capture_rise``, ``capture_rise_90``, ``capture_fall``,
-``capture_fall_90``) and ``fall_90_held`` take their own region beside the
+(``capture_0``, ``capture_90``, ``capture_180``, ``capture_270``) and
+``held_270`` take their own region beside the
 pad, and so does ``ck_enable_fall``, with the LUT that inverts it for
 hr_ck_n, beside hr_ck. They are fed by one DELAYF, and the read budget
 allows 0.6 to 0.7 ns between their routed delays (specification, Interface
@@ -705,12 +716,16 @@ delays. The endpoint is nextpnr's, because nextpnr ranks a pair's
 endpoints by arrival plus setup, so its path can end at an input whose
 arrival is not the pair's worst.
 
-The clk_hram pair is synchronous. The CK enable is launched on the falling
-edge of clk_hram and has 7.5 ns to its clk_hram_90 register, and read data
-from clk_hram_90 has 7.5 ns back to clk_hram. For these two rows the check
-also requires the least arrival at each input, plus the 2.5 ns to the
-previous capture edge, to cover the largest hold time. The rows from the
-rising edge of clk_hram into either edge of clk_hram_90 take only the
+The PLL B clocks are synchronous. The CK enable is launched on the falling
+edge of clk_hram and has 7.75 ns to its clk_hram_90 register, read data
+from clk_hram_90 has 7.25 ns back to clk_hram, and the phase 2 and phase 3
+samples have 5.0 ns to clk_hram and to clk_hram_90. Each row's bound is that
+time less the phase error, the duty error of a falling launch and the
+setup, given as terms in ``flow/crossings.tsv`` (specification, Clock
+crossings). For these rows the check also requires the least arrival at
+each input, plus the time to the previous capture edge less the same
+errors, to cover the largest hold time. The rows from the rising edge of
+clk_hram into clk_hram_90, clk_hram_180 and clk_hram_270 take only the
 DELAYF output nets, so a CK enable launched on the rising edge, or any
 other register on that edge, has no row and fails.
 

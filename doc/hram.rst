@@ -17,8 +17,8 @@ aq_hram_queue (6)  PCLK, clk_hram    1024x18 FIFO in one EBR, frame markers, epo
 aq_hram_drain      clk_hram          arbiter, skid, burst planning, prefetch reads
 aq_hram_streams    clk_hram          frame, size and freeze state of the six streams
 aq_hram_sequencer  clk_hram          CS#, command-address, latency, data beats
-aq_hram_phy        clk_hram, 90      DDR cells, CK forwarding, input delays, RWDS framing
-aq_hram_train      clk_hram          RESET# pulse, CR0 write, delay scans
+aq_hram_phy        four PLL B clocks DDR cells, CK forwarding, input delays, RWDS framing
+aq_hram_train      clk_hram          RESET# pulse, CR0 write, delay scans, eye tracking
 aq_hram_prefetch   clk_hram, ctrl    4 KB buffer in two EBRs, unit cache on clk_ctrl
 aq_hram_control    clk_hram, ctrl    freeze requests in, stream status out
 ================== ================= ======================================================
@@ -181,15 +181,15 @@ Pin              Cells                   Clock
 ================ ======================= ===========================================
 hr_ck, hr_ck_n   ODDRX1F                 clk_hram_90
 hr_cs_n          ODDRX1F                 clk_hram
-hr_dq[7:0]       BB, ODDRX1F, DELAYF,    clk_hram out, both edges of clk_hram and
-                 four fabric flip-flops  clk_hram_90 in
-hr_rwds          BB, ODDRX1F, DELAYF,    clk_hram out, both edges of clk_hram and
-                 four fabric flip-flops  clk_hram_90 in
+hr_dq[7:0]       BB, ODDRX1F, DELAYF,    clk_hram out, rising edges of the four
+                 four fabric flip-flops  PLL B clocks in
+hr_rwds          BB, ODDRX1F, DELAYF,    clk_hram out, rising edges of the four
+                 four fabric flip-flops  PLL B clocks in
 hr_reset_n       fabric flop             clk_hram
 ================ ======================= ===========================================
 
 DQ and RWDS are launched on clk_hram and CK on clk_hram_90, so each CK edge
-sits 2.5 ns into a beat. CS# falls in the middle of the cycle before the
+sits 2.75 ns into a beat (Capture, launch and tracking). CS# falls in the middle of the cycle before the
 first CA beat and rises in the middle of the cycle after the last CK fall.
 
 Read capture
@@ -199,71 +199,42 @@ An ECP5 I/O cell has one clock for both its DDR output and its DDR input,
 so an IDDRX1F beside the clk_hram ODDRX1F could sample only on the two
 clk_hram edges. We therefore use no IDDRX1F. The DELAYF output leaves the
 I/O cell on its INDD path, which nextpnr packs when the delay drives no
-input register, and four flip-flops in the fabric sample it on the four
-capture edges of each 10 ns cycle:
+input register, and four flip-flops in the fabric sample it on the rising
+edges of the four PLL B clocks, at 0, 2.75, 5.0 and 7.75 ns of each 10 ns
+cycle (Capture, launch and tracking, Read capture). The specification
+(Interface timing, HyperRAM) derives why these four edges and the 3.175 ns
+delay range reach every position of the cycle, and the window that each
+eye position gets. Further clk_hram flops delay the samples, so that the
+four samples of one cycle form one row two cycles after the phase 0 edge.
 
-===== ===================== ======= ====================================
-Phase Capture edge          At      Flip-flop in ``g_pin[i]``
-===== ===================== ======= ====================================
-0     clk_hram rising       0 ns    ``capture_rise``
-1     clk_hram_90 rising    2.5 ns  ``capture_rise_90``
-2     clk_hram falling      5.0 ns  ``capture_fall``
-3     clk_hram_90 falling   7.5 ns  ``capture_fall_90``
-===== ===================== ======= ====================================
+Two older rows are kept, which gives each pin a history of samples 2.75
+and 2.25 ns apart in turn, numbered oldest first from 0 (phase 0 of the
+oldest row) to 11. RWDS takes sample 4 + k as the first beat of a word and
+6 + k as the second, where k (0 to 3) is its trained phase. A word is framed
+where RWDS reads 1 then 0. Each DQ pin takes samples 2 + k + j and
+4 + k + j, where j (0 to 4) is its own trained offset, so a DQ pin can
+sample from two phases before RWDS to two phases after it and the pins need
+not share a capture edge. Samples 0 and 1 are never used and have no flop.
 
-The specification (Interface timing, HyperRAM) derives why these four edges
-and the 3.175 ns delay range reach every position of the cycle, and the
-window that each eye position gets.
+``u_hram.u_phy.ck_enable_fall`` is launched on the falling edge of clk_hram
+and sampled by ``u_hram.u_phy.u_ck`` and ``u_hram.u_phy.u_ck_n`` on
+clk_hram_90, 7.75 ns later. nextpnr times the INDD output of an I/O cell as
+if the cell's own clock launched it, although no register does. The DELAYF
+outputs into the phase 1, 2 and 3 flops therefore appear as paths from the
+rising edge of clk_hram. They are pad inputs whose sample point training
+sets, so they carry no bound, and the routed I/O check bounds the spread of
+each pin's four paths instead.
 
-The four samples are brought into clk_hram in steps that keep every path at
-least 5 ns long:
-
-* The phase 2 sample moves to the next rising edge of clk_hram
-  (``fall_held``) and the phase 3 sample to the next rising edge of
-  clk_hram_90 (``fall_90_held``). These are half-cycle paths on one clock,
-  which nextpnr times.
-* ``capture_rise_90`` and ``fall_90_held`` cross to the next rising edge of
-  clk_hram (``rise_90_crossed``, ``fall_90_crossed``), 7.5 ns after their
-  launch.
-* Further clk_hram flops delay the other samples, so that the four samples
-  of one cycle form one row two cycles after the phase 0 edge.
-
-Two older rows are kept, which gives each pin a history of samples 2.5 ns
-apart, numbered oldest first from 0 (phase 0 of the oldest row) to 11.
-RWDS takes sample 4 + k as the first beat of a word and 6 + k as the second,
-where k (0 to 3) is its trained phase. A word is framed where RWDS reads 1
-then 0. Each DQ pin takes samples 2 + k + j and 4 + k + j, where j (0 to 4)
-is its own trained offset, so a DQ pin can sample from two phases before
-RWDS to two phases after it and the pins need not share a capture edge.
-Samples 0 and 1 are never used and have no flop.
-
-Three paths run between clk_hram and clk_hram_90, and the specification's
-crossing table lists them:
-
-* ``u_hram.u_phy.ck_enable_fall`` is launched on the falling edge of
-  clk_hram and sampled by ``u_hram.u_phy.u_ck`` and ``u_hram.u_phy.u_ck_n``
-  on clk_hram_90. It has 7.5 ns for setup, and hold is met by 2.5 ns plus the
-  route.
-* ``capture_rise_90`` and ``fall_90_held`` of each pin are launched on the
-  rising edge of clk_hram_90 and sampled by ``rise_90_crossed`` and
-  ``fall_90_crossed`` on the next rising edge of clk_hram. They have 7.5 ns
-  for setup, and hold is met by 2.5 ns plus the route.
-* nextpnr times the INDD output of an I/O cell as if the cell's own clock
-  launched it, although no register does. The DELAYF outputs into
-  ``capture_rise_90`` and ``capture_fall_90`` therefore appear as paths from
-  the rising edge of clk_hram to clk_hram_90. They are pad inputs whose
-  sample point training sets, so they carry no bound.
-
-Against the previous IDDRX1F capture, ``aq_hram`` synthesized alone
-(``synth_ecp5 -nowidelut``) has 72 more LUT4, 127 more flip-flops and one
-more LUT RAM, and no IDDRX1F. No global clock is added. Placed out of
-context at 133 MHz through a wrapper that puts the thirteen HyperRAM pins
-on their balls, the routed delays from one DELAYF to its four flip-flops
-differed by at most 0.52, 0.45 and 0.66 ns on seeds 1 to 3, against the
-0.7 ns that the specification allows, and the crossings from clk_hram_90
-took at most 1.48 ns of their 7.5 ns. clk_hram_90 reached 322 MHz or
-more. clk_hram reached 131.8, 141.4 and 126.7 MHz against 133 MHz, and on
-every seed its worst path ran inside ``aq_hram_streams``.
+For release 1.1, which captured on both edges of clk_hram and clk_hram_90,
+``aq_hram`` synthesized alone (``synth_ecp5 -nowidelut``) had 72 more LUT4,
+127 more flip-flops and one more LUT RAM than the IDDRX1F capture before
+it. Placed out of context at 133 MHz through a wrapper that puts the
+thirteen HyperRAM pins on their balls, the routed delays from one DELAYF to
+its four flip-flops differed by at most 0.52, 0.45 and 0.66 ns on seeds 1
+to 3, and the crossings from clk_hram_90 took at most 1.48 ns of their
+7.5 ns. clk_hram reached 131.8, 141.4 and 126.7 MHz against 133 MHz, and on
+every seed its worst path ran inside ``aq_hram_streams``. The rising-edge
+capture has not been placed yet.
 
 Training
 ========
@@ -286,11 +257,11 @@ word to the next.
 
 A run never continues from one phase or offset into the next, because
 their taps do not line up. A lane is set to tap ``b + n / 2``, rounded down,
-of a widest run of n taps that starts at tap b. A widest run below 41 taps
-restarts the sequence from the RESET# pulse, because 41 is the shortest run
-that keeps 20 passing taps (0.5 ns at 25 ps a tap, *assumed*) on both sides
-of the setting. A run of exactly 40 restarts, and one of 41 is set at
-``b + 20``. A failing final read restarts the sequence from the pattern
+of a widest run of n taps that starts at tap b. A widest run below 9 taps
+restarts the sequence from the RESET# pulse, because 9 is the shortest run
+that keeps both probes of the tracking, k = 4 taps on either side of the
+setting, inside it. A run of exactly 8 restarts, and one of 9 is set at
+``b + 4``. A failing final read restarts the sequence from the pattern
 write. With the device model of the unit bench, ``hram_ready`` rose 950 us
 after the reset release at tCKD of 4 ns and 956 us at 1 ns (``hram_smoke``
 and ``hram_device_tckd_1ns``).
@@ -361,9 +332,181 @@ it checks that training did not run again.
 
 The units that a read stored before it was cut off never reach the host,
 because the prefetch buffer shows a read's units only once it has ended in
-full (Prefetch buffer). One gap remains open. Only framing faults are seen,
-and drift that moves DQ out of its eye while RWDS still frames every word
-gives wrong bytes and no error.
+full (Prefetch buffer). Ordinary reads see only framing faults. Drift of DQ
+within a framed word is seen by the probe reads of the eye tracking
+(Capture, launch and tracking).
+
+Capture, launch and tracking
+============================
+
+The PHY and training of release 1.1 left -0.004 ns on writes and 14 taps
+against 41 on reads once the duty-cycle rows of the specification's budgets
+(Interface timing, HyperRAM) were in, and drift of DQ against RWDS went
+unseen. The RTL now has the design below in their place. Its figures come
+from the tap-by-tap model (``python3 -m model.hram_eye``), and the PHY,
+training and tracking have run in the unit bench only, not in a routed run.
+
+Clocks
+------
+
+PLL B gives four 100 MHz clocks from a 500 MHz VCO:
+
+============= ======== ====== ====== ========= =========================================
+Clock         Output   CPHASE FPHASE Rises at  Drives
+============= ======== ====== ====== ========= =========================================
+clk_hram      CLKOP    2      0      0         the unit, DQ and RWDS ODDRX1F, phase 0
+clk_hram_90   CLKOS    3      3      2.75 ns   CK ODDRX1F, phase 1, phase 3 hold
+clk_hram_180  CLKOS2   4      4      5.0 ns    phase 2
+clk_hram_270  CLKOS3   5      7      7.75 ns   phase 3
+============= ======== ====== ====== ========= =========================================
+
+clk_hram_90 and clk_hram_270 are 99 and 279 degrees late, not 90 and 270.
+clk_hram_180 and clk_hram_270 take two more primary clocks (14 of 16). Each
+capture pair is 5.0 ns apart whatever the duty cycle of any clock, give or
+take the phase error between its two clocks, which the model includes.
+
+Write launch
+------------
+
+DQ and RWDS keep their ODDRX1F cells on clk_hram, so beat 1 still starts on
+the falling edge of clk_hram, and CK still falls on the falling edge of
+clk_hram_90. Both duty errors and the phase error of clk_hram_90 therefore
+stay in the write budget. Instead of removing them, CK is placed 0.25 ns
+after the middle of the beat, in the middle of the 92 ps window in which
+every side of both CK edges can be met. That leaves 46 ps on three sides
+(specification, Interface timing, HyperRAM), which is thin. The 800 MHz
+VCO of release 1.1 has no phase in that window. The CK enable from the
+falling edge of clk_hram has 7.75 ns. CS# falls 7.75 ns before the first CK
+rises and rises 7.25 ns after the last CK falls, against 3 ns and 0 ns.
+
+Read capture
+------------
+
+Each DQ and RWDS pin keeps its DELAYF and four fabric flip-flops, now all on
+rising edges, in ``g_pin[i]`` of ``aq_hram_phy``:
+
+===== ============== ========= ================== =============================
+Phase Capture clock  At        Flip-flop          Into clk_hram
+===== ============== ========= ================== =============================
+0     clk_hram       0         ``capture_0``      direct
+1     clk_hram_90    2.75 ns   ``capture_90``     next clk_hram edge, 7.25 ns
+2     clk_hram_180   5.0 ns    ``capture_180``    next clk_hram edge, 5.0 ns
+3     clk_hram_270   7.75 ns   ``capture_270``    next clk_hram_90 edge
+                                                  (``held_270``), 5.0 ns, then
+                                                  next clk_hram, 7.25 ns
+===== ============== ========= ================== =============================
+
+The phase 3 sample is held on clk_hram_90 first because the next clk_hram
+edge comes only 2.25 ns after clk_hram_270. Every crossing then has at
+least 5 ns, as before. The capture flip-flops hold data only and have no
+reset. The half-cycle paths on clk_hram and clk_hram_90 and the
+falling-edge capture flops are gone. The history of samples, the RWDS phase
+k and the DQ offsets j are unchanged, and only the sample spacing changes,
+to 2.75, 2.25, 2.75 and 2.25 ns. Two phases are still 5.0 ns, so the
+offsets of -2 to +2 phases keep their reach. The specification's read
+budget then has only the CK high time as a duty term, and its worst widest
+run is 29 taps.
+
+The crossing table (``flow/crossings.tsv``) has rows for clk_hram_90 into
+clk_hram, clk_hram_180 into clk_hram and clk_hram_270 into clk_hram_90,
+each bounded by its time less the phase error and the setup, and DELAYF
+rows for the phase 1, 2 and 3 flops from the I/O cell clock. The row into
+the falling edge of clk_hram_90 is gone. Each pin block keeps its 2 by 2
+tiles, one tile a clock.
+
+Training changes
+----------------
+
+The scans are unchanged, with the phase now a choice of clock. A widest run
+must have 2k + 1 = 9 taps instead of 41, because the drift after training
+is followed by tracking instead of being held in the eye. The trainer keeps
+each lane's setting, a 7-bit tap, for the tracker. The probe pattern is the
+32-word training pattern at byte 0x708000, which training writes and
+nothing else writes.
+
+Eye tracking
+------------
+
+The tracker runs in ``aq_hram_train`` while the unit is ready. Its interval
+counter runs in READY and asks for a round after 32,768 cycles:
+
+============= ================================================================
+State         Action
+============= ================================================================
+READY         count the interval, then hold the drain engine in IDLE
+QUIET         wait for the drain engine and the sequencer to be idle, then 4
+              cycles, and take the sequencer port
+SHIFT         move the lanes one tap every 2 cycles: k up, 2k down, or back
+              by k, k - 1 or k + 1 up
+SHIFT_SETTLE  8 cycles, then the next probe, or DECIDE after the last shift
+READ          read the pattern, record RWDS and each DQ pin
+JUDGE         judge both probes of every lane and move its setting
+DECIDE        retrain, run the round again, or give the port back to the
+              drain engine and start the interval
+============= ================================================================
+
+The rules that judge a lane, the interval, the costs and the drift that is
+followed are in the specification (Interface timing, HyperRAM, Eye
+tracking). These are the interactions with the rest of the unit:
+
+* Taps move only in SHIFT, while no read is in flight. DELAYF is stepped
+  with its input quiet, and its direction is set a cycle before the first
+  step, so no read sees a partly moved delay.
+* A round due during a transaction waits for it to end, at most 3.36 us for
+  a 256-word read cut off at its limit. It then goes ahead of the next write
+  burst or prefetch read. A prefetch read that was about to be planned waits
+  one round, or four at most, and then runs on the moved settings. The
+  round does not count as one of the reads of the one-in-four rule.
+* The drain engine is held in IDLE during a round, as during a retraining,
+  but ``hram_ready`` stays high and the prefetch buffer keeps its units.
+  At the peak line rate of 27.54 MB/s a queue gains 49 bytes in one round
+  and 192 bytes in four, against 2,048 bytes and a worst measured queue of
+  458 bytes.
+* The device runs with fixed latency, so a probe read that meets a refresh
+  has the same latency as any other. Its CS# stays low for at most 112
+  cycles at the clock limit, far inside tCSM.
+* A device pause of up to 12 CK inside a probe read is framed as in any
+  read and adds up to 12 cycles to the round. A pause longer than the clock
+  limit allows ends the read short. RWDS then has not read high where a
+  second beat should be, so the round is dropped and run again with no tap
+  moved, and the settings do not wander.
+* A read error of an ordinary read still retrains as in Read errors, also
+  when the read ends while a round waits in QUIET. A round that finds a lane
+  failing on both sides, a setting below k or above 127 - k, or k dropped
+  rounds in a row enters the same path. Retraining keeps the RESET# pulse
+  and CR0 out, takes about 0.98 ms, and starts the interval again when it
+  ends.
+* A probe failure that is not a read error is not counted in
+  ``capped_reads`` or ``timed_out_reads``.
+* A clk_hram reset holds LOADN low on all nine DELAYFs, so every delay
+  returns to tap 0 with the settings and the tracking state, and ready stays
+  low until training ends.
+
+The tracker adds a state field of 5 bits instead of 4, the nine 7-bit
+settings, nine 4-bit step counters, a 15-bit interval counter and the
+results of the upward probe.
+
+Against release 1.1, drift of DQ against RWDS is now seen and followed.
+One gap remains. Drift common to RWDS and DQ faster than 2 taps an interval
+can move a DQ setting out of its run with no error, because a probe that
+fails RWDS judges no DQ pin (specification, Interface timing, HyperRAM).
+
+Results
+-------
+
+The unit bench now takes its HyperRAM clocks from ``aq_clocks``, so the
+PLL model gives the phases above. With a monitor of the tracker's states
+bound into a copy of the bench build, not part of the repository, a round
+took 175 cycles from QUIET to READY when the drain engine was idle and no
+lane moved, and up to about 300 when the round waited for a write burst.
+The bench's ``eye_track`` test moved DQ against RWDS at 150 ps/ms, two taps
+an interval, by 1.6 ns at tCKD of 4 ns and board 3.2 ns and by -1.0 ns at
+tCKD of 1 ns and board 3.7 ns. The settings followed, 99 and 63 frames read
+back, and training did not run again. Each run also reported one error
+from a setup check of the bench's eye board, which the bench has since
+corrected, so these two runs are not passes of the test. The same test at
+one tap an interval, 1.0 ns at board 3.2 ns, moved no setting and read 123
+frames back. The widest runs there were not printed.
 
 Timing budget
 =============
@@ -376,8 +519,8 @@ typical 1.8 V part.
 ================================= ========== ================ ========
 Item                              Unit gives Device needs     Margin
 ================================= ========== ================ ========
-CS# falling to first CK rising    7.5 ns     3 ns *assumed*   4.5 ns
-Last CK falling to CS# rising     7.5 ns     0 ns *assumed*   7.5 ns
+CS# falling to first CK rising    7.75 ns    3 ns *assumed*   4.75 ns
+Last CK falling to CS# rising     7.25 ns    0 ns *assumed*   7.25 ns
 CS# high between transactions     50 ns      40 ns *assumed*  10 ns
 CS# low, 512-byte write           2.71 us    4 us *assumed*   1.29 us
 CS# low, 256-word read, cut off   3.36 us    4 us *assumed*   0.64 us
@@ -519,7 +662,8 @@ Reset          Effect in the unit
 clk_hram       stream table, freezes and the drain clear. Queues are
                discarded until training ends. The prefetch buffer empties
                from the clk_ctrl side. Freeze requests are answered and
-               dropped. RESET# pulses and training runs again.
+               dropped. LOADN holds every DELAYF at tap 0 while the reset
+               lasts. RESET# pulses and training runs again.
 PCLK of i      the queue's write side stops. The stream counts as lost:
                an armed stream freezes, the table hunts for a marker of the
                new epoch, and the queue is discarded while the reset lasts.
@@ -543,7 +687,9 @@ unit ports. The others are:
 Port                     Dir   Meaning
 ======================== ===== ===========================================
 clk_hram, rst_hram_n     in
-clk_hram_90              in    CK forwarding only
+clk_hram_90              in    CK forwarding, capture phase 1, phase 3 hold
+clk_hram_180             in    capture phase 2
+clk_hram_270             in    capture phase 3
 clk_ctrl, rst_ctrl_n     in
 pclk[5:0]                in    sensor clocks
 pclk_reset[5:0]          in    async, high, as given to the capture units

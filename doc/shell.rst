@@ -10,7 +10,7 @@ built, where the specification leaves a choice, and what has been checked.
 Clocks
 ======
 
-Two EHXPLLL make the four internal clocks from the 25 MHz clk_ref. PLL A
+Two EHXPLLL make the six internal clocks from the 25 MHz clk_ref. PLL A
 sits at the upper right, where clk_ref arrives, and PLL B at the upper left.
 PLL B takes clk_ref through a DCCA in ``u_clocks`` because the reference pin
 only reaches the upper-right PLL.
@@ -20,14 +20,16 @@ Setting        PLL A              PLL B
 ============== ================== ==================
 CLKI_DIV       5 (PFD 5 MHz)      1 (PFD 25 MHz)
 CLKFB_DIV      18                 4
-CLKOP_DIV      5                  8
-VCO            450 MHz            800 MHz
+CLKOP_DIV      5                  5
+VCO            450 MHz            500 MHz
 CLKOP          clk_core, 90 MHz   clk_hram, 100 MHz
-CLKOS_DIV      9                  8
+CLKOS_DIV      9                  5
 CLKOS          clk_ctrl, 50 MHz   clk_hram_90, 100 MHz
-CLKOP_CPHASE   2                  4
-CLKOS_CPHASE   2                  6
-FPHASE         0, 0               0, 0
+CLKOS2, _DIV   off                clk_hram_180, 5
+CLKOS3, _DIV   off                clk_hram_270, 5
+CLKOP_CPHASE   2                  2
+CLKOS_CPHASE   2                  3, 4, 5 (CLKOS to CLKOS3)
+FPHASE         0, 0               0, 3, 4, 7 (CLKOP to CLKOS3)
 ============== ================== ==================
 
 Feedback is from CLKOP in both. The attributes ICP_CURRENT 12,
@@ -43,16 +45,18 @@ We ran ecppll 1.4 for both PLLs:
 * ``ecppll -i 25 -o 100 --clkout1 100 --phase1 90`` gives CLKI_DIV 1,
   CLKFB_DIV 4 and CLKOP_DIV 6 (VCO 600 MHz), with CLKOS one CPHASE step
   above CLKOP and FPHASE 4. That is 1.5 VCO periods, or 2.5 ns.
-* At 800 MHz the same 2.5 ns is two whole VCO periods, so PLL B needs no
-  FPHASE. 800 MHz is the upper end of the 400 to 800 MHz range that ecppll
-  accepts.
+* PLL B runs its VCO at 500 MHz (CLKOP_DIV 5), because the write budget
+  needs CK 2.75 ns after clk_hram, which is one CPHASE step (2.0 ns) and
+  three FPHASE steps (0.25 ns) there, and which no phase of an 800 MHz VCO
+  gives (specification, Interface timing, HyperRAM). clk_hram_180 and
+  clk_hram_270 follow at 5.0 and 7.75 ns. We did not run ecppll for this
+  setting.
 
 ecppll puts CLKOP_CPHASE at half the output divider and adds each
 secondary's phase count to it. We set the counts by that rule by hand,
 because ecppll's printed CLKOP_CPHASE comes out one low at divider 6 (2
-rather than 3) from rounding in its arithmetic. Only the difference
-between the two counts of PLL B matters, and it is 2 VCO periods, 90
-degrees of 100 MHz.
+rather than 3) from rounding in its arithmetic. Only the differences
+between the counts of PLL B matter.
 
 In simulation the behavioural EHXPLLL in ``rtl/sim`` measures the reference
 period and produces each output from its dividers and phase counts. Its

@@ -948,8 +948,9 @@ or none.
 Clock crossings
 ===============
 
-Every pair of clocks is asynchronous except clk_hram and clk_hram_90, which
-come from one PLL with a fixed phase of +90 degrees (2.5 ns). The table
+Every pair of clocks is asynchronous except the four outputs of PLL B
+(clk_hram, clk_hram_90, clk_hram_180 and clk_hram_270), which have fixed
+phases (Interface timing, HyperRAM). The table
 lists every crossing. Its bound is the largest routed delay from the
 launching flop to the first flop of the receiving side. For Gray buses and
 handshake data it is one period of the faster clock, so that a value never
@@ -994,30 +995,33 @@ clk_ctrl       qspi_sclk      acknowledge toggle with status and read data     2
                               held stable (registers, records, pre-roll)
 pads           clk_ctrl       CS#, RESET_N, SDA and SCL through two-flop       n/a
                               synchronizers, SDA and SCL also filtered
-clk_hram       clk_hram_90    CK enable, from the falling edge of clk_hram to  7.5 ns
+clk_hram       clk_hram_90    CK enable, from the falling edge of clk_hram to  6.75 ns
                               the rising edge of clk_hram_90 (synchronous)
-clk_hram_90    clk_hram       read samples of capture phases 1 and 3, from     7.5 ns
-                              the rising edge of clk_hram_90 to the rising
-                              edge of clk_hram (synchronous)
-clk_hram       clk_hram_90    DELAYF outputs (``pin_delayed``) into the phase  n/a
-                              1 and 3 capture flip-flops, timed by nextpnr
+clk_hram_90    clk_hram       read samples of capture phases 1 and 3           6.75 ns
+                              (synchronous)
+clk_hram_180   clk_hram       read samples of capture phase 2 (synchronous)    4.5 ns
+clk_hram_270   clk_hram_90    read samples of capture phase 3 (synchronous)    4.5 ns
+clk_hram       clk_hram_90,   DELAYF outputs (``pin_delayed``) into the phase  n/a
+               _180, _270     1, 2 and 3 capture flip-flops, timed by nextpnr
                               from the rising edge of the I/O cell's clock
                               although no register launches them
 ============== ============== ================================================ ========
 
-The clk_hram pair is synchronous and is checked against the real phase. A
-rising-edge launch on clk_hram would leave 2.5 ns to the next clk_hram_90
-edge, which no routed check covers, because nextpnr times each clock net
-against its own frequency and not the phase between two nets. We therefore
-launch the CK enable on the falling edge of clk_hram, which gives 7.5 ns
-to the clk_hram_90 output register, and hold is met by 2.5 ns plus the
-route. Read samples cross back the same way. The phase 3 sample is first
-moved to the rising edge of clk_hram_90, and the phase 1 and 3 samples are
-then taken by clk_hram 7.5 ns after that edge, with 2.5 ns plus the route
-for hold. The half-cycle paths from a falling edge to the next rising edge
-of the same clock are timed by nextpnr. The DELAYF outputs are pad inputs
-whose sample point is set by training (see HyperRAM below), so their row
-carries no bound.
+The PLL B crossings are synchronous and are checked against the real
+phases, because nextpnr times each clock net against its own frequency and
+not the phase between two nets. A rising-edge launch on clk_hram would
+leave 2.75 ns to the next clk_hram_90 edge, so the CK enable is launched on
+the falling edge of clk_hram, which gives 7.75 ns to the clk_hram_90 output
+register. The phase 1 sample crosses to clk_hram 7.25 ns after its edge and
+the phase 2 sample 5.0 ns after its edge. The phase 3 sample would have
+only 2.25 ns to the next clk_hram edge, so it is first held on clk_hram_90,
+5.0 ns later, and then crosses with phase 1. Each bound is the time between
+the two edges less 0.2 ns of phase error (*assumed*), 0.5 ns of duty error
+where a falling edge launches (*assumed*) and 0.3 ns of setup, and the hold
+check takes the edge before the capture edge, moved by the same errors. The
+DELAYF outputs are pad inputs whose sample point is set by training (see
+HyperRAM below), so their rows carry no bound, and the routed I/O check
+bounds the spread of each pin's four paths instead.
 
 A sensor whose clock stops leaves its write side frozen, possibly after a
 runt pulse. The capture side is reset and resynchronized when the clock
@@ -1035,9 +1039,9 @@ their pins, and then it takes its inputs ahead of the unrestricted row of
 the same clocks. The asynchronous reset assertions and the DELAYF outputs
 have restricted rows, so one path never hides the others of its pair. The
 check must fail the build on an input that no row takes, an input over its
-row's bound and a row that takes no input. For the clk_hram pair it checks
-routed setup and hold against the 7.5 ns and 2.5 ns above, and any other
-path between clk_hram and clk_hram_90 has no row and fails. At the
+row's bound and a row that takes no input. For the PLL B clocks it checks
+routed setup and hold against the bounds above, and any other path between
+two of them has no row and fails. At the
 endpoint of the critical path that nextpnr reports for each pair of clock
 edges, the walk's arrival must agree with nextpnr's within 0.05 ns.
 
@@ -1104,63 +1108,120 @@ time of 0 ns (*assumed*).
 HyperRAM
 --------
 
-The HyperRAM runs at 100 MHz with double data rate. CK and CK# are forwarded
-through ODDRX1F cells on clk_hram_90, so each CK edge sits 2.5 ns into a
-DQ and RWDS write beat launched by ODDRX1F on clk_hram.
+The HyperRAM runs at 100 MHz with double data rate. PLL B divides its
+500 MHz VCO by 5 into four clocks, whose rising edges the PLL places in VCO
+periods (CPHASE, 2.0 ns) and eighths of a VCO period (FPHASE, 0.25 ns):
 
-==================================================== =========
-Write item, falling CK edge                           ns
-==================================================== =========
-Half of a 5 ns beat, on each side of the CK edge      2.5
-Device input setup or hold (*assumed*)                -1.0
-ODDRX1F output skew, routed and database              -0.004
-Primary clock skew between I/O cells (*assumed*)      -0.30
-Board skew (*assumed*)                                -0.2
-Falling edge of clk_hram, duty error (*assumed*)      -0.5
-Falling CK edge at the device, duty error             -0.5
-(*assumed*)
-Setup margin                                          -0.004
-==================================================== =========
+============= ======== ====== ====== =============================== ========
+Clock         Output   CPHASE FPHASE Rising edge after clk_hram      Degrees
+============= ======== ====== ====== =============================== ========
+clk_hram      CLKOP    2      0      0                               0
+clk_hram_90   CLKOS    3      3      2.75 ns                         99
+clk_hram_180  CLKOS2   4      4      5.0 ns                          180
+clk_hram_270  CLKOS3   5      7      7.75 ns                         279
+============= ======== ====== ====== =============================== ========
 
-Beat 1 of a word starts on the falling edge of clk_hram, and CK falls on the
-falling edge of clk_hram_90, so both duty errors move the falling CK edge
-inside its beat. We take each falling edge to lie within 0.5 ns (5 % of the
-period) of its nominal place, at the flip-flops for clk_hram and at the ball
-for CK, which adds the ODDRX1F and LVCMOS18 driver to clk_hram_90
-(*assumed*). We found no duty-cycle figure for the ECP5 PLL outputs, the
-primary clock tree or the LVCMOS18 driver in the Trellis database or in the
-documents we could search. A CK pulse width of 4.5 ns at 100 MHz is what a
-HyperBus host guarantees (AM654x, AM652x Sitara Processors data sheet,
-HyperBus timing), so a HyperRAM has to accept it, but that is not an ECP5
-figure. The hold side of the falling edge loses only the clk_hram_90 term,
-and the rising edge only the clk_hram term on its hold side, which leaves
-0.5 ns on each.
+The names keep the requirements' shifted copy of clk_hram, although
+clk_hram_90 and clk_hram_270 sit 9 degrees past their quarter. We take the
+rising edges of any two of the four outputs to lie within 0.2 ns of their
+nominal distance (*assumed*). Release 1.1 was built with an 800 MHz VCO,
+clk_hram_90 at 2.5 ns and no clk_hram_180 or clk_hram_270, and captured
+reads on both edges of clk_hram and clk_hram_90. Its figures are kept below
+for comparison. The worst widest runs and write margins of both designs
+come from the tap-by-tap model (``python3 -m model.hram_eye``).
 
-The setup margin of the falling edge is just negative, which is an open
-fault. The write budget holds only while the two falling-edge errors add up
-to no more than 0.996 ns.
+Writes
+~~~~~~
+
+DQ and RWDS are launched by ODDRX1F cells on clk_hram, beat 0 on the rising
+edge and beat 1 on the falling edge. CK and CK# are forwarded by ODDRX1F
+cells on clk_hram_90, so CK rises 2.75 ns into beat 0 and falls 2.75 ns
+into beat 1. The falling edge of clk_hram ends beat 0 and the falling CK
+edge at the ball is the sampling edge of beat 1, so both carry a duty error.
+We take each to lie within 0.5 ns (5 % of the period) of its nominal place,
+at the flip-flops for clk_hram and at the ball for CK, which adds the
+ODDRX1F and the LVCMOS18 driver to clk_hram_90 (*assumed*). We found no
+duty-cycle figure for the ECP5 PLL outputs, the primary clock tree or the
+LVCMOS18 driver in the Trellis database or in the documents we could
+search. A CK pulse width of 4.5 ns at 100 MHz is what a HyperBus host
+guarantees (AM654x, AM652x Sitara Processors data sheet, HyperBus timing),
+so a HyperRAM has to accept it, but that is not an ECP5 figure. The phase
+error moves both CK edges against the beats.
+
+==================================================== ======== ======== ======== ========
+Write item, ns                                       Rising   Rising   Falling  Falling
+                                                     setup    hold     setup    hold
+==================================================== ======== ======== ======== ========
+CK edge to the beat change                           2.75     2.25     2.75     2.25
+Device input setup or hold (*assumed*)               -1.0     -1.0     -1.0     -1.0
+ODDRX1F output skew, routed and database             -0.004   -0.004   -0.004   -0.004
+Primary clock skew between I/O cells (*assumed*)     -0.30    -0.30    -0.30    -0.30
+Board skew (*assumed*)                               -0.2     -0.2     -0.2     -0.2
+Phase of clk_hram_90 against clk_hram (*assumed*)    -0.2     -0.2     -0.2     -0.2
+Falling edge of clk_hram, duty error (*assumed*)     0        -0.5     -0.5     0
+Falling CK edge at the ball, duty error (*assumed*)  0        0        -0.5     -0.5
+Margin                                               1.046    0.046    0.046    0.046
+==================================================== ======== ======== ======== ========
+
+The write margin is thin. Three sides keep 46 ps, and the budget holds only
+while the assumed figures hold: any one of the duty errors, the phase error,
+the clock skew or the board skew that is 46 ps worse than assumed makes it
+negative. The placement of CK does not limit it. The three sides that lose
+a duty term can all be met only while CK lies between 2.704 and 2.796 ns
+after clk_hram, a window of 92 ps, and 2.75 ns is its middle. With an
+800 MHz VCO the nearest phases are 2.656 and 2.812 ns, both outside the
+window, which is why PLL B runs at 500 MHz. Margins in ns by the fine phase
+of clk_hram_90 (CPHASE 3), with the worst widest read run of the same
+phase (below):
+
+====== ======== ============ ===========
+FPHASE CK at    Least write  Read run
+====== ======== ============ ===========
+0      2.0      -0.704       24 taps
+1      2.25     -0.454       29 taps
+2      2.5      -0.204       34 taps
+3      2.75     0.046        29 taps
+4      3.0      -0.204       24 taps
+5      3.25     -0.454       19 taps
+====== ======== ============ ===========
+
+Release 1.1 has CK at 2.5 ns, -0.004 ns on the setup of the falling edge
+without the phase error and -0.204 ns with it. Command-address beats use the
+same cells and the same budget.
+
+A launch without duty terms of clk_hram and clk_hram_90 is not built. DQ
+and RWDS would be launched and CK toggled by single-rate output registers
+on the rising edges of two 200 MHz outputs of an 800 MHz VCO, CK 2.5 ns
+after the data. Only the CK driver's 0.5 ns would remain, and the least
+margin would be 0.296 ns (model). It costs a 200 MHz fabric domain for the
+output registers, their enables and the beats of the sequencer, and
+clk_hram_90 would lose its role in CK forwarding.
+
+Reads
+~~~~~
 
 On reads the device drives DQ and RWDS edge-aligned, tCKD after CK, with
 tCKD from 1 to 7 ns (*assumed*). That spread is wider than a beat, so the
 capture point is trained. Each DQ pin and RWDS has an input delay (DELAYF,
 taps 0 to 127 of 25 ps, so 0 to 3.175 ns, *assumed*). The delayed input is
-sampled by fabric flip-flops on the rising and falling edges of clk_hram
-and of clk_hram_90, which gives four capture edges 2.5 ns apart in each
-10 ns cycle (phases 0 to 3 at 0, 2.5, 5.0 and 7.5 ns). An IDDRX1F cannot be
-used, because an ECP5 I/O cell clocks its DDR input and output from one
-clock and would offer only the two clk_hram edges. No clock or global
-buffer is added: clk_hram_90 already comes from PLL B on a primary clock.
+sampled by four fabric flip-flops on the rising edges of clk_hram,
+clk_hram_90, clk_hram_180 and clk_hram_270 (phases 0 to 3 at 0, 2.75, 5.0
+and 7.75 ns). An IDDRX1F cannot be used, because an ECP5 I/O cell clocks
+its DDR input and output from one clock and would offer only the two
+clk_hram edges.
 
 A capture edge with delay d samples the pin d earlier, so each edge reaches
 the 3.175 ns of pin time before it. Phase 0 reaches -3.175 to 0 ns, phase 1
--0.675 to 2.5 ns, phase 2 1.825 to 5.0 ns and phase 3 4.325 to 7.5 ns.
-Adjacent edges overlap by 3.175 - 2.5 = 0.675 ns, and every position of the
-cycle can be sampled from one edge or two. The eye position is tCKD plus the CK output path, the
-board and the input path, taken modulo the cycle, so the tCKD range only
-moves the eye around the cycle and every eye position gets the window
-below. Whole cycles of latency are taken up by RWDS framing, and the
-captured RWDS marks valid beats, so a device that pauses in mid-burst is
-handled. We take the device to pause a read at most once a burst, for at
+-0.425 to 2.75 ns, phase 2 1.825 to 5.0 ns and phase 3 4.575 to 7.75 ns.
+Phase 0 overlaps phase 1, and phase 2 phase 3, by 0.425 ns. The other two
+overlaps are 0.925 ns. Every position of the cycle can be sampled from one
+edge or two. The eye position is the time after a rising edge of clk_hram
+at which a pin changes to beat 0 at its DELAYF, which is tCKD plus the CK
+output path, the board and the input path, taken modulo the cycle, so the
+tCKD range only moves the eye around the cycle and every eye position gets
+the window below. Whole cycles of latency are taken up by RWDS framing, and
+the captured RWDS marks valid beats, so a device that pauses in mid-burst
+is handled. We take the device to pause a read at most once a burst, for at
 most 12 CK, the doubled initial latency (*assumed*).
 
 A read of N words keeps CS# low for N + 16 cycles, plus the cycles that the
@@ -1168,7 +1229,7 @@ capture takes to frame the last word (about 5), plus its pauses.
 For 256 words the unit bench measured 2.77 us without a pause, 2.89 to
 2.90 us with one pause of up to 12 CK (``hram_eye_pause_tckd_7ns_7000ps``)
 and up to 3.14 us where a burst pauses several times for up to 4 CK
-(``hram_device_tckd_*``).
+(``hram_device_tckd_*``), on the release 1.1 capture.
 The sequencer cuts a read off once it has sent N + 64 clocks after the
 first data clock without framing N words (HyperRAM design note, HyperRAM
 transactions). CS# is therefore never low for more than N + 80 cycles,
@@ -1176,88 +1237,79 @@ which is 3.36 us for 256 words and leaves 0.64 us of tCSM (4 us,
 *assumed*). The pauses of one burst may add up to about 58 CK, and a read
 that needs more ends as a read error, after which the unit trains again.
 
-The eye must hold the flip-flop's setup and hold (1.0 ns, *assumed*) and
-1.0 ns of drift after training (*assumed*). A tap passes only where setup
-and hold are met. A lane is set to tap ``b + n / 2`` (rounded down) of a
-widest run of n taps from tap b, so training asks for at least 41 taps on
-one edge, which leaves 20 passing taps (0.5 ns) on each side of the
-setting. A run of 40 would leave 19 on one side. The worst eye position
-puts the middle of the passing region at the middle of an overlap, where
-the region is split evenly between two edges.
+Both beats of a word are taken at one tap, by phases p and p + 2, which are
+5.0 ns apart whatever the duty cycle, give or take the phase error between
+their two clocks. The eye must hold the flip-flop's setup and hold (1.0 ns,
+*assumed*). Drift after training is not taken from the eye, because eye
+tracking (below) follows it and keeps k = 4 passing taps on each side of
+every lane's setting. A lane is set to tap ``b + n / 2`` (rounded down) of
+a widest run of n taps from tap b, so training asks for at least
+2k + 1 = 9 taps on one capture pair, which puts both probes of the tracking
+inside the run.
 
-Three edges depend on duty cycle. The device turns data over tCKD after
-each CK edge, so beat 0 lasts as long as CK is high at the device, and
-phases 2 and 3 move with the falling edges of clk_hram and clk_hram_90.
-Both beats of a word are taken at one tap by the edges of phases p and
-p + 2, so a shortened beat or a stretched pair of edges shortens the
-passing region directly, and a falling edge that moves away from its
-neighbour shrinks their overlap. We take the same 0.5 ns for each edge as
-in the write budget (*assumed*):
+Only the CK high time at the device depends on duty cycle, because the
+device turns data over tCKD after each CK edge and beat 0 lasts as long as
+CK is high. We take the same 0.5 ns as in the write budget (*assumed*):
 
-======================================================= =========
+======================================================= ===============
 Read item                                                ns
-======================================================= =========
+======================================================= ===============
 Beat                                                     5.0
 DQ to RWDS skew, tDSS and tDSH (*assumed*)               -1.6
 Flip-flop setup and hold (*assumed*)                     -1.0
 CK high time at the device, duty error (*assumed*)       -0.5
-Spacing of a capture pair, duty error (*assumed*)        -0.5
-Passing region of a pin, L                               1.4
-Overlap of adjacent capture edges, 0.675 less 1.0 of     -0.325
-duty error, o
+Passing region of a pin, L                               1.9
+Smaller overlap of adjacent capture edges, o             0.425
 Spread of one pin's paths to its four flip-flops, s      0.9
 (*assumed*)
-Widest run at the worst eye position, (L + o - s) / 2    0.09
-Run that training requires, 41 taps                      1.025
-Margin                                                   -0.94
-======================================================= =========
+Widest run at the worst eye position, (L + o - s) / 2    0.7125
+Widest run at the worst eye position, model              0.725 (29 taps)
+Run that training requires, 2k + 1 taps                  0.225 (9 taps)
+Margin, model                                            0.5 (20 taps)
+======================================================= ===============
 
-The overlap term takes the two falling edges moved 0.5 ns apart in opposite
-directions, so that the gap between phases 2 and 3 grows from 2.5 to
-3.5 ns. Without the duty-cycle rows the same arithmetic gives L = 2.4 ns,
-o = 0.675 ns, a widest run of 1.09 ns and a margin of 0.06 ns.
+The spread s is the routed part, the largest difference between the
+routed delays from one DELAYF to its four flip-flops, at most 0.7 ns, plus
+the 0.2 ns of phase error between two of the four clocks (both
+*assumed*). The model takes both beats at one tap, DQ invalid for 2.6 ns
+around each change (the skew and the setup and hold above), the routed
+spread added to the paths of every subset of the four phases, the phase
+error added to every subset of the clocks, every eye position of the cycle
+in steps of 10 ps, and each duty term at -1, 0 and +1 times its bound. The
+worst widest runs are:
 
-Adding the worst of every row is pessimistic, because the three errors do
-not all cost the most at one eye position. A throwaway tap-by-tap model of
-the same geometry, not part of the repository, gives the worst widest runs
-below. It takes both beats at one tap, DQ invalid for 2.6 ns around each
-change, the spread s on phases 1 and 3 or on phases 0 and 2, every eye
-position in steps of 10 ps and every sign of the three errors.
+========================= =============== =================
+Duty error of each edge   Release 1.1     Rising edges
+========================= =============== =================
+0                         44 taps         39 taps
+0.05 ns                   41 taps         38 taps
+0.1 ns                    38 taps         37 taps
+0.2 ns                    32 taps         35 taps
+0.5 ns                    14 taps         29 taps
+========================= =============== =================
 
-========================= ===================
-Duty error of each edge   Worst widest run
-========================= ===================
-0                         44 taps
-0.05 ns                   41 taps
-0.1 ns                    38 taps
-0.2 ns                    32 taps
-0.5 ns                    14 taps
-========================= ===================
+Release 1.1 has three duty terms (the falling edges of clk_hram and
+clk_hram_90, and the CK high time). Its column matches the throwaway model
+that these budgets first used, which put 0.9 ns on phases 1 and 3 or on 0
+and 2 only. Its worst case at 0.5 ns is the eye position 2.15 ns, with
+clk_hram falling 0.5 ns early, clk_hram_90 falling 0.5 ns late, CK high
+0.5 ns short, clk_hram_90 late by the phase error and the routed spread on
+phase 2, where the widest run is taps 0 to 13 of phase 2. The rising-edge
+capture's worst case is the eye position 2.28 ns with CK high 0.5 ns short,
+clk_hram_270 late by the phase error and the routed spread on phase 2,
+where the widest run is taps 0 to 28 of phase 2.
 
-The read budget therefore fails at the assumed duty error, and holds only
-while each of the three edges stays within about 0.05 ns of its place.
-This is an open fault. The unit bench cannot show it, because its clocks
-are exact and its s is zero. Removing the two capture terms needs capture
-edges that do not depend on the duty cycle of clk_hram and clk_hram_90.
-PLL B has CLKOS2 and CLKOS3 free. With a divider of 8 and CPHASE of 8 and
-10 they would rise 5.0 and 7.5 ns after clk_hram, so all four capture
-phases would be rising edges placed by whole VCO periods, and the capture
-pair and overlap rows would lose their duty-cycle terms. Then L is
-1.9 ns, o is 0.675 ns, and with s at 0.9 ns the widest run at the worst
-eye position is 0.84 ns against the 1.025 ns that training asks for, a
-margin of -0.19 ns. The CK term remains in any arrangement, so this alone
-does not close the budget. It would take two more primary clocks (14 of
-16) and two more crossing rows, and it is not built.
-
-The spread s is the largest difference between the routed delays from one
-DELAYF to its four flip-flops, at most 0.7 ns, plus 0.2 ns of phase error
-between clk_hram and clk_hram_90 at those flip-flops (both *assumed*). An
-eye position away from the overlaps gives a run of up to L. RWDS has no
-skew against itself, so we take its passing region to be at least L
-(*assumed*). Without the duty-cycle rows the margin stays positive down to
-a tap of 23.8 ps, where the overlap falls to 0.55 ns. Every routed run
-checks each pin's delays from its DELAYF to its four flip-flops against
-the 0.7 ns (``io.txt`` of ``make pnr``, from nextpnr's SDF).
+Against its 41 taps, release 1.1 is 27 taps short at 0.5 ns (the arithmetic
+of its budget gave -0.94 ns), and it holds only while each of its three
+edges stays within about 0.05 ns of its place. The rising-edge capture keeps
+20 taps over the 9 that training asks for, and its margin depends on the
+duty cycle only through the CK high time. Its worst run falls by 5 taps for
+each FPHASE step away from 2.5 ns, because the smaller overlap shrinks by
+0.25 ns, which the phase table above shows. RWDS has no skew against
+itself, so we take its passing region to be at least L (*assumed*). Every
+routed run fails when one pin's delays from its DELAYF to its four
+flip-flops differ by more than 0.7 ns (``io.txt`` of ``make pnr``, from
+nextpnr's SDF).
 
 RWDS is trained first and each DQ pin then samples at its own offset of -2
 to +2 capture edges from RWDS. With its taps, a DQ pin reaches from 5.0 ns
@@ -1266,24 +1318,91 @@ A DQ passing region lies inside the RWDS beat that frames it, at most
 3.2 ns from the RWDS sample point, which leaves 1.8 ns for differences
 between the input paths of the pins.
 
-Training writes a 32-word pattern and reads it back once per step. RWDS is
-scanned over 4 edges of 128 taps (512 reads) and the eight DQ pins together
-over 5 offsets of 128 taps (640 reads). Each lane is set to the middle of
-its widest run, and a widest run under 41 taps restarts training from the
-device reset. The whole sequence, with the RESET# pulse and wait, takes
-about 1.0 ms.
+Training writes a 32-word pattern at byte 0x708000 and reads it back once
+per step. RWDS is scanned over 4 phases of 128 taps (512 reads) and the
+eight DQ pins together over 5 offsets of 128 taps (640 reads). Each lane is
+set to the middle of its widest run, and a widest run under 9 taps restarts
+training from the device reset. The whole sequence, with the RESET# pulse
+and wait, takes about 1.0 ms.
 
-The HyperRAM unit bench must show, for every eye position across a whole
-5 ns beat in steps of at most 0.1 ns, at tCKD of 1, 4 and 7 ns (at least 153
-runs), that ``hram_ready`` rises within 1.2 ms of the reset release and that
-a written pattern then reads back without error. The device model delays
+Eye tracking
+~~~~~~~~~~~~
+
+Once trained, the unit checks every lane's eye between transactions. Every
+32,768 clk_hram cycles (327.68 us) it runs a probe round, which reads the
+training pattern twice, first with every lane's tap moved k = 4 taps up
+from its setting and then k taps down, and puts the taps back. RWDS and
+each DQ pin are judged on their own:
+
+* A probe read in which RWDS reads high where a second beat should be fails
+  RWDS on that side and judges no DQ pin. Otherwise RWDS passes, and a DQ
+  pin fails on that side if any of its bits differs from the pattern.
+* A probe read that ends short without such an RWDS reading was cut by the
+  device. The round is dropped and run again at once with no tap moved.
+* After both probes are judged, a lane that failed only upwards moves its
+  setting one tap down, and one that failed only downwards one tap up.
+* A lane that failed on both sides, or whose new setting is below k or above
+  127 - k, ends the round as a read error, after which the unit trains
+  again.
+* When a lane moved, the round is run again at once, up to k rounds in a
+  row, and k dropped rounds in a row are a read error. The interval then
+  starts again from the end of the last round.
+
+Taps move only while no read is in flight. A round starts when the drain
+engine and the sequencer are idle, and it is taken ahead of the next write
+burst or prefetch read. Without pauses a round takes 177 cycles when it
+starts from the interval and 173 when it repeats: two reads of 32 words
+(55 cycles each from the request to its end), three shifts of k, 2k and
+up to k + 1 taps at 2 cycles a tap, three settling times of 8 cycles, and
+4 cycles of quiet before the first. One round takes 0.54 % of the link's
+time, 0.76 MB/s of the 140 MB/s usable, two in a row 1.50 MB/s and four
+2.97 MB/s, against 65 MB/s spare above the 55 MB/s of writes and 20 MB/s of
+host reads.
+
+A passing round leaves at least k taps on each side of every setting. Drift
+of one pin against the others, such as DQ against RWDS, is followed up to k
+taps (0.305 ns/ms) an interval, and at one tap an interval (0.0763 ns/ms)
+every setting keeps at least k - 1 = 3 taps on each side. Drift common to
+RWDS and DQ is followed only up to k / 2 = 2 taps an interval
+(0.153 ns/ms), where the four rounds of an interval are all used and the
+settings keep 2 taps. RWDS reaches the edge of its run first and fails its
+probe on that side, so DQ is not judged there and moves a round later. At 3
+taps an interval a DQ setting leaves its run within five intervals without
+a read error (model). Separate probe reads for RWDS and for DQ would follow
+k taps of common drift, but they take four reads a round (about 290 cycles,
+0.9 % of the link) and a second judgement of every lane, and we have not
+built them. We assume drift after training of at most 0.05 ns/ms
+(*assumed*), two thirds of a tap an interval. Faster changes, such as a
+supply step, are not followed and are not in the budget.
+
+Tracking moves taps and never changes a lane's phase, which is a known
+weakness. A lane whose run reaches tap 0 or 127 is cut by the tap range, so
+after n - 2k taps of drift in one direction, 21 taps (0.525 ns) for the
+worst run of 29, its setting falls below k or above 127 - k and the unit
+trains again, although the neighbouring capture pair may by then hold a
+wide run. Such runs are usual, and the model's worst run above, taps 0 to
+28, is one. A retraining takes about 1 ms. The queues are
+not drained meanwhile, so a queue at the worst measured 458 bytes fills its
+2,048 bytes after 58 us at the peak line rate, and every active stream
+loses the rest of its frame. The prefetch buffer empties when
+``hram_ready`` falls, so a host pre-roll read gets no data until training
+ends.
+
+The unit bench must show, for every eye position across a whole 5 ns beat
+in steps of at most 0.1 ns, at tCKD of 1, 4 and 7 ns (at least 153 runs),
+that ``hram_ready`` rises within 1.2 ms of the reset release and that a
+written pattern then reads back without error. The device model delays
 read DQ and RWDS together by the eye position, and holds DQ invalid for
 2.6 ns around each change, which stands for the skew and for the setup and
 hold that simulated flip-flops lack, so that each DQ passing region is
 2.4 ns, the L of the budget without its duty-cycle rows. Since s is zero and
 the clocks are exact in simulation, the widest run of every lane must then
-be at least 59 taps, which is (2.4 + 0.675) / 2 ns in whole taps less one at
-each end.
+be at least 54 taps on the rising-edge capture, which is (2.4 + 0.425) / 2
+ns in whole taps less one at each end (59 taps on release 1.1). The bench
+must also show that DQ moved against RWDS at one tap an interval, up to
+1.0 ns each way, and DQ and RWDS moved together at 2 taps an interval, read
+back without error or retraining, and that a lane moved by more than its
+run between two rounds trains again.
 
 QSPI
 ----
@@ -1389,10 +1508,11 @@ of the hand-off and are given in the floorplan notes. In summary:
 * The HyperRAM has bank 0 (1.8 V) on the top, and the QSPI host link,
   WAKE_N, RESET_N and clk_ref have bank 1 (3.3 V) beside it. The
   configuration flash is on bank 8.
-* PLL A makes clk_core and clk_ctrl, and PLL B clk_hram and clk_hram_90,
-  from the 25 MHz clk_ref. With the six PCLKs, qspi_sclk and clk_ref itself
-  that is 12 global nets of 16. No clock is divided. The flash MCLK and the
-  I2C SCL are registered data.
+* PLL A makes clk_core and clk_ctrl, and PLL B clk_hram, clk_hram_90,
+  clk_hram_180 and clk_hram_270, from the 25 MHz clk_ref. With the six
+  PCLKs, qspi_sclk and clk_ref itself that is 14 global nets of 16 (12 in
+  release 1.1, which has no clk_hram_180 or clk_hram_270). No clock is
+  divided. The flash MCLK and the I2C SCL are registered data.
 * PLL A sits at the upper right, where clk_ref arrives, and PLL B at the
   upper left beside the HyperRAM bank, with clk_ref brought to it on a
   primary clock.

@@ -14,6 +14,7 @@ SENSORS = range(6)
 HOLD_TIME = 0.323  # largest register hold time of the speed 8 timing database, ns
 AGREEMENT = 0.05   # largest difference from nextpnr's worst path of a pair, ns
 RESTRICTIONS = ("net", "cell", "pin")
+BOUND_TERMS = ("available", "phase", "duty", "setup")
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "CLK0", "CLK1", "CLK2", "CLK3"}
 PADS = (None, "pads")
 
@@ -36,10 +37,39 @@ def read_restriction(text, where):
     return terms
 
 
-def read_crossings(path):
-    """Rows of (line, from, to, scheme, bound, restriction); {i} stands for each sensor.
+def read_bound(text, where):
+    """A bound in ns, or n/a, or the terms available=, phase=, duty= and setup= of a crossing
+    between two outputs of one PLL. The terms give the bound (the time from the launch edge to
+    the capture edge less the errors and the setup) and the edge timing of the hold check."""
+    if text == "n/a":
+        return None, None
+    if "=" not in text:
+        try:
+            return float(text), None
+        except ValueError as error:
+            raise FlowError(f"{where}: bound {text!r} is neither a number, n/a nor terms") from error
+    terms = {}
+    for term in text.split():
+        key, _, value = term.partition("=")
+        if key not in BOUND_TERMS or key in terms:
+            raise FlowError(f"{where}: bound term {term!r} is not one of "
+                            f"{', '.join(key + '=ns' for key in BOUND_TERMS)}")
+        try:
+            terms[key] = float(value)
+        except ValueError as error:
+            raise FlowError(f"{where}: bound term {term!r} has no number") from error
+    if set(terms) != set(BOUND_TERMS):
+        raise FlowError(f"{where}: bound needs all of {', '.join(BOUND_TERMS)}")
+    errors = terms["phase"] + terms["duty"]
+    return terms["available"] - errors - terms["setup"], {"available": terms["available"],
+                                                           "errors": errors}
 
-    A bound of None lists a crossing whose delay is reported but not bounded."""
+
+def read_crossings(path):
+    """Rows of (line, from, to, scheme, bound, restriction, timing); {i} stands for each sensor.
+
+    A bound of None lists a crossing whose delay is reported but not bounded. Timing holds the
+    time available and the errors of a bound given by its terms, and is None otherwise."""
     rows = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -47,19 +77,13 @@ def read_crossings(path):
         fields = line.split("\t")
         if len(fields) not in (4, 5):
             raise FlowError(f"{path}:{number}: expected 4 tab-separated fields and an optional fifth")
-        source, target, scheme, bound = fields[:4]
-        if bound == "n/a":
-            bound = None
-        else:
-            try:
-                bound = float(bound)
-            except ValueError as error:
-                raise FlowError(f"{path}:{number}: bound {bound!r} is neither a number nor n/a") from error
+        source, target, scheme = fields[:3]
+        bound, timing = read_bound(fields[3], f"{path}:{number}")
         indices = SENSORS if "{i}" in source + target else [None]
         for index in indices:
             expand = (lambda name: name.replace("{i}", str(index))) if index is not None else str
             restriction = read_restriction(expand(fields[4]), f"{path}:{number}") if len(fields) == 5 else {}
-            rows.append((number, expand(source), expand(target), scheme, bound, restriction))
+            rows.append((number, expand(source), expand(target), scheme, bound, restriction, timing))
     if not rows:
         raise FlowError(f"{path} lists no crossing")
     return rows
@@ -224,7 +248,7 @@ def merge(table, key, worst, least, launch):
 
 # MATCHING
 def row_matches(row, path):
-    number, source, target, _, _, restriction = row
+    number, source, target, _, _, restriction, _ = row
     source_edge, source_clock = split_edge(source)
     target_edge, target_clock = split_edge(target)
     launch, capture = path["launch"], path["capture"]
@@ -335,7 +359,7 @@ def check(args):
 
     lines = []
     for row in rows:
-        number, source, target, scheme, bound, restriction = row
+        number, source, target, scheme, bound, restriction, timing = row
         group = by_row[id(row)]
         if not group:
             problems.append(f"line {number}: no routed path from {source} to {target}"
@@ -358,7 +382,7 @@ def check(args):
                             f"{bound:.3f} ns, worst {worst['worst']:.3f} ns from {worst['source']} "
                             f"to {worst['cell']}/{worst['pin']}")
         if "(synchronous)" in scheme:
-            problems += check_hold(names, group, bound, lines, number)
+            problems += check_hold(names, group, bound, timing, lines, number)
 
     cross_lines, cross_problems = cross_check(report, names, found)
     lines += ["", f"Arrival at the endpoint of nextpnr's critical path of each pair, SDF walk against "
@@ -367,11 +391,17 @@ def check(args):
     return lines + cross_lines, problems + cross_problems
 
 
-def check_hold(names, group, bound, lines, number):
-    """A synchronous pair must also hold: the previous capture edge is one period less the bound
-    before the launch, so the least arrival plus that gap must cover the hold time."""
+def check_hold(names, group, bound, timing, lines, number):
+    """A synchronous pair must also hold: the previous capture edge comes one period before the
+    capture edge, so the least arrival plus the gap between it and the launch must cover the
+    hold time. With timing terms the gap is taken from the time available, less the errors that
+    can move the two edges closer. Without them the bound stands for the time available."""
     least = min(group, key=lambda path: path["least"])
-    gap = names.period(least["capture"][1]) - bound
+    period = names.period(least["capture"][1])
+    if timing is None:
+        gap = period - bound
+    else:
+        gap = period - timing["available"] - timing["errors"]
     short = [path for path in group if path["least"] + gap < HOLD_TIME]
     lines.append(f"{'':4} {'':18} {'hold':18} {'':5} {least['least']:7.3f} {HOLD_TIME - gap:7.3f}"
                  f"  {'SHORT' if short else 'ok':4}  least arrival against hold")

@@ -180,6 +180,25 @@ def capture_spread(wires):
     return delays
 
 
+def check_capture(wires):
+    """Report lines and failures of the capture spread. A pin over the spread fails the run."""
+    spread = capture_spread(wires)
+    lines = [f"HyperRAM capture: routed delay from each pin's DELAYF to its capture flip-flops, "
+             f"spread at most {CAPTURE_SPREAD:.1f} ns"]
+    failed = []
+    for pin in range(CAPTURE_PINS):
+        paths = spread.get(pin, [])
+        if len(paths) < 4:
+            failed.append(f"pin {pin} has {len(paths)} routed capture paths, not 4")
+            continue
+        width = max(high for _, high, _ in paths) - min(low for low, _, _ in paths)
+        lines.append(f"pin {pin}: {len(paths)} flip-flops, {min(low for low, _, _ in paths):.3f} to "
+                     f"{max(high for _, high, _ in paths):.3f} ns, spread {width:.3f} ns")
+        if width > CAPTURE_SPREAD:
+            failed.append(f"pin {pin} spread {width:.3f} ns over {CAPTURE_SPREAD:.1f} ns")
+    return lines, failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", required=True)
@@ -210,21 +229,8 @@ def main():
             high = max(row[3] for row in group)
             lines.append(f"{name:16} {kind:32} {len(group):3} pins  {low:6.3f} to {high:6.3f}"
                          f"  skew {high - low:6.3f}")
-    spread = capture_spread(wires)
-    lines += ["", f"HyperRAM capture: routed delay from each pin's DELAYF to its capture flip-flops, "
-                  f"spread at most {CAPTURE_SPREAD:.1f} ns"]
-    failed = []
-    for pin in range(CAPTURE_PINS):
-        paths = spread.get(pin, [])
-        if len(paths) < 4:
-            failed.append(f"pin {pin} has {len(paths)} routed capture paths, not 4")
-            continue
-        width = max(high for _, high, _ in paths) - min(low for low, _, _ in paths)
-        lines.append(f"pin {pin}: {len(paths)} flip-flops, {min(low for low, _, _ in paths):.3f} to "
-                     f"{max(high for _, high, _ in paths):.3f} ns, spread {width:.3f} ns")
-        if width > CAPTURE_SPREAD:
-            failed.append(f"pin {pin} spread {width:.3f} ns over {CAPTURE_SPREAD:.1f} ns")
-    lines.append("")
+    capture_lines, failed = check_capture(wires)
+    lines += [""] + capture_lines + [""]
     lines += [f"{port:22} {kind:32} {low:6.3f} {high:6.3f}  {where}"
               for port, kind, low, high, where in rows]
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")

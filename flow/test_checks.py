@@ -12,6 +12,7 @@ sys.path.insert(0, str(FLOW))
 sys.path.insert(0, str(ROOT / "tools"))
 
 import clocks  # noqa: E402
+import io_timing  # noqa: E402
 import pinplan  # noqa: E402
 import report  # noqa: E402
 
@@ -275,11 +276,65 @@ class CrossingCheck(unittest.TestCase):
         self.table[0] = "sen0_pclk\tclk_core\tinput ring\t11.1\tcell=u_capture[("
         self.assertIn("restriction 'cell=u_capture[('", self.run_check().stderr)
 
+    def test_bound_terms_give_bound_and_hold_gap(self):
+        self.table[1] = ("posedge clk_hram\tclk_hram_90\tCK enable (synchronous)"
+                         "\tavailable=2.0 phase=0.2 duty=0 setup=0.3")
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("1.500   1.500  ok", (self.work / "cdc.txt").read_text())
+        self.table[1] = self.table[1].replace("duty=0 ", "duty=0.5 ")
+        self.assertIn("over 1.000 ns", self.run_check().stderr)
+
+        # The errors narrow the gap to the previous capture edge, which a plain bound of the
+        # same value would leave wide.
+        self.design.path(("u_phy.ck_enable", "posedge", "clk_hram"),
+                         ("u_phy.ck_fast", "posedge", "clk_hram_90"), 0.6, least=0.15)
+        self.table[1] = "posedge clk_hram\tclk_hram_90\tCK enable (synchronous)\t9.5"
+        self.assertEqual(self.run_check().returncode, 0)
+        self.table[1] = ("posedge clk_hram\tclk_hram_90\tCK enable (synchronous)"
+                         "\tavailable=9.7 phase=0.2 duty=0 setup=0.0")
+        self.assertIn("hold of 1 endpoints is short", self.run_check().stderr)
+
+    def test_malformed_bound_terms_fail(self):
+        self.table[1] = "posedge clk_hram\tclk_hram_90\tCK enable\tavailable=2.0 phase=0.2"
+        self.assertIn("bound needs all of", self.run_check().stderr)
+        self.table[1] = "posedge clk_hram\tclk_hram_90\tCK enable\tavailable=2.0 skew=0.2"
+        self.assertIn("is not one of available=ns", self.run_check().stderr)
+        self.table[1] = "posedge clk_hram\tclk_hram_90\tCK enable\tabout 2"
+        self.assertIn("neither a number, n/a nor terms", self.run_check().stderr)
+
     def test_disagreement_with_nextpnr_fails(self):
         self.design.report[("posedge $glbnet$clk_hram", "posedge $glbnet$clk_hram_90")] = \
             (1.7, "u_phy.ck_enable", "u_phy.ck_q", "M")
         result = self.run_check()
         self.assertIn("SDF walk 1.500 ns, nextpnr 1.700 ns", result.stderr)
+
+
+class CaptureSpreadCheck(unittest.TestCase):
+    @staticmethod
+    def wires(widths):
+        routed = {}
+        for pin, width in enumerate(widths):
+            source = (f"u_hram.u_phy.g_pin[{pin}].u_delay$IOL", "INDD")
+            for index, stage in enumerate(("capture_0", "capture_90", "capture_180", "capture_270")):
+                low = 1.0 + width * index / 3
+                routed[source, (f"u_hram.u_phy.g_pin[{pin}].{stage}", "M")] = (low, low)
+        return routed
+
+    def test_spread_within_bound_passes(self):
+        lines, failed = io_timing.check_capture(self.wires([0.5] * 9))
+        self.assertEqual(failed, [])
+        self.assertIn("pin 8: 4 flip-flops, 1.000 to 1.500 ns, spread 0.500 ns", lines)
+
+    def test_spread_over_bound_fails(self):
+        _, failed = io_timing.check_capture(self.wires([0.5] * 4 + [0.8] + [0.5] * 4))
+        self.assertEqual(failed, ["pin 4 spread 0.800 ns over 0.7 ns"])
+
+    def test_missing_capture_path_fails(self):
+        wires = self.wires([0.5] * 9)
+        del wires[("u_hram.u_phy.g_pin[2].u_delay$IOL", "INDD"), ("u_hram.u_phy.g_pin[2].capture_90", "M")]
+        _, failed = io_timing.check_capture(wires)
+        self.assertEqual(failed, ["pin 2 has 3 routed capture paths, not 4"])
 
 
 class ReportCheck(unittest.TestCase):

@@ -78,7 +78,7 @@ module aq_top #(
 );
 
   // CLOCKS AND RESETS
-  logic clk_core, clk_ctrl, clk_hram, clk_hram_90;
+  logic clk_core, clk_ctrl, clk_hram, clk_hram_90, clk_hram_180, clk_hram_270;
   logic rst_core_n, rst_ctrl_n, rst_hram_n, pll_locked;
   logic soft_reset_core, soft_reset_hram, soft_reset_ctrl;
 
@@ -92,6 +92,8 @@ module aq_top #(
       .clk_ctrl        (clk_ctrl),
       .clk_hram        (clk_hram),
       .clk_hram_90     (clk_hram_90),
+      .clk_hram_180    (clk_hram_180),
+      .clk_hram_270    (clk_hram_270),
       .rst_core_n      (rst_core_n),
       .rst_ctrl_n      (rst_ctrl_n),
       .rst_hram_n      (rst_hram_n),
@@ -519,6 +521,8 @@ module aq_top #(
   aq_hram u_hram (
       .clk_hram           (clk_hram),
       .clk_hram_90        (clk_hram_90),
+      .clk_hram_180       (clk_hram_180),
+      .clk_hram_270       (clk_hram_270),
       .rst_hram_n         (rst_hram_n),
       .clk_ctrl           (clk_ctrl),
       .rst_ctrl_n         (rst_ctrl_n),

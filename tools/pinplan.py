@@ -69,6 +69,8 @@ CLOCKS = [
     ("u_clocks.clk_ctrl", 50.0, "NET"),
     ("u_clocks.clk_hram", 100.0, "NET"),
     ("u_clocks.clk_hram_90", 100.0, "NET"),
+    ("u_clocks.clk_hram_180", 100.0, "NET"),
+    ("u_clocks.clk_hram_270", 100.0, "NET"),
 ] + [(f"sen{index}_pclk", 27.54, "PORT") for index in range(6)] + [
     ("qspi_sclk", 50.0, "PORT"),
 ]

@@ -3,6 +3,8 @@
 module aq_hram (
     input  logic             clk_hram,
     input  logic             clk_hram_90,
+    input  logic             clk_hram_180,
+    input  logic             clk_hram_270,
     input  logic             rst_hram_n,
     input  logic             clk_ctrl,
     input  logic             rst_ctrl_n,
@@ -228,7 +230,11 @@ module aq_hram (
   );
 
   // SEQUENCER PORT
-  // The trainer owns the sequencer until the unit is ready, then the drain engine does.
+  // The trainer owns the sequencer until the unit is ready, then the drain engine does, except
+  // during a probe round, which the trainer takes only once the engine and the sequencer are
+  // idle.
+  logic        train_owns, hold_drain, own_port;
+  logic        drain_idle, sequencer_idle;
   logic        request, request_read, request_register;
   logic [21:0] request_address;
   logic [8:0]  request_words;
@@ -251,13 +257,14 @@ module aq_hram (
   logic        drain_more;
   logic [15:0] drain_word;
 
-  assign request          = ready ? drain_request : train_request;
-  assign request_read     = ready ? drain_read    : train_read;
-  assign request_register = !ready && train_register;
-  assign request_address  = ready ? drain_address : train_address;
-  assign request_words    = ready ? drain_words   : train_words;
-  assign write_more       = ready ? drain_more    : train_more;
-  assign write_word       = ready ? drain_word    : train_word;
+  assign train_owns       = !ready || own_port;
+  assign request          = train_owns ? train_request : drain_request;
+  assign request_read     = train_owns ? train_read    : drain_read;
+  assign request_register = train_owns && train_register;
+  assign request_address  = train_owns ? train_address : drain_address;
+  assign request_words    = train_owns ? train_words   : drain_words;
+  assign write_more       = train_owns ? train_more    : drain_more;
+  assign write_word       = train_owns ? train_word    : drain_word;
 
   logic [1:0]  beat_cs_n;
   logic        beat_ck, beat_drive, beat_rwds;
@@ -272,6 +279,7 @@ module aq_hram (
       .request_address  (request_address),
       .request_words    (request_words),
       .accepted         (accepted),
+      .idle             (sequencer_idle),
       .done             (done),
       .timed_out        (timed_out),
       .capped           (capped),
@@ -293,6 +301,7 @@ module aq_hram (
   // TRAINING
   logic            device_reset_n;
   logic [8:0]      delay_load_n, delay_move;
+  logic            delay_direction;
   logic [1:0]      rwds_phase;
   logic [7:0][2:0] dq_offset;
 
@@ -311,12 +320,17 @@ module aq_hram (
       .capped           (capped),
       .write_more       (train_more),
       .write_word       (train_word),
-      .write_take       (write_take && !ready),
-      .receive_take     (receive_take && !ready),
+      .write_take       (write_take && train_owns),
+      .receive_take     (receive_take && train_owns),
       .receive_word     (receive_word),
       .receive_bad      (receive_bad),
+      .drain_idle       (drain_idle),
+      .sequencer_idle   (sequencer_idle),
+      .hold_drain       (hold_drain),
+      .own_port         (own_port),
       .delay_load_n     (delay_load_n),
       .delay_move       (delay_move),
+      .delay_direction  (delay_direction),
       .rwds_phase       (rwds_phase),
       .dq_offset        (dq_offset)
   );
@@ -329,7 +343,8 @@ module aq_hram (
   aq_hram_drain u_drain (
       .clk                (clk_hram),
       .rst_n              (rst_hram_n),
-      .enable             (ready && trained),
+      .enable             (ready && trained && !hold_drain),
+      .idle               (drain_idle),
       .queue_level        (queue_level),
       .queue_pointer      (queue_pointer),
       .queue_end          (queue_end),
@@ -409,6 +424,8 @@ module aq_hram (
   aq_hram_phy u_phy (
       .clk_hram       (clk_hram),
       .clk_hram_90    (clk_hram_90),
+      .clk_hram_180   (clk_hram_180),
+      .clk_hram_270   (clk_hram_270),
       .rst_n          (rst_hram_n),
       .cs_n           (beat_cs_n),
       .ck_enable      (beat_ck),
@@ -418,6 +435,7 @@ module aq_hram (
       .device_reset_n (device_reset_n),
       .delay_load_n   (delay_load_n),
       .delay_move     (delay_move),
+      .delay_direction (delay_direction),
       .rwds_phase     (rwds_phase),
       .dq_offset      (dq_offset),
       .receive_window (receive_window),

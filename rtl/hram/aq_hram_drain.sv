@@ -4,6 +4,7 @@ module aq_hram_drain (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             enable,
+    output logic             idle,
 
     // Queues
     input  logic [5:0][10:0] queue_level,
@@ -223,6 +224,7 @@ module aq_hram_drain (
   assign to_boundary = 9'd256 - 9'(setup_words[7:0]);
 
   // SEQUENCER
+  assign idle            = state == IDLE;
   assign request         = state == BURST || state == READ;
   assign request_read    = state == READ;
   assign request_address = state == READ ? prefetch_address : burst_address;

@@ -3,6 +3,8 @@
 module aq_hram_phy (
     input  logic            clk_hram,
     input  logic            clk_hram_90,
+    input  logic            clk_hram_180,
+    input  logic            clk_hram_270,
     input  logic            rst_n,
 
     // Beat from the sequencer, sent in the next cycle
@@ -16,6 +18,7 @@ module aq_hram_phy (
     // Input delays, RWDS at bit 8
     input  logic [8:0]      delay_load_n,
     input  logic [8:0]      delay_move,
+    input  logic            delay_direction, // 0 adds a tap, 1 removes one
 
     // Read capture
     input  logic [1:0]      rwds_phase,      // capture edge of the first beat, 0 to 3
@@ -49,8 +52,8 @@ module aq_hram_phy (
     end
 
   // CLOCK FORWARDING
-  // The CK enable is launched on the falling edge of clk_hram, 7.5 ns ahead of the
-  // clk_hram_90 edge that sends it. A rising-edge launch would leave 2.5 ns.
+  // The CK enable is launched on the falling edge of clk_hram, 7.75 ns ahead of the
+  // clk_hram_90 edge that sends it. A rising-edge launch would leave 2.75 ns.
   logic ck_enable_fall;
 
   always_ff @(negedge clk_hram or negedge rst_n)
@@ -63,10 +66,10 @@ module aq_hram_phy (
 
   // DATA PINS
   // An ECP5 I/O cell clocks its DDR input and output registers from one clock, so the
-  // delayed input leaves the cell through INDD and is sampled in the fabric on both edges
-  // of clk_hram and clk_hram_90.
+  // delayed input leaves the cell through INDD and is sampled in the fabric on the rising
+  // edges of the four PLL B clocks.
   logic [8:0] pin_out, pin_in, pin_delayed;
-  logic [8:0][11:2] history;                 // samples 2.5 ns apart, oldest first
+  logic [8:0][11:2] history;                 // samples 2.75 and 2.25 ns apart, oldest first
 
   for (genvar i = 0; i < 9; i++) begin : g_pin
     logic first_beat, second_beat;
@@ -89,37 +92,39 @@ module aq_hram_phy (
         .A         (pin_in[i]),
         .LOADN     (delay_load_n[i]),
         .MOVE      (delay_move[i]),
-        .DIRECTION (1'b0),
+        .DIRECTION (delay_direction),
         .Z         (pin_delayed[i]),
         .CFLAG     ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // CAPTURE, PHASES 0 TO 3
-    logic capture_rise, capture_rise_90, capture_fall, capture_fall_90;
+    // The capture flops hold data only and have no reset.
+    logic capture_0, capture_90, capture_180, capture_270;
 
-    always_ff @(posedge clk_hram)    capture_rise    <= pin_delayed[i];
-    always_ff @(posedge clk_hram_90) capture_rise_90 <= pin_delayed[i];
-    always_ff @(negedge clk_hram)    capture_fall    <= pin_delayed[i];
-    always_ff @(negedge clk_hram_90) capture_fall_90 <= pin_delayed[i];
+    always_ff @(posedge clk_hram)     capture_0   <= pin_delayed[i];
+    always_ff @(posedge clk_hram_90)  capture_90  <= pin_delayed[i];
+    always_ff @(posedge clk_hram_180) capture_180 <= pin_delayed[i];
+    always_ff @(posedge clk_hram_270) capture_270 <= pin_delayed[i];
 
     // RETIMING INTO CLK_HRAM
-    // Every step has at least 5 ns. The two crossings from clk_hram_90 leave on its rising
-    // edge and have 7.5 ns to the next clk_hram edge, which the routed crossing check bounds.
-    logic fall_held, fall_90_held;
-    logic rise_90_crossed, fall_90_crossed;
-    logic rise_delayed, rise_aligned, rise_90_aligned, fall_aligned;
+    // The next clk_hram edge comes 2.25 ns after clk_hram_270, so phase 3 is held on
+    // clk_hram_90 first. Every crossing then has at least 5 ns, which the routed crossing
+    // check bounds.
+    logic held_270;
+    logic held_180, crossed_90, crossed_270;
+    logic delayed_0, aligned_0, aligned_90, aligned_180;
 
-    always_ff @(posedge clk_hram_90) fall_90_held <= capture_fall_90;
+    always_ff @(posedge clk_hram_90) held_270 <= capture_270;
 
     always_ff @(posedge clk_hram) begin
-      fall_held       <= capture_fall;
-      rise_90_crossed <= capture_rise_90;
-      fall_90_crossed <= fall_90_held;
-      rise_delayed    <= capture_rise;
-      rise_aligned    <= rise_delayed;
-      rise_90_aligned <= rise_90_crossed;
-      fall_aligned    <= fall_held;
+      held_180    <= capture_180;
+      crossed_90  <= capture_90;
+      crossed_270 <= held_270;
+      delayed_0   <= capture_0;
+      aligned_0   <= delayed_0;
+      aligned_90  <= crossed_90;
+      aligned_180 <= held_180;
     end
 
     // SAMPLE HISTORY
@@ -128,7 +133,7 @@ module aq_hram_phy (
     logic [3:0] newest, middle;
     logic [1:0] oldest;
 
-    assign newest = {fall_90_crossed, fall_aligned, rise_90_aligned, rise_aligned};
+    assign newest = {crossed_270, aligned_180, aligned_90, aligned_0};
 
     always_ff @(posedge clk_hram) begin
       middle <= newest;

@@ -11,6 +11,7 @@ module aq_hram_sequencer (
     input  logic [21:0] request_address,     // word address
     input  logic [8:0]  request_words,       // read length, 1 to 256
     output logic        accepted,
+    output logic        idle,                // no transaction and no gap
     output logic        done,
     output logic        timed_out,           // with done: the read ended short
     output logic        capped,              // with done: the read ended at its clock limit
@@ -67,6 +68,7 @@ module aq_hram_sequencer (
   logic [15:0] beat_dq;
   logic        finish;
 
+  assign idle           = state == IDLE;
   assign receive_take   = receive_valid && state == READ && !none_left;
   assign last_word      = receive_take && one_left;
   assign receive_window = reading && (state == READ || (state == LATENCY && step >= 4'd6));

@@ -1,9 +1,11 @@
-// HyperRAM start-up: RESET# pulse, CR0 write, training pattern and the input delay scans.
+// HyperRAM start-up and eye tracking: RESET# pulse, CR0 write, delay scans and probe rounds.
 
 module aq_hram_train #(
     parameter int RESET_LOW_CYCLES  = 256,     // 2.56 us of RESET# low
     parameter int RESET_WAIT_CYCLES = 4096,    // 40.96 us from RESET# high to the first command
-    parameter int MIN_WINDOW        = 41       // taps, 0.5 ns at 25 ps on each side of the middle
+    parameter int PROBE_TAPS        = 4,       // k, taps either side of a setting
+    parameter int TRACK_INTERVAL    = 32768,   // cycles from one probe round to the next
+    parameter int MIN_WINDOW        = 2 * PROBE_TAPS + 1
 ) (
     input  logic            clk,
     input  logic            rst_n,
@@ -26,9 +28,16 @@ module aq_hram_train #(
     input  logic [15:0]     receive_word,
     input  logic            receive_bad,
 
+    // Port ownership during a probe round
+    input  logic            drain_idle,
+    input  logic            sequencer_idle,
+    output logic            hold_drain,
+    output logic            own_port,
+
     // PHY settings
     output logic [8:0]      delay_load_n,
     output logic [8:0]      delay_move,
+    output logic            delay_direction,
     output logic [1:0]      rwds_phase,
     output logic [7:0][2:0] dq_offset
 );
@@ -40,10 +49,15 @@ module aq_hram_train #(
   localparam int          PATTERN_WORDS    = 32;
   localparam int          RWDS             = 8;
 
-  typedef enum logic [3:0] {
+  localparam logic [6:0]  LOWEST_SETTING   = 7'(PROBE_TAPS);
+  localparam logic [6:0]  HIGHEST_SETTING  = 7'(127 - PROBE_TAPS);
+
+  typedef enum logic [4:0] {
     RESET_LOW, RESET_WAIT, CONFIGURE, PATTERN, CLEAR, LOAD, MOVE, SETTLE, READ, FETCH, EVALUATE,
-    APPLY_FETCH, APPLY_LOAD, APPLY_MOVE, CHECK, READY
+    APPLY_FETCH, APPLY_LOAD, APPLY_MOVE, CHECK, READY, QUIET, SHIFT, SHIFT_SETTLE, JUDGE, DECIDE
   } state_t;
+
+  typedef enum logic [1:0] {UP, DOWN, RESTORE} stage_t;
 
   function automatic logic [15:0] pattern(input logic [4:0] index);
     logic [7:0] value;
@@ -63,6 +77,18 @@ module aq_hram_train #(
   logic        checking;                   // final read at the chosen settings
   logic        short_read;                 // the last read timed out
   logic        offer;                      // a write word is offered
+
+  // Tracking
+  logic [8:0][6:0] setting;                // trained tap of each lane, RWDS at lane 8
+  logic [8:0][3:0] steps_left;             // tap moves still to make in this shift
+  logic [$clog2(TRACK_INTERVAL)-1:0] interval;
+  stage_t      stage;
+  logic        tracking;                   // the reads are probes
+  logic [$clog2(PROBE_TAPS+1)-1:0] rounds;    // rounds in a row that moved a lane
+  logic [$clog2(PROBE_TAPS+1)-1:0] discards;   // rounds in a row that were dropped
+  logic        up_bad, up_short;
+  logic [7:0]  up_mismatch;
+  logic        verdict_error, verdict_drop, verdict_moved;
 
   // No register carries these counts yet, so only the bench reads them.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -123,6 +149,29 @@ module aq_hram_train #(
   logic [15:0] errors;                     // bits of the received word that differ
   assign errors = receive_word ^ pattern(index[4:0]);
 
+  // PROBE JUDGEMENT
+  // A probe read in which RWDS read high where a second beat should be fails RWDS on that
+  // side and judges no DQ pin. A probe read that ended short without that was cut by the
+  // device, so the round is dropped and run again without moving a tap.
+  logic [8:0] fail_up, fail_down, lower, raise, out_of_range;
+  logic [8:0][6:0] moved_setting;
+  logic       discard, lane_error, lane_moved;
+
+  assign fail_up   = {up_bad, up_bad ? 8'h00 : up_mismatch};
+  assign fail_down = {bad, bad ? 8'h00 : mismatch};
+  assign lower     = fail_up & ~fail_down;
+  assign raise     = fail_down & ~fail_up;
+  assign discard   = (up_short && !up_bad) || (short_read && !bad);
+
+  always_comb
+    for (int i = 0; i < 9; i++) begin
+      moved_setting[i] = setting[i] - 7'(lower[i]) + 7'(raise[i]);
+      out_of_range[i]  = moved_setting[i] < LOWEST_SETTING || moved_setting[i] > HIGHEST_SETTING;
+    end
+
+  assign lane_error = |(fail_up & fail_down) || |out_of_range;
+  assign lane_moved = |(lower | raise);
+
   // SEQUENCER REQUESTS
   assign request          = state == CONFIGURE || state == PATTERN || state == READ;
   assign request_read     = state == READ;
@@ -136,24 +185,40 @@ module aq_hram_train #(
   // idle, and each state moves on with done, so no transaction is issued twice.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state          <= RESET_LOW;
-      timer          <= '0;
-      device_reset_n <= 1'b0;
-      ready          <= 1'b0;
-      scanning_dq    <= 1'b0;
-      phase          <= '0;
-      tap            <= '0;
-      index          <= '0;
-      lane           <= '0;
-      bad            <= 1'b0;
-      mismatch       <= '0;
-      checking       <= 1'b0;
-      short_read     <= 1'b0;
-      offer          <= 1'b0;
-      delay_load_n   <= '1;
-      delay_move     <= '0;
-      rwds_phase     <= '0;
-      dq_offset      <= '0;
+      state           <= RESET_LOW;
+      timer           <= '0;
+      device_reset_n  <= 1'b0;
+      ready           <= 1'b0;
+      scanning_dq     <= 1'b0;
+      phase           <= '0;
+      tap             <= '0;
+      index           <= '0;
+      lane            <= '0;
+      bad             <= 1'b0;
+      mismatch        <= '0;
+      checking        <= 1'b0;
+      short_read      <= 1'b0;
+      offer           <= 1'b0;
+      delay_load_n    <= '0;        // every delay back to tap 0
+      delay_move      <= '0;
+      delay_direction <= 1'b0;
+      rwds_phase      <= '0;
+      dq_offset       <= '0;
+      setting         <= '0;
+      steps_left      <= '0;
+      interval        <= '0;
+      stage           <= UP;
+      tracking        <= 1'b0;
+      rounds          <= '0;
+      discards        <= '0;
+      up_bad          <= 1'b0;
+      up_short        <= 1'b0;
+      up_mismatch     <= '0;
+      verdict_error   <= 1'b0;
+      verdict_drop    <= 1'b0;
+      verdict_moved   <= 1'b0;
+      hold_drain      <= 1'b0;
+      own_port        <= 1'b0;
     end else begin
       delay_load_n <= '1;
       delay_move   <= '0;
@@ -213,9 +278,10 @@ module aq_hram_train #(
         // SCANS
         // Each sweep loads tap 0 into the lanes under test, then steps them one tap per read.
         LOAD: begin
-          delay_load_n <= ~scanned;
-          tap          <= '0;
-          timer        <= '0;
+          delay_load_n    <= ~scanned;
+          delay_direction <= 1'b0;
+          tap             <= '0;
+          timer           <= '0;
           if (!scanning_dq) rwds_phase <= phase[1:0];
           else              dq_offset <= {8{phase}};
           state <= SETTLE;
@@ -247,8 +313,22 @@ module aq_hram_train #(
           if (done) begin
             short_read <= timed_out;
             lane       <= first_lane;
-            if (checking) state <= CHECK;
-            else          state <= FETCH;
+            timer      <= '0;
+            if (tracking && stage == UP) begin
+              up_bad      <= bad;
+              up_short    <= timed_out;
+              up_mismatch <= mismatch;
+              stage       <= DOWN;
+              steps_left  <= {9{4'(2 * PROBE_TAPS)}};
+              delay_direction <= 1'b1;
+              state       <= SHIFT;
+            end else if (tracking) begin
+              state <= JUDGE;
+            end else if (checking) begin
+              state <= CHECK;
+            end else begin
+              state <= FETCH;
+            end
           end
         end
 
@@ -285,6 +365,7 @@ module aq_hram_train #(
             delay_load_n[lane] <= 1'b0;
             if (lane == 4'(RWDS)) rwds_phase <= entry.best_phase[1:0];
             else                  dq_offset[lane[2:0]] <= entry.best_phase;
+            setting[lane] <= chosen;
             timer <= '0;
             state <= APPLY_MOVE;
           end
@@ -324,12 +405,116 @@ module aq_hram_train #(
         // from a fresh pattern, and the RESET# pulse and wait are skipped because CR0 holds.
         READY:
           if (done && timed_out) begin
-            ready <= 1'b0;
-            state <= PATTERN;
-            index <= '0;
-            offer <= 1'b1;
+            ready    <= 1'b0;
+            state    <= PATTERN;
+            index    <= '0;
+            offer    <= 1'b1;
+            interval <= '0;
           end else begin
-            ready <= 1'b1;
+            ready    <= 1'b1;
+            interval <= interval + 1'b1;
+            if (interval == $bits(interval)'(TRACK_INTERVAL - 1)) begin
+              hold_drain <= 1'b1;
+              timer      <= '0;
+              state      <= QUIET;
+            end
+          end
+
+        // EYE TRACKING
+        // The drain engine stops planning, and the round takes the sequencer once the engine
+        // and the sequencer are idle. The last transaction of the engine can still end short,
+        // which retrains as in READY.
+        QUIET:
+          if (done && timed_out) begin
+            ready      <= 1'b0;
+            hold_drain <= 1'b0;
+            interval   <= '0;
+            state      <= PATTERN;
+            index      <= '0;
+            offer      <= 1'b1;
+          end else if (drain_idle && sequencer_idle) begin
+            timer <= timer + 13'd1;
+            if (timer == 13'd3) begin
+              own_port        <= 1'b1;
+              tracking        <= 1'b1;
+              rounds          <= '0;
+              discards        <= '0;
+              stage           <= UP;
+              steps_left      <= {9{4'(PROBE_TAPS)}};
+              delay_direction <= 1'b0;
+              timer           <= '0;
+              state           <= SHIFT;
+            end
+          end else begin
+            timer <= '0;
+          end
+
+        // Every lane with steps left moves one tap every two cycles, with the direction set
+        // at least a cycle before the first move.
+        SHIFT: begin
+          timer <= timer + 13'd1;
+          if (timer[0]) begin
+            for (int i = 0; i < 9; i++)
+              if (steps_left[i] != 4'd0) begin
+                delay_move[i] <= 1'b1;
+                steps_left[i] <= steps_left[i] - 4'd1;
+              end
+          end else if (steps_left == '0) begin
+            timer <= '0;
+            state <= SHIFT_SETTLE;
+          end
+        end
+
+        SHIFT_SETTLE: begin
+          timer <= timer + 13'd1;
+          if (timer == 13'd7) begin
+            index    <= '0;
+            bad      <= 1'b0;
+            mismatch <= '0;
+            state    <= stage == RESTORE ? DECIDE : READ;
+          end
+        end
+
+        // The settings move after the judgement, and the taps go back to them together.
+        JUDGE: begin
+          stage           <= RESTORE;
+          delay_direction <= 1'b0;
+          timer           <= '0;
+          state           <= SHIFT;
+          for (int i = 0; i < 9; i++)
+            steps_left[i] <= discard ? 4'(PROBE_TAPS) :
+                             4'(PROBE_TAPS) - 4'(lower[i]) + 4'(raise[i]);
+          if (!discard) setting <= moved_setting;
+          if (discard) discards <= discards + 1'b1;
+          else if (lane_moved) rounds <= rounds + 1'b1;
+          verdict_drop  <= discard;
+          verdict_error <= lane_error && !discard;
+          verdict_moved <= lane_moved && !discard;
+        end
+
+        // Up to PROBE_TAPS rounds that move a lane, or PROBE_TAPS dropped rounds, run in a row.
+        DECIDE:
+          if (verdict_error || (verdict_drop && discards == $bits(discards)'(PROBE_TAPS))) begin
+            ready      <= 1'b0;
+            hold_drain <= 1'b0;
+            own_port   <= 1'b0;
+            tracking   <= 1'b0;
+            interval   <= '0;
+            state      <= PATTERN;
+            index      <= '0;
+            offer      <= 1'b1;
+          end else if (verdict_drop || (verdict_moved && rounds != $bits(rounds)'(PROBE_TAPS))) begin
+            stage           <= UP;
+            steps_left      <= {9{4'(PROBE_TAPS)}};
+            delay_direction <= 1'b0;
+            timer           <= '0;
+            state           <= SHIFT;
+          end else begin
+            hold_drain <= 1'b0;
+            own_port   <= 1'b0;
+            tracking   <= 1'b0;
+            interval   <= '0;
+            state      <= READY;
           end
 
         default: state <= RESET_LOW;
@@ -341,7 +526,7 @@ module aq_hram_train #(
     if (!rst_n) begin
       capped_reads    <= '0;
       timed_out_reads <= '0;
-    end else if (state == READY && done && timed_out) begin
+    end else if ((state == READY || state == QUIET) && done && timed_out) begin
       if (capped && capped_reads != 8'hFF)      capped_reads    <= capped_reads + 8'd1;
       if (!capped && timed_out_reads != 8'hFF)  timed_out_reads <= timed_out_reads + 8'd1;
     end

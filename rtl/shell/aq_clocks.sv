@@ -10,6 +10,8 @@ module aq_clocks (
     output logic clk_ctrl,
     output logic clk_hram,
     output logic clk_hram_90,
+    output logic clk_hram_180,
+    output logic clk_hram_270,
     output logic rst_core_n,
     output logic rst_ctrl_n,
     output logic rst_hram_n,
@@ -60,24 +62,34 @@ module aq_clocks (
       .CLKINTFB     ()
   );
 
-  // PLL B, VCO 800 MHZ
+  // PLL B, VCO 500 MHZ
   // The reference pin reaches only the upper-right PLL, so PLL B takes clk_ref through a DCCA.
   DCCA u_ref_buffer (.CLKI(clk_ref), .CE(1'b1), .CLKO(ref_global));
 
-  // CLKOS trails CLKOP by two VCO periods (2.5 ns), which is 90 degrees of 100 MHz.
+  // The outputs rise 2.75, 5.0 and 7.75 ns after CLKOP, in VCO periods of 2 ns (CPHASE) and
+  // eighths of one (FPHASE). clk_hram_90 is 99 degrees late rather than 90, so that CK sits
+  // where the write beats have the same margin on every side.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-      .CLKI_DIV     (1),
-      .CLKFB_DIV    (4),
-      .CLKOP_ENABLE ("ENABLED"),
-      .CLKOP_DIV    (8),
-      .CLKOP_CPHASE (4),
-      .CLKOP_FPHASE (0),
-      .CLKOS_ENABLE ("ENABLED"),
-      .CLKOS_DIV    (8),
-      .CLKOS_CPHASE (6),
-      .CLKOS_FPHASE (0),
-      .FEEDBK_PATH  ("CLKOP")
+      .CLKI_DIV      (1),
+      .CLKFB_DIV     (4),
+      .CLKOP_ENABLE  ("ENABLED"),
+      .CLKOP_DIV     (5),
+      .CLKOP_CPHASE  (2),
+      .CLKOP_FPHASE  (0),
+      .CLKOS_ENABLE  ("ENABLED"),
+      .CLKOS_DIV     (5),
+      .CLKOS_CPHASE  (3),
+      .CLKOS_FPHASE  (3),
+      .CLKOS2_ENABLE ("ENABLED"),
+      .CLKOS2_DIV    (5),
+      .CLKOS2_CPHASE (4),
+      .CLKOS2_FPHASE (4),
+      .CLKOS3_ENABLE ("ENABLED"),
+      .CLKOS3_DIV    (5),
+      .CLKOS3_CPHASE (5),
+      .CLKOS3_FPHASE (7),
+      .FEEDBK_PATH   ("CLKOP")
   ) u_pll_b (
       .CLKI         (ref_global),
       .CLKFB        (clk_hram),
@@ -96,8 +108,8 @@ module aq_clocks (
       .CLKOP        (clk_hram),
       .CLKOS        (clk_hram_90),
       .LOCK         (lock_b),
-      .CLKOS2       (),
-      .CLKOS3       (),
+      .CLKOS2       (clk_hram_180),
+      .CLKOS3       (clk_hram_270),
       .INTLOCK      (),
       .REFCLK       (),
       .CLKINTFB     ()

@@ -44,32 +44,58 @@ ci:
 	$(PYTHON) tools/ci.py
 
 # Full-size runs, outside CI
-# Every figure of a release: the full-size and two-second simulations, the locate image at the
-# top level, the HyperRAM eye sweep, the four place-and-route seeds and the strict run with the
-# shell checks, the locate image placed on the frozen shell, the simulation sign-off checks and
-# the scheduler sweep. Run it as make -k -j3 full, so that one
-# failing part still lets the others finish and the make fails at the end.
+# Every figure of a release: the full-size and two-second simulations of both images, the
+# HyperRAM eye sweep, the strict place-and-route run and four seeds of each image on the frozen
+# shell with the shell, crossing and I/O checks, the simulation sign-off checks and the scheduler
+# sweep. Run it as make -k -j12 THREADS=2 full, so that one failing part still lets the others
+# finish and the make fails at the end.
 .PHONY: full full-sim full-sweep full-pnr full-pnr-classify full-pnr-locate full-signoff full-schedule
 full: full-sim full-sweep full-pnr full-signoff full-schedule
 
+# Both images' netlists and the simulation cases are made once before the parts start, because
+# the parts run as separate makes that would otherwise write the same files at the same time.
+.PHONY: full-prepare full-prepare-classify full-prepare-locate full-prepare-cases
+full-prepare: full-prepare-classify full-prepare-locate full-prepare-cases
+
+full-prepare-classify:
+	$(MAKE) IMAGE=classify synth
+
+full-prepare-locate:
+	$(MAKE) IMAGE=locate synth
+
+full-prepare-cases:
+	$(MAKE) -C tb cases full-cases
+
+full-sim full-sweep full-pnr-classify full-pnr-locate full-signoff full-schedule: full-prepare
+
+# The two-second runs come first, so that under make -j they take the first job slots.
 full-sim:
-	$(MAKE) -k -C tb top-full top-long top-locate
+	$(MAKE) -k -C tb top-long top-locate-long top-full top-locate-full top-locate
 
 full-sweep:
 	$(MAKE) -C tb/hram sweep
 
 full-pnr: full-pnr-classify full-pnr-locate
+	$(MAKE) pnr-table
+
+# One table of setup slack and hold margin per clock over the strict runs and seeds of both images.
+SLACK_RUNS = $(foreach out,build build/locate,$(out)/pnr $(foreach seed,$(SEEDS),$(out)/pnr-seeds/seed$(seed)))
+
+.PHONY: pnr-table
+pnr-table:
+	$(PYTHON) flow/report.py slack $(SLACK_RUNS) --output build/checks/slack.txt
 
 full-pnr-classify:
 	$(MAKE) -k pnr pnr-seeds shell-netlist
 
 full-pnr-locate:
-	$(MAKE) IMAGE=locate pnr
+	$(MAKE) -k IMAGE=locate pnr pnr-seeds
 
 full-signoff:
 	$(MAKE) -k -C signoff all
 
 full-schedule:
+	@mkdir -p $(OUT)/schedule
 	$(PYTHON) model/schedule.py sweep --output $(OUT)/schedule/sweep.json
 
 # PIN PLAN
@@ -133,6 +159,17 @@ $(SYN_DIR)/$(TOP).json: $(SYN_DIR)/shell.json $(SYN_DIR)/core.json
 
 $(SYN_DIR)/utilization.txt: $(SYN_DIR)/$(TOP).json flow/report.py
 	$(PYTHON) flow/report.py synth $(SYN_DIR) --lpf $(LPF)
+
+# UNIT TABLE
+# Cells of the joined netlist by unit, each placed by its instance path in the shell and core
+# parts. It fails unless the units add up to the utilization report.
+.PHONY: unit-table
+UNIT_DIR := $(OUT)/units
+
+unit-table: $(UNIT_DIR)/units.txt
+
+$(UNIT_DIR)/units.txt: $(SYN_DIR)/utilization.txt flow/unit_table.py
+	$(PYTHON) flow/unit_table.py $(SYN_DIR) --image $(IMAGE) --output $(@D)
 
 # NETLIST CHECKS
 # Both read the netlist that synthesis already wrote. boundary-placed reads the region dump

@@ -50,6 +50,7 @@ TOP_CASES := $(CASES)/test/case.txt $(CASES)/long/case.txt $(CASES)/tiny/case.tx
              $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex
 
 .PHONY: all ci engine engine-full units selftest mult top-short top-full top-locate top-long top-long-trial full \
+        top-locate-full top-locate-long top-locate-long-trial \
         lint-engine lint-top clean \
         $(DIRECTED)
 
@@ -76,6 +77,10 @@ $(CASES)/test_locate/case.txt: $(MODEL_SRC)
 	cd $(ROOT) && $(PYTHON) -m model case --network test --head locate --streams 0-5 --frames 0-23 \
 	    --seed 1 --out $(CASES)/test_locate
 
+$(CASES)/locate_empty/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py locate_empty --streams 0-5 --frames 5 --seed 1 \
+	    --out $(CASES)/locate_empty
+
 $(CASES)/refused/pitch.hex: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py refused --seed 3 --out $(CASES)/refused
 
@@ -87,6 +92,15 @@ $(CASES)/classify/case.txt: $(MODEL_SRC)
 $(CASES)/classify_long/case.txt: $(MODEL_SRC)
 	cd $(ROOT) && $(PYTHON) -m model case --network classify --streams 0-5 --frames 0-5 \
 	    --send-frames 62 --seed 1 --out $(CASES)/classify_long
+
+$(CASES)/locate/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network locate --streams 0-5 --frames 0-2 \
+	    --seed 1 --out $(CASES)/locate
+
+# Six distinct frames per sensor, sent 31 times over, which is 2 s at 15 fps and the slowest drift.
+$(CASES)/locate_long/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network locate --streams 0-5 --frames 0-5 \
+	    --send-frames 31 --seed 1 --out $(CASES)/locate_long
 
 $(CASES)/classify_engine/case.txt: $(MODEL_SRC)
 	cd $(ROOT) && $(PYTHON) -m model case --network classify --streams 0,3 --frames 0-1 \
@@ -214,6 +228,21 @@ $(OBJ)/top_long/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
 	    -o tb $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
 	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_long.build.log 2>&1 || (tail -30 $(OBJ)/top_long.build.log; false)
 
+$(OBJ)/top_locate_full/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) $(RTL_LIBS) --top-module tb_top -GHEAD_KIND=1 -Mdir $(OBJ)/top_locate_full \
+	    -o tb $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
+	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_locate_full.build.log 2>&1 \
+	    || (tail -30 $(OBJ)/top_locate_full.build.log; false)
+
+$(OBJ)/top_locate_long/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) --threads $(LONG_THREADS) -CFLAGS $(LONG_CFLAGS) $(RTL_LIBS) --top-module tb_top \
+	    -GHEAD_KIND=1 -Mdir $(OBJ)/top_locate_long \
+	    -o tb $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
+	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_locate_long.build.log 2>&1 \
+	    || (tail -30 $(OBJ)/top_locate_long.build.log; false)
+
 # LINT
 
 # A lint step that cannot run is a failure, so each writes fail before it starts.
@@ -260,9 +289,9 @@ top-short: $(CASES)/test/case.txt $(BUILD)/lint_top.result
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb
 	$(RUN) --extra lint_top=$$(cat $(BUILD)/lint_top.result) top_smoke
 
-LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch
+LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short top_locate_empty_scene
 
-top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex
+top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt
 	-$(MAKE) --no-print-directory $(OBJ)/top_locate/tb
 	$(RUN) $(LOCATE_TESTS)
 
@@ -279,37 +308,57 @@ top-long-trial: $(CASES)/classify_long/case.txt
 	-$(MAKE) --no-print-directory $(OBJ)/top_long/tb
 	$(RUN) --timeout 7200 top_long_trial
 
-full: top-full top-long
+top-locate-full: $(CASES)/locate/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_locate_full/tb
+	$(RUN) --timeout 20000 top_full_locate
+
+top-locate-long: $(CASES)/locate_long/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_locate_long/tb
+	$(RUN) --timeout 36000 top_long_locate
+
+top-locate-long-trial: $(CASES)/locate_long/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_locate_long/tb
+	$(RUN) --timeout 7200 top_long_locate_trial
+
+full: top-full top-long top-locate top-locate-full top-locate-long
 
 $(DIRECTED): $(TOP_CASES)
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb
 	$(RUN) $(if $(SEEDS),--seeds $(SEEDS) --jobs 3) $@
 
-# The HyperRAM, I2C and loader unit benches keep their own Makefiles and test lists, and their
-# tests run here in the same pool as the rest. The benches build four at a time and the tests
-# run CI_JOBS at a time.
+# The HyperRAM, I2C, loader, head and result crossing unit benches keep their own Makefiles and
+# test lists, and their tests run here in the same pool as the rest. The benches build four at a
+# time and the tests run CI_JOBS at a time.
 CI_JOBS ?= 5
 CI_BINS := $(addprefix $(OBJ)/,$(addsuffix /tb,top top_locate engine engine_ref engine_model \
              engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered))
 
-ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt \
+ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
     $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
-	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins
+	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins head-bins xfer-bins
 	$(RUN) --jobs $(CI_JOBS) --extra lint_engine=$$(cat $(BUILD)/lint_engine.result) \
 	    --extra lint_top=$$(cat $(BUILD)/lint_top.result) \
 	    $(SELF_TESTS) $(ENGINE_TESTS) $(UNIT_TESTS) $(MULT_TESTS) top_smoke $(DIRECTED) $(LOCATE_TESTS) \
 	    units-hram-i2c
 
-# Every case that the CI tests read, for the coverage run of the sign-off checks.
-cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt
+# The full-size cases, made before the parts of make full start.
+full-cases: $(CASES)/classify/case.txt $(CASES)/classify_long/case.txt $(CASES)/locate/case.txt \
+            $(CASES)/locate_long/case.txt
 
-.PHONY: cases hram-bins i2c-bins loader-bins
+# Every case that the CI tests read, for the coverage run of the sign-off checks.
+cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt
+
+.PHONY: cases full-cases hram-bins i2c-bins loader-bins head-bins xfer-bins
 hram-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/hram bins
 i2c-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/i2c bins
 loader-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/loader bins images
+head-bins:
+	$(MAKE) --no-print-directory -C $(ROOT)/tb/head bins vectors
+xfer-bins:
+	$(MAKE) --no-print-directory -C $(ROOT)/tb/xfer bins
 
 clean:
 	rm -rf $(OBJ) $(BUILD)/logs $(BUILD)/*.result $(BUILD)/*.log

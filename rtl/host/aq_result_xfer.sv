@@ -78,6 +78,8 @@ module aq_result_xfer (
     logic       idle;
     logic [5:0] lost;            // a record of this stream was dropped
 
+    initial lost = '0;
+
     assign idle = (ack_sync == send_toggle);
 
     always_comb begin
@@ -133,18 +135,15 @@ module aq_result_xfer (
             send_toggle <= ~send_toggle;
             held_record <= {granted[127:11], granted[10] || granted_lost, granted[9:0]};
         end
+
+        // The lost flags stay through a clk_core reset, so that a record refused before it, or
+        // answered as refused during it, still marks its stream's next record.
+        lost <= lost_now & ~granted_mask;
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            last_grant <= 2'd2;
-            lost       <= '0;
-        end else begin
-            if (send)
-                last_grant <= grant;
-            lost <= lost_now & ~granted_mask;
-        end
-    end
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) last_grant <= 2'd2;
+        else if (send)   last_grant <= grant;
 
     // CONTROL SIDE
     // The clk_ctrl reset reaches only the reset pin of out_valid. The arrival is answered a

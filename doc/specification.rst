@@ -1401,8 +1401,10 @@ be at least 54 taps on the rising-edge capture, which is (2.4 + 0.425) / 2
 ns in whole taps less one at each end (59 taps on release 1.1). The bench
 must also show that DQ moved against RWDS at one tap an interval, up to
 1.0 ns each way, and DQ and RWDS moved together at 2 taps an interval, read
-back without error or retraining, and that a lane moved by more than its
-run between two rounds trains again.
+back without error or retraining at an eye position whose settings lie at
+least 1.0 ns of taps from both ends of the tap range (a lane nearer an end
+trains again, as the tracking rules say), and that a lane moved by more than
+its run between two rounds trains again.
 
 QSPI
 ----

@@ -373,6 +373,15 @@ def main(argv=None):
     parser.add_argument("--probe", type=int, default=4, help="k, taps")
     parser.add_argument("--interval", type=int, default=32768, help="clk_hram cycles")
     args = parser.parse_args(argv)
+    if not 0 <= args.duty < 2500:
+        parser.error("--duty must be at least 0 and under 2500 ps")
+    for name in ("spread", "phase"):
+        if getattr(args, name) < 0:
+            parser.error(f"--{name} must not be negative")
+    if not 0 <= args.fphase <= 7:
+        parser.error("--fphase must be 0 to 7")
+    if args.probe < 1 or args.interval < 1:
+        parser.error("--probe and --interval must be at least 1")
 
     figures = Figures(duty=args.duty, spread=args.spread, phase=args.phase)
     designs = (release_design(), rising_design(args.fphase))

@@ -83,6 +83,49 @@ module EHXPLLL #(
       end
     end
 
+  // BENCH ERRORS
+  // A testbench can move the falling edge of an output (duty) and both of its edges (phase)
+  // by plusargs named after the instance without its u_ prefix and the output, for example
+  // +pll_b_clkos_duty_ps=-500 or +pll_b_clkos2_phase_ps=200. Without them every output is
+  // exact.
+  /* verilator lint_off UNUSEDSIGNAL */
+  realtime op_duty = 0.0, os_duty = 0.0, os2_duty = 0.0, os3_duty = 0.0;
+  realtime op_phase = 0.0, os_phase = 0.0, os2_phase = 0.0, os3_phase = 0.0;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  string   plusarg_name;
+
+  function automatic string instance_name(string path);
+    int cut = 0;
+    for (int i = 0; i < path.len(); i++) if (path[i] == ".") cut = i + 1;
+    path = path.substr(cut, path.len() - 1);
+    if (path.len() > 2 && path.substr(0, 1) == "u_") path = path.substr(2, path.len() - 1);
+    return path;
+  endfunction
+
+  // Nanoseconds from a plusarg in picoseconds. An error on an output that is not enabled
+  // would change nothing, so it stops the simulation.
+  function automatic realtime bench_error(string output_name, string kind, string enable);
+    string key = {plusarg_name, "_", output_name, "_", kind, "_ps"};
+    int    value = 0;
+    if (!$value$plusargs({key, "=%d"}, value)) return 0.0;
+    if (enable != "ENABLED") $fatal(1, "EHXPLLL model: +%s given for a disabled output", key);
+    if (value != 0) $display("NOTE: +%s=%0d applied", key, value);
+    return value / 1000.0;
+  endfunction
+
+  initial begin
+    plusarg_name = instance_name($sformatf("%m"));
+    op_duty   = bench_error("clkop", "duty", CLKOP_ENABLE);
+    os_duty   = bench_error("clkos", "duty", CLKOS_ENABLE);
+    os2_duty  = bench_error("clkos2", "duty", CLKOS2_ENABLE);
+    os3_duty  = bench_error("clkos3", "duty", CLKOS3_ENABLE);
+    op_phase  = bench_error("clkop", "phase", CLKOP_ENABLE);
+    os_phase  = bench_error("clkos", "phase", CLKOS_ENABLE);
+    os2_phase = bench_error("clkos2", "phase", CLKOS2_ENABLE);
+    os3_phase = bench_error("clkos3", "phase", CLKOS3_ENABLE);
+  end
+
   // OUTPUTS
   logic op = 1'b0, os = 1'b0, os2 = 1'b0, os3 = 1'b0;
 
@@ -96,18 +139,28 @@ module EHXPLLL #(
     return vco_period * (cphase + fphase / 8.0);
   endfunction
 
+  function automatic realtime first_edge(input realtime delay, input realtime phase);
+    if (delay + phase < 0.0) $fatal(1, "EHXPLLL model: phase error before the first edge at %m");
+    return delay + phase;
+  endfunction
+
+  function automatic realtime high_time(input realtime half, input realtime duty);
+    if (duty <= -half || duty >= half) $fatal(1, "EHXPLLL model: duty error of a half period at %m");
+    return half + duty;
+  endfunction
+
   /* verilator lint_off ZERODLY */
   if (CLKOP_ENABLE == "ENABLED") begin : g_op
     initial
       forever begin
         op = 1'b0;
         wait (running);
-        #(phase_delay(CLKOP_CPHASE, CLKOP_FPHASE));
+        #(first_edge(phase_delay(CLKOP_CPHASE, CLKOP_FPHASE), op_phase));
         while (running) begin
           op = 1'b1;
-          #(half_period(CLKOP_DIV));
+          #(high_time(half_period(CLKOP_DIV), op_duty));
           op = 1'b0;
-          #(half_period(CLKOP_DIV));
+          #(half_period(CLKOP_DIV) - op_duty);
         end
       end
   end
@@ -117,12 +170,12 @@ module EHXPLLL #(
       forever begin
         os = 1'b0;
         wait (running);
-        #(phase_delay(CLKOS_CPHASE, CLKOS_FPHASE));
+        #(first_edge(phase_delay(CLKOS_CPHASE, CLKOS_FPHASE), os_phase));
         while (running) begin
           os = 1'b1;
-          #(half_period(CLKOS_DIV));
+          #(high_time(half_period(CLKOS_DIV), os_duty));
           os = 1'b0;
-          #(half_period(CLKOS_DIV));
+          #(half_period(CLKOS_DIV) - os_duty);
         end
       end
   end
@@ -132,12 +185,12 @@ module EHXPLLL #(
       forever begin
         os2 = 1'b0;
         wait (running);
-        #(phase_delay(CLKOS2_CPHASE, CLKOS2_FPHASE));
+        #(first_edge(phase_delay(CLKOS2_CPHASE, CLKOS2_FPHASE), os2_phase));
         while (running) begin
           os2 = 1'b1;
-          #(half_period(CLKOS2_DIV));
+          #(high_time(half_period(CLKOS2_DIV), os2_duty));
           os2 = 1'b0;
-          #(half_period(CLKOS2_DIV));
+          #(half_period(CLKOS2_DIV) - os2_duty);
         end
       end
   end
@@ -147,12 +200,12 @@ module EHXPLLL #(
       forever begin
         os3 = 1'b0;
         wait (running);
-        #(phase_delay(CLKOS3_CPHASE, CLKOS3_FPHASE));
+        #(first_edge(phase_delay(CLKOS3_CPHASE, CLKOS3_FPHASE), os3_phase));
         while (running) begin
           os3 = 1'b1;
-          #(half_period(CLKOS3_DIV));
+          #(high_time(half_period(CLKOS3_DIV), os3_duty));
           os3 = 1'b0;
-          #(half_period(CLKOS3_DIV));
+          #(half_period(CLKOS3_DIV) - os3_duty);
         end
       end
   end

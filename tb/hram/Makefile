@@ -33,7 +33,7 @@ SELF_TESTS := $(shell awk '$$2 ~ /^(hram|prefetch)_/ {print $$1}' tests.txt)
 # A mutant whose change did not apply must not stay behind as a target.
 .DELETE_ON_ERROR:
 
-.PHONY: all bins model unit selftest sweep clean $(MODEL_TESTS) $(UNIT_TESTS) $(SELF_TESTS)
+.PHONY: all bins model unit selftest sweep sweep-duty clean $(MODEL_TESTS) $(UNIT_TESTS) $(SELF_TESTS)
 
 all: bins
 	$(RUN)
@@ -149,6 +149,14 @@ $(SELF_TESTS):
 sweep:
 	-$(MAKE) --no-print-directory $(OBJ)/hram/tb
 	$(PYTHON) sweep.py --binary $(OBJ)/hram/tb --out $(BUILD)/sweep $(SWEEP_ARGS)
+
+# The same eye positions with 0.5 ns of duty error on every edge that launches or captures,
+# the spread on capture phases 1 and 3, and the signs of each (README, Duty sweep).
+SWEEP_JOBS ?= 2
+sweep-duty:
+	-$(MAKE) --no-print-directory $(OBJ)/hram/tb
+	$(PYTHON) sweep.py --duty --rtl $(RTL) --jobs $(SWEEP_JOBS) --binary $(OBJ)/hram/tb \
+	    --out $(BUILD)/sweep_duty $(SWEEP_ARGS)
 
 clean:
 	rm -rf $(OBJ)/model $(OBJ)/hram $(OBJ)/hram_* $(OBJ)/prefetch* $(MUTANTS)/hram_* $(MUTANTS)/prefetch_* \

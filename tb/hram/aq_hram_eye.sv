@@ -2,8 +2,16 @@
 module aq_hram_eye (
   inout  wire  [7:0] pin_dq,           // the unit's side
   inout  wire        pin_rwds,
+  input  logic       pin_ck,
+  input  logic       pin_ck_n,
+  input  logic       pin_cs_n,
+  input  logic       pin_reset_n,
+  output logic       device_ck,        // the device model's side
+  output logic       device_ck_n,
+  output logic       device_cs_n,
+  output logic       device_reset_n,
   /* verilator lint_off SYNCASYNCNET */
-  inout  wire  [7:0] device_dq,        // the device model's side
+  inout  wire  [7:0] device_dq,
   inout  wire        device_rwds,
   input  logic       device_dq_oe,
   input  logic       device_rwds_oe
@@ -24,6 +32,13 @@ module aq_hram_eye (
   int seed = 1;
   int pin_skew_ps[8];                  // each pin's own offset from RWDS
   int band_ps;                         // unknown part of each DQ beat
+  int dq_drift_ps = 0;                 // DQ against RWDS, moved by drift
+
+  // The controller's outputs reach the device at once unless one of these is given.
+  bit shaped = 0;
+  int drive_ps = 0;                    // every controller output to the device
+  int ck_ps = -1;                      // CK and CK# to the device, drive_ps when not given
+  int ck_high_ps = 0;                  // added to the CK high time at the device
 
   initial begin
     enabled = $value$plusargs("eye_board_ps=%d", board_ps);
@@ -32,6 +47,15 @@ module aq_hram_eye (
     void'($value$plusargs("eye_unknown_ps=%d", unknown_ps));
     void'($value$plusargs("eye_seed=%d", seed));
     if (unknown_ps < 0) unknown_ps = skew_ps;
+    shaped = $value$plusargs("eye_drive_ps=%d", drive_ps) |
+             $value$plusargs("eye_ck_ps=%d", ck_ps) |
+             $value$plusargs("eye_ck_high_ps=%d", ck_high_ps);
+    if (ck_ps < 0) ck_ps = drive_ps;
+    if (shaped && (drive_ps < 0 || ck_ps + (ck_high_ps < 0 ? ck_high_ps : 0) < 1))
+      tb_error("eye: a controller output would reach the device before it leaves");
+    if (shaped)
+      tb_note($sformatf("eye: controller outputs delayed %0d ps, CK %0d ps, CK high time %0d ps longer",
+                        drive_ps, ck_ps, ck_high_ps));
     if (unknown_ps > skew_ps) tb_error("eye: the unknown part of the skew exceeds the skew");
 
     // The simulated flip-flops have no setup or hold, so the pins are unknown for it as well.
@@ -65,6 +89,22 @@ module aq_hram_eye (
     tb_note($sformatf("eye: board moved to %0d ps at %0t ps", ps, $time));
   endfunction
 
+  // Moves DQ against RWDS, or both together, in steps of 1 ps at a steady rate during traffic.
+  task automatic drift(int total_ps, real ps_per_ms, bit common);
+    realtime step_time = 1ms / ps_per_ms;
+    int      direction = total_ps < 0 ? -1 : 1;
+    tb_note($sformatf("eye: %s drifts %0d ps at %0.2f ps/ms from %0t ps",
+                      common ? "DQ with RWDS" : "DQ against RWDS", total_ps, ps_per_ms, $time));
+    repeat (total_ps * direction) begin
+      #(step_time);
+      if (common) board_ps += direction;
+      else dq_drift_ps += direction;
+      check_board(board_ps + dq_drift_ps);
+    end
+    tb_note($sformatf("eye: board %0d ps, DQ %0d ps against RWDS at %0t ps", board_ps, dq_drift_ps,
+                      $time));
+  endtask
+
   // PIN DRIVERS
 
   logic [7:0] eye_dq = 0;
@@ -76,9 +116,81 @@ module aq_hram_eye (
   assign pin_dq      = eye_dq_oe ? eye_dq : 8'bz;
   assign pin_rwds    = eye_rwds_oe ? eye_rwds : 1'bz;
 
-  // The controller's drive reaches the device without delay.
-  assign device_dq   = device_dq_oe || eye_dq_oe ? 8'bz : pin_dq;
-  assign device_rwds = device_rwds_oe || eye_rwds_oe ? 1'bz : pin_rwds;
+  // The controller's drive reaches the device without delay unless the outputs are shaped.
+  logic [7:0] forward_dq = 0;
+  logic       forward_rwds = 0;
+  logic       forward_ck, forward_ck_n, forward_cs_n, forward_reset_n;
+
+  assign device_dq      = device_dq_oe || eye_dq_oe ? 8'bz : shaped ? forward_dq : pin_dq;
+  assign device_rwds    = device_rwds_oe || eye_rwds_oe ? 1'bz : shaped ? forward_rwds : pin_rwds;
+  assign device_ck      = shaped ? forward_ck : pin_ck;
+  assign device_ck_n    = shaped ? forward_ck_n : pin_ck_n;
+  assign device_cs_n    = shaped ? forward_cs_n : pin_cs_n;
+  assign device_reset_n = shaped ? forward_reset_n : pin_reset_n;
+
+  // CONTROLLER OUTPUTS
+
+  // Every edge is delayed on its own. The falling edge of CK and the rising edge of CK# take
+  // the change of the high time as well, so CK# stays the complement of CK at the device.
+  wire [7:0] controller_dq   = eye_dq_oe ? 8'bz : pin_dq;
+  wire       controller_rwds = eye_rwds_oe ? 1'bz : pin_rwds;
+
+  always @(controller_dq)
+    if (shaped) begin
+      automatic logic [7:0] level = controller_dq;
+      fork begin if (drive_ps > 0) #(drive_ps * 1ps); forward_dq = level; end join_none
+    end
+
+  always @(controller_rwds)
+    if (shaped) begin
+      automatic logic level = controller_rwds;
+      fork begin if (drive_ps > 0) #(drive_ps * 1ps); forward_rwds = level; end join_none
+    end
+
+  always @(pin_cs_n)
+    if (shaped) begin
+      automatic logic level = pin_cs_n;
+      fork begin if (drive_ps > 0) #(drive_ps * 1ps); forward_cs_n = level; end join_none
+    end
+
+  always @(pin_reset_n)
+    if (shaped) begin
+      automatic logic level = pin_reset_n;
+      fork begin if (drive_ps > 0) #(drive_ps * 1ps); forward_reset_n = level; end join_none
+    end
+
+  // The two edges of CK take different delays, so a level that the ODDRX1F model shows for
+  // one delta only would be stretched. CK and CK# therefore pass a level only once it has
+  // held for 1 ps, which is part of their delay.
+  always @(pin_ck)
+    if (shaped) begin
+      automatic logic level = pin_ck;
+      automatic int delay = ck_ps + (level ? 0 : ck_high_ps);
+      fork
+        begin
+          #1ps;
+          if (pin_ck === level) begin
+            if (delay > 1) #((delay - 1) * 1ps);
+            forward_ck = level;
+          end
+        end
+      join_none
+    end
+
+  always @(pin_ck_n)
+    if (shaped) begin
+      automatic logic level = pin_ck_n;
+      automatic int delay = ck_ps + (level ? ck_high_ps : 0);
+      fork
+        begin
+          #1ps;
+          if (pin_ck_n === level) begin
+            if (delay > 1) #((delay - 1) * 1ps);
+            forward_ck_n = level;
+          end
+        end
+      join_none
+    end
 
   // PASS-THROUGH
 
@@ -186,7 +298,7 @@ module aq_hram_eye (
   endtask
 
   task automatic pin_beat(int pin, logic value);
-    int lead = board_ps + pin_skew_ps[pin] - band_ps / 2 - 1;
+    int lead = board_ps + pin_skew_ps[pin] + dq_drift_ps - band_ps / 2 - 1;
     if (lead > 0) #(lead * 1ps);
     last_change = $time;
     eye_dq[pin] = 1'($urandom);

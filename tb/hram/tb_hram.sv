@@ -8,13 +8,29 @@ module tb_hram;
 
   // CLOCKS AND RESETS
 
-  bit clk_hram = 0, clk_hram_90 = 0, clk_ctrl = 0;
-  initial forever #5ns clk_hram = ~clk_hram;
+  // PLL B of the clock unit gives the HyperRAM clocks with the phases of the RTL, and with
+  // the errors of the EHXPLLL model's plusargs (+pll_b_<output>_duty_ps, _phase_ps). Its
+  // reference rises at 10, 50 and 90 ns, so clk_hram starts at about 95 ns.
+  bit  clk_ref = 0, clk_ctrl = 0;
+  wire clk_hram, clk_hram_90, clk_hram_180, clk_hram_270;
   initial begin
-    #2500ps;
-    forever #5ns clk_hram_90 = ~clk_hram_90;
+    #10ns;
+    forever begin
+      clk_ref = 1;
+      #20ns;
+      clk_ref = 0;
+      #20ns;
+    end
   end
   initial forever #10ns clk_ctrl = ~clk_ctrl;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  aq_clocks u_clocks (
+    .*, .clk_ref(clk_ref), .pin_reset_n(1'b1), .soft_reset_core(1'b0), .soft_reset_hram(1'b0),
+    .soft_reset_ctrl(1'b0), .clk_core(), .clk_ctrl(), .rst_core_n(), .rst_ctrl_n(), .rst_hram_n(),
+    .pll_locked()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic rst_hram_n = 0;
   logic rst_ctrl_n = 0;
@@ -62,28 +78,19 @@ module tb_hram;
   /* verilator lint_on SYNCASYNCNET */
   wire [7:0] device_dq;
 
-  aq_hram u_hram (
-    .clk_hram(clk_hram), .clk_hram_90(clk_hram_90), .rst_hram_n(rst_hram_n),
-    .clk_ctrl(clk_ctrl), .rst_ctrl_n(rst_ctrl_n),
-    .pclk(pclk), .pclk_reset(pclk_reset), .pre_valid(pre_valid), .pre_data(pre_data),
-    .pre_sof(pre_sof), .pre_frame(pre_frame),
-    .freeze_now(freeze_now), .freeze_release(freeze_release), .freeze_wake(freeze_wake),
-    .freeze_wake_stream(freeze_wake_stream), .freeze_wake_self(freeze_wake_self),
-    .freeze_wake_frame(freeze_wake_frame), .freeze_wake_others(freeze_wake_others),
-    .frozen(frozen), .armed(armed), .incomplete(incomplete), .frozen_frame(frozen_frame),
-    .held_frames(held_frames),
-    .hram_ready(hram_ready), .preroll_start(preroll_start), .preroll_address(preroll_address),
-    .preroll_pop(preroll_pop), .preroll_index(preroll_index), .preroll_data(preroll_data),
-    .preroll_level(preroll_level), .queue_high_water(queue_high_water),
-    .queue_overflow(queue_overflow),
-    .hr_ck(hr_ck), .hr_ck_n(hr_ck_n), .hr_cs_n(hr_cs_n), .hr_reset_n(hr_reset_n),
-    .hr_rwds(hr_rwds), .hr_dq(hr_dq)
-  );
+  wire       device_ck, device_ck_n, device_cs_n, device_reset_n;
 
-  aq_hyperram_model u_ram (.ck(hr_ck), .ck_n(hr_ck_n), .cs_n(hr_cs_n), .reset_n(hr_reset_n),
-                           .dq(device_dq), .rwds(device_rwds));
+  // Every port has a bench signal of its name, so a unit with the capture clocks
+  // clk_hram_180 and clk_hram_270 takes them up without a change here.
+  aq_hram u_hram (.*);
 
-  aq_hram_eye u_eye (.pin_dq(hr_dq), .pin_rwds(hr_rwds), .device_dq(device_dq),
+  aq_hyperram_model u_ram (.ck(device_ck), .ck_n(device_ck_n), .cs_n(device_cs_n),
+                           .reset_n(device_reset_n), .dq(device_dq), .rwds(device_rwds));
+
+  aq_hram_eye u_eye (.pin_dq(hr_dq), .pin_rwds(hr_rwds), .pin_ck(hr_ck), .pin_ck_n(hr_ck_n),
+                     .pin_cs_n(hr_cs_n), .pin_reset_n(hr_reset_n), .device_ck(device_ck),
+                     .device_ck_n(device_ck_n), .device_cs_n(device_cs_n),
+                     .device_reset_n(device_reset_n), .device_dq(device_dq),
                      .device_rwds(device_rwds), .device_dq_oe(u_ram.dq_oe),
                      .device_rwds_oe(u_ram.rwds_oe));
 

@@ -410,6 +410,87 @@ task automatic test_eye();
     tb_error("no refresh collision was exercised");
 endtask
 
+// EYE TRACKING
+
+// DQ drifts against RWDS, or with it (+eye_ramp_common), at a steady rate once training has
+// finished, while one stream writes and the host freezes it, reads its frames back and
+// releases it, round after round. Every frame must read back whole, and the unit must not
+// train again.
+task automatic test_eye_track();
+  int     limit_us = 1200;
+  int     total_ps = 1000;
+  real    ps_per_ms = 76.29;           // one 25 ps tap every 32,768 cycles
+  int     restarts, patterns, falls_at_ready;
+  int     rounds = 0;
+  bit     drifting = 1;
+  bit     common = $test$plusargs("eye_ramp_common");
+  longint ready_time;
+  void'($value$plusargs("ready_limit_us=%d", limit_us));
+  void'($value$plusargs("eye_ramp_ps=%d", total_ps));
+  void'($value$plusargs("eye_ramp_ps_per_ms=%f", ps_per_ms));
+  set_streams(64, 16, 80, 20, 0, 1);
+  #(100ns);
+  if (!u_eye.enabled) begin
+    tb_error("the eye tracking test needs +eye_board_ps");
+    return;
+  end
+  rst_ctrl_n = 1;
+  #(300ns);
+  rst_hram_n = 1;
+  ready_time = $time;
+  wait_ready(limit_us);
+  show_taps++;
+  tb_note($sformatf("eye: tCKD %0d ps, board %0d ps, ready %s, training restarted %0d times",
+                    u_ram.tckd_ps, u_eye.board_ps,
+                    hram_ready ? $sformatf("after %0d us", ($time - ready_time) / 1_000_000) :
+                                 "never",
+                    reset_pulses));
+  if (!hram_ready) return;
+  restarts = reset_pulses;
+  patterns = training_writes;
+  falls_at_ready = ready_lost;
+
+  run_streams(6'h01);
+  wait_frame_end(0, 3);
+  fork
+    begin
+      u_eye.drift(total_ps, ps_per_ms, common);
+      drifting = 0;
+    end
+    while (drifting) begin
+      track_round(rounds);
+      rounds++;
+    end
+  join
+  track_round(rounds);
+  rounds++;
+
+  tb_note($sformatf("eye: %0d rounds of read-back during the drift, %0d frames read back",
+                    rounds, frames_verified));
+  show_taps++;
+  if (training_writes != patterns || ready_lost != falls_at_ready || reset_pulses != restarts)
+    tb_error($sformatf("eye: training ran again during the drift (%0d pattern bytes written, hram_ready fell %0d times, %0d RESET# pulses)",
+                       training_writes - patterns, ready_lost - falls_at_ready,
+                       reset_pulses - restarts));
+  if (!hram_ready) tb_error("eye: hram_ready is low at the end");
+endtask
+
+longint release_time_track = 0;
+
+// One freeze of stream 0, with every frame written since the last release read back, then
+// a release and four more frames.
+task automatic track_round(int round);
+  longint since = round == 0 ? 0 : release_time_track;
+  int     earlier = frames_verified;
+  freeze_all_and_check($sformatf("drift round %0d", round), 6'h01, since);
+  if (frames_verified == earlier)
+    tb_error($sformatf("eye: drift round %0d read no frame back", round));
+  release_time_track = $time;
+  pulse_freeze(0, 6'h01);
+  expect_status("drift release", 0, 0, 0, 0);
+  wait_frame_end(0, last_number(0) + 4);
+endtask
+
 // PREFETCH READ CUT SHORT
 
 // Each prefetch read is recorded at its request, with the stream tag its units carry, and
@@ -776,6 +857,7 @@ task automatic run_test(string name);
     "pclk_reset":        test_pclk_reset();
     "device_timing":     test_device_timing();
     "eye":               test_eye();
+    "eye_track":         test_eye_track();
     "prefetch_short_read": test_prefetch_short_read();
     "drain_end":         test_drain_end();
     default:             tb_error($sformatf("no test named %s", name));

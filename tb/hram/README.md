@@ -1,6 +1,6 @@
 # HyperRAM unit testbench
 
-The bench drives `aq_hram` alone. Six pre-roll streams, each on its own drifting PCLK, feed the unit as the capture unit would, and the HyperRAM device model sits on the pins. A host stand-in on clk_ctrl drives the freeze ports and reads pre-roll through the prefetch port. Short windows (64x32, or 640x8 for the queue case) keep each test under 20 s.
+The bench drives `aq_hram` alone. Six pre-roll streams, each on its own drifting PCLK, feed the unit as the capture unit would, and the HyperRAM device model sits on the pins. A host stand-in on clk_ctrl drives the freeze ports and reads pre-roll through the prefetch port. Short windows (64x32, or 640x8 for the queue case) keep each test under 20 s, except the drift tests of eye tracking, which run 7 to 14 ms of traffic and take about a minute.
 
 Every byte that the controller writes into the device is checked at once against the frame that sent it, by address in the pre-roll map of the interface document. A write outside the map and the training area, beyond the window, of a byte never sent, or with the wrong value is an error. So is a write of a frame begun before a reset once that reset has ended, and a write to a stream after FROZEN has been seen. Held frames are read back through `preroll_*` and compared with what was sent, and every frame that ended more than 40 us ago must be written whole unless the test froze its stream.
 
@@ -26,6 +26,23 @@ The model also fails a CK# that is not the complement of CK, CS# falling with CK
 
 `sim/DELAYF.sv` is a bench-only ECP5 DELAYF (128 taps of 25 ps, assumed), searched after `rtl/sim`.
 
+## Clocks
+
+The HyperRAM clocks come from PLL B of `aq_clocks`, through the EHXPLLL model of `rtl/sim`, so the bench runs on the phases that the RTL sets. Its 25 MHz reference rises first at 10 ns, and clk_hram runs from about 95 ns, before the first reset release. The unit is connected by port name (`.*`), so a unit with the capture clocks clk_hram_180 and clk_hram_270 takes them from the same PLL. clk_ctrl is the bench's own 50 MHz clock.
+
+The EHXPLLL model moves an output's falling edge by a duty error, and both of its edges by a phase error, when a plusarg names them. The name is the instance name without its `u_` prefix, the output and the kind, so PLL B takes:
+
+| Plusarg | Moves |
+|---|---|
+| `+pll_b_clkop_duty_ps=<ps>` | the falling edge of clk_hram, later when positive |
+| `+pll_b_clkos_duty_ps=<ps>` | the falling edge of clk_hram_90 |
+| `+pll_b_clkos2_duty_ps=<ps>`, `+pll_b_clkos3_duty_ps=<ps>` | the falling edges of clk_hram_180 and clk_hram_270 |
+| `+pll_b_<output>_phase_ps=<ps>` | both edges of that output, later when positive |
+
+Without these plusargs the outputs match those of the model without them edge for edge, which we compared over 200 ns of PLL B in Verilator and in Icarus. A plusarg for an output that is not enabled, a duty error of half a period or more, and a phase error before the first edge stop the simulation. PLL A takes `+pll_a_...` in the same way.
+
+The spread between one DELAYF and its four capture flip-flops is modelled as a phase error of the capture clocks of phases 1 and 3 against those of phases 0 and 2 (clk_hram_90, and clk_hram_270 when the unit has it). It applies to all pins alike, so the bench cannot give one pin a spread of its own.
+
 ## Read eye
 
 `aq_hram_eye.sv` is the board between the model and the unit's pins. It is on when a test gives `+eye_board_ps`, and otherwise passes every pin straight through, as the earlier tests expect. The controller's drive reaches the device at once in both modes. With the eye on, the model turns DQ and RWDS over together tCKD after each CK edge (its own invalid window is set to 0), and the eye adds the following:
@@ -37,6 +54,13 @@ The model also fails a CK# that is not the complement of CK, CS# falling with CK
 | `eye_setup_hold_ps` | 1000 | flip-flop setup plus hold (assumed), which the simulated flops lack |
 | `eye_unknown_ps` | the skew | part of the skew that every DQ pin may take |
 | `eye_seed` | 1 | draws each pin's own offset when it takes less than the whole skew |
+| `eye_drive_ps` | 0 | delay of every controller output (CK, CK#, CS#, RESET#, DQ, RWDS) to the device |
+| `eye_ck_ps` | `eye_drive_ps` | delay of CK and CK# alone |
+| `eye_ck_high_ps` | 0 | added to the CK high time at the device, by delaying the falling edge of CK and the rising edge of CK# |
+
+The last three are the controller side of the board, and the controller's outputs reach the device at once unless one of them is given. Each edge is delayed on its own. CK and CK# pass a level only once it has held for 1 ps, because their two edges take different delays and the ODDRX1F model shows the previous D0 for one delta. The duty sweep uses `eye_ck_ps` to take the routed part of a phase error of clk_hram_90 back out of CK, and `eye_ck_high_ps` to set the CK high time at the device whatever clk_hram_90 gives.
+
+The board can also move DQ against RWDS, or both together, by 1 ps steps at a steady rate during traffic (task `drift`). The eye tracking test reads the total and the rate from `+eye_ramp_ps` (signed, 1000 by default) and `+eye_ramp_ps_per_ms` (76.29 by default, one 25 ps tap every 327.68 us), and moves RWDS with DQ when `+eye_ramp_common` is given.
 
 Each DQ pin is unknown for `eye_unknown_ps + eye_setup_hold_ps` (2.6 ns by default) around every beat change, at its own offset from the RWDS edge, and shows one random level there. RWDS is unknown for the setup and hold around each of its toggles. A sample taken outside the eye therefore reads wrong data. The 2.6 ns DQ window leaves the passing region of 2.4 ns that the specification's Interface timing, HyperRAM, derives. The unknown part is scheduled from the device's own change, so the board delay must be at least half of it (1.3 ns by default) and the sweep starts at 2.0 ns. The eye position is tCKD plus the board delay, taken modulo the beat.
 
@@ -64,6 +88,8 @@ Each DELAYF carries a bound probe (`aq_hram_tap_probe.sv`) that prints its tap c
 | hram_prefetch_end_with_store | the prefetch buffer alone, with reads that end with or after their last word, in full or short (below) |
 | hram_eye_tckd_*_board_* | eye test at eight points of the sweep (below) |
 | hram_eye_pause_* | eye test with 3 % of read words paused for up to 12 CK, once a burst at most, and refresh collisions on, at three points |
+| hram_eye_track_dq_up, _down | eye tracking test, DQ drifting against RWDS at one tap an interval (76.29 ps/ms) by +1.0 and -1.0 ns |
+| hram_eye_track_common_up, _down | eye tracking test, DQ and RWDS drifting together at two taps an interval (152.59 ps/ms) by +1.0 and -1.0 ns |
 
 The eye test (`+test=eye`) releases the resets, and `hram_ready` must rise within 1.2 ms of the clk_hram reset release. One stream then writes five 64x16 frames, and the four that a host freeze holds are read back through the prefetch port. They are read back twice more with the eye moved by +-0.5 ns between transactions, the drift after training that the specification allows. The unit must not train again at any time after `hram_ready` rose, which would show as a fall of `hram_ready`, a new write of the training pattern or a RESET# pulse. The log gives the time to `hram_ready`, the number of training restarts (RESET# pulses) and the tap count of every DELAYF.
 
@@ -78,6 +104,29 @@ Every test also checks that each fetch of the drain engine lies 1 to 1,024 words
 ## Eye sweep
 
 `make -C tb/hram sweep` runs the eye test at every board delay from 2.0 to 7.0 ns in 0.1 ns steps at tCKD of 1, 4 and 7 ns (153 points), two at a time, and fails when any point fails. `sweep.py` prints each failing point with its settings, training restarts, taps and first error, and writes `sweep.tsv` beside the logs in `build/tbhram/sweep/`. `SWEEP_ARGS` passes options and plusargs to every point, for example `SWEEP_ARGS="+hram_pause_permille=30 +hram_pause_clocks=12 +hram_pause_per_burst=1"`. `RTL=<folder>` builds the bench on another copy of the RTL (folders hram, shell and sim). A point takes 4 to 13 s, and the whole sweep about 11 minutes, so it runs outside CI.
+
+## Duty sweep
+
+`make -C tb/hram sweep-duty` runs the eye test (`+eye_drift_ps=0`) at the eye positions of the sweep above with every edge that launches or captures moved by the duty error of the specification, 0.5 ns, the spread at its budget limit, 0.9 ns (0.7 ns routed and 0.2 ns of clock phase error), and both signs of each. A point passes when training finishes within 1.2 ms, the four held frames read back without a wrong byte, every device write is right, the unit does not train again, and the device model sees no timing fault. `SWEEP_JOBS` (2 by default) sets the simulations at a time, and `RTL=<folder>` sweeps another copy of the RTL. The results go to `duty.tsv` in `build/tbhram/sweep_duty/`, with each point's eye position, signs and widest run by the model.
+
+The terms follow the PLL B settings of the RTL's `aq_clocks`:
+
+| Term | Plusargs of a point | Release 1.1 | Four rising-edge clocks |
+|---|---|---|---|
+| clk_hram falling | `+pll_b_clkop_duty_ps=+-500` | beat 1 launch, phase 2 | beat 1 launch |
+| clk_hram_90 falling | `+pll_b_clkos_duty_ps=+-500` | phase 3 | CK enable only |
+| clk_hram_180 falling, clk_hram_270 falling | `+pll_b_clkos2_duty_ps`, `+pll_b_clkos3_duty_ps` | absent | not used |
+| CK high time at the device | `+eye_ck_high_ps`, the term less the clk_hram_90 duty | beat 0 length | beat 0 length |
+| spread | `+pll_b_clkos_phase_ps=+-900` (and `clkos3`), `+eye_ck_ps=1300` or `2700` | phases 1 and 3, CK by 0.2 ns | phases 1 and 3, CK by 0.2 ns |
+
+Every controller output reaches the device 2.0 ns late (`+eye_drive_ps=2000`), so that CK can take back the routed 0.7 ns of the spread and keep only the 0.2 ns of clock phase error, as the write budget does, and so that the board can cut the CK high time by up to 1.0 ns. The falling edge of CK at the device is therefore set by the CK term alone, and the clk_hram_90 term reaches the device only through the capture edge of phase 3 on release 1.1. The eye position of a point is the CK rising edge at the device, tCKD and the board delay after a rising edge of clk_hram, taken modulo 10 ns. With tCKD of 1, 4 and 7 ns and board delays of 2.0 to 7.0 ns it covers the whole cycle, so both beats, which differ in length under the CK term.
+
+The points are:
+
+- every sign combination (16 on release 1.1, 64 with four clocks) at board delays of 2.0 to 7.0 ns in 0.5 ns steps and tCKD of 1, 4 and 7 ns (33 positions, 528 or 2,112 points)
+- at board delays of 2.0 to 7.0 ns in 0.1 ns steps and the same tCKD (153 positions), the two sign combinations of the read terms with the narrowest widest run by the model, the other terms taking their combinations in turn from point to point (306 points)
+
+The read terms are the duty terms of the capture edges, the CK high time and the spread, so on release 1.1 every term, and on the four-clock capture only the CK high time and the spread. The model is `pair_runs` of `model.hram_eye`, given the point's own capture edges, eye position and CK high time, with 2.6 ns of invalid DQ around each change. Write timing does not depend on the eye position, so the coarse grid takes every sign of the write terms at every tCKD. `--dry-run` lists the points.
 
 ## Results
 
@@ -106,7 +155,37 @@ Two more sweeps of the four-phase capture passed all 153 points:
 
 The second of these ran on the capture before the retraining was added, with a check that counted RESET# pulses only.
 
+### Duty sweep
+
+We ran `make -C tb/hram sweep-duty` on the release 1.1 capture (both edges of clk_hram and clk_hram_90, the RTL of commit 837608c), built through `RTL=` from a copy, with `SWEEP_JOBS=5`. It took 21.4 minutes for the 834 points, 5.7 to 18.5 s a point, beside other simulations on the machine.
+
+| Grid | Points | Failed | Eye positions with a failure |
+|---|---|---|---|
+| every sign, boards 2.0 to 7.0 ns in 0.5 ns steps | 528 | 57 | 18 of 33 |
+| two worst read signs by the model, boards in 0.1 ns steps | 306 | 136 | 75 of 153 |
+
+Every failure is the same. Training never finishes within 1.2 ms (`hram_ready not seen within 1200 us`), with one restart from RESET# at 191 of the 193 points, and the DQ taps are left at 127 (125 at one point). The model's widest run of the failing points is 15 to 40 taps and that of the passing points 43 taps or more, so the bench fails exactly where the run falls under the 41 taps that release 1.1 requires. The narrowest point is tCKD 4 ns and board 4.2 ns (eye position 2.9 ns), with clk_hram falling 0.5 ns early, clk_hram_90 falling 0.5 ns late, CK high 0.5 ns short and phases 1 and 3 late by 0.9 ns, where the model gives 15 taps. The failing eye positions lie in six bands of the cycle, at 0 to 0.1, 2.2 to 3.5, 3.8 to 4.6, 6.7 to 8.0, 8.3 to 9.1 and 9.3 to 9.9 ns. At the 33 positions of the coarse grid, a position failed in the coarse grid exactly when one of its two model picks failed in the fine grid. The passing points reached `hram_ready` after 960 to 1,043 us, and no point had a write error, because the simulated write keeps 0.3 ns more than the budget, which also carries clock skew and board skew.
+
+On the four-clock capture (the RTL of commit 40ec7d8, FPHASE 3, clock phases 2.75, 5.0 and 7.75 ns) we ran a reduced sweep, `SWEEP_ARGS="--coarse-step 5000"`, so every sign combination only at board delays of 2.0 and 7.0 ns (6 positions, 384 points) and the fine grid as above (306 points). All 690 points passed in 18.4 minutes with 5 jobs, without a training restart, reaching `hram_ready` after 976 to 1,025 us. The narrowest point by the model has 30 taps (tCKD 1 ns, board 2.0 ns, eye position 7.95 ns, CK high 0.5 ns short, phases 1 and 3 late by 0.9 ns), against the 9 that training asks for, and the DQ settings ranged from tap 15 to tap 112. The full coarse grid of 2,112 points was not run on it.
+
+### Eye tracking
+
+The drift tests of tests.txt (tCKD 4 ns, board 3.2 ns) on the release 1.1 capture (commit 837608c), which has no tracking:
+
+| Test | Result | Time |
+|---|---|---|
+| hram_eye_track_dq_up | pass, 41 rounds, 123 frames read back | 42 s |
+| hram_eye_track_dq_down | fail, 1,015 to 1,020 bytes of every frame wrong from frame 160 on, no retraining | 51 s |
+| hram_eye_track_common_up | pass | 48 s |
+| hram_eye_track_common_down | fail, frames wrong from frame 83 on | 36 s |
+
+At this eye position the DQ runs of release 1.1 end at tap 127 and its DQ setting is 96. A drift that moves the passing taps upwards leaves the setting behind after 32 taps (0.8 ns), and the other way the run goes on beyond tap 127, so the setting stays inside it for 1.0 ns. At board 4.5 ns, where the setting is 60 in a run of 95 taps, release 1.1 passed both DQ tests. In simulation its runs are 62 taps at the narrowest, because the bench has no duty error, so 1.0 ns of drift fails release 1.1 only where the tap range cuts the run.
+
+On the four-clock capture with eye tracking (the RTL of commit 40ec7d8, built from a copy) all four pass without retraining, with 41 rounds (DQ) or 21 rounds (DQ with RWDS) of four frames read back, in 46 to 51 s and 28 to 29 s. Its DQ setting there is 91, and tracking had moved it to 98 by the end of hram_eye_track_dq_down, so the run around it was wide enough for most of the drift.
+
 ### Unit bench
+
+With its clocks from the EHXPLLL model and the controller side of the board, the bench passes all 56 earlier tests of tests.txt on the release 1.1 RTL (commit 837608c, `make -C tb/hram RTL=<copy>`, 13 min 54 s), and fails only hram_eye_track_dq_down and hram_eye_track_common_down of the four drift tests, as above.
 
 On the RTL with the four-phase capture and its retraining all 51 tests of tests.txt pass (`make -C tb/hram`). The eye tests at the CI points take 7 to 11 s each, and the CI points with read pauses reached `hram_ready` after 1,029 to 1,056 us.
 
@@ -125,5 +204,7 @@ Each check was seen to fail once. The model checks fail on a behavioural master 
 Two more copies of the unit, in the same folder, fail the tests written for them. A drain engine whose end register takes the end of the queue visited before in the first cycle of a visit fails hram_drain_end_pointer, with a fetch at queue 1's end and a stale word written into its frame. A prefetch buffer whose shown pointer leaves out a fourth word stored in the cycle in which a read ends fails the prefetch bench, because the next read overwrites that unit.
 
 The eye checks fail on a closed eye (`+eye_setup_hold_ps=3400`, training never finishes), on a drift of 1.5 ns after training (frames read wrong), and on a second driver planted on DQ in the first read after training (the controller-drive check). The sweep failed on the two-edge capture as above.
+
+The drift tests failed on release 1.1, which has no tracking, as in Results. The EHXPLLL model stopped once on each of its checks (`+pll_b_clkos2_duty_ps` on release 1.1, whose CLKOS2 is off, a phase error of -6 ns and a duty error of 5 ns), and the board refused a CK delay of 100 ps with 500 ps off the high time. The duty sweep failed on release 1.1 as in Results.
 
 Not yet seen to fail: the checks that `hram_ready` is low in the first cycle after the clk_hram reset, that a freeze sent during the reset is dropped, the read-back of the first read after training, and the CS#-while-RESET#-low check.

@@ -287,8 +287,9 @@ plan. Each row below is a case that breaks the specification as it stands.
        tracking (HyperRAM design note, Capture, launch and tracking) leave
        0.046 ns on writes and 20 taps over the 9 that training needs on
        reads, with the duty rows and the phase error in (rows T1 to T10).
-     - open until hram_eye_track_* and the 153-point sweep pass on that
-       RTL in a recorded run
+     - ``make -C tb/hram sweep-duty`` and hram_eye_track_* pass on that
+       RTL and fail on release 1.1 (run record HyperRAM eye sweep). Open
+       until the two-second runs pass with tracking active
    * - H3
      - A read has no limit on its length. When RWDS framing drops words
        after drift, CS# stays low up to 5.9 us against tCSM of 4 us, and
@@ -334,8 +335,8 @@ plan. Each row below is a case that breaks the specification as it stands.
        thin margin and the 200 MHz single-rate launch that is not built are
        stated in the specification.
      - model (``python3 -m model.hram_eye write``),
-       hram_clock_errors_* (planned, with the PLL model's phase and duty
-       plusargs)
+       ``make -C tb/hram sweep-duty`` (2,418 points pass on the new
+       capture, 193 of 834 fail on release 1.1)
    * - T2
      - A probe read that fails RWDS judges no DQ pin, so drift common to
        all lanes at 3 taps an interval moves a DQ setting out of its run

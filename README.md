@@ -166,10 +166,52 @@ figure names the run record or command that gave it.
 - HyperRAM eye sweep (153 points) passes on all 153 points again (tCKD 1, 4 and 7 ns, board delay 2.0 to 7.0 ns in 0.1 ns steps), with training finished and four frames read back after a drift of 0.5 ns either way (run record: HyperRAM eye sweep). It runs with exact clocks; the duty-cycle errors are Known issue 1.
 - Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate) over 3,600 cases each, no overflow, deadlock or miss, and a stopped stream never delays its partner (run record: Row scheduler sweep).
 
+### After release 2.0: the HyperRAM capture change
+
+The commits after the release tag change the HyperRAM capture and launch
+(HyperRAM design note, Capture, launch and tracking) and keep the result
+crossing's lost-before flags through a clk_core reset. Their figures:
+
+- PLL B runs its VCO at 500 MHz. The four read capture phases are rising
+  edges of clk_hram, clk_hram_90 (2.75 ns), clk_hram_180 (5.0 ns) and
+  clk_hram_270 (7.75 ns), and CK on clk_hram_90 sits in the middle of the
+  window that the duty-cycle and phase errors leave. Between transactions
+  the trainer probes every lane 4 taps either side of its setting every
+  32,768 clk_hram cycles and moves it away from a failing side, which
+  follows drift of DQ against RWDS and of all lanes together, so training
+  needs a run of 9 taps instead of 41. With the 0.5 ns duty rows and 0.2 ns
+  of phase error between PLL outputs in (both *assumed*), the tap-by-tap
+  model (`python3 -m model.hram_eye`) gives a write margin of +0.046 ns on
+  three of the four sides and a worst read run of 29 taps against the 9
+  needed; release 1.1's capture gives -0.204 ns and 14 taps against 41.
+  The design was reviewed before its RTL, and its ten findings are rows T1
+  to T10 of the review table.
+- The unit bench's duty sweep (`make -C tb/hram sweep-duty`), with 0.5 ns
+  of duty error on every launching and capturing edge and on CK at the
+  device, 0.9 ns of spread on capture phases 1 and 3, every sign of the
+  errors over the whole cycle at tCKD 1, 4 and 7 ns and the model's two
+  narrowest sign sets at 153 eye positions, passes all 2,418 points, training without a restart in 964 to 1,028 us (run record: HyperRAM eye sweep); on the release 1.1
+  capture it fails 193 of 834 points, where training never finds 41 taps.
+  DQ moved 1.0 ns against RWDS, or with it, during traffic reads back
+  without a wrong word on the new capture and not on release 1.1 (two of
+  four drift tests fail there).
+- Place and route: with the shell placed freely, seed 2 met every clock
+  (clk_core 108.98, clk_hram 113.10 MHz), hold and crossing bound with 14
+  of 16 primary clocks and a capture spread of at most 0.525 ns, and its
+  shell was frozen again. On that shell both images meet every clock and hold on their strict runs (with bitstreams) and on seeds 3 and 4 of both and seed 2 of the locate image (classify seed 2 had not finished routing), with 0 of 26,712 shell cells moved and 14 of 16 primary clocks: classify clk_core 105.33 and clk_hram 111.58 MHz, locate 97.61 and 115.26 on the committed seed (run record: Place and route of the classify image, HyperRAM capture change).
+- CI (`.ci/run` with an empty HOME) passed on commit 9e011af, the change
+  merged with the release work before the README: 724 checks, none failed
+  and no known miss, in 34 min 4 s beside the release runs. The result
+  crossing's lost-before flags now stay through a clk_core reset, and
+  `xfer/xfer_lost_across_core_reset` passes.
+- Not yet run on this RTL: the two-second runs of either image with
+  tracking active (one was started and stopped to give the release runs
+  the machine), the full-size runs, and the simulation sign-off.
+
 ### Known issues
 
 Missed targets, failing tests, unbuilt parts and known weaknesses of
-release 2.0:
+release 2.0, with what the commits after it change:
 
 1. The HyperRAM capture of release 2.0 is that of release 1.1. With the
    duty-cycle rows that the HyperRAM budgets carry (0.5 ns an edge,
@@ -178,10 +220,18 @@ release 2.0:
    its worst read run 14 taps against the 41 that training asks for, so
    the interface is not shown to close at 100 MHz (review row H2). The
    unit bench's duty sweep fails 193 of 834 points on it. The eye sweep of
-   the release passes only because the bench clocks are exact.
+   the release passes only because the bench clocks are exact. After the
+   release, the rising-edge capture closes both budgets by the model and
+   passes the duty sweep, but its write margin of +0.046 ns rests wholly on
+   assumed figures, a lane whose run reaches an end of the tap range
+   retrains after about 0.5 ns of one-way drift (about 1 ms with the
+   queues stopped, so frames are cut; review row T3), and drift common to
+   all lanes faster than 2 taps an interval is not followed. H2 stays open
+   until the two-second runs pass with tracking active.
 2. Drift that moves DQ but not RWDS is not detected by the release 2.0
    capture, so it does not retrain for it (two of the four drift tests of
-   the duty sweep's bench fail on it).
+   the duty sweep's bench fail on it). The tracking after the release
+   follows it.
 3. The motion gate is not built, so its cost in LUTs and margin is not
    known. The binning unit it is sized against is 494 LUT4 equivalents a
    sensor at most (units design note, Resources by unit).
@@ -193,11 +243,14 @@ release 2.0:
    address input. A registered copy of the clear for the far loads, with a
    change to the drain's stale rule, would shorten it. It is not built.
    The frozen shell costs the core about 7 % against its free placement.
+   On the shell frozen for the HyperRAM change the locate image's committed
+   seed keeps only 8.5 % (97.61 MHz) on this path, under the 10 % asked.
 5. The result crossing clears its lost-before flags on a clk_core reset,
    so a record refused during a clk_ctrl reset and followed by a clk_core
    reset leaves its stream's next record without the lost-before bit
    (`xfer/xfer_lost_across_core_reset` fails, listed in
-   `tests/known_misses.tsv`). Read in the RTL but not simulated: the
+   `tests/known_misses.tsv`); fixed after the release. Read in the RTL but
+   not simulated: the
    crossing's take state is cleared asynchronously by the clk_core reset
    beside flip-flops without reset, so a reset released close to a clock
    edge could repeat or tear one record.

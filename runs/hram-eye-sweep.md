@@ -45,7 +45,7 @@ failing band and the earliest and latest data, three of them again with
 read pauses of 12 CK and refresh on) and three self-tests that must fail: a
 closed eye, a drift of 1.5 ns, and a second driver on DQ.
 
-## Not covered
+## Not covered by the 153-point sweep
 
 - The bench clocks are exact. The duty-cycle error of clk_hram, clk_hram_90
   and the forwarded CK, which the specification's budget now carries and
@@ -56,3 +56,43 @@ closed eye, a drift of 1.5 ns, and a second driver on DQ.
 - The bench sees the unit only at its pins, so it cannot check the taps
   that training chose against the specification's minimum run of 41 taps
   except through the 0.5 ns drift read-back.
+
+## Duty sweep of the rising-edge capture
+
+`make -C tb/hram sweep-duty` runs the eye test with every edge that launches
+or captures moved by the duty error of the specification's budget (0.5 ns
+on the falling edges of clk_hram, clk_hram_90, clk_hram_180 and
+clk_hram_270 and on the CK high time at the device) and the spread at its
+limit (0.9 ns on the clocks of capture phases 1 and 3, which stands for
+0.7 ns of routed spread and 0.2 ns of phase error, on every pin alike). It
+runs every sign of those errors at board delays of 2.0 to 7.0 ns in 0.5 ns
+steps (the coarse grid), and the two sign sets with the narrowest run by
+the tap model at 2.0 to 7.0 ns in 0.1 ns steps (the fine grid), each at
+tCKD 1, 4 and 7 ns. A point passes when training finishes within 1.2 ms,
+four held frames read back without a wrong byte, every device write is
+right and the unit does not train again.
+
+| Run | Capture | Points | Failed | Time |
+|---|---|---|---|---|
+| RTL of 837608c (release 1.1 and 2.0) | both edges of clk_hram and clk_hram_90, 41 taps needed | 834 (528 coarse, 306 fine) | 193 | 21.4 min, 5 jobs |
+| commit 79ae3ca | rising edges of four PLL B clocks, 9 taps needed, tracking | 2,418 (2,112 coarse, 306 fine) | 0 | 95.3 min, 6 jobs at low priority beside the release runs |
+
+On the release 1.1 capture every failing point is one where training
+never finds a run of 41 taps (191 of the 193 with one RESET# restart, DQ
+taps stuck at 127), and the tap model gives 15 to 40 taps at every failing
+point and 43 or more at every passing one. The worst point is tCKD 4 ns
+with a 4.2 ns board (15 taps). On the new capture every point trained in
+964 to 1,028 us without a restart; the narrowest point has 30 taps by the
+model against the 9 that training needs.
+
+The four drift tests (`hram_eye_track_dq_up`, `_dq_down`, `_common_up`,
+`_common_down`) move DQ by 1.0 ns against RWDS at one tap an interval, or
+DQ and RWDS together at two taps an interval, during traffic. The release
+capture fails `_dq_down` (about 1,015 of 1,024 bytes wrong a frame, no
+retraining) and `_common_down`; the new capture passes all four without
+retraining. At the position these tests use, tracking moved the DQ taps
+only from 91 to 98, so they exercise it lightly.
+
+Not run: the duty sweep with unequal spread between pins, drift faster
+than the tracking claims to follow, and a lane moved by more than its run
+between two probe rounds.

@@ -314,6 +314,44 @@ on clk_core, above the 10 % asked of them, so the path was not changed for
 this release. Locate seeds 3 and 4 keep 0.027 ns of hold on an EBR address
 input of engine 1 and engine 0, the least of any run.
 
+## HyperRAM capture change (after release 2.0)
+
+The rising-edge capture adds clk_hram_180 and clk_hram_270 and renames the
+capture flip-flops, so the shell was placed freely again. `make -k -j2
+THREADS=2 FROZEN_SHELL= pnr-seeds SEEDS="1 2"` on commit 63ee3e1: seed 2
+met every clock (clk_core 108.98, clk_hram 113.10, clk_ctrl 86.53 MHz),
+hold (0.107 ns) and crossing bound with 14 of 16 primary clocks, and each
+HyperRAM pin's four capture paths differ by at most 0.525 ns against
+0.7 ns. Seed 1 was stopped in routing to free the machine. `make
+shell-freeze` took seed 2's shell (26,712 cells) into commit 948b174.
+
+`make -k -j10 THREADS=2 full-pnr` on a clean clone of 948b174 (the change,
+the result crossing's lost-flag fix and the new shell), beside the release
+runs:
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | Crossings | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 105.33 | 111.58 | 86.85 | 152.98 | 85.00 | 0.107 | all within bound | 0 of 26,712 |
+| classify, seed 3 | 104.78 | 110.69 | 87.52 | 152.53 | 83.52 | 0.107 | all within bound | 0 |
+| classify, seed 4 | 108.64 | 115.49 | 85.67 | 152.49 | 81.99 | 0.107 | all within bound | 0 |
+| locate, strict, seed 1 (committed) | 97.61 | 115.26 | 88.10 | 149.25 | 83.96 | 0.027 | all within bound | 0 of 26,712 |
+| locate, seed 2 | 96.83 | 111.10 | 89.89 | 155.50 | 84.03 | 0.107 | all within bound | 0 |
+| locate, seed 3 | 103.94 | 115.79 | 86.67 | 152.53 | 83.47 | 0.027 | all within bound | 0 |
+| locate, seed 4 | 100.37 | 114.38 | 91.33 | 151.65 | 83.57 | 0.107 | all within bound | 0 |
+
+Classify seed 2 was still in router1's last iterations (about 40 to 170
+overused wires for 5,000 iterations, 7,500 s in) when this record was
+written, so it is not reported. Both strict runs packed their bitstreams,
+every finished run used 14 of 16 primary
+clocks, and the capture spread stayed at or under 0.556 ns on both strict
+runs. The new crossings (clk_hram_180 into clk_hram, clk_hram_270 into
+clk_hram_90) reach 1.6 ns against bounds of 4.5 ns. clk_hram keeps 11.6 %
+on the committed classify seed, against 21.4 % with the old capture. The
+locate image's committed seed keeps only 8.5 % on clk_core, under the 10 %
+asked of it, on the scheduler's stream clear of engine 0 once more
+(`free_q` CE at (15,27) to `clear_now` at (92,20) and back, 9.13 ns of
+routing). That path is not fixed.
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock

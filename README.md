@@ -199,9 +199,9 @@ crossing's lost-before flags through a clk_core reset. Their figures:
   (clk_core 108.98, clk_hram 113.10 MHz), hold and crossing bound with 14
   of 16 primary clocks and a capture spread of at most 0.525 ns, and its
   shell was frozen again. On that shell both images meet every clock and hold on their strict runs (with bitstreams) and on seeds 3 and 4 of both and seed 2 of the locate image (classify seed 2 had not finished routing), with 0 of 26,712 shell cells moved and 14 of 16 primary clocks: classify clk_core 105.33 and clk_hram 111.58 MHz, locate 97.61 and 115.26 on the committed seed (run record: Place and route of the classify image, HyperRAM capture change).
-- CI (`.ci/run` with an empty HOME) passed on commit 9e011af, the change
-  merged with the release work before the README: 724 checks, none failed
-  and no known miss, in 34 min 4 s beside the release runs. The result
+- CI (`.ci/run` on a clean clone with an empty HOME) passes on commit
+  6a0e740, the change merged after the release: 725 checks, none failed
+  and no known miss, in 17 min 43 s on an otherwise idle machine. The result
   crossing's lost-before flags now stay through a clk_core reset, and
   `xfer/xfer_lost_across_core_reset` passes.
 - Not yet run on this RTL: the two-second runs of either image with
@@ -283,7 +283,8 @@ release 2.0, with what the commits after it change:
     fixes it, and run again on the same ten routed runs the table is met.
     The sign-off in that `make full` was still that of the classify image
     alone, so the sign-off of both images was run on its own on 7571a1a.
-12. CI took 25 min 49 s, over the twenty minutes it aims at, on a machine
-    loaded by the release runs; it was not timed on an idle machine.
+12. CI on the release commit took 25 min 49 s, over the twenty minutes it
+    aims at, on a machine loaded by the release runs; on 6a0e740, after
+    the release, it took 17 min 43 s on an idle machine.
     Verilator 5.046 does not count the lines inside two functions of the
     head, so the coverage figure is slightly low there.

@@ -108,6 +108,24 @@ pins-check:
 flow-test:
 	$(PYTHON) -m unittest discover -s flow -p 'test_*.py'
 
+# FORMAL CHECKS
+# Proofs by induction with SymbiYosys, each in a folder of its own under build/formal. The make
+# fails unless every proof ends in PASS.
+FORMAL_PROOFS := $(patsubst formal/%/,%,$(sort $(dir $(wildcard formal/*/*.sby))))
+
+.PHONY: formal
+formal:
+	@test -n "$(FORMAL_PROOFS)" || { echo "no proofs under formal/"; exit 1; }
+	@mkdir -p build/formal
+	set -e; for proof in $(FORMAL_PROOFS); do \
+	  rm -rf build/formal/$$proof; \
+	  (cd formal/$$proof && sby -f -d $(CURDIR)/build/formal/$$proof $$proof.sby) \
+	    > build/formal/$$proof.log 2>&1 \
+	    || { tail -5 build/formal/$$proof.log; echo "formal $$proof: not proven"; exit 1; }; \
+	  grep -q 'DONE (PASS' build/formal/$$proof/logfile.txt; \
+	  echo "formal $$proof: proven"; \
+	done
+
 # DEVICE GRID
 grid:
 	@mkdir -p $(OUT)/grid

@@ -250,6 +250,11 @@ Stream slots
   with the acknowledge. A clear increments the slot's 4-bit tag, pulses
   ``stream_clear``, sets ``ring_free`` to 0 and scrubs the row state before
   the acknowledge.
+* The clear is a register, computed a cycle ahead from the next values of
+  the registers that its expression reads, so that its loads at the far
+  side of the engine (the drain's stale check, the free-slot and tag
+  registers) start from a flip-flop. ``make formal`` proves by induction
+  that it equals the expression in every cycle out of reset.
 * The running task compares its tag every cycle and stops at its next pass
   boundary when the tag is stale. Its remaining bytes and its completion
   write nothing, and a next-task slot with a stale tag is emptied.

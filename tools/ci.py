@@ -31,6 +31,7 @@ FLOW = [
     ("boundary", "make boundary-check", "make"),
     ("sync", "make sync-check", "make"),
     ("shell_netlist", "make shell-netlist", "make"),
+    ("formal", "make formal", "make"),
     ("planted", "python3 tools/plant_bugs.py run --workdir {build}", "tb"),
 ]
 STAGES = SIMULATION + FLOW

@@ -118,14 +118,45 @@ module aq_scheduler
     end
   end
 
+  // A stream is cleared in the cycle in which
+  //   clear = (up_prev && !up_sync) ||
+  //           (!clearing && !up_sync && epoch_sync != stream_epoch_ack).
+  // clear_now holds that value as a register, computed a cycle ahead from
+  // the next values of the same registers, so that its loads in the drain,
+  // at the far side of the engine, start from a flip-flop. The formal
+  // check in formal/clear_now proves it equal to the expression above in
+  // every cycle.
   for (genvar j = 0; j < 2; j++) begin : g_join
     logic finish;
+    logic clearing_next;
+    logic [3:0] ack_next;
 
-    assign clear_now[j] = (up_prev[j] && !up_sync[j]) ||
-                          (!clearing[j] && !up_sync[j] && epoch_sync[j] != stream_epoch_ack[j]);
     assign live[j] = joined[j] && up_sync[j] && !clearing[j];
     assign stream_closing[j] = clear_now[j];
     assign finish = clearing[j] && scrub_done[j] && !scrub_req[j];
+    assign clearing_next = clear_now[j] || (clearing[j] && !finish);
+    assign ack_next = !clear_now[j] && finish && ack_after[j] ? clear_epoch[j]
+                                                              : stream_epoch_ack[j];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) clear_now[j] <= 1'b0;
+      else clear_now[j] <= (up_sync[j] && !up_meta[j]) ||
+                           (!clearing_next && !up_meta[j] && epoch_meta[j] != ack_next);
+    end
+
+`ifdef FORMAL
+    // The proof starts in reset.
+    logic f_started = 1'b0;
+    always_ff @(posedge clk) f_started <= 1'b1;
+    always_comb if (!f_started) assume (!rst_n);
+    // Reference: the expression of the clear on the registers of this cycle.
+    always_comb begin
+      if (rst_n)
+        assert (clear_now[j] == ((up_prev[j] && !up_sync[j]) ||
+                                 (!clearing[j] && !up_sync[j] &&
+                                  epoch_sync[j] != stream_epoch_ack[j])));
+    end
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -35,6 +35,7 @@ the weights in the configuration flash.
 | tb/ | Verilator testbenches: engine, band, host, HyperRAM (with its eye sweep), I2C, loader and the top level of both images |
 | tests/ | pytest tests of the model, the scheduler and the documents, the planted-fault table and the known misses |
 | flow/, constraints/ | yosys and nextpnr flow, LPF, floorplan regions, and the report, crossing, boundary, synchronizer, shell and I/O checks |
+| formal/ | SymbiYosys proofs |
 | tools/ | pin-plan generator, CI driver, planted-fault tool |
 
 ## Commands
@@ -45,7 +46,7 @@ testbench: the engine, band, multiplier, host, HyperRAM, I2C and loader
 benches, the self-tests, and the short top-level tests of both images. The flow lane
 runs the model, flow and document tests (pytest), lint, the pin check,
 synthesis packed for the device, the region-boundary, synchronizer and
-shell-netlist checks, and the planted faults. It then compares every
+shell-netlist checks, the formal proofs, and the planted faults. It then compares every
 failure with `tests/known_misses.tsv` and fails on any failure that is not
 listed there, or on a listed one that now passes.
 
@@ -58,6 +59,7 @@ listed there, or on a listed one that now passes.
 | `make boundary-check`, `make sync-check`, `make shell-netlist` | the netlist checks of region boundaries, clock crossings and the shell of both images |
 | `make shell-freeze` | writes the shell placement of a classify run to `constraints/shell_placement.tsv` |
 | `make ooc UNIT=aq_engine` | out-of-context timing of one unit |
+| `make formal` | the proofs by induction under `formal/` (SymbiYosys): the scheduler's registered stream clear equals the expression it replaces |
 | `make lint`, `make pins-check` | Verilator lint, pin plan against the Trellis database |
 | `make -C tb top-full`, `top-long` | the full-size and two-second simulations of the classify image |
 | `make -C tb top-locate-full`, `top-locate-long`, `top-locate` | the same of the locate image, and its short top-level tests |

@@ -48,7 +48,7 @@ def mutate(line, operator, rng):
                     continue
                 # a non-blocking assignment is not a comparison
                 if old in ("<=", "<") and code[start:start + 2] == "<=" and \
-                        re.match(r"^\s*[\w.\[\]:+ -]+$", code[:start]):
+                        re.match(r"^\s*(else\s+)?(if\s*\(.*\)\s*)?[\w.\[\]:+ -]+$", code[:start]):
                     continue
                 options.append((start, end, new))
         if not options:
@@ -106,8 +106,13 @@ def draw(args):
     for operator in operators:
         if operator not in OPERATORS:
             sys.exit(f"unknown operator {operator}")
+    first, last = 1, len(lines)
+    if args.lines:
+        first, last = (int(part) for part in args.lines.split("-"))
     candidates = []
     for index, line in enumerate(lines):
+        if not first <= index + 1 <= last:
+            continue
         if SKIP.match(line) and "FREQUENCY" not in line and "IO_TYPE" not in line:
             continue
         for operator in operators:
@@ -117,18 +122,29 @@ def draw(args):
     if len(candidates) < args.count:
         sys.exit(f"{args.file}: only {len(candidates)} lines can take a fault")
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
-    for index in rng.sample(candidates, args.count):
+    # A fault that the table already holds is passed over, and the next line taken.
+    seen = {(row["file"], row["original"], row["mutated"]) for row in rows}
+    drawn = 0
+    for index in rng.sample(candidates, len(candidates)):
+        if drawn == args.count:
+            break
         line = lines[index]
         applicable = [op for op in operators if mutate(line, op, random.Random(0)) is not None]
         operator = rng.choice(applicable)
         faulty = mutate(line, operator, rng)
         original = line.strip()
+        if (args.file, original, faulty.strip()) in seen:
+            continue
+        seen.add((args.file, original, faulty.strip()))
         occurrence = [l.strip() for l in lines[:index + 1]].count(original)
         rows.append({"id": str(next_id), "file": args.file, "occurrence": str(occurrence),
                      "operator": operator, "original": original, "mutated": faulty.strip(),
                      "check": args.check})
         print(f"row {next_id}: {args.file}:{index + 1} {operator}: {faulty.strip()}")
         next_id += 1
+        drawn += 1
+    if drawn < args.count:
+        sys.exit(f"{args.file}: only {drawn} new faults could be drawn")
     write_table(args.table, rows)
 
 
@@ -222,6 +238,7 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--operators")
     d.add_argument("--check", required=True)
+    d.add_argument("--lines", help="draw only from lines FIRST-LAST of the file (1-based)")
     r = sub.add_parser("run")
     r.add_argument("--id")
     r.add_argument("--timeout", type=int, default=1800)

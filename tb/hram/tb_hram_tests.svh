@@ -515,7 +515,7 @@ function automatic longint unit_key(longint tag, int address);
 endfunction
 
 always @(posedge clk_hram) begin
-  if (u_hram.accepted && u_hram.request_read && !u_hram.request_register && u_hram.ready) begin
+  if (u_hram.accepted && u_hram.request_read && !u_hram.request_register && !u_hram.train_owns) begin
     read_start = 2 * int'(u_hram.request_address);
     read_bytes = 2 * int'(u_hram.request_words);
     read_tag   = longint'(u_hram.u_prefetch.fetch_tag);
@@ -844,6 +844,766 @@ task automatic test_drain_end();
   freeze_all_and_check("after the steered visits", 6'b000011);
 endtask
 
+// PATTERN READS
+
+// Every read of the training pattern at the device is logged with the tap count of each DELAYF
+// while it ran. Those that begin while hram_ready is high are probe reads. One whose taps lie
+// k above the settings between rounds is an upward probe and starts a round, and one k below
+// is a downward probe. A test can have the device pause in a probe read for 80 clocks, past
+// the sequencer's 48-cycle time-out, so that the read ends short with RWDS low.
+localparam int PATTERN_WORD = 'h384000;
+localparam int PROBE_TAPS = 4;
+
+class pattern_read;
+  longint          start_ps;
+  longint          end_ps = -1;
+  bit              probe;
+  int              round;              // probe rounds counted since the cut plan was set
+  int              side;               // 1 upward, 2 downward, 0 neither
+  bit              cut;
+  int              beats;              // data beats the device sent, 64 for the whole pattern
+  logic [8:0][6:0] taps;
+  int              falls;              // ready_lost when it began
+  int              pattern_bytes;      // training_writes when it began
+endclass
+
+pattern_read     pattern_log[$];
+logic [8:0][6:0] probe_settings = '0;
+bit              probe_all_lanes = 1;  // sides judged on every lane, or on RWDS alone
+int              cut_plan[$];          // per round: 0 none, 1 cut the upward probe, 2 the downward
+int              probe_rounds = 0;
+int              map_reads = 0;        // reads of anything but the pattern
+int              open_read = -1;
+int              open_transaction = -1;
+bit              cut_pending = 0;
+longint          ready_fall_time = -1;
+longint          ready_rise_time = -1;
+longint          device_reset_rise = -1;
+
+always @(negedge hram_ready) ready_fall_time = $time;
+always @(posedge hram_ready) ready_rise_time = $time;
+always @(posedge hr_reset_n) device_reset_rise = $time;
+
+function automatic logic [8:0][6:0] lane_taps();
+  logic [8:0][6:0] taps;
+  taps[0] = 7'(u_hram.u_phy.g_pin[0].u_delay.taps);
+  taps[1] = 7'(u_hram.u_phy.g_pin[1].u_delay.taps);
+  taps[2] = 7'(u_hram.u_phy.g_pin[2].u_delay.taps);
+  taps[3] = 7'(u_hram.u_phy.g_pin[3].u_delay.taps);
+  taps[4] = 7'(u_hram.u_phy.g_pin[4].u_delay.taps);
+  taps[5] = 7'(u_hram.u_phy.g_pin[5].u_delay.taps);
+  taps[6] = 7'(u_hram.u_phy.g_pin[6].u_delay.taps);
+  taps[7] = 7'(u_hram.u_phy.g_pin[7].u_delay.taps);
+  taps[8] = 7'(u_hram.u_phy.g_pin[8].u_delay.taps);
+  return taps;
+endfunction
+
+function automatic logic [8:0] lane_loadn();
+  return {u_hram.u_phy.g_pin[8].u_delay.LOADN, u_hram.u_phy.g_pin[7].u_delay.LOADN,
+          u_hram.u_phy.g_pin[6].u_delay.LOADN, u_hram.u_phy.g_pin[5].u_delay.LOADN,
+          u_hram.u_phy.g_pin[4].u_delay.LOADN, u_hram.u_phy.g_pin[3].u_delay.LOADN,
+          u_hram.u_phy.g_pin[2].u_delay.LOADN, u_hram.u_phy.g_pin[1].u_delay.LOADN,
+          u_hram.u_phy.g_pin[0].u_delay.LOADN};
+endfunction
+
+function automatic string taps_text(logic [8:0][6:0] taps);
+  string text = "";
+  for (int lane = 0; lane < 9; lane++) text = {text, $sformatf(" %0d", taps[lane])};
+  return {"DQ 0 to 7 and RWDS at", text};
+endfunction
+
+function automatic int probe_side(logic [8:0][6:0] taps);
+  bit up = 1, down = 1;
+  for (int lane = 0; lane < 9; lane++) begin
+    if (!probe_all_lanes && lane < 8) continue;
+    if (int'(taps[lane]) != int'(probe_settings[lane]) + PROBE_TAPS) up = 0;
+    if (int'(taps[lane]) != int'(probe_settings[lane]) - PROBE_TAPS) down = 0;
+  end
+  return up ? 1 : down ? 2 : 0;
+endfunction
+
+always @(posedge clk_hram) begin
+  if (open_read >= 0 && !(u_ram.active && u_ram.transaction == open_transaction)) begin
+    pattern_log[open_read].end_ps = $time;
+    pattern_log[open_read].beats = u_ram.beat;
+    open_read = -1;
+    cut_pending = 0;
+  end
+  if (u_ram.active && u_ram.transaction != open_transaction && u_ram.edges >= 7 &&
+      u_ram.is_read && !u_ram.is_register) begin
+    open_transaction = u_ram.transaction;
+    if (u_ram.start_word == PATTERN_WORD) begin
+      automatic pattern_read entry = new;
+      entry.start_ps = $time;
+      entry.probe = hram_ready;
+      entry.taps = lane_taps();
+      entry.falls = ready_lost;
+      entry.pattern_bytes = training_writes;
+      if (entry.probe) begin
+        entry.side = probe_side(entry.taps);
+        if (entry.side == 1) probe_rounds++;
+        entry.round = probe_rounds;
+        entry.cut = entry.side != 0 && entry.round >= 1 && entry.round <= cut_plan.size() &&
+                    cut_plan[entry.round - 1] == entry.side;
+        cut_pending = entry.cut;
+      end
+      pattern_log.push_back(entry);
+      open_read = pattern_log.size() - 1;
+    end else begin
+      map_reads++;
+    end
+  end
+  if (cut_pending && open_read >= 0 && u_ram.beat >= 20) begin
+    u_ram.pause_left = 160;
+    cut_pending = 0;
+  end
+end
+
+// Waits for the next probe read and returns its log index and the number of probe reads of
+// its chain of rounds, which ends 20 us after its last read or when hram_ready falls.
+task automatic wait_probe_chain(output int first, output int reads, input int limit_us = 1000);
+  int     from = pattern_log.size();
+  longint deadline = $time + longint'(limit_us) * 1_000_000;
+  first = -1;
+  reads = 0;
+  while (first < 0 && $time < deadline) begin
+    @(posedge clk_ctrl);
+    for (int i = from; i < pattern_log.size() && first < 0; i++)
+      if (pattern_log[i].probe) first = i;
+  end
+  if (first < 0) begin
+    tb_error($sformatf("no probe round within %0d us", limit_us));
+    return;
+  end
+  while (hram_ready && !(open_read < 0 &&
+                         $time - pattern_log[pattern_log.size() - 1].end_ps > 20_000_000))
+    @(posedge clk_ctrl);
+  for (int i = first; i < pattern_log.size(); i++) reads += int'(pattern_log[i].probe);
+endtask
+
+// Releases the resets with the eye of the plusargs and waits for hram_ready. The limit also
+// holds for a retraining.
+int ready_limit_us = 1200;
+
+task automatic eye_start_up(output bit up);
+  longint release_time;
+  void'($value$plusargs("ready_limit_us=%d", ready_limit_us));
+  up = 0;
+  set_streams(64, 16, 80, 20, 0, 1);
+  #(100ns);
+  if (!u_eye.enabled) begin
+    tb_error("this test needs +eye_board_ps");
+    return;
+  end
+  rst_ctrl_n = 1;
+  #(300ns);
+  rst_hram_n = 1;
+  release_time = $time;
+  wait_ready(ready_limit_us);
+  show_taps++;
+  tb_note($sformatf("eye: tCKD %0d ps, board %0d ps, ready %s, training restarted %0d times",
+                    u_ram.tckd_ps, u_eye.board_ps,
+                    hram_ready ? $sformatf("after %0d us", ($time - release_time) / 1_000_000) :
+                                 "never",
+                    reset_pulses));
+  up = hram_ready;
+endtask
+
+// HOST READS ACROSS A RETRAINING
+
+// Reads pre-roll like host_read, but stops while hram_ready is low. With resume set it then
+// starts again at its first unit not taken, as the host unit does after a retraining, and
+// otherwise it returns the units taken so far.
+int read_resumes = 0;
+bit host_reading = 0;
+
+task automatic host_read_resuming(int address, int count, bit resume,
+                                  output byte unsigned data[$], input int cycles_per_unit = 4,
+                                  input int limit_us = 3000);
+  int     units = (count + 15) / 16;
+  int     since = 0;
+  bit     stopped = 0;
+  longint deadline = $time + longint'(limit_us) * 1_000_000;
+  data.delete();
+  @(posedge clk_ctrl);
+  preroll_start <= 1;
+  preroll_address <= 23'(address);
+  preroll_pop <= 0;
+  preroll_index <= 0;
+  @(posedge clk_ctrl);
+  preroll_start <= 0;
+  ctrl_cycles(2);
+  while (data.size() < 16 * units && $time < deadline) begin
+    @(posedge clk_ctrl);
+    preroll_pop <= 0;
+    since++;
+    if (!hram_ready) begin
+      stopped = 1;
+      if (!resume) break;
+    end else if (stopped) begin
+      stopped = 0;
+      read_resumes++;
+      preroll_start <= 1;
+      preroll_address <= 23'(address + data.size());
+      @(posedge clk_ctrl);
+      preroll_start <= 0;
+      since = -2;
+    end else if (preroll_level > 0 && since >= cycles_per_unit) begin
+      for (int b = 0; b < 16; b++) data.push_back(preroll_data[8 * b +: 8]);
+      units_read++;
+      since = 0;
+      preroll_pop <= 1;
+    end
+  end
+  @(posedge clk_ctrl);
+  preroll_pop <= 0;
+  if (resume && data.size() < 16 * units)
+    tb_error($sformatf("host read at %h across the retraining gave %0d of %0d bytes", address,
+                       data.size(), 16 * units));
+  while (data.size() > count) void'(data.pop_back());
+endtask
+
+// The whole frames that a frozen stream holds, read and compared byte by byte, over and over
+// while host_reading is set. Without resume a read ends when hram_ready falls, and the bytes
+// it took are still compared.
+task automatic read_held_while(int stream, bit resume);
+  while (host_reading) begin
+    int last = incomplete[stream] ? frozen_frame[stream] - 1 : frozen_frame[stream];
+    int whole = int'(held_frames[stream]);
+    if (!frozen[stream] || whole == 0) begin
+      tb_error($sformatf("stream %0d holds no whole frame to read", stream));
+      return;
+    end
+    for (int back = 0; back < whole && back < 4 && host_reading; back++) begin
+      int id = find_frame(stream, last - back, generation_of(stream));
+      int wrong = 0, first_wrong = -1;
+      byte unsigned got[$];
+      if (id < 0 || !fully_written(id)) begin
+        tb_error($sformatf("stream %0d frame %0d is held but was not written whole", stream,
+                           last - back));
+        return;
+      end
+      host_read_resuming(slot_base(stream, last - back), frame_bytes(), resume, got);
+      foreach (got[i]) begin
+        if (got[i] != frames[id].pixels[i]) begin
+          wrong++;
+          if (first_wrong < 0) first_wrong = i;
+        end
+      end
+      if (wrong > 0)
+        tb_error($sformatf("stream %0d frame %0d read by the host: %0d of %0d bytes differ, first at %0d",
+                           stream, last - back, wrong, got.size(), first_wrong));
+      else if (got.size() == frame_bytes()) frames_verified++;
+      if (!resume && !hram_ready) return;
+    end
+  end
+endtask
+
+// EYE TRACKING, DEVICE PAUSES
+
+// The rounds of one chain from its first probe read. Rounds 1 to dropped each had one probe
+// read cut short and must be run again at the same taps, every probe read must lie exactly k
+// either side of the settings on every lane it is judged on, and each round must follow the
+// last at once.
+task automatic check_dropped_chain(string what, int first, int dropped, int want_rounds);
+  int rounds = 0, cut_rounds = 0;
+  longint round_end = -1;
+  for (int r = 1; r <= want_rounds; r++) begin
+    bit cut_seen = 0;
+    for (int i = first; i < pattern_log.size(); i++)
+      if (pattern_log[i].probe && pattern_log[i].round == r && pattern_log[i].cut) cut_seen = 1;
+    cut_rounds += int'(cut_seen);
+    if (!cut_seen && r <= dropped)
+      tb_error($sformatf("%s: round %0d had no probe read cut by the device", what, r));
+  end
+  for (int i = first; i < pattern_log.size(); i++) begin
+    pattern_read entry = pattern_log[i];
+    if (!entry.probe) continue;
+    if (entry.side == 0) begin
+      tb_error($sformatf("%s: probe read at %0t ps at taps %s, not %0d either side of the settings %s",
+                         what, entry.start_ps, taps_text(entry.taps), PROBE_TAPS,
+                         taps_text(probe_settings)));
+      continue;
+    end
+    if (entry.cut && entry.beats >= 64)
+      tb_error($sformatf("%s: the device paused in the %s probe of round %0d, and the read still ended whole",
+                         what, entry.side == 1 ? "upward" : "downward", entry.round));
+    if (!entry.cut && entry.beats < 64 && entry.end_ps >= 0)
+      tb_error($sformatf("%s: the %s probe of round %0d ended after %0d beats without a pause",
+                         what, entry.side == 1 ? "upward" : "downward", entry.round, entry.beats));
+    if (entry.side == 1 && round_end >= 0 && entry.start_ps - round_end > 10_000_000)
+      tb_error($sformatf("%s: round %0d began %0d ns after the round before, not at once", what,
+                         entry.round, (entry.start_ps - round_end) / 1000));
+    if (entry.end_ps >= 0) round_end = entry.end_ps;
+    if (entry.round > rounds) rounds = entry.round;
+  end
+  tb_note($sformatf("%s: %0d rounds, %0d of them with a probe read cut short", what, rounds,
+                    cut_rounds));
+  if (rounds != want_rounds)
+    tb_error($sformatf("%s: %0d rounds ran, %0d expected", what, rounds, want_rounds));
+endtask
+
+// After training, the device pauses for 80 clocks in one probe read of each of three rounds in
+// a row, so that each read ends short with RWDS low. Each round is dropped and runs again at
+// the same taps, and a fourth round that passes ends the chain without a retraining. In the
+// next interval four rounds in a row are dropped, and the fourth retrains without a RESET#
+// pulse. The host reads held frames of stream 0 throughout and starts again at its next unit
+// after the retraining. Stream 1 writes across the first chain and is read back. It is frozen
+// before the retraining, because its queue would fill, and the words that it held would be
+// written after later frames had been sent to the same slots, which the write check, knowing
+// only the last frame sent to each address, takes for wrong bytes.
+task automatic test_eye_track_pause();
+  logic [8:0][6:0] settings;
+  int  first, reads, falls, patterns, pulses, registers;
+  bit  up;
+  longint last_end;
+  eye_start_up(up);
+  if (!up) return;
+  settings = lane_taps();
+  probe_settings = settings;
+  falls = ready_lost;
+  patterns = training_writes;
+  pulses = reset_pulses;
+  registers = u_ram.register_writes;
+
+  run_streams(6'h03);
+  wait_frame_end(0, 2);
+  pulse_freeze(6'b000001, 0);
+  wait_frozen(0, 10);
+  ctrl_cycles(20);
+
+  // Three rounds dropped in a row, then one that passes
+  cut_plan = '{1, 2, 1};
+  probe_rounds = 0;
+  host_reading = 1;
+  fork
+    begin
+      wait_probe_chain(first, reads);
+      host_reading = 0;
+      if (first >= 0) begin
+        if (ready_lost != falls || training_writes != patterns || reset_pulses != pulses)
+          tb_error($sformatf("three dropped rounds in a row retrained (hram_ready fell %0d times, %0d pattern bytes written, %0d RESET# pulses)",
+                             ready_lost - falls, training_writes - patterns, reset_pulses - pulses));
+        check_dropped_chain("three dropped rounds", first, 3, 4);
+        if (lane_taps() != settings)
+          tb_error($sformatf("taps after three dropped rounds: %s, before: %s",
+                             taps_text(lane_taps()), taps_text(settings)));
+      end
+    end
+    read_held_while(0, 1);
+  join
+  if (first < 0) return;
+
+  // Stream 1 wrote across the dropped rounds.
+  wait_frame_end(1, last_number(1) + 1);
+  ctrl_cycles(500);
+  check_all_written(1, 0);
+  pulse_freeze(6'b000010, 0);
+  wait_frozen(1, 10);
+  ctrl_cycles(20);
+  check_held(1, frozen_frame[1], incomplete[1], generation_of(1));
+
+  // Four rounds dropped in a row: the fourth retrains.
+  cut_plan = '{2, 1, 2, 1};
+  probe_rounds = 0;
+  host_reading = 1;
+  fork
+    begin
+      wait_probe_chain(first, reads);
+      if (first >= 0) begin
+        last_end = pattern_log[pattern_log.size() - 1].end_ps;
+        if (ready_lost == falls) ctrl_cycles(100);
+        check_dropped_chain("four dropped rounds", first, 4, 4);
+        for (int i = first; i < pattern_log.size(); i++)
+          if (pattern_log[i].probe && pattern_log[i].round == 4 && pattern_log[i].side == 1 &&
+              (pattern_log[i].falls != falls || pattern_log[i].pattern_bytes != patterns))
+            tb_error("three dropped rounds in a row retrained before the fourth round");
+        if (ready_lost != falls + 1)
+          tb_error($sformatf("four dropped rounds in a row: hram_ready fell %0d times, once expected",
+                             ready_lost - falls));
+        else if (ready_fall_time < last_end || ready_fall_time - last_end > 2_000_000)
+          tb_error($sformatf("hram_ready fell %0d ns after the last probe read of the fourth dropped round",
+                             (ready_fall_time - last_end) / 1000));
+        wait_ready(ready_limit_us);
+        if (training_writes == patterns)
+          tb_error("the retraining after four dropped rounds wrote no pattern");
+        if (reset_pulses != pulses || u_ram.register_writes != registers)
+          tb_error("the retraining after four dropped rounds pulsed RESET# or wrote CR0");
+        tb_note($sformatf("four dropped rounds: hram_ready again %0d us after it fell, taps %s",
+                          (ready_rise_time - ready_fall_time) / 1_000_000, taps_text(lane_taps())));
+      end
+      ctrl_cycles(200);
+      host_reading = 0;
+    end
+    read_held_while(0, 1);
+  join
+  if (read_resumes == 0) tb_error("the host never read across the retraining");
+
+  // Both streams written again after the retraining and read back
+  falls = ready_lost;
+  patterns = training_writes;
+  last_end = $time;
+  pulse_freeze(0, 6'b000011);
+  expect_status("release after the retraining", 0, 0, 0, 0);
+  wait_frame_end(1, last_number(1) + 3);
+  ctrl_cycles(500);
+  check_all_written(0, last_end);
+  check_all_written(1, last_end);
+  freeze_all_and_check("after the retraining", 6'b000011, last_end);
+  if (ready_lost != falls || training_writes != patterns)
+    tb_error("the unit trained again after the retraining");
+  tb_note($sformatf("pauses: %0d frames read back, the host started again %0d times",
+                    frames_verified, read_resumes));
+endtask
+
+// Three rounds dropped in a row, a round in which DQ fails one probe and moves a tap, and one
+// more dropped round. Only three dropped rounds lie in a row, so the chain must end without a
+// retraining once a round passes. DQ is moved against RWDS (+pause_dq_shift_ps) for the probes
+// of the fourth round only. At tCKD 4 ns and board 3.2 ns the DQ runs are taps 54 to 127, and
+// 900 ps earlier they become 90 to 127, which fails only the downward probe of every DQ pin.
+task automatic test_eye_track_pause_apart();
+  logic [8:0][6:0] settings, moved;
+  int  first, reads, falls, patterns, shift_ps = -900;
+  bit  up, shifted = 0, restored = 0;
+  longint deadline;
+  void'($value$plusargs("pause_dq_shift_ps=%d", shift_ps));
+  eye_start_up(up);
+  if (!up) return;
+  settings = lane_taps();
+  probe_settings = settings;
+  probe_all_lanes = 0;
+  falls = ready_lost;
+  patterns = training_writes;
+  run_streams(6'h01);
+  wait_frame_end(0, 2);
+  pulse_freeze(6'b000001, 0);
+  wait_frozen(0, 10);
+
+  cut_plan = '{1, 2, 1, 0, 2};
+  probe_rounds = 0;
+  deadline = $time + longint'(1500) * 1_000_000;
+  fork
+    wait_probe_chain(first, reads, 1500);
+    begin
+      // The shift follows the last probe read of round 3 and ends with the last of round 4.
+      while (!restored && ready_lost == falls && $time < deadline) begin
+        @(posedge clk_ctrl);
+        foreach (pattern_log[i]) begin
+          if (!pattern_log[i].probe || pattern_log[i].side != 2 || pattern_log[i].end_ps < 0)
+            continue;
+          if (!shifted && pattern_log[i].round == 3) begin
+            u_eye.dq_drift_ps = shift_ps;
+            shifted = 1;
+          end else if (shifted && !restored && pattern_log[i].round == 4) begin
+            u_eye.dq_drift_ps = 0;
+            restored = 1;
+          end
+        end
+      end
+    end
+  join
+  u_eye.dq_drift_ps = 0;
+  if (first < 0) return;
+
+  // The fourth round must have moved every DQ pin by one tap and RWDS by none.
+  moved = lane_taps();
+  for (int i = first; i < pattern_log.size(); i++)
+    if (pattern_log[i].probe && pattern_log[i].round == 5 && pattern_log[i].side == 1)
+      for (int lane = 0; lane < 9; lane++) moved[lane] = pattern_log[i].taps[lane] - 7'(PROBE_TAPS);
+  for (int lane = 0; lane < 8; lane++)
+    if (!shifted || (moved[lane] != settings[lane] + 7'd1 && moved[lane] != settings[lane] - 7'd1))
+      tb_error($sformatf("the DQ shift was meant to move DQ %0d by one tap in round 4: %s, settings %s",
+                         lane, taps_text(moved), taps_text(settings)));
+  if (ready_lost != falls || training_writes != patterns)
+    tb_error("a dropped round after three dropped rounds and a moved round retrained, with three dropped rounds in a row at most");
+  check_dropped_chain("dropped rounds around a moved one", first, 0, 6);
+  wait_ready(ready_limit_us);
+  check_held(0, frozen_frame[0], incomplete[0], generation_of(0));
+endtask
+
+// CLK_HRAM RESET AND THE INPUT DELAYS
+
+// clk_hram alone is reset in the middle of a probe read, with every tap k from its setting,
+// while six streams write and the host reads a frozen stream. Every DELAYF must have LOADN low
+// and its loaded tap, 0, for the whole reset, and hram_ready must stay low until training has
+// run again from its RESET# pulse. A pre-roll start in the first clk_ctrl cycle after the
+// reset is refused: no unit is shown and nothing is fetched for it. The streams then write
+// and read back.
+task automatic test_hram_reset_taps();
+  logic [8:0][6:0] settings, at_reset;
+  longint reset_start, reset_end, ready_time, deadline;
+  int  registers, patterns, pulses, maps, from, trained_reads;
+  int  loadn_errors = 0, tap_errors = 0, pin_errors = 0, ready_errors = 0, level_errors = 0;
+  set_streams(64, 32, 160, 36, 20000, 0);
+  start_up();
+  settings = lane_taps();
+  probe_settings = settings;
+  tb_note($sformatf("reset taps: trained %s", taps_text(settings)));
+  if (settings == '0) tb_error("every tap is 0 after training, so a reload cannot be seen");
+  run_streams(6'h3F);
+  wait_frame_end(5, 2);
+  pulse_freeze(6'b000100, 0);
+  wait_frozen(2, 5);
+  ctrl_cycles(20);
+
+  // The host reads stream 2 until the reset, and the reset comes inside the next probe read.
+  host_reading = 1;
+  fork
+    read_held_while(2, 0);
+  join_none
+  deadline = $time + longint'(1000) * 1_000_000;
+  while ($time < deadline &&
+         !(open_read >= 0 && pattern_log[open_read].probe && u_ram.beat >= 20))
+    @(posedge clk_hram);
+  if ($time >= deadline) begin
+    tb_error("no probe read to reset in within 1000 us");
+    return;
+  end
+  at_reset = lane_taps();
+  if (probe_side(at_reset) == 0)
+    tb_error($sformatf("the reset was meant to meet taps %0d from their settings: %s", PROBE_TAPS,
+                       taps_text(at_reset)));
+  registers = u_ram.register_writes;
+  patterns = training_writes;
+  pulses = reset_pulses;
+  maps = map_reads;
+  from = pattern_log.size();
+  reset_start = $time;
+  host_reading = 0;
+  rst_hram_n <= 0;
+  for (int s = 0; s < SENSORS; s++) begin
+    stale_before[s] = 64'h7FFF_FFFF_FFFF;
+    stale_after[s] = reset_start;
+  end
+
+  // Every delay loaded for the whole reset
+  #(10ps);
+  while ($time < reset_start + 800_000) begin
+    logic [8:0]      loadn = lane_loadn();
+    logic [8:0][6:0] taps = lane_taps();
+    if (loadn != 0) begin
+      if (loadn_errors == 0)
+        tb_error($sformatf("LOADN %b (RWDS first) high %0d ps into the clk_hram reset", loadn,
+                           $time - reset_start));
+      loadn_errors++;
+    end
+    if (taps != 0) begin
+      if (tap_errors == 0)
+        tb_error($sformatf("taps %s, not the loaded 0, %0d ps into the clk_hram reset",
+                           taps_text(taps), $time - reset_start));
+      tap_errors++;
+    end
+    if (hr_reset_n !== 1'b0) begin
+      if (pin_errors == 0) tb_error("RESET# high during the clk_hram reset");
+      pin_errors++;
+    end
+    if (hram_ready && $time > reset_start + 60_000) begin
+      if (ready_errors == 0) tb_error("hram_ready high three clk_ctrl cycles into the clk_hram reset");
+      ready_errors++;
+    end
+    #(100ps);
+  end
+  @(posedge clk_hram);
+  rst_hram_n <= 1;
+  reset_end = $time;
+
+  // A pre-roll start in the first clk_ctrl cycle after the reset
+  @(posedge clk_ctrl);
+  preroll_start <= 1;
+  preroll_address <= 23'(slot_base(0, 0));
+  preroll_pop <= 0;
+  preroll_index <= 0;
+  @(posedge clk_ctrl);
+  preroll_start <= 0;
+  if (hram_ready) tb_error("hram_ready high in the first cycle after the clk_hram reset");
+
+  deadline = $time + longint'(1500) * 1_000_000;
+  while (!hram_ready && $time < deadline) begin
+    @(posedge clk_ctrl);
+    if (preroll_level != 0) begin
+      if (level_errors == 0)
+        tb_error($sformatf("preroll_level %0d before training ended, %0d ns after the reset",
+                           preroll_level, ($time - reset_end) / 1000));
+      level_errors++;
+    end
+  end
+  if (!hram_ready) begin
+    tb_error("hram_ready not seen within 1500 us of the clk_hram reset");
+    return;
+  end
+  ready_time = ready_rise_time;
+  for (int s = 0; s < SENSORS; s++) stale_before[s] = ready_time - 1_000_000;
+  tb_note($sformatf("reset taps: hram_ready %0d us after the reset, taps %s",
+                    (ready_time - reset_end) / 1_000_000, taps_text(lane_taps())));
+
+  // Training from the start: one RESET# pulse of at least 2.56 us, CR0, one pattern write, and
+  // the scans from tap 0 before hram_ready rose.
+  trained_reads = 0;
+  for (int i = from; i < pattern_log.size(); i++)
+    if (pattern_log[i].start_ps < ready_time) trained_reads++;
+  if (reset_pulses != pulses + 1 || device_reset_rise < reset_end + 2_550_000)
+    tb_error($sformatf("after the clk_hram reset: %0d RESET# pulses, RESET# high %0d ns after the release",
+                       reset_pulses - pulses, (device_reset_rise - reset_end) / 1000));
+  if (u_ram.register_writes != registers + 1)
+    tb_error($sformatf("%0d CR0 writes in the training after the clk_hram reset",
+                       u_ram.register_writes - registers));
+  if (training_writes != patterns + 64)
+    tb_error($sformatf("%0d pattern bytes written in the training after the clk_hram reset, 64 expected",
+                       training_writes - patterns));
+  if (trained_reads < 512 + 640 + 1)
+    tb_error($sformatf("hram_ready rose after %0d pattern reads, %0d for a whole training",
+                       trained_reads, 512 + 640 + 1));
+  else begin
+    if (pattern_log[from].taps != '0)
+      tb_error($sformatf("first pattern read after the clk_hram reset at taps %s",
+                         taps_text(pattern_log[from].taps)));
+    for (int i = 0; i < 128; i++)
+      if (int'(pattern_log[from + i].taps[8]) != i) begin
+        tb_error($sformatf("RWDS scan read %0d after the clk_hram reset at tap %0d", i,
+                           pattern_log[from + i].taps[8]));
+        break;
+      end
+  end
+
+  // The refused start fetches nothing and shows no unit.
+  ctrl_cycles(1000);
+  if (preroll_level != 0)
+    tb_error($sformatf("preroll_level %0d after training with no start since the clk_hram reset",
+                       preroll_level));
+  if (map_reads != maps)
+    tb_error($sformatf("%0d pre-roll reads made for a start refused after the clk_hram reset",
+                       map_reads - maps));
+
+  for (int s = 0; s < SENSORS; s++) expect_status("after the clk_hram reset", s, 0, 0, 0);
+  for (int s = 0; s < SENSORS; s++) wait_frame_end(s, last_number(s) + 2);
+  for (int s = 0; s < SENSORS; s++) check_all_written(s, ready_time);
+  freeze_all_and_check("after the clk_hram reset", 6'h3F, ready_time);
+endtask
+
+// EYE TRACKING AT THE ENDS OF THE TAP RANGE
+
+// RWDS gets a passing region of 220 ps (+eye_rwds_valid_ps), placed so that its widest run is
+// 9 taps at an end of the tap range of capture phase 0: taps 0 to 8 (+eye_edge=low) or 119 to
+// 127 (high). The same region falls on phase 1 (low) or phase 3 (high) as well, and there the
+// plusarg +pll_b_clkos3_phase_ps=-30 cuts it to 8 taps, so the run at the end is the only
+// widest one. RWDS trains at k or 127 - k, and a round then passes. The eye moves one tap
+// inwards, which moves RWDS one tap inwards, and back, which moves it back to k or 127 - k,
+// without a read error. Last it moves one tap outwards. The probe on that side fails, the new
+// setting would be k - 1 or 128 - k, and the unit trains again without a RESET# pulse. The eye
+// goes back as hram_ready falls, so training finds the run again.
+function automatic int rwds_tap();
+  logic [8:0][6:0] taps = lane_taps();
+  return int'(taps[8]);
+endfunction
+
+function automatic string probe_taps_text(int first);
+  string text = "";
+  for (int i = first; i < pattern_log.size(); i++)
+    if (pattern_log[i].probe) text = {text, $sformatf(" %0d", pattern_log[i].taps[8])};
+  return text;
+endfunction
+
+task automatic edge_chain(string what, int want_tap, int want_reads, int falls, int patterns);
+  int first, reads;
+  wait_probe_chain(first, reads);
+  if (first < 0) return;
+  tb_note($sformatf("edge, %s: RWDS probes at taps%s, then RWDS at tap %0d", what,
+                    probe_taps_text(first), rwds_tap()));
+  if (ready_lost != falls || training_writes != patterns) begin
+    tb_error($sformatf("edge, %s: the unit trained again with RWDS probes at taps%s", what,
+                       probe_taps_text(first)));
+    wait_ready(ready_limit_us);
+    return;
+  end
+  if (rwds_tap() != want_tap)
+    tb_error($sformatf("edge, %s: RWDS at tap %0d after the rounds, %0d expected", what,
+                       rwds_tap(), want_tap));
+  if (reads != want_reads)
+    tb_error($sformatf("edge, %s: %0d probe reads, %0d expected", what, reads, want_reads));
+endtask
+
+task automatic test_eye_track_edge();
+  string  edge_name = "low";
+  int     valid_ps = 220;
+  int     edge_tap, inward_ps, board, first, reads, falls, patterns, pulses, registers;
+  bit     high, up;
+  longint last_end, since;
+  void'($value$plusargs("eye_edge=%s", edge_name));
+  void'($value$plusargs("eye_rwds_valid_ps=%d", valid_ps));
+  high = edge_name == "high";
+  edge_tap = high ? 127 - PROBE_TAPS : PROBE_TAPS;
+  inward_ps = high ? 25 : -25;
+  #(50ns);
+  u_eye.setup_hold_ps = 5000 - valid_ps;
+  eye_start_up(up);
+  if (!up) return;
+  board = u_eye.board_ps;
+  tb_note($sformatf("edge: RWDS valid for %0d ps, taps %s", valid_ps, taps_text(lane_taps())));
+  if (rwds_tap() != edge_tap) begin
+    tb_error($sformatf("edge: RWDS trained at tap %0d, where the eye puts a run of 9 taps %s",
+                       rwds_tap(), high ? "ending at tap 127" : "from tap 0"));
+    return;
+  end
+  probe_settings = lane_taps();
+  probe_all_lanes = 0;
+  falls = ready_lost;
+  patterns = training_writes;
+  pulses = reset_pulses;
+  registers = u_ram.register_writes;
+  run_streams(6'h01);
+
+  edge_chain("at the end of the range", edge_tap, 2, falls, patterns);
+  wait (hr_cs_n === 1'b1);
+  u_eye.move(board + inward_ps);
+  edge_chain("one tap inwards", high ? edge_tap - 1 : edge_tap + 1, 4, falls, patterns);
+  wait (hr_cs_n === 1'b1);
+  u_eye.move(board);
+  edge_chain("back", edge_tap, 4, falls, patterns);
+
+  // The frames written at the end of the range read back.
+  since = $time;
+  wait_frame_end(0, last_number(0) + 2);
+  ctrl_cycles(500);
+  check_all_written(0, 0);
+  freeze_all_and_check("edge", 6'h01);
+
+  // One tap outwards: a read error once the probes are judged
+  wait (hr_cs_n === 1'b1);
+  u_eye.move(board - inward_ps);
+  wait_probe_chain(first, reads);
+  if (first < 0) return;
+  last_end = pattern_log[pattern_log.size() - 1].end_ps;
+  if (ready_lost == falls) ctrl_cycles(100);
+  u_eye.move(board);
+  tb_note($sformatf("edge, one tap outwards: RWDS probes at taps%s", probe_taps_text(first)));
+  if (ready_lost != falls + 1)
+    tb_error($sformatf("edge, one tap outwards: hram_ready fell %0d times, once expected",
+                       ready_lost - falls));
+  else if (reads != 2 || ready_fall_time < last_end || ready_fall_time - last_end > 2_000_000)
+    tb_error($sformatf("edge, one tap outwards: hram_ready fell %0d ns after probe read %0d of the round",
+                       (ready_fall_time - last_end) / 1000, reads));
+  wait_ready(ready_limit_us);
+  if (training_writes == patterns) tb_error("edge: the retraining wrote no pattern");
+  if (reset_pulses != pulses || u_ram.register_writes != registers)
+    tb_error("edge: the retraining pulsed RESET# or wrote CR0");
+  if (rwds_tap() != edge_tap)
+    tb_error($sformatf("edge: RWDS retrained at tap %0d, %0d expected", rwds_tap(), edge_tap));
+
+  // Held frames again, then new ones
+  falls = ready_lost;
+  patterns = training_writes;
+  check_held(0, frozen_frame[0], incomplete[0], generation_of(0));
+  since = $time;
+  pulse_freeze(0, 6'h01);
+  expect_status("edge release", 0, 0, 0, 0);
+  wait_frame_end(0, last_number(0) + 3);
+  ctrl_cycles(500);
+  check_all_written(0, since);
+  freeze_all_and_check("edge, after the retraining", 6'h01, since);
+  if (ready_lost != falls || training_writes != patterns)
+    tb_error("edge: the unit trained again after the retraining");
+endtask
+
 task automatic run_test(string name);
   case (name)
     "smoke":             test_smoke();
@@ -860,6 +1620,10 @@ task automatic run_test(string name);
     "eye_track":         test_eye_track();
     "prefetch_short_read": test_prefetch_short_read();
     "drain_end":         test_drain_end();
+    "eye_track_pause":   test_eye_track_pause();
+    "eye_track_pause_apart": test_eye_track_pause_apart();
+    "hram_reset_taps":   test_hram_reset_taps();
+    "eye_track_edge":    test_eye_track_edge();
     default:             tb_error($sformatf("no test named %s", name));
   endcase
 endtask

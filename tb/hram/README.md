@@ -1,6 +1,6 @@
 # HyperRAM unit testbench
 
-The bench drives `aq_hram` alone. Six pre-roll streams, each on its own drifting PCLK, feed the unit as the capture unit would, and the HyperRAM device model sits on the pins. A host stand-in on clk_ctrl drives the freeze ports and reads pre-roll through the prefetch port. Short windows (64x32, or 640x8 for the queue case) keep each test under 20 s, except the drift tests of eye tracking, which run 7 to 14 ms of traffic and take about a minute.
+The bench drives `aq_hram` alone. Six pre-roll streams, each on its own drifting PCLK, feed the unit as the capture unit would, and the HyperRAM device model sits on the pins. A host stand-in on clk_ctrl drives the freeze ports and reads pre-roll through the prefetch port. Short windows (64x32, or 640x8 for the queue case) keep each test under 20 s, except hram_reset_taps, which trains twice and takes about 25 s, and the drift tests of eye tracking, which run 7 to 14 ms of traffic and take about a minute.
 
 Every byte that the controller writes into the device is checked at once against the frame that sent it, by address in the pre-roll map of the interface document. A write outside the map and the training area, beyond the window, of a byte never sent, or with the wrong value is an error. So is a write of a frame begun before a reset once that reset has ended, and a write to a stream after FROZEN has been seen. Held frames are read back through `preroll_*` and compared with what was sent, and every frame that ended more than 40 us ago must be written whole unless the test froze its stream.
 
@@ -90,6 +90,10 @@ Each DELAYF carries a bound probe (`aq_hram_tap_probe.sv`) that prints its tap c
 | hram_eye_pause_* | eye test with 3 % of read words paused for up to 12 CK, once a burst at most, and refresh collisions on, at three points |
 | hram_eye_track_dq_up, _down | eye tracking test, DQ drifting against RWDS at one tap an interval (76.29 ps/ms) by +1.0 and -1.0 ns |
 | hram_eye_track_common_up, _down | eye tracking test, DQ and RWDS drifting together at two taps an interval (152.59 ps/ms) by +1.0 and -1.0 ns |
+| hram_eye_track_pause | device pauses that cut a probe read short, in three rounds in a row and then in four (below) |
+| hram_eye_track_pause_apart | three dropped rounds, a round that moves DQ, and one more dropped round (below) |
+| hram_reset_taps | clk_hram reset inside a probe read, with the delays, `hram_ready` and training after it, and a pre-roll start in the first cycle after it (below) |
+| hram_eye_track_edge_low, _high | RWDS with its only 9-tap run at taps 0 to 8 or 119 to 127 (below) |
 
 The eye test (`+test=eye`) releases the resets, and `hram_ready` must rise within 1.2 ms of the clk_hram reset release. One stream then writes five 64x16 frames, and the four that a host freeze holds are read back through the prefetch port. They are read back twice more with the eye moved by +-0.5 ns between transactions, the drift after training that the specification allows. The unit must not train again at any time after `hram_ready` rose, which would show as a fall of `hram_ready`, a new write of the training pattern or a RESET# pulse. The log gives the time to `hram_ready`, the number of training restarts (RESET# pulses) and the tap count of every DELAYF.
 
@@ -100,6 +104,18 @@ The R10 case gives a worst queue of 453 bytes (384 to 453 across the six), again
 Every test also checks that each fetch of the drain engine lies 1 to 1,024 words before the end of the visited queue, as the engine is given it in that cycle. In hram_drain_end_pointer, streams 0 and 1 run half a frame and 40 PCLK apart, so their read pointers lie about 500 words apart. Whenever the engine visits queue 0 while queue 0's end lies 128 to 896 words ahead of queue 1's read pointer, the test can force the level of queue 1 that the engine is given to 40 words, so that queue 1 is the next visit. It does so four times with queue 1 empty in a line gap, four times with its end also forced 3 words behind the read pointer, and four times with 1 to 3 words queued inside a line. A runt PCLK pulse can leave the level and the end at odds like this, but zero-delay simulation cannot make one. The forces end once the visit has begun. Visits at or behind their end must fetch and write nothing, and visits just ahead must fetch every word before the end. The test counts every visit of these three kinds that follows a far end, forced or not, and wants at least four of each. Both streams are then frozen and read back.
 
 `tb_hram_prefetch.sv` drives `aq_hram_prefetch` alone. It answers each read at the port that the drain engine and the sequencer drive in the unit, with gaps between words, and ends the reads in turn in the cycle after the last word (as the sequencer does), in the cycle of the last word, short after some word, and short in the cycle of a fourth word of an entry. The last of its 24 reads ends in the cycle of its last word. The host side takes a unit every four clk_ctrl cycles at most and compares it with the device contents. No unit may be counted in `preroll_level` before its read has ended in full, and the host must get every unit of the full reads.
+
+### Probe rounds, resets and the ends of the tap range
+
+These tests log every read of the training pattern at the device with the tap count of each DELAYF while it runs. A read that starts while `hram_ready` is high is a probe read, and one whose taps all lie k = 4 above the settings seen between rounds is the upward probe that starts a round. To cut a probe read short, the test has the device pause for 80 clocks from word 10, past the sequencer's 48-cycle time-out, with RWDS low throughout.
+
+hram_eye_track_pause (tCKD 4 ns, board 3.2 ns) cuts one probe read in each of the first three rounds of the first interval, upward, downward and upward. Each round must run again within 10 us at exactly the same taps on all nine lanes, a fourth round must pass and end the chain, the taps must then equal those before it, and the unit must not train again. In the next interval four rounds in a row are cut. The fourth must still start with `hram_ready` high and no pattern written, and `hram_ready` must fall within 2 us of the end of its last probe read, followed by a pattern write with no RESET# pulse and no CR0 write. Through both chains the host reads the held frames of stream 0 at one unit every four clk_ctrl cycles, stops while `hram_ready` is low, starts again at its next unit, and every byte it takes must match. Stream 1 writes across the first chain and is read back. Both streams are frozen before the second chain, because a queue that fills during a retraining writes the words it held after more than four later frames have been sent to its slots, and the write check knows only the last frame sent to each address.
+
+hram_eye_track_pause_apart cuts a probe read in rounds 1 to 3 and 5 of one chain and moves DQ 900 ps earlier against RWDS for the probes of round 4 only. At this eye position the DQ runs lie at taps 54 to 127 of capture phase 2 and the DQ settings at 91, so the shift fails only the downward probe of every DQ pin, and round 4 moves them to 92. The test checks that move. Only three dropped rounds then lie in a row, so the chain must end without a retraining once round 6 passes. Rounds are told apart by the RWDS tap alone, since DQ has moved.
+
+hram_reset_taps (tCKD 4 ns, board 3.2 ns, six streams) asserts the clk_hram reset for 800 ns from word 10 of a probe read, while every tap lies 4 from its setting and the host reads a frozen stream. Every 100 ps of the reset the nine DELAYFs must have LOADN low and tap 0, RESET# must be low, and `hram_ready` must be low from three clk_ctrl cycles on. In the first clk_ctrl cycle after the release the test gives `preroll_start`. Pre-roll units report IN_RESET until the unit has trained again (Interface, Resets), so the start is refused: `preroll_level` must read 0 until `hram_ready` rises and for 20 us after it, and no read of the pre-roll map may reach the device. Training must run from its start, with exactly one RESET# pulse ending at least 2.55 us after the release, one CR0 write, one 64-byte pattern write, the first pattern read at tap 0 on every lane, RWDS at taps 0 to 127 in the first 128 reads, and at least 1,153 pattern reads before `hram_ready` rises. No byte of a frame begun more than 1 us before `hram_ready` rose may be written after the reset, every stream is released by it, and the next two frames of every stream are written whole and read back.
+
+hram_eye_track_edge_low and _high give RWDS a passing region of 220 ps (`+eye_rwds_valid_ps`, the rest of each beat unknown) and DQ the usual 2.4 ns. The board delay puts the RWDS region on taps 0 to 8 of capture phase 0 (tCKD 1 ns, board 3.649 ns) or on taps 119 to 127 (tCKD 4 ns, board 7.674 ns). Phase 1 (low) or phase 3 (high) would see the same region on the same 25 ps grid, which ties, so clk_hram_270 runs 30 ps early (`+pll_b_clkos3_phase_ps=-30`) and cuts those pairs to 8 taps. RWDS must train at tap 4 or 123, and a round must then pass with its probes at 8 and 0, or 127 and 119. The board then moves 25 ps inwards, which must move RWDS one tap inwards, and back, which must move it back to 4 or 123, both without a retraining. Last, with stream 0 frozen, the board moves 25 ps outwards. `hram_ready` must fall within 2 us of the second probe read of that round, the pattern must be written again without RESET# or CR0, and RWDS must train at the same tap once the board is back. Most RWDS scan reads fail and run to the clock limit, so training takes about 1.21 ms here, and these two tests allow 2 ms (`+ready_limit_us=2000`).
 
 ## Eye sweep
 
@@ -195,6 +211,22 @@ On the RTL of commit 67dfdd2 all 37 tests pass, run through `make -C tb ci`: the
 
 The prefetch-index mutant had not applied. Its `sed` pattern no longer matched `aq_hram_prefetch.sv`, and the copy stayed behind unchanged because a failed rule did not delete its target, so self_mutant_prefetch_index ran the real unit and passed. The pattern now matches the line that selects the unit shown, and `.DELETE_ON_ERROR` removes a copy whose check fails.
 
+### Probe rounds, resets and the ends of the tap range
+
+On the RTL of commit 5f9aaa7 (`make -C tb/hram <test>` for each):
+
+| Test | Result | Time |
+|---|---|---|
+| hram_eye_track_pause | pass: 4 rounds with 3 dropped and no retraining, then 4 dropped rounds and a retraining, `hram_ready` again 968 us after it fell, 41 frames read back | 13 s |
+| hram_eye_track_pause_apart | fail: the unit trains again after round 5 | 12 s |
+| hram_reset_taps | pass: taps 91 (DQ) and 75 (RWDS) before and after, `hram_ready` 1,012 us after the release | 25 s |
+| hram_eye_track_edge_low | pass: RWDS at tap 4, then 5, 4, and a retraining from 4 with the probes at 8 and 0 | 16 s |
+| hram_eye_track_edge_high | pass: RWDS at tap 123, then 122, 123, and a retraining from 123 with the probes at 127 and 119 | 17 s |
+
+hram_eye_track_pause_apart failed there because the trainer counted dropped rounds from the first round of a chain and cleared the count only when a chain started from the interval, so a moved round between them did not end the row. The specification (Interface timing, HyperRAM, Eye tracking) and the design note ask for k dropped rounds in a row.
+
+With these tests on that RTL, `make -C tb/hram unit` passed 40 of its 41 tests, all but hram_eye_track_pause_apart, in 11 min 7 s on a loaded machine, and `make -C tb/hram selftest` and `make -C tb/hram model` passed all 6 and 18 of theirs. The trainer now clears the count on every round that is not dropped, and on that RTL `make -C tb/hram unit` passes all 41 tests (10 min 20 s, loaded machine).
+
 The controller keeps fixed 2x latency (CR0 = 0x8F1F), so refresh collisions never change an access. The variable-latency path of the model has run only in its own self-test.
 
 ## Self-test
@@ -207,4 +239,15 @@ The eye checks fail on a closed eye (`+eye_setup_hold_ps=3400`, training never f
 
 The drift tests failed on release 1.1, which has no tracking, as in Results. The EHXPLLL model stopped once on each of its checks (`+pll_b_clkos2_duty_ps` on release 1.1, whose CLKOS2 is off, a phase error of -6 ns and a duty error of 5 ns), and the board refused a CK delay of 100 ps with 500 ps off the high time. The duty sweep failed on release 1.1 as in Results.
 
-Not yet seen to fail: the checks that `hram_ready` is low in the first cycle after the clk_hram reset, that a freeze sent during the reset is dropped, the read-back of the first read after training, and the CS#-while-RESET#-low check.
+Each of the tests for probe rounds, resets and the ends of the tap range failed on a copy of the RTL, outside the repository and built with `RTL=<copy>`, in which one line was changed:
+
+| Test | Change | First error |
+|---|---|---|
+| hram_eye_track_pause | `aq_hram_train.sv` retrains after k - 1 dropped rounds | `three dropped rounds in a row retrained (hram_ready fell 1 times, 0 pattern bytes written, 0 RESET# pulses)` |
+| hram_reset_taps | `aq_hram_train.sv` has no reset value for `delay_load_n` | `LOADN 111111111 (RWDS first) high 10 ps into the clk_hram reset` |
+| hram_reset_taps | `aq_hram_prefetch.sv` takes a start while `ready_ctrl` is low | `preroll_level 128 after training with no start since the clk_hram reset`, then `5 pre-roll reads made for a start refused after the clk_hram reset` |
+| hram_eye_track_edge_low, _high | `aq_hram_train.sv` treats a setting of k or 127 - k before the probes as a read error | `edge, at the end of the range: the unit trained again with RWDS probes at taps 8 0` (127 119 on _high) |
+
+hram_eye_track_pause_apart failed on the RTL of commit 5f9aaa7, before the dropped-round count was fixed, as in Results.
+
+Not yet seen to fail: the checks that `hram_ready` is low in the first cycle after the clk_hram reset, that a freeze sent during the reset is dropped, the read-back of the first read after training, and the CS#-while-RESET#-low check. Of the tests for probe rounds, resets and the ends of the tap range, these checks have not failed either: the taps of each probe read and after the dropped rounds, the host's reads across the retraining, the RESET#, CR0 and scan checks of the training after the clk_hram reset, and the RWDS taps after the inward and back moves of the edge tests.

@@ -12,8 +12,11 @@ four clock edges, which replaced the capture on clk_hram alone, made from
 the requirements and that scheme. Rows T1 to T10 came from a review of the
 rising-edge capture, the CK placement and the eye tracking (HyperRAM design
 note, Capture, launch and tracking), made from the requirements and that
-note. The last column names the test or run of the test plan that covers
-each row, and a test marked planned is not written yet.
+note. Rows M1 to M12 came from a review of the motion gate design (Motion
+gate), made from the requirements and that note before any of the gate was
+built. Their tests are listed in that note and are all planned. The last
+column names the test or run of the test plan that covers each row, and a
+test marked planned is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +381,10 @@ plan. Each row below is a case that breaks the specification as it stands.
      - A probe read that ends short without RWDS reading high where a
        second beat should be drops the round, which runs again with no tap
        moved. Four dropped rounds in a row retrain.
-     - hram_eye_track_pause (planned)
+     - hram_eye_track_pause, hram_eye_track_pause_apart (which failed
+       while the trainer counted dropped rounds from the start of a chain,
+       so that three dropped rounds, a round that moved DQ and one more
+       dropped round retrained)
    * - T7
      - The cost of a round left out the quiet cycles and the repeated
        rounds.
@@ -394,7 +400,7 @@ plan. Each row below is a case that breaks the specification as it stands.
      - The capture flip-flops hold data only and have no reset. A
        clk_hram reset holds LOADN low on every DELAYF, and ready stays low
        until training ends.
-     - hram_reset_alone, hram_reset_taps (planned)
+     - hram_reset_alone, hram_reset_taps
    * - T9
      - The rule "within k of tap 0 or 127" can be read so that a 9-tap run
        at taps 0 to 8 is a read error at once, and retraining finds the
@@ -402,10 +408,131 @@ plan. Each row below is a case that breaks the specification as it stands.
      - low
      - The probes are judged first, the setting then moves, and a new
        setting below k or above 127 - k is a read error.
-     - hram_eye_track_edge (planned)
+     - hram_eye_track_edge_low, hram_eye_track_edge_high
    * - T10
      - The clocks were described as 90 and 270 degrees, and the worst case
        named the wrong neighbouring pair.
      - low
      - The names stay and the specification gives 99 and 279 degrees.
      - none needed
+   * - M1
+     - At 30 fps a person enters a static scene in frame 100, which is not
+       a multiple of 8. The gate judges frame 99 static, so frame 100 is
+       skipped with a fixed "no wake", and the network's decision comes
+       with frame 101, 35.0 ms after frame 100's last pixel (69.1 ms at
+       15 fps). An event present in frame 100 only never reaches the host.
+     - high
+     - The decision stays one frame late. Every skipped frame now gives a
+       skip record with SKIPPED and the gate's verdict in MOTION, through
+       the normal result path within 4 ms, and MOTION wakes where the new
+       WAKE field is set (off at reset). The gate is off at reset. The
+       note states the cost (35.0 to 37.3 ms and 69.1 to 70.7 ms to the
+       network's decision, a one-frame event seen only as MOTION) and the
+       cost of the records, apart from the gate's bound.
+     - top_motion_onset, top_motion_still, head_skip_record, host_motion
+       (planned)
+   * - M2
+     - A night scene whose binned green stays below 32 DN gives ``g = 0``
+       everywhere, so nothing darker can make a frame moving. A simulated
+       scene (10 to 28 DN, an object at 4 DN) was moving in 0 of 29 frames,
+       so wake came only from forced frames, up to 7 frames late.
+     - medium
+     - A RANGE bit per sensor codes green in 8 DN steps. The same scene
+       was moving in 9 of 29 frames with it and in none without the
+       object. The onset figures are stated for objects that change a
+       tile's sum by ``T``.
+     - motion_tiles (planned)
+   * - M3
+     - A flat wall at a bin edge (96 DN) flips about half its pixels each
+       frame, so ``D`` has a deviation of 11.3, not 2.8. A frame of such
+       tiles was moving in 6 of 29 frames at ``T = 32`` and in every frame
+       at ``T = 16``.
+     - medium
+     - A fixed 2 x 2 ordered dither before the code. The wall then moved
+       in 0 of 29 frames at ``T = 32`` and 1 of 29 at ``T = 16``. The reset
+       SHIFT of 1 is derived from the flat tile (deviation at most 5.7),
+       and the model gains flat scenes.
+     - motion_tiles (planned)
+   * - M4
+     - ``top_motion_moving`` could not pass on the test network. Its 16 x 8
+       window is one tile, in which the scene model's objects cancel, so 0
+       of 1,089 frame pairs reached ``|D| >= 32``, and with the gate on the
+       records cannot equal those of the gate-off case.
+     - medium
+     - The test runs a 640 x 32 window (five tiles) with appear, disappear
+       and edge scenes and compares records and rows with the model's run
+       list.
+     - top_motion_moving (planned)
+   * - M5
+     - The sweep expected 0.96 and 1.32 ms for a stream running 1 frame in
+       8 beside a partner running every frame. The partner's tail still
+       comes first, and a copy of the scheduler model gave 1.176 and
+       1.623 ms.
+     - medium
+     - Every skip pattern is held to the release figures, 1.184 and
+       1.636 ms. The 0.96 and 1.32 ms bound is stated only for a frame
+       that ends while its partner holds no unfinished frame.
+     - model_scheduler_sweep with skip patterns (planned)
+   * - M6
+     - The last-pixel detect ``acc_x == W_in - 1`` and the threshold test
+       map to 24 LUT4 equivalents against the 8 budgeted, which puts the
+       gate at about 57 against the 49.4 of a tenth of the binning unit.
+     - medium
+     - The last column is taken from the fall of HREF, held in a flag.
+       ``no_rw_check`` on the column accumulator lands first as its own
+       change (328 LUT4 and 418 FF become 287 and 346 in a scratch map),
+       and the gate's size is its growth over the unit after it.
+     - motion_tiles, ``make unit-table`` (planned)
+   * - M7
+     - The busy-share criterion of 8.5 and 8.8 % within 0.1 point fails for
+       any practical run, because the join frame and the next always run
+       (15.0 % over 18 frames, 8.89 % over 402). It needs about 1,370
+       frames.
+     - low
+     - Busy share is counted from the first forced frame over whole
+       periods and compared with the run fraction times the model's
+       all-run share.
+     - model_scheduler_sweep with skip patterns (planned)
+   * - M8
+     - ``sub ? a - g : a + g`` maps to two chains (34 LUT4 equivalents
+       against 12 for the add), so it costs 22 LUT4 equivalents, not the
+       11 of the note's fallback.
+     - low
+     - The design names ``a + ({11{sub}} ^ g) + sub`` (6 CCU2C and 3 LUT4),
+       and the unit-table check fails if the capture unit gains six CCU2C
+       or more.
+     - ``make unit-table`` (planned)
+   * - M9
+     - An image with ``H_in = 60`` passes every store bound, but tile row 7
+       never reaches its last row, so motion in binned rows 56 to 59 is
+       never judged.
+     - low
+     - ``H_in`` a multiple of 8 becomes a store bound, refused with loader
+       cause 6.
+     - loader_height_multiple_8 (planned)
+   * - M10
+     - Flicker was tested as a global gain alternating every frame. 100 Hz
+       light at 30 fps gives rolling bands that step a third of a cycle a
+       frame, so every frame moves from about 2.5 DN, and 120 Hz light with
+       PCLK 2 % fast does the same from about 9 DN.
+     - low
+     - The scene model's flicker becomes a rolling band of a chosen mains
+       frequency and frame rate, and the busy shares are stated as holding
+       with anti-banding exposure set in the I2C start-up table.
+     - top_motion_flicker (planned)
+   * - M11
+     - The host's rule that a gap without a lost-before bit or a changed
+       error register is a run of skipped frames fails once a STREAM_ERROR
+       bit is set, because the bits are sticky, and after a loader reload.
+     - low
+     - Every skipped frame now gives a record, so a skipped frame is no gap
+       and no gap rule is needed.
+     - top_motion_still (planned)
+   * - M12
+     - The reset tests had no clk_hram reset during skipping and no
+       MOTION_CONTROL access in the first clk_ctrl cycle after a clk_ctrl
+       reset, both of which the requirements ask for.
+     - low
+     - ``top_motion_disturb`` adds a clk_hram reset in a skipped frame, and
+       ``top_ctrl_reset_first_access`` adds MOTION_CONTROL.
+     - top_motion_disturb, top_ctrl_reset_first_access (planned)

@@ -22,6 +22,7 @@ the weights in the configuration flash.
 | doc/units.rst | ports between the internal units |
 | doc/floorplan.rst | pin and bank plan, clocks at the pins, floorplan regions |
 | doc/engine.rst, doc/shell.rst, doc/hram.rst, doc/i2c.rst | unit design notes |
+| doc/motion.rst | the motion gate's design, reviewed and not built |
 | doc/design_review.rst | review findings with their fixes and covering tests |
 | doc/test_plan.rst | directed tests and runs |
 | runs/ | records of the runs that decided something |

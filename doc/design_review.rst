@@ -12,11 +12,14 @@ four clock edges, which replaced the capture on clk_hram alone, made from
 the requirements and that scheme. Rows T1 to T10 came from a review of the
 rising-edge capture, the CK placement and the eye tracking (HyperRAM design
 note, Capture, launch and tracking), made from the requirements and that
-note. Rows M1 to M12 came from a review of the motion gate design (Motion
-gate), made from the requirements and that note before any of the gate was
-built. Their tests are listed in that note and are all planned. The last
-column names the test or run of the test plan that covers each row, and a
-test marked planned is not written yet.
+note. Rows T11 to T15 came from a review of the phase hand-over design
+(HyperRAM design note, Phase hand-over), made from the requirements and
+that design note before any of its RTL was written. Rows M1 to M12 came
+from a review of the motion gate design (Motion gate), made from the
+requirements and that note before any of the gate was built. Their tests
+are listed in that note and are all planned. The last column names the test
+or run of the test plan that covers each row, and a test marked planned is
+not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -354,10 +357,15 @@ plan. Each row below is a case that breaks the specification as it stands.
        tap 0 or 127 retrains after n - 2k taps of one-way drift, and each
        retraining cuts the frames of every active stream.
      - medium
-     - None in this change. The specification lists it as a known
-       weakness with the cost of a retraining (about 1 ms, queues full
-       after 58 us, no pre-roll data for the host until it ends).
-     - open
+     - A phase hand-over is designed and not built (HyperRAM design note,
+       Phase hand-over). A lane whose setting nears a tap end moves to the
+       neighbouring capture phase after a grid search and a check round,
+       and retrains only when its hand-overs fail. Until it is built, the
+       specification lists the weakness with the cost of a retraining
+       (about 1 ms, queues full after 58 us, no pre-roll data for the host
+       until it ends).
+     - open until built. hram_eye_track_handover_up, _down, _dq and
+       hram_eye_track_boundary_* (planned)
    * - T4
      - The bounds of the new crossings equal the time between the edges,
        so they leave nothing for the phase error, a duty error or setup.
@@ -415,6 +423,71 @@ plan. Each row below is a case that breaks the specification as it stands.
      - low
      - The names stay and the specification gives 99 and 279 degrees.
      - none needed
+   * - T11
+     - A probe read just beyond the edge of an RWDS run often ends short
+       with no high second beat, which the dropped-round rule takes for a
+       device pause. With CK high 5.0 ns, clk_hram_180 0.2 ns late and RWDS
+       on phase 0, the upward probe frames no word, all four rounds of the
+       interval drop and the unit retrains before RWDS has moved, so RWDS
+       never asks for a hand-over. 652 of the read model's 768 error sets
+       have such a capture pair in each direction.
+     - high
+     - A probe read that ends short is read once more at the same taps, and
+       a second short read fails RWDS on that side, because a pause of up
+       to 12 CK never ends a 32-word read short. A completed probe in which
+       every DQ pin fails also fails RWDS on that side. This replaces the
+       dropped round of row T6.
+     - test_short_probe_fails_rwds, the _clkos2_late and _ck_short forms of
+       hram_eye_track_common_* and _handover_up, _down (planned)
+   * - T12
+     - DQ is judged only in probe reads where RWDS passed (row T2). At
+       2.05 taps an interval of common drift a DQ setting falls behind and
+       leaves its run with no error, where today the tap end usually
+       retrains the unit first. A model of RWDS and one DQ pin lost bytes
+       in 5,956 of 6,480 runs with the hand-over and in 452 without it.
+     - medium
+     - In a round where RWDS fails one side, the DQ pins get a probe read
+       of their own on that side with RWDS at its setting (73 cycles), so
+       common drift is followed to k taps an interval. It was chosen over
+       up to 2k moving rounds with a retraining at the cap, because its
+       worst chain of four rounds takes 1,672 cycles against 2,752 for
+       eight.
+     - test_common_drift_followed, hram_eye_track_common_fast_up and _down
+       (planned)
+   * - T13
+     - A lane asked when it moved toward an end with its setting in either
+       band. RWDS trained at tap 119, with its run ending at 110, steps
+       down to 118 and asks for the later phase, which cannot reach its
+       run. All 11 grid reads fail, the lane is undone, and this repeats
+       at 117 and 116, each time taking the interval's hand-over and
+       holding the drain engine.
+     - low
+     - A lane asks only when it moves down to below 12 or up to above 115.
+     - hram_eye_track_edge_low and _high, whose inward move must ask for
+       nothing (planned)
+   * - T14
+     - Two planned bench checks fail on a correct design. The bench gives
+       every DQ pin the same window, so the pins hand over together, and
+       hram_eye_track_handover_up counts 2 to 4 events, not 9. The
+       boundary tests give RWDS the DQ window, so the DQ pins reach the
+       band later, hand over in a later interval and move every
+       ``dq_offset`` back.
+     - low
+     - ``handovers`` counts lanes committed, and every lane must end on a
+       new capture phase. The offsets are checked in the update in which
+       ``rwds_phase`` changes.
+     - hram_eye_track_handover_up, _down and hram_eye_track_boundary_*
+       (planned)
+   * - T15
+     - The margin for framing earlier after a wrap was given as about 8
+       cycles, from ``receive_window``. A word is taken only in READ, so
+       one framed in LATENCY steps 6 to 10 is dropped without ``bad`` and
+       the burst shifts by a word. The earliest first word, at tCKD 1 ns,
+       is taken 5 cycles after READ begins.
+     - low
+     - The margin is about 4 cycles, set by READ, and the design note
+       states the rule. A wrap needs one cycle.
+     - hram_eye_track_boundary_0_earlier (planned)
    * - M1
      - At 30 fps a person enters a static scene in frame 100, which is not
        a multiple of 8. The gate judges frame 99 static, so frame 100 is

@@ -508,6 +508,207 @@ corrected, so these two runs are not passes of the test. The same test at
 one tap an interval, 1.0 ns at board 3.2 ns, moved no setting and read 123
 frames back. The widest runs there were not printed.
 
+Phase hand-over
+---------------
+
+The phase hand-over is planned and not built. Its figures are arithmetic
+from the RTL's cycle counts and the specification's figures, or come from
+throwaway Python models outside the repository (a prototype of the rules
+below, and the smaller models of the review that gave rows T11 to T15 of
+the design review). It removes the weakness of row T3. A lane whose
+setting nears tap 0 or 127 moves to the neighbouring capture phase instead
+of retraining. Every change is in ``aq_hram_train``.
+
+A lane asks for a hand-over when a round moves its setting down to below
+3k = 12, which takes it to the next later phase, or up to above
+127 - 3k = 115, which takes it to the next earlier one. A lane that moves
+away from an end does not ask, because the phase it would search cannot
+reach its run (row T13). The band leaves 8 taps, so 8 attempts, before the
+error rule retrains. At most one hand-over runs in an interval, right after
+the round that asked and in the same hold of the drain engine. RWDS goes
+first. Otherwise the hand-over takes every DQ pin that asked in the
+direction of the lowest-numbered one, and these share the search reads. A
+pin left out asks again at its next move.
+
+One phase later moves the sample point 2.75 or 2.25 ns, 110 or 90 taps at
+25 ps. The phase error (0.2 ns), the routed spread (0.7 ns) and a tap
+spread of 10 % (*assumed*, we know no ECP5 figure) can move the new run 47
+taps from there, more than the worst run of 29 taps, so the trainer
+searches. For a later phase it loads tap 0 into the lanes of the hand-over
+(LOADN), steps them to tap 127, switches their phase selects, and reads the
+pattern at grid taps 127, 119, ..., 47 (11 taps, stride 8). A lane lands at
+min(g - k, 115), where g is its first passing grid tap. For an earlier
+phase the grid is 0, 8, ..., 80 and the landing max(g + k, 12). The landing
+keeps k taps to the closing edge of the run, and k on the other side when
+the run extends 2k + 8 = 16 taps from that edge. With taps of 22.5 to
+27.5 ps that edge lies at tap 54 or above on a later phase and 73 or below
+on an earlier one, inside the grid.
+
+A search read judges only the lanes of the hand-over. RWDS passes when all
+32 words are framed, it never reads high where a second beat should be,
+and at least one DQ pin passes. An RWDS search read that ends short is a
+failing grid tap. A DQ search read that ends short is read once more, and a
+second short read undoes the hand-over. The trainer then runs an ordinary
+round at the landings. A lane commits when both its probes pass. A lane
+that fails either probe, or that no grid tap passed, is undone. Its DELAYF
+is loaded to tap 0 and stepped back to its kept setting, its phase select
+goes back, and one more round checks the old settings. The drain engine
+stays in IDLE throughout, and the prefetch buffer shows only reads that
+ended in full, so no word of a half-moved lane reaches the host.
+
+Two rules of every round change with the hand-over:
+
+* A probe read that ends short without RWDS reading high at a second beat
+  is read once more at the same taps, and a second short read fails RWDS on
+  that side. A probe read that completes with every DQ pin failing also
+  fails RWDS, because a word skipped in framing fails every pin. This
+  replaces the dropped round (row T6), which near the edge of an RWDS run
+  retrains the unit before RWDS can reach its band (row T11).
+* In a round where RWDS fails one side, the DQ pins get a probe read of
+  their own on that side with RWDS at its setting (73 cycles), so common
+  drift is followed to k taps an interval instead of 2 (row T12). We chose
+  this over up to 2k moving rounds with a retraining at the cap, because
+  the chain stays at k rounds. The worst chain is 1,672 cycles (four rounds
+  with a short probe read, its repeat and the extra read), against 2,752
+  for eight rounds with a short read and its repeat.
+
+Tracking then follows k = 4 taps an interval (0.305 ns/ms) of any drift,
+10 % less with 22.5 ps taps, and a hand-over must succeed within the band,
+2 intervals at that rate.
+
+When RWDS moves one phase, every ``dq_offset`` moves by one the other way in
+the same update, so each DQ pin keeps its sample. From ``rwds_phase`` 3 a
+move later sets it to 0, and RWDS then takes samples 4 and 6, which are
+samples 8 and 10 a cycle later, so words are framed a clk_hram cycle later.
+A move from phase 0 to 3 frames them a cycle earlier. A word is taken only
+in state READ (``receive_take``), and one framed before it is dropped
+without ``bad``. The earliest first word, at tCKD 1 ns, is taken 5 cycles
+after READ begins, so framing can move about 4 cycles earlier (row T15).
+Later framing uses the clock limit's slack, of which the specification
+leaves about 58 cycles for pauses, so it can move about 46 cycles, and CS#
+stays low for at most N + 80 cycles. The total drift is thus bounded by
+about 40 ns earlier and 460 ns later, no longer by the taps, and both lie
+far beyond the 6 ns of the tCKD range (*assumed*). An offset that would
+leave 0 to 4 refuses the hand-over, a guard that no DQ pin within the
+specification's 3.2 ns of the RWDS sample point can reach.
+
+The phase select is a data mux on clk_hram, not a clock mux. The four
+capture flip-flops of each pin sample on every edge of their clocks, and
+``pick`` selects from ``history`` with ``rwds_phase`` and ``dq_offset``.
+After training these change only in the new states HAND_START and
+HAND_UNDO, in one register update, while ``own_port`` is high and
+``receive_window`` low. DELAYF steps only while no read is in flight, and a
+read follows 8 cycles after the last step. No crossing is added, and the
+clk_hram reset clears every new register and puts ``rwds_phase`` and
+``dq_offset`` to 0.
+
+From the RTL's figures (2 cycles a tap, 8 of settling, 55 for a read, 113
+for one cut at the clock limit), an RWDS hand-over takes at most 2,169
+cycles (21.7 us): 256 to load and step to tap 127, 1,689 for 11 grid reads
+with their settling, lane passes and steps, 33 to move to the landing, and
+191 for the check round and the commit at 2 cycles a lane. A DQ hand-over
+takes 1,531, because its grid reads pass in 55 cycles. A failed hand-over
+ends with a check round of up to 344 cycles and an undo of up to 681, and
+a move to an earlier phase saves 254 cycles of stepping. The longest hold
+in one interval, a chain of four rounds (1,672) and a failed RWDS
+hand-over (3,003), is then 4,675 cycles (46.8 us), and 5,419 (54.2 us) with
+the wait for a transaction in flight and a 12 CK pause in each read. This
+adds parts that hardly occur together. Against the specification:
+
+* A hold shorter than one line (1,524 PCLK, 55.3 us at 27.54 MHz) spans at
+  most one HREF of 640 bytes. With the specification's peak of 655 bytes
+  and another wait behind six bursts (460), a queue stays below 1,755 of
+  its 2,048 bytes.
+* The hold takes 14.3 % of one interval, 20.0 MB/s against 65 MB/s spare.
+  ``hram_ready`` stays high, and a host at 25 MB/s takes at most 1,355
+  bytes of the 4 KB prefetch buffer.
+* Common drift costs one RWDS hand-over each 90 to 110 taps, and one DQ
+  hand-over or eight (3,700 or 14,417 cycles), 0.50 or 1.96 % of the link
+  at 4 taps an interval and 0.08 or 0.32 % at 0.05 ns/ms.
+
+The ``track`` part of ``model/hram_eye.py`` gains ``equivalent_taps``,
+``handover_cycles``, ``handover_cases`` (the training result of every
+board delay) and ``track_phases``, which follows RWDS and two DQ pins as a
+phase and a tap over the error sets of ``worst_read`` under every rule
+above. ``pair_runs`` tells a bad read from a short one, and ``Figures``
+gains ``tap_spread`` (0.10, *assumed*). ``tests/test_hram_eye.py`` gains
+test_equivalent_taps (110 and 90 taps at 25 ps, windows of -43 to +52 and
+-41 to +50 taps over taps of 22.5 to 27.5 ps), test_grid_covers_window,
+test_handover_cost, test_handover_follows_drift,
+test_without_handover_retrains, test_short_probe_fails_rwds (row T11) and
+test_common_drift_followed (2.05 taps an interval). The prototype, on the
+rules before rows T11 to T13, saw no retraining and no failed hand-over.
+
+Unless stated, every bench test below keeps the checks of
+hram_eye_track_common_up (no retraining, every frame read back) and needs
+``u_hram.u_train.failed_handovers`` at 0. That new counter and
+``handovers`` count the lanes undone and committed, and are seen only in
+simulation. The capture phase of a DQ pin is ``rwds_phase + dq_offset + 2``
+modulo 4. Drift moves DQ and RWDS together, from tCKD 4 ns and board
+3.2 ns, unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Test
+     - Drives
+     - Checks
+   * - hram_eye_track_handover_up, _down
+     - 4 ns of drift at 152.59 ps/ms (2 taps an interval)
+     - ``handovers`` at least 9, each lane on a new capture phase
+   * - _clkos2_late, _ck_short forms of those and of _common_up, _down
+     - ``+pll_b_clkos2_phase_ps=200``, or ``+eye_ck_high_ps=-300`` with
+       ``+eye_drive_ps=400``, which the board then needs
+     - as the base test
+   * - hram_eye_track_handover_dq
+     - DQ alone, -2.0 ns at 305.18 ps/ms
+     - ``handovers`` 8, RWDS on its phase
+   * - hram_eye_track_common_fast_up, _down
+     - 4 ns of drift at 160.22 ps/ms (2.1 taps an interval)
+     - no "bytes differ"
+   * - hram_eye_track_boundary_<p>_later, _earlier
+     - RWDS passing for 2.4 ns (``+eye_rwds_valid_ps=2400``) on phase p by
+       the tap end that 1.5 ns of drift nears (board from ``handover_cases``)
+     - ``rwds_phase`` moves once, every ``dq_offset`` the other way in that
+       update, and words are framed a cycle off at the wrap
+   * - hram_eye_track_handover_pause
+     - 80-clock pauses in RWDS and DQ grid reads and a check-round probe,
+       then in a check-round probe and its repeat
+     - RWDS a grid tap deeper, the other reads repeated at the same taps,
+       then RWDS undone (``failed_handovers`` 1)
+   * - hram_eye_track_pause, _pause_apart (changed)
+     - as now, and in _pause a probe cut twice, then both probes cut twice
+     - each cut read repeated once at the same taps, RWDS moved a tap from
+       the twice-cut side, then a retraining without RESET# or CR0
+   * - hram_eye_track_edge_low, _high (changed)
+     - as now, with the neighbouring RWDS pair cut to 8 taps
+     - no request on the inward move, the move back asks and is undone
+       (``failed_handovers`` 1), the step outwards retrains
+   * - hram_reset_handover
+     - clk_hram reset in a grid read, in the select change and in an undo
+     - as hram_reset_taps, ``rwds_phase`` and ``dq_offset`` 0
+   * - self_handover_off, self_mutant_handover_offsets
+     - planted: no hand-over, or RWDS hands over with ``dq_offset`` unmoved
+     - "training ran again" on _handover_up, "bytes differ" or a retraining
+       on boundary_3_later
+
+The wrap pair (boundary_3_later, boundary_0_earlier), the pause tests and
+the reset test fit in CI, and the drift cases go in ``make full``.
+
+We synthesized ``aq_hram_train`` alone (yosys ``read_slang`` and
+``synth_ecp5 -nowidelut``), which gave 646 LUT4, 126 CCU2C, 9 LUT RAM and
+285 flip-flops. From its registers, not from a synthesis, we estimate that
+the hand-over adds 220 to 320 LUT4, 4 CCU2C and 65 flip-flops, about 6
+points of top_left, which held 70 % of its 4,248 LUTs in the last region
+table. Each new path is a carry chain and two or three LUT levels, and
+nothing has been placed. The shell must be frozen again, because
+``u_hram.u_train`` is a shell unit and ``regions.py`` stops on a shell cell
+missing from ``constraints/shell_placement.tsv``. Pins, regions and capture
+blocks stay, and only that file is regenerated (``make shell-netlist``,
+``make shell-freeze`` from a classify run with ``FROZEN_SHELL=``, then the
+four seeds and the strict run of both images).
+
 Timing budget
 =============
 

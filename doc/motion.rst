@@ -60,8 +60,9 @@ starts from zero at the tile's first pixel. The other word, which held
 ``-S(f-1)`` or ``+S(f-1)``, then ends at ``V = D`` in an even frame and
 ``-D`` in an odd one, with ``D = S(f) - S(f-1)``, and the own word keeps
 ``+S(f)`` or ``-S(f)`` for the next frame. ``V`` is modulo 2,048, and a
-value in ``[-T, T)`` comes only from ``|D| < T``, because the next alias
-needs ``|D| >= 2048 - T``, at least 1,920 for ``T <= 128``.
+value in ``[-T, T)`` comes only from ``|D| <= T`` (``D = -T`` in an even
+frame, ``D = +T`` in an odd one), because the next alias needs
+``|D| >= 2048 - T``, at least 1,920 for ``T <= 128``.
 
 Counting from the cycle in which ``group_done`` is high, pixel X reads its
 column sums in cycle 1, its own word in cycle 2 (writing the column sums)

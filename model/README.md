@@ -71,3 +71,4 @@ two scenes of each kind. Only the bright kind wakes.
 | `weights.py` | `team_parameters` |
 | `scene.py` | `Scene`, the synthetic sensor |
 | `golden.py` | `run_frame`, `write_case` |
+| `motion.py` | the motion gate, which the RTL does not have yet: `tile_codes`, `tile_sums`, `update_words`, `changed_tiles`, `skip_record`, `run_list` |

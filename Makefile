@@ -280,13 +280,26 @@ endef
 PNR_DIR := $(OUT)/pnr
 $(eval $(call run_pnr,$(PNR_DIR),$(SEED),strict))
 
-pnr: $(PNR_DIR)/summary.txt $(PNR_DIR)/cdc.txt $(PNR_DIR)/io.txt $(call SHELL_CHECK,$(PNR_DIR))
+pnr: $(PNR_DIR)/summary.txt $(PNR_DIR)/cdc.txt $(PNR_DIR)/io.txt $(PNR_DIR)/dsp.txt \
+  $(call SHELL_CHECK,$(PNR_DIR))
 
 SEED_DIRS := $(foreach seed,$(SEEDS),$(OUT)/pnr-seeds/seed$(seed))
 $(foreach seed,$(SEEDS),$(eval $(call run_pnr,$(OUT)/pnr-seeds/seed$(seed),$(seed),record)))
 
 pnr-seeds: $(foreach dir,$(SEED_DIRS),$(dir)/summary.txt $(dir)/cdc.txt $(call SHELL_CHECK,$(dir)))
 	$(PYTHON) flow/report.py seeds $(SEED_DIRS)
+
+# DSP CHECK
+# The MULT18X18D register settings of the strict run's configuration and bitstream against the
+# netlist. make pnr runs it; dsp-check runs it again on the files of a finished run.
+$(PNR_DIR)/dsp.txt: $(PNR_DIR)/$(TOP).bit flow/check_dsp.py
+	$(PYTHON) flow/check_dsp.py $(PNR_DIR) --netlist $(SYN_DIR)/$(TOP).json --clock clk_core \
+	  --bitstream $(PNR_DIR)/$(TOP).bit --output $@
+
+.PHONY: dsp-check
+dsp-check:
+	$(PYTHON) flow/check_dsp.py $(PNR_DIR) --netlist $(SYN_DIR)/$(TOP).json --clock clk_core \
+	  --bitstream $(PNR_DIR)/$(TOP).bit --output $(PNR_DIR)/dsp.txt
 
 # SHELL
 # region-need packs the design and runs the need check of the floorplan script without placing.

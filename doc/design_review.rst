@@ -389,10 +389,11 @@ plan. Each row below is a case that breaks the specification as it stands.
      - A probe read that ends short without RWDS reading high where a
        second beat should be drops the round, which runs again with no tap
        moved. Four dropped rounds in a row retrain.
-     - hram_eye_track_pause, hram_eye_track_pause_apart (which failed
-       while the trainer counted dropped rounds from the start of a chain,
-       so that three dropped rounds, a round that moved DQ and one more
-       dropped round retrained)
+     - hram_eye_track_pause. hram_eye_track_pause_apart fails: the
+       trainer counts dropped rounds from the start of a chain, so three
+       dropped rounds, a round that moves DQ and one more dropped round
+       retrain. The fix changes shell logic and waits for the next freeze
+       of the shell placement
    * - T7
      - The cost of a round left out the quiet cycles and the repeated
        rounds.

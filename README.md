@@ -57,6 +57,7 @@ listed there, or on a listed one that now passes.
 | `make -k -j12 THREADS=2 full` | every release figure, outside CI: the full-size and two-second simulations of both images, the HyperRAM eye sweep, the strict place and route with its bitstream and four seeds of each image on the frozen shell with the shell, crossing and I/O checks and one slack table, the simulation sign-off checks and the scheduler sweep |
 | `make synth`, `make pack-check` | synthesis (shell and core apart, then joined), and packing for the device |
 | `make pnr`, `make pnr-seeds` | place and route with the floorplan on the committed seed, and on it and three others |
+| `make dsp-check` | reads back every MULT18X18D of the `make pnr` run from its configuration and bitstream and compares its registers with the netlist (`make pnr` runs it too) |
 | `make boundary-check`, `make sync-check`, `make shell-netlist` | the netlist checks of region boundaries, clock crossings and the shell of both images |
 | `make shell-freeze` | writes the shell placement of a classify run to `constraints/shell_placement.tsv` |
 | `make ooc UNIT=aq_engine` | out-of-context timing of one unit |

@@ -82,6 +82,24 @@
   end
 `endif
 
+  // HYPERRAM TRACKING
+  // Chains of probe rounds started, and falls of the trainer's ready, while the traffic runs
+  int long_track_chains = 0;
+  int long_trainer_falls = 0;
+  bit long_tracking_was = 0;
+  bit long_ready_was = 0;
+
+`ifndef AQ_NETLIST
+  always @(posedge dut.u_hram.u_train.clk) begin
+    if (long_active) begin
+      long_track_chains += int'(dut.u_hram.u_train.tracking && !long_tracking_was);
+      long_trainer_falls += int'(!dut.u_hram.u_train.ready && long_ready_was);
+    end
+    long_tracking_was = dut.u_hram.u_train.tracking;
+    long_ready_was = dut.u_hram.u_train.ready;
+  end
+`endif
+
   function automatic longint layer_row_macs(int layer);
     return longint'(top_image.layers[layer].width_out) * top_image.layers[layer].cout *
            top_image.layers[layer].k * top_image.layers[layer].k * top_image.layers[layer].cin;
@@ -498,6 +516,9 @@
     $fdisplay(fd, "lanes_share_of_all_cycles_percent %0.2f",
               100.0 * real'(engine_macs[0] + engine_macs[1] + engine_macs[2]) /
               (3.0 * 32.0 * real'(traffic_end - long_start) / 11_111.111));
+
+    $fdisplay(fd, "hram_tracking_chains %0d trainer_ready_falls %0d", long_track_chains,
+              long_trainer_falls);
 
     $fdisplay(fd, "stop_sensor %0d stopped_ms %0.3f flagged_after_us %0.1f limit_us %0.1f restarted_ms %0.3f rejoined_ms %0.3f",
               LONG_STOP_SENSOR, long_stopped / 1.0e9, (long_flagged - long_stopped) / 1.0e6,

@@ -496,6 +496,35 @@ Unit and model tests in CI
      - Freezes dropped during the reset, freezes and reads in the first
        cycles after it, the first pixel after the PCLK release.
      - R3
+   * - hram/hram_eye_track_pause, hram/hram_eye_track_pause_apart
+     - Device pauses that cut probe reads short in three rounds of a chain
+       and then in four, and in rounds 1 to 3 and 5 around a round that
+       moves DQ.
+     - A dropped round runs again at the same taps, three in a row do not
+       retrain and four do, the host's reads match throughout.
+       _pause_apart fails on the RTL (listed).
+     - T6
+   * - hram/hram_reset_taps
+     - A clk_hram reset inside a probe read with six streams running, and
+       a pre-roll start in the first clk_ctrl cycle after it.
+     - LOADN low and tap 0 on every DELAYF during the reset, the start
+       refused, training from its start, every stream written and read
+       back after it.
+     - T8
+   * - hram/hram_eye_track_edge_low, hram/hram_eye_track_edge_high
+     - RWDS with its only 9-tap run at taps 0 to 8 or 119 to 127.
+     - Training at tap 4 or 123, no read error while the eye stays, a
+       retraining only after it moves out of the range.
+     - T9
+   * - formal clear_now (``make formal``)
+     - The row scheduler under any inputs from reset, by induction.
+     - The registered stream clear equals its expression in every cycle.
+     - stream clear
+   * - test_model_motion
+     - The motion gate's model on synthetic tile sums and scenes.
+     - Codes, sums, the alias bound, the verdict and run list, skip
+       records.
+     - M1 to M12 (model only)
    * - hram/hram_device_tckd_1ns, hram/hram_device_tckd_7ns
      - The HyperRAM model with tCKD of 1 and 7 ns, paused reads and
        refresh collisions.
@@ -944,3 +973,10 @@ Flow checks
      - Every port has its pin and I/O standard, and banks match their
        VCCIO.
      - pin plan
+   * - flow_dsp_check
+     - ``make dsp-check``, part of ``make pnr``, on the strict run's
+       configuration and bitstream (``flow/test_check_dsp.py`` gives it
+       bad configurations and netlists).
+     - Every MULT18X18D's input, pipeline and output registers, clocks and
+       reset mode as the netlist asks.
+     - registered multiplier

@@ -76,73 +76,80 @@ listed there, or on a listed one that now passes.
 
 ## Status
 
-Release 2.0 is tagged `v2.0` (earlier releases are `v1.0` and `v1.1`). Its
-RTL is that of release 1.1 (commit 0aaa429, netlist identical to afea3fc).
-The figures of the full-size simulations, the place-and-route runs of both
-images, the HyperRAM eye sweep and the scheduler sweep come from one run of
-`make -k -j12 THREADS=2 full` on a clean clone of commit 0184029, which
-ran every part to its end and failed in one step only, `make pnr-table`,
-whose parser commit dee7052 fixes (Known issues); run again on the same
-routed files the table is met. The sign-off figures come from `make -C
-signoff all` on a clean clone of commit 7571a1a, which adds the sign-off
-of both images, and CI from `.ci/run` on 7571a1a. The commits after
-0184029 change no RTL, constraint or input of synthesis or nextpnr. Each
-figure names the run record or command that gave it.
+This is release 2.1, whose tag `v2.1` waits for its two-second runs
+(earlier releases are `v1.0`, `v1.1` and `v2.0`). Against release 2.0 it changes the HyperRAM capture and launch
+(rising edges of four PLL B clocks, CK at 2.75 ns, eye tracking), holds the
+row scheduler's stream clear in a register, and keeps the result crossing's
+lost-before flags through a clk_core reset. Every figure of the full-size
+and two-second simulations, the place-and-route runs of both images, the
+HyperRAM eye sweep, the simulation sign-off and the scheduler sweep comes
+from one run of `make -k -j12 THREADS=2 full` on a clean clone of commit
+cf32b3d. Every part of it that had ended when this commit was made passed
+except one, the line coverage of the sign-off, which fails because
+`hram_eye_track_pause_apart` fails there as in CI (Known issue 3), so that
+make will end in failure. The two-second runs of both images were still
+running. CI comes from `.ci/run` on a clean clone of cf32b3d. The commits
+after cf32b3d change no RTL, constraint or input of synthesis or nextpnr;
+one adds two counters to the long run's summary. Each figure names the run
+record or command that gave it.
 
 ### Met
 
-- The whole classify design is built and integrated: the HyperRAM read
-  capture on both edges of clk_hram and clk_hram_90, every net between
-  floorplan regions registered at both ends, the lanes' and requantizers'
-  products held in the MULT18X18D output registers, an engine that answers
-  load-bus writes during its reset, a loader that refuses overlapping
-  rings, tail work over the bound, a wrong locate pitch and out-of-range
-  weights, shifts and head biases, a pre-roll prefetch that shows only the
-  units of reads that ended in full, and a clock monitor that accepts PCLKs
-  of 5.11 to 27 MHz.
-- The routed crossing check bounds every register input timed from
-  another clock, from the routed SDF, and agrees with nextpnr at the
-  endpoint of nextpnr's critical path of every pair of clock events within
-  0.05 ns. It passed on all ten runs of release 2.0. The netlist checks
-  find no net that crosses a region boundary unregistered and no clock
-  crossing without its synchronizer, and both images synthesize the shell
-  identically (22,740 cells).
-- The registered multiplier is tested at the engine's three operand widths
-  and at 18 x 18 (`make -C tb mult`), and the drain and prefetch fixes of
-  release 1.1 have tests that fail on planted copies (test plan).
-- Interface budgets take their FPGA figures from the strict classify run
-  and the speed-grade database: sensor setup 9.49 ns and hold 13.15 ns,
-  QSPI output 5.94 ns and input 2.40 ns (specification, Interface timing).
-- Every domain's reset is tested alone in mid-traffic with an access in the
-  first cycle after it at every port it serves (test plan).
+- The whole classify and locate design is built and integrated, apart from
+  the motion gate (Known issues): every net between floorplan regions
+  registered at both ends, the lanes' and requantizers' products held in
+  the MULT18X18D output registers, an engine that answers load-bus writes
+  during its reset, a loader that refuses overlapping rings, tail work over
+  the bound, a wrong locate pitch and out-of-range weights, shifts and head
+  biases, a pre-roll prefetch that shows only the units of reads that ended
+  in full, and a clock monitor that accepts PCLKs of 5.11 to 27 MHz.
 - Both images are built from one source and closed on one frozen shell.
-  `make full` places and routes the strict run (seed 1, with bitstream)
-  and four seeds of each image on the shell placement committed in
-  `constraints/shell_placement.tsv`. Every clock is met, hold too, on all
-  ten runs, every crossing is within its bound, and 0 of the 25,936 shell
-  cells is away from its frozen BEL in any run, so the shell placement is
-  identical in both images (`make shell-netlist`: the shell netlists are
-  identical too, 22,740 cells). On the committed seed:
+  `make full` places and routes the strict run (seed 1, with bitstream) and
+  four seeds of each image on the shell placement committed in
+  `constraints/shell_placement.tsv`. Every clock is met, hold too, on all ten runs, every crossing is within its bound, and 0 of the 26,712 shell cells is away from its frozen BEL in any run, so the shell placement is identical in both images (`make shell-netlist`: the shell netlists are identical too). On the committed seed:
 
   | Image | clk_core (90) | clk_hram (100) | clk_ctrl (50) | qspi_sclk (50) | Least PCLK (27.54) | Least hold margin |
   |---|---|---|---|---|---|---|
-  | classify | 102.06 (13.4 %) | 121.40 (21.4 %) | 85.71 | 136.05 | 88.82 | 0.107 ns |
-  | locate | 107.30 (19.2 %) | 124.95 (25.0 %) | 85.01 | 138.52 | 89.43 | 0.107 ns |
+  | classify | 110.58 (22.9 %) | 112.66 (12.7 %) | 86.96 | 153.80 | 83.96 | 0.107 ns |
+  | locate | 102.73 (14.1 %) | 115.10 (15.1 %) | 88.73 | 153.02 | 82.79 | 0.107 ns |
 
-  The other seeds reach clk_core 105.61 to 110.56 MHz and clk_hram 116.75
-  to 121.11 in the classify image, and clk_core 91.73 to 113.11 MHz and clk_hram
-  124.73 to 130.09 in the locate image, where seed 3 keeps only 1.9 % on
-  clk_core (91.73 MHz) on the known scheduler path (Known issues). `make
-  pnr-table` gives one table of least setup slack and hold margin per clock
-  and run for both images (run record: Place and route of the classify
-  image, release run I).
-- The locate image at full size agrees with the model and meets the
-  deadline. The full-size run (three frames from each of six sensors at
-  15 fps) matches all 4,320 layer rows and 18 records, boxes included, with
-  a worst latency of 1.411 ms. The two-second run (31 frames from each sensor, 2.42 s of traffic at 15 fps with drift of -2 to +2 %, a stopped and rejoined sensor flagged after 96 us, HyperRAM read pauses and refreshes, 30 freezes and host reads at 20 MB/s) matches all 186 records and 44,642 rows with no frame over 4 ms: worst 1.518 ms to the result log and 1.489 ms to WAKE_N, against the scheduler model's 1.636 ms, lane use 99.65 % (run record:
-  Full-size and two-second runs of the locate image).
-- The classify image's two-second run passes again on the release RTL:
-  372 frames (62 a sensor) over 2.23 s, every row and record matching, no frame over 4 ms, worst 1.108 ms to the log and 0.951 ms to WAKE_N, lane use 99.30 % (run record: Two-second run of the classify image).
+  The other seeds reach clk_core 98.36 to 111.82 MHz and clk_hram 109.36 to 114.43 in the classify image, and clk_core 97.88 to 109.00 MHz and clk_hram 110.11 to 118.89 in the locate image; classify seed 2 (9.3 %) and locate seed 4 (8.8 %) keep less than 10 % on clk_core, on engine 2's scheduler (Known issues), and locate seed 2 keeps 0.027 ns of hold on an EBR address input. `make pnr-table` gives one table of least setup slack
+  and hold margin per clock and run for both images (run record: Place and
+  route of the classify image, Release run J).
+- The scheduler's stream clear, which limited clk_core on the shell frozen
+  for the HyperRAM change (97.61 MHz, 8.5 %, on the locate image's
+  committed seed), is a register computed a cycle ahead, and `make formal`
+  proves it equal to the expression it replaces in every cycle (SymbiYosys,
+  k-induction, about 20 s). The same seed now reaches 102.73 MHz (14.1 %), and the classify image's committed seed 110.58 MHz (22.9 %), from 105.33.
+- HyperRAM: the four read capture phases are rising edges of clk_hram,
+  clk_hram_90 (2.75 ns), clk_hram_180 (5.0 ns) and clk_hram_270 (7.75 ns)
+  from PLL B at a VCO of 500 MHz, and CK on clk_hram_90 sits in the middle
+  of the window that the duty-cycle and phase errors leave. Between
+  transactions the trainer probes every lane 4 taps either side of its
+  setting every 32,768 clk_hram cycles and moves it away from a failing
+  side, so training needs a run of 9 taps instead of 41. With the 0.5 ns
+  duty rows and 0.2 ns of phase error between PLL outputs in (both
+  *assumed*), the tap-by-tap model (`python3 -m model.hram_eye`) gives a
+  write margin of +0.046 ns and a worst read run of 29 taps against the 9
+  needed; release 1.1's capture gives -0.204 ns and 14 taps against 41
+  (review rows H2 and T1 to T10).
+- The unit bench's duty sweep (`make -C tb/hram sweep-duty`, 0.5 ns of duty
+  error on every launching and capturing edge and on CK, 0.9 ns of spread
+  on capture phases 1 and 3, every sign over the whole cycle at tCKD 1, 4
+  and 7 ns) passes all 2,418 points on this capture and fails 193 of 834 on
+  release 1.1's; DQ moved 1.0 ns against RWDS, or with it, during traffic
+  reads back without a wrong word here and not on release 1.1 (run record:
+  HyperRAM eye sweep). These runs were made on the change before the
+  release commit, whose HyperRAM RTL differs from it only by the
+  Icarus cast. The 153-point eye sweep of `make full` passes all 153 points, each trained in 992 to 1,033 us without a restart (run record: HyperRAM eye sweep)..
+- Probe rounds cut short by the device, a clk_hram reset inside a probe
+  read and a 9-tap eye at either end of the tap range have tests of their
+  own (`hram_eye_track_pause`, `hram_reset_taps`,
+  `hram_eye_track_edge_low` and `_high`, review rows T6, T8 and T9), each
+  seen to fail on a planted copy.
+- The classify image's two-second run with tracking active (`make -C tb top-long`) was still running in `make full` when this commit was made, at 1,411 ms of its 2,238 with every row and record matching so far.
+- The locate image at full size (three frames from each of six sensors at 15 fps) matches all 4,320 layer rows and 18 records, boxes included, with a worst latency of 1.443 ms (run record: Full-size and two-second runs of the locate image). Its two-second run was still running in `make full` when this commit was made, at 1,610 ms of about 2,420 with every row and record matching so far.
+- The classify image at full size matches all 4,320 layer rows, 18 records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run record: Full-size classify simulation).
 - The locate head is tested on its own against the model's box decode
   (`make -C tb/head`): the best cell on every one of the 300 cells of the
   20x15 grid, boxes clipped at 0, 639 and 479 at every corner and edge,
@@ -153,142 +160,122 @@ figure names the run record or command that gave it.
 - The result crossing has a bench of its own (`make -C tb/xfer`), which
   offers records from three heads in both record layouts around resets of
   either clock domain, in the first cycle after a reset and in the cycle
-  in which one asserts, at swept phases. Seven of its eight tests pass,
-  and each of seven planted faults is caught. The eighth fails (Known
-  issues).
+  in which one asserts, at swept phases. All eight tests pass, and each of
+  seven planted faults is caught.
+- The routed crossing check bounds every register input timed from another
+  clock, from the routed SDF, and agrees with nextpnr at the endpoint of
+  nextpnr's critical path of every pair of clock events within 0.05 ns. The
+  netlist checks find no net that crosses a region boundary unregistered
+  and no clock crossing without its synchronizer, and both images
+  synthesize the shell identically.
+- The MULT18X18D registers are read back from each strict run's
+  configuration and bitstream (`make dsp-check`, run by `make pnr`): all 114 blocks of each image, 108 with the output register on CLK0 (clk_core) and the 6 head blocks without, as the RTL asks, and no problem (run record: Place and route of the classify image, Release run J).
+- The registered multiplier is tested at the engine's three operand widths
+  and at 18 x 18 (`make -C tb mult`), and the drain and prefetch fixes of
+  release 1.1 have tests that fail on planted copies (test plan).
+- Interface budgets take their FPGA figures from the strict classify run
+  and the speed-grade database: sensor setup 9.49 ns and hold 13.15 ns,
+  QSPI output 5.94 ns and input 2.40 ns (specification, Interface timing).
+- Every domain's reset is tested alone in mid-traffic with an access in the
+  first cycle after it at every port it serves (test plan).
 - Per-unit resources of the locate image from its synthesis, beside the
   requirements' estimate (`make IMAGE=locate unit-table`, units design
   note, Resources by unit): 41,085 LUT4 equivalents against 48,000, 165 EBR
   against 152 and 114 MULT18 against 108. Capture and binning take 494
-  LUT4 equivalents a sensor and the clock monitor 72, counted apart.
-- Simulation sign-off of both images on commit 7571a1a: line coverage 98.2 % (3,519 of 3,584 lines over the builds of both images, target 90 %) with all 76 tests passing, the netlist smoke test of each image (30 records and 480 rows match on the classify netlist, 144 records and 2,304 rows on the locate netlist), and the four-state run of each image (22 control signals known from 0.12 us, no X or Z) (run
-  record: Simulation sign-off checks).
-- CI (`.ci/run` on a clean clone of 7571a1a with an empty HOME) passes: 672
-  checks passed, and the one failure is the listed known miss. It took
-  25 min 49 s beside the release runs on the same machine, which had a
-  load of about 25 on its 15 cores.
-- HyperRAM eye sweep (153 points) passes on all 153 points again (tCKD 1, 4 and 7 ns, board delay 2.0 to 7.0 ns in 0.1 ns steps), with training finished and four frames read back after a drift of 0.5 ns either way (run record: HyperRAM eye sweep). It runs with exact clocks; the duty-cycle errors are Known issue 1.
-- Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate) over 3,600 cases each, no overflow, deadlock or miss, and a stopped stream never delays its partner (run record: Row scheduler sweep).
-
-### After release 2.0: the HyperRAM capture change
-
-The commits after the release tag change the HyperRAM capture and launch
-(HyperRAM design note, Capture, launch and tracking) and keep the result
-crossing's lost-before flags through a clk_core reset. Their figures:
-
-- PLL B runs its VCO at 500 MHz. The four read capture phases are rising
-  edges of clk_hram, clk_hram_90 (2.75 ns), clk_hram_180 (5.0 ns) and
-  clk_hram_270 (7.75 ns), and CK on clk_hram_90 sits in the middle of the
-  window that the duty-cycle and phase errors leave. Between transactions
-  the trainer probes every lane 4 taps either side of its setting every
-  32,768 clk_hram cycles and moves it away from a failing side, which
-  follows drift of DQ against RWDS and of all lanes together, so training
-  needs a run of 9 taps instead of 41. With the 0.5 ns duty rows and 0.2 ns
-  of phase error between PLL outputs in (both *assumed*), the tap-by-tap
-  model (`python3 -m model.hram_eye`) gives a write margin of +0.046 ns on
-  three of the four sides and a worst read run of 29 taps against the 9
-  needed; release 1.1's capture gives -0.204 ns and 14 taps against 41.
-  The design was reviewed before its RTL, and its ten findings are rows T1
-  to T10 of the review table.
-- The unit bench's duty sweep (`make -C tb/hram sweep-duty`), with 0.5 ns
-  of duty error on every launching and capturing edge and on CK at the
-  device, 0.9 ns of spread on capture phases 1 and 3, every sign of the
-  errors over the whole cycle at tCKD 1, 4 and 7 ns and the model's two
-  narrowest sign sets at 153 eye positions, passes all 2,418 points, training without a restart in 964 to 1,028 us (run record: HyperRAM eye sweep); on the release 1.1
-  capture it fails 193 of 834 points, where training never finds 41 taps.
-  DQ moved 1.0 ns against RWDS, or with it, during traffic reads back
-  without a wrong word on the new capture and not on release 1.1 (two of
-  four drift tests fail there).
-- Place and route: with the shell placed freely, seed 2 met every clock
-  (clk_core 108.98, clk_hram 113.10 MHz), hold and crossing bound with 14
-  of 16 primary clocks and a capture spread of at most 0.525 ns, and its
-  shell was frozen again. On that shell both images meet every clock and hold on their strict runs (with bitstreams) and on seeds 3 and 4 of both and seed 2 of the locate image (classify seed 2 had not finished routing), with 0 of 26,712 shell cells moved and 14 of 16 primary clocks: classify clk_core 105.33 and clk_hram 111.58 MHz, locate 97.61 and 115.26 on the committed seed (run record: Place and route of the classify image, HyperRAM capture change).
-- CI (`.ci/run` on a clean clone with an empty HOME) passes on commit
-  6a0e740, the change merged after the release: 725 checks, none failed
-  and no known miss, in 17 min 43 s on an otherwise idle machine. The result
-  crossing's lost-before flags now stay through a clk_core reset, and
-  `xfer/xfer_lost_across_core_reset` passes.
-- Not yet run on this RTL: the two-second runs of either image with
-  tracking active (one was started and stopped to give the release runs
-  the machine), the full-size runs, and the simulation sign-off.
+  LUT4 equivalents a sensor and the clock monitor 72, counted apart. These
+  figures are of release 2.0's RTL.
+- Simulation sign-off of both images in `make full` on cf32b3d: line coverage 98.0 % (3,627 of 3,702 lines over the builds of both images, target 90 %), but 84 of its 85 tests pass, so the coverage target fails (Known issue 3); the netlist smoke test of each image passes (30 records and 480 rows match on the classify netlist, 144 records and 2,304 rows on the locate netlist), and so does the four-state run of each image (22 control signals known from 0.12 us, no X or Z) (run record: Simulation sign-off checks).
+- CI (`.ci/run` on a clean clone of cf32b3d with an empty HOME) passes:
+  781 checks passed, and the two failures are the listed known misses. It
+  took 28 min 38 s beside `make full` on the same machine; on 6a0e740,
+  with about 2 minutes less of tests, it took 17 min 43 s on an idle
+  machine.
+- Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate)
+  over 3,600 cases each, no overflow, deadlock or miss, and a stopped
+  stream never delays its partner (run record: Row scheduler sweep).
+- The motion gate and the HyperRAM phase hand-over are designed and
+  reviewed before any RTL (motion gate design note, rows M1 to M12;
+  HyperRAM design note, Phase hand-over, rows T11 to T15), and the motion
+  gate has a bit-exact model with its tests (`model/motion.py`). Neither
+  is built.
 
 ### Known issues
 
 Missed targets, failing tests, unbuilt parts and known weaknesses of
-release 2.0, with what the commits after it change:
+release 2.1:
 
-1. The HyperRAM capture of release 2.0 is that of release 1.1. With the
-   duty-cycle rows that the HyperRAM budgets carry (0.5 ns an edge,
-   *assumed*, because no ECP5 figure was found) and the 0.2 ns phase error
-   between PLL B outputs (*assumed*), its write margin is -0.204 ns and
-   its worst read run 14 taps against the 41 that training asks for, so
-   the interface is not shown to close at 100 MHz (review row H2). The
-   unit bench's duty sweep fails 193 of 834 points on it. The eye sweep of
-   the release passes only because the bench clocks are exact. After the
-   release, the rising-edge capture closes both budgets by the model and
-   passes the duty sweep, but its write margin of +0.046 ns rests wholly on
-   assumed figures, a lane whose run reaches an end of the tap range
-   retrains after about 0.5 ns of one-way drift (about 1 ms with the
-   queues stopped, so frames are cut; review row T3), and drift common to
-   all lanes faster than 2 taps an interval is not followed. H2 stays open
-   until the two-second runs pass with tracking active.
-2. Drift that moves DQ but not RWDS is not detected by the release 2.0
-   capture, so it does not retrain for it (two of the four drift tests of
-   the duty sweep's bench fail on it). The tracking after the release
-   follows it.
-3. The motion gate is not built, so its cost in LUTs and margin is not
-   known. The binning unit it is sized against is 494 LUT4 equivalents a
-   sensor at most (units design note, Resources by unit).
-4. clk_core is limited by the scheduler's stream clear in engine 0,
-   decoded at the band's left edge, routed to the free-slot registers at
-   its right and back as `stream_closing` (8 to 10 ns of routing). Seed 3
-   of the locate image keeps only 1.9 % over target on it (91.73 MHz), and
-   seeds 3 and 4 of the locate image keep 0.027 ns of hold on an EBR
-   address input. A registered copy of the clear for the far loads, with a
-   change to the drain's stale rule, would shorten it. It is not built.
-   The frozen shell costs the core about 7 % against its free placement.
-   On the shell frozen for the HyperRAM change the locate image's committed
-   seed keeps only 8.5 % (97.61 MHz) on this path, under the 10 % asked.
-5. The result crossing clears its lost-before flags on a clk_core reset,
-   so a record refused during a clk_ctrl reset and followed by a clk_core
-   reset leaves its stream's next record without the lost-before bit
-   (`xfer/xfer_lost_across_core_reset` fails, listed in
-   `tests/known_misses.tsv`); fixed after the release. Read in the RTL but
-   not simulated: the
-   crossing's take state is cleared asynchronously by the clk_core reset
-   beside flip-flops without reset, so a reset released close to a clock
-   edge could repeat or tear one record.
-6. Review rows D5 and D7 are fixed, but their tests do not reach the whole
+1. The motion gate is not built, so the engines never skip a frame, and its
+   cost in LUTs and margin is known only from the design's arithmetic. The
+   design keeps a tenth of the binning unit (49.4 LUT4 equivalents a
+   sensor) at 98 % by estimate, and over it if the bound is taken after the
+   accumulator RAM's `no_rw_check` change that it asks for first. With the
+   gate on, the onset frame of an event gets the gate's verdict, not the
+   network's (review row M1). The capture unit is shell logic, so the gate
+   needs the shell placement frozen again.
+2. The HyperRAM write margin of +0.046 ns rests wholly on assumed figures
+   (0.5 ns duty rows, 0.2 ns phase error), and the 200 MHz single-rate
+   launch that would take the duty rows out is not built. A lane whose run
+   reaches an end of the tap range retrains after about 0.5 ns of one-way
+   drift, about 1 ms with the queues stopped, so the frames of every active
+   stream are cut (review row T3); the phase hand-over that removes this is
+   designed and not built. Drift common to all lanes faster than 2 taps an
+   interval is not followed (row T2).
+3. The trainer counts dropped probe rounds from the start of a chain, so
+   three dropped rounds, a round that moves a lane and one more dropped
+   round retrain, where the specification asks for k in a row
+   (`hram/hram_eye_track_pause_apart` fails, listed in
+   `tests/known_misses.tsv`). The fix is on branch `shell-next`: the
+   trainer is shell logic, and the change renames about 2,200 of its
+   packed cells, so it waits for the next freeze of the shell placement.
+4. clk_core keeps less than 10 % over its target on two of the eight
+   other seeds, on engine 2's scheduler, whose logic spans its band:
+   classify seed 2 at 98.36 MHz (frame order, 8.51 ns of routing) and
+   locate seed 4 at 97.88 MHz (readiness scan, 8.56 ns). The committed
+   seeds keep 22.9 % and 14.1 %.
+5. Planted fault row 9 (the clear's `finish` true whenever no scrub is
+   requested) is caught neither by the stream-clear proof, which reads the
+   same `finish` on both sides, nor by the engine bench and five top-level
+   tests of stops, resets and restarts. It is believed to change only the
+   timing of the next task, but that is not shown (listed).
+6. The result crossing's take state is cleared by the assertion of the
+   clk_core reset, which is asynchronous, beside flip-flops without reset
+   (`send_toggle`, the held record, `lost`). Worked through the RTL and the
+   routed strict run, and shown in a formal model of the crossing outside
+   the repository: a head's last record can be sent twice, or a record sent
+   torn, when a clk_core reset asserts while the crossing is idle or about
+   to send; the routed skew gives a pulse of about 0.74 ns, and whether
+   the LUTs pass it was not simulated. The release is synchronous in both
+   domains and met by nextpnr with 8.19 ns (clk_core) and 16.94 ns
+   (clk_ctrl) of slack on the strict classify run of 5f9aaa7. A fix that
+   picks on one edge and sends on the next is worked out and not built.
+7. Review rows D5 and D7 are fixed, but their tests do not reach the whole
    race: D5's reaches only the order in which the wake and the release
    cross in separate transfers, and D7's needs a routing delay that
    zero-delay simulation lacks. D2's restart half passes on the RTL before
    its fix too, because that RTL never had the restart race (the reset
    half fails there).
-7. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
+8. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
    delay, so the interface budgets take those from the speed-grade
    database or keep them assumed, and hold is judged with an assumed
    0.30 ns of clock skew. The reset assertions from clk_ctrl into the PCLK
    and clk_core reset synchronizers are reported but not bounded.
-8. Both images take 165 EBR and 114 MULT18 against the requirements'
+9. Both images take 165 EBR and 114 MULT18 against the requirements'
    estimate of 152 and 108 (each engine's third parameter EBR and its two
    requantizers), and bottom_left, which holds the loader, uses 2,285 of
    its 2,600 LUTs (88 %).
-9. The two-second runs cannot resume from a checkpoint, because Verilator
+10. The two-second runs cannot resume from a checkpoint, because Verilator
    5.046 refuses `--savable` with `--timing`, and each was run once, on
-   seed 1.
-10. Nothing checks that the MULT18X18D block, nextpnr and the bitstream
-    give the one-cycle output register that our model and the netlist
-    check assume. The freeze feeds a frozen flip-flop through M where the
-    packer pairs it with another LUT than in the frozen run, and that was
-    read in a configuration, not simulated. No bitstream was loaded into a
-    device.
-11. `make full` on 0184029 failed in one step, `make pnr-table`, whose
-    parser took the notes under a summary's table for rows; commit dee7052
-    fixes it, and run again on the same ten routed runs the table is met.
-    The sign-off in that `make full` was still that of the classify image
-    alone, so the sign-off of both images was run on its own on 7571a1a.
-12. CI on the release commit took 25 min 49 s, over the twenty minutes it
-    aims at, on a machine loaded by the release runs; on 6a0e740, after
-    the release, it took 17 min 43 s on an idle machine.
-    Verilator 5.046 does not count the lines inside two functions of the
-    head, so the coverage figure is slightly low there.
+   seed 1. The release's two-second runs did not count the trainer's probe
+   rounds; the count was added after the release commit, and the short
+   locate run gives 60 chains of rounds and no fall of ready in its
+   traffic.
+11. The MULT18X18D output register's clock-enable selection, and the reset
+    selection of slots 1 and 5, have no bits in the Trellis database, so
+    neither the configuration nor the bitstream shows them. The freeze
+    feeds a frozen flip-flop through M where the packer pairs it with
+    another LUT than in the frozen run, and that was read in a
+    configuration, not simulated. No bitstream was loaded into a device.
+12. CI took 28 min 38 s on the release commit beside the release runs,
+    over the twenty minutes it aims at; it was not timed on an idle machine
+    at this commit. Verilator 5.046 does not count the lines inside two
+    functions of the head, so the coverage figure is slightly low there.

@@ -24,6 +24,7 @@ make -C tb/hram sweep          # from a checkout, results in build/tbhram/sweep/
 | commit 7a27046 | fabric flip-flops on both edges of clk_hram and clk_hram_90 | 0 of 153 | 992 to 1,030 us |
 | commit c95036e (RTL of release 1.0, prefetch showing only whole reads) | the same | 0 of 153 | 992 to 1,030 us |
 | commit afea3fc (registered drain end pointer, prefetch entry step) | the same | 0 of 153 | 992 to 1,030 us |
+| commit cf32b3d (release 2.1), in `make full` | rising edges of four PLL B clocks, 9 taps needed, tracking | 0 of 153 | 992 to 1,033 us |
 
 The old capture was run from a saved copy of its RTL with the bench of the
 new one (`make -C tb/hram RTL=<folder>`). Of its 67 failures, 24 came from

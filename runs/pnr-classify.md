@@ -352,6 +352,80 @@ asked of it, on the scheduler's stream clear of engine 0 once more
 (`free_q` CE at (15,27) to `clear_now` at (92,20) and back, 9.13 ns of
 routing). That path is not fixed.
 
+## Release run J (release 2.1)
+
+The locate image's committed seed kept only 8.5 % on clk_core on the shell
+frozen for the HyperRAM change, on engine 0's stream clear:
+
+```
+u_engine0.u_scheduler.stream_epoch_ack (14,28) -> clear logic (15,27)
+  -> free_q CE, 3.65 ns -> clear_now LUT (92,20) -> stream_closing, 3.86 ns -> (15,27)
+1.12 ns logic, 9.13 ns routing
+```
+
+The clear was one LUT that fed the drain at the far side of the band as
+well as the scheduler's own registers, so the placer put it between them
+and the path crossed the band twice. Commit 5f9aaa7 makes `clear_now` a
+flip-flop, loaded with the same expression on the next values of the
+registers it reads, so every load starts from a register and no cycle
+changes; `make formal` proves the two equal in every cycle (engine design
+note, Stream slots). The shell netlist does not change, and the frozen
+shell of the HyperRAM change is kept.
+
+`make -k -j12 THREADS=2 full` on a clean clone of cf32b3d placed and routed
+the strict run (seed 1, with its bitstream) and four seeds of each image on
+that shell, beside the full-size and two-second simulations and the
+sign-off. A first run of `make full` on 5f9aaa7 was stopped after six of its
+ten runs had finished. Those six gave exactly the figures of cf32b3d, whose
+core RTL is the same and whose shell netlist has the same cells,
+connections and parameters (23,714 cells compared).
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | Crossings | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 110.58 | 112.66 | 86.96 | 153.80 | 83.96 | 0.107 | all within bound | 0 of 26,712 |
+| classify, seed 2 | 98.36 | 113.25 | 89.29 | 153.52 | 82.87 | 0.107 | all within bound | 0 |
+| classify, seed 3 | 109.33 | 109.36 | 89.85 | 149.95 | 83.57 | 0.107 | all within bound | 0 |
+| classify, seed 4 | 111.82 | 114.43 | 88.27 | 150.74 | 83.52 | 0.107 | all within bound | 0 |
+| locate, strict, seed 1 (committed) | 102.73 | 115.10 | 88.73 | 153.02 | 82.79 | 0.107 | all within bound | 0 of 26,712 |
+| locate, seed 2 | 109.00 | 116.29 | 88.09 | 146.22 | 83.98 | 0.027 | all within bound | 0 |
+| locate, seed 3 | 107.49 | 110.11 | 88.74 | 155.55 | 81.99 | 0.107 | all within bound | 0 |
+| locate, seed 4 | 97.88 | 118.89 | 89.17 | 151.88 | 84.02 | 0.107 | all within bound | 0 |
+
+Before and after on the committed seeds, clk_core in MHz:
+
+| Image | HyperRAM change (948b174) | Registered clear (cf32b3d) |
+|---|---|---|
+| classify | 105.33 (17.0 %) | 110.58 (22.9 %) |
+| locate | 97.61 (8.5 %) | 102.73 (14.1 %) |
+
+Both strict runs packed their bitstreams and used 14 of 16 primary clocks,
+and the capture spread stayed at or under 0.556 ns. `make dsp-check`, now
+part of `make pnr`, read back all 114 MULT18X18D blocks of each strict run
+from its configuration and from the bitstream through `ecpunpack`: 108 with
+the output register on CLK0 (clk_core) and no input or pipeline register,
+and the 6 head blocks without registers, as the RTL asks, with 0 problems.
+The output register's clock-enable selection, and the reset selection of
+slots 1 and 5, have no bits in the Trellis database, so they are not shown.
+
+The limiting clk_core path of the locate strict run is now engine 2's
+readiness scan (`s4_key`), 8.1 ns of routing between the scheduler's two
+ends, and classify seed 2 keeps only 9.3 % (98.36 MHz) on engine 2's frame
+order (`frame_pop` to `end_time`, 8.51 ns of routing). Locate seed 2 keeps
+0.027 ns of hold on an EBR address input of engine 1, as seeds 3 and 4 did
+in release run I, and locate seed 4 keeps 8.8 % on clk_core (97.88 MHz) on engine 2's
+readiness scan again (8.56 ns of routing).
+Every clock and hold is met on all ten runs, and `make pnr-table` gives,
+in ns:
+
+```
+SETUP SLACK   classify 1  c 2    c 3    c 4    locate 1  l 2    l 3    l 4
+clk_core         2.068   0.944  1.964  2.168    1.377   1.937  1.808  0.894
+clk_hram         1.124   1.170  0.856  1.261    1.312   1.401  0.918  1.589
+HOLD MARGIN
+clk_core         0.107   0.107  0.107  0.107    0.107   0.027  0.107  0.107
+RESULT  met
+```
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock
@@ -430,8 +504,10 @@ paired them with another LUT than in the classify run, and met every clock
 
 - Setup is nextpnr's figure, without clock skew, and hold takes an assumed
   0.30 ns of skew.
-- The limiting clk_core path of run H, the scheduler's stream clear, is
-  not fixed (above).
+- The scheduler's stream clear, which limited clk_core in runs H and I
+  and on the HyperRAM change's shell, is registered in run J (above). The
+  scheduler still spans its engine's band, and its paths keep 9.3 % to
+  22.9 % across the seeds of run J.
 - The locate image's figures are those of a shell frozen from the
   classify image.
 - The bitstreams were packed but not loaded into a device.

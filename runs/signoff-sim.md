@@ -57,6 +57,30 @@ The earlier release figures, on commit edb463a, were 3,396 of 3,463 lines
 (98.1 %) with all 71 tests passing, the same netlist smoke result and the
 same four-state figures.
 
+## Release 2.1
+
+`make -k -j12 THREADS=2 full` on a clean clone of commit cf32b3d ran the
+sign-off as its part `make -k -C signoff all`, beside the release's other
+runs. The four-state build had failed on the HyperRAM change before that
+commit: Icarus refused the trainer's conditional of two enum constants
+without a cast, which cf32b3d adds.
+
+| Target | Result | Figure |
+|---|---|---|
+| coverage | fails: 84 of 85 tests pass, 4 on the locate build; `hram_eye_track_pause_apart` fails (listed known miss) | 3,627 of 3,702 lines, 98.0 % (target 90 %) |
+| netlist-smoke-classify | passes | 480 rows and 30 records match, 10 WAKE_N falls |
+| netlist-smoke-locate | passes | 2,304 rows and 144 records match, 51 WAKE_N falls |
+| four-state-classify | passes | 22 signals known from 0.12 us, 532,569 samples, no X or Z |
+| four-state-locate | passes | 22 signals, 531,801 samples, no X or Z |
+
+The coverage target runs every test of the benches it builds, and it fails
+when one fails. `hram_eye_track_pause_apart` fails because the HyperRAM
+trainer counts dropped probe rounds from the start of a chain instead of
+in a row; its fix renames the trainer's packed cells, which are shell
+logic, so it waits for the next freeze of the shell placement. The planted
+four-state copy (`wake_n` without its reset value) failed as it must, with
+`wake_n` unknown until 2.46 us.
+
 ## Coverage
 
 The benches are built a second time with `verilator --coverage-line` into

@@ -32,6 +32,16 @@ pre-roll: 4915200 bytes written and checked, 0 not checked (planted faults), 64 
 - Verilator: $finish at 123ms; walltime 852.522 s; speed 144.428 us/s
 ```
 
+## Release 2.1
+
+Run as part of `make full` on a clean clone of commit cf32b3d (the
+HyperRAM capture change and the registered stream clear), `make -C tb
+top-full` passed in 1,027 s beside the release's other runs. All 4,320
+layer rows, 2,160 binned rows, 18 records and 4,915,200 pre-roll bytes
+matched, with 64 bytes of training pattern, and the worst latency to the
+result log was 0.903 ms (sensor 5). The image loaded earlier than before,
+so 134.3 ms were simulated.
+
 ## Latency
 
 Latency runs from the sensor's last pixel to the record's arrival in clk_ctrl, which is where the result log and the wake rule take it, and to the fall of WAKE_N. Only streams 1 and 4 have waking records in this case, because the scenes of the others give class 0. WAKE_N fell for each of their six records, none while WAKE_N was already low. Figures of the second run, against the 4 ms deadline:

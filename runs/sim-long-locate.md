@@ -28,6 +28,12 @@ bytes matched. The worst latency to the result log was 1.411 ms
 (sensor 2, frame 2), and every waking record (sensors 1 and 4) dropped
 WAKE_N within the same time. The run simulated 273.9 ms in 2,178 s.
 
+On commit cf32b3d (release 2.1), in `make full` on a clean clone, the
+same run passed in 1,687 s with all 4,320 layer rows, 2,160 binned rows,
+18 records and 4,915,200 pre-roll bytes matching. The worst latency to the
+result log was 1.443 ms (sensor 4, which also dropped WAKE_N within it),
+against 1.411 ms on release 2.0's RTL; 259.7 ms were simulated.
+
 ## Two-second run
 
 `make -C tb top-locate-long` runs the two-second events of the classify

@@ -43,4 +43,6 @@ Each self test runs a test on a copy of the crossing with one change, made by th
 | self_xfer_toggle_copy | the request toggle copies the synchronized acknowledge in the clk_core reset | xfer_core_reset_assert |
 | self_xfer_one_flop | the request crosses into clk_ctrl through one flop | xfer_reset_sweep |
 
-xfer_lost_across_core_reset fails on the crossing as built, which clears its lost flags with clk_core.
+xfer_lost_across_core_reset failed on the crossing of release 2.0, which cleared its lost flags with clk_core, and passes since the flags stay through a clk_core reset.
+
+The bench is zero-delay, so it cannot show the hazard of the asynchronous clk_core reset assertion, which clears the take state beside flip-flops without reset (README, Known issues).

@@ -293,9 +293,11 @@ plan. Each row below is a case that breaks the specification as it stands.
        tracking (HyperRAM design note, Capture, launch and tracking) leave
        0.046 ns on writes and 20 taps over the 9 that training needs on
        reads, with the duty rows and the phase error in (rows T1 to T10).
-     - ``make -C tb/hram sweep-duty`` and hram_eye_track_* pass on that
-       RTL and fail on release 1.1 (run record HyperRAM eye sweep). Open
-       until the two-second runs pass with tracking active
+     - ``make -C tb/hram sweep-duty`` and the drift tests
+       hram_eye_track_dq_up, _dq_down, _common_up and _common_down pass
+       on that RTL and fail on release 1.1 (run record HyperRAM eye
+       sweep), and the two-second runs of both images pass with tracking
+       active and no retraining (release 2.1)
    * - H3
      - A read has no limit on its length. When RWDS framing drops words
        after drift, CS# stays low up to 5.9 us against tCSM of 4 us, and

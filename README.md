@@ -76,22 +76,22 @@ listed there, or on a listed one that now passes.
 
 ## Status
 
-This is release 2.1, whose tag `v2.1` waits for its two-second runs
-(earlier releases are `v1.0`, `v1.1` and `v2.0`). Against release 2.0 it changes the HyperRAM capture and launch
+Release 2.1 is tagged `v2.1` (earlier releases are `v1.0`, `v1.1` and
+`v2.0`). Against release 2.0 it changes the HyperRAM capture and launch
 (rising edges of four PLL B clocks, CK at 2.75 ns, eye tracking), holds the
 row scheduler's stream clear in a register, and keeps the result crossing's
 lost-before flags through a clk_core reset. Every figure of the full-size
 and two-second simulations, the place-and-route runs of both images, the
 HyperRAM eye sweep, the simulation sign-off and the scheduler sweep comes
 from one run of `make -k -j12 THREADS=2 full` on a clean clone of commit
-cf32b3d. Every part of it that had ended when this commit was made passed
-except one, the line coverage of the sign-off, which fails because
-`hram_eye_track_pause_apart` fails there as in CI (Known issue 3), so that
-make will end in failure. The two-second runs of both images were still
-running. CI comes from `.ci/run` on a clean clone of cf32b3d. The commits
-after cf32b3d change no RTL, constraint or input of synthesis or nextpnr;
-one adds two counters to the long run's summary. Each figure names the run
-record or command that gave it.
+cf32b3d, which ran every part to its end in 3 h 41 min and failed in one
+step only, the line coverage of the sign-off, because
+`hram_eye_track_pause_apart` fails there as it does in CI (Known issue 3).
+So `make full` does not yet exit with success. CI comes from `.ci/run` on a
+clean clone of cf32b3d. The commits after cf32b3d change no RTL,
+constraint or input of synthesis or nextpnr; one adds two counters to the
+long run's summary. Each figure names the run record or command that gave
+it.
 
 ### Met
 
@@ -147,8 +147,20 @@ record or command that gave it.
   own (`hram_eye_track_pause`, `hram_reset_taps`,
   `hram_eye_track_edge_low` and `_high`, review rows T6, T8 and T9), each
   seen to fail on a planted copy.
-- The classify image's two-second run with tracking active (`make -C tb top-long`) was still running in `make full` when this commit was made, at 1,411 ms of its 2,238 with every row and record matching so far.
-- The locate image at full size (three frames from each of six sensors at 15 fps) matches all 4,320 layer rows and 18 records, boxes included, with a worst latency of 1.443 ms (run record: Full-size and two-second runs of the locate image). Its two-second run was still running in `make full` when this commit was made, at 1,610 ms of about 2,420 with every row and record matching so far.
+- The classify image's two-second run passes with eye tracking active:
+  372 frames (62 a sensor) over 2.26 s of traffic, every row, record and
+  pre-roll write matching, no frame over 4 ms, worst 1.105 ms to the log
+  and 1.091 ms to WAKE_N, lane use 99.30 %, sensor 2 flagged after 34 us,
+  61 freezes with 63 held frames read back, 88,063 HyperRAM read pauses
+  and no retraining (run record: Two-second run of the classify image).
+- The locate image at full size (three frames from each of six sensors at 15 fps) matches all 4,320 layer rows and 18 records, boxes included, with a worst latency of 1.443 ms (run record: Full-size and two-second runs of the locate image). Its two-second run passes: 186 frames (31 a sensor) over 2.39 s of
+  traffic at 15 fps with drift of -2 to +2 %, a stopped and rejoined
+  sensor flagged after 89 us, its partner not delayed, HyperRAM read
+  pauses and refreshes, 30 freezes and host reads at 20 MB/s, all 186
+  records and 44,642 rows matching with no frame over 4 ms, worst 1.506 ms
+  to the result log and to WAKE_N against the scheduler model's 1.636 ms,
+  lane use 99.65 %, and no retraining (run record: Full-size and
+  two-second runs of the locate image).
 - The classify image at full size matches all 4,320 layer rows, 18 records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run record: Full-size classify simulation).
 - The locate head is tested on its own against the model's box decode
   (`make -C tb/head`): the best cell on every one of the 300 cells of the
@@ -227,6 +239,9 @@ release 2.1:
    `tests/known_misses.tsv`). The fix is on branch `shell-next`: the
    trainer is shell logic, and the change renames about 2,200 of its
    packed cells, so it waits for the next freeze of the shell placement.
+   On that branch a free-shell run of the fix met every clock (seed 1:
+   clk_core 111.50, clk_hram 117.95 MHz, capture spread 0.558 ns) and its
+   shell is frozen, but no frozen run of either image has been made on it.
 4. clk_core keeps less than 10 % over its target on two of the eight
    other seeds, on engine 2's scheduler, whose logic spans its band:
    classify seed 2 at 98.36 MHz (frame order, 8.51 ns of routing) and

@@ -111,6 +111,40 @@ place-and-route runs) with exactly the figures of the afea3fc run above:
 1.108 ms to the log and 0.951 ms to WAKE_N, lane use 99.30 %, sensor 2
 flagged after 117.5 us, 61 freezes with 63 held frames read back.
 
+## Release 2.1
+
+Run as part of `make full` on a clean clone of commit cf32b3d (the
+HyperRAM capture with eye tracking and the registered stream clear), the
+same command passed in 12,514 s of wall time (182 us a second, beside the
+locate two-second run, ten place-and-route runs and the sign-off):
+
+```
+traffic_ms 2256.018
+required_frames 372
+rows_matched 89282
+rows_differ 0
+records_read 372
+records_matched 372
+preroll_writes_checked 95550080
+preroll_writes_bad 0
+frames_over_deadline 0
+worst_log_ms 1.1050 sensor 5 generation 0 frame 22
+worst_wake_ms 1.0906 sensor 1 generation 0 frame 1
+lane_use_percent 99.30
+stop_sensor 2 stopped_ms 854.193 flagged_after_us 33.6 limit_us 66675.0 restarted_ms 987.543 rejoined_ms 988.310
+partner 5 worst_log_ms before 1.1050 (25 frames) stopped 0.7204 (5) after 0.8866 (32)
+freezes 61 releases 61 held_frames_compared 63 differ 0 held_bytes 19353600
+hram reads 367782 writes 1582236 refresh_hidden 486383 collisions 0 pauses 88063 longest_pause_ck 12 longest_cs_low_ns 2890
+```
+
+All 372 frames, 89,282 rows and 372 records matched and no frame missed
+4 ms (worst 1.105 ms to the log and 1.091 ms to WAKE_N, against 1.184 ms
+from the scheduler model). The training pattern (64 bytes) was written
+once, so the unit did not train again in 2.26 s of traffic with 88,063
+read pauses, while tracking ran its probe rounds every 32,768 clk_hram
+cycles; this bench did not count the rounds (the count was added to the
+summary after cf32b3d).
+
 ## Trial at reduced length
 
 `make -C tb top-long-trial` runs the same bench for four frames with the

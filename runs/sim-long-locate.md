@@ -90,6 +90,40 @@ paused reads 91,469 times for up to 12 CK, and the host read 48.3 MB of
 pre-roll at 20.00 MB/s while 30 freezes and releases took place, with 32
 held frames read back unchanged.
 
+### Release 2.1
+
+Run again as part of `make full` on a clean clone of commit cf32b3d (the
+HyperRAM capture with eye tracking and the registered stream clear), the
+same command passed in 11,762 s of wall time (205 us a second, beside the
+classify two-second run, ten place-and-route runs and the sign-off):
+
+```
+required_frames 186
+rows_matched 44642
+rows_differ 0
+records_read 186
+records_matched 186
+preroll_writes_checked 47934080
+preroll_writes_bad 0
+frames_over_deadline 0
+worst_log_ms 1.5059 sensor 1 generation 0 frame 28
+worst_wake_ms 1.5059 sensor 1 generation 0 frame 28
+lane_use_percent 99.65
+stop_sensor 2 stopped_ms 851.875 flagged_after_us 89.0 limit_us 133350.0 restarted_ms 1118.575 rejoined_ms 1120.055
+partner 5 worst_log_ms before 1.3830 (12 frames) stopped 0.9499 (5) after 1.3901 (14)
+freezes 30 releases 30 held_frames_compared 32 differ 0 held_bytes 9830400
+hram reads 389068 writes 848707 refresh_hidden 308772 collisions 0 pauses 92188 longest_pause_ck 12 longest_cs_low_ns 2890
+host preroll_bytes_clocked 50744320 preroll_bytes_served 47754512 served_mb_s 20.00 log_bytes 1588072 transactions 65584
+```
+
+Every row, record (boxes included) and pre-roll write of the 186 frames
+matched, and no frame missed 4 ms: worst 1.506 ms to the result log and to
+WAKE_N, against 1.636 ms from the scheduler model. The pre-roll check saw
+the 64 bytes of the training pattern written once, so the unit did not
+train again in 2.4 s of traffic, while tracking ran its probe rounds every
+32,768 clk_hram cycles; this bench did not count those rounds (the count
+was added to the summary after cf32b3d).
+
 ## Trial and short run
 
 `make -C tb top-locate-long-trial` runs the same bench for four frames. On

@@ -1345,8 +1345,11 @@ each DQ pin are judged on their own:
   127 - k, ends the round as a read error, after which the unit trains
   again.
 * When a lane moved, the round is run again at once, up to k rounds in a
-  row, and k dropped rounds in a row are a read error. The interval then
-  starts again from the end of the last round.
+  row, and k dropped rounds in a row are a read error. A round that is not
+  dropped ends the row of dropped rounds, so a chain holds at most k moved
+  rounds and k - 1 dropped rounds before each of them and after the last,
+  19 rounds in all, or about 3,300 cycles with the drain engine held. The
+  interval then starts again from the end of the last round.
 
 Taps move only while no read is in flight. A round starts when the drain
 engine and the sequencer are idle, and it is taken ahead of the next write

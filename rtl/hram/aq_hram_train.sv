@@ -486,7 +486,8 @@ module aq_hram_train #(
                              4'(PROBE_TAPS) - 4'(lower[i]) + 4'(raise[i]);
           if (!discard) setting <= moved_setting;
           if (discard) discards <= discards + 1'b1;
-          else if (lane_moved) rounds <= rounds + 1'b1;
+          else discards <= '0;
+          if (!discard && lane_moved) rounds <= rounds + 1'b1;
           verdict_drop  <= discard;
           verdict_error <= lane_error && !discard;
           verdict_moved <= lane_moved && !discard;

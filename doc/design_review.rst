@@ -391,11 +391,10 @@ plan. Each row below is a case that breaks the specification as it stands.
      - A probe read that ends short without RWDS reading high where a
        second beat should be drops the round, which runs again with no tap
        moved. Four dropped rounds in a row retrain.
-     - hram_eye_track_pause. hram_eye_track_pause_apart fails: the
-       trainer counts dropped rounds from the start of a chain, so three
-       dropped rounds, a round that moves DQ and one more dropped round
-       retrain. The fix changes shell logic and waits for the next freeze
-       of the shell placement
+     - hram_eye_track_pause, hram_eye_track_pause_apart. The trainer
+       clears its count of dropped rounds on every round that is not
+       dropped, so a round that moves DQ ends the row. The shell placement
+       was frozen again with this change
    * - T7
      - The cost of a round left out the quiet cycles and the repeated
        rounds.

@@ -501,8 +501,8 @@ Unit and model tests in CI
        and then in four, and in rounds 1 to 3 and 5 around a round that
        moves DQ.
      - A dropped round runs again at the same taps, three in a row do not
-       retrain and four do, the host's reads match throughout.
-       _pause_apart fails on the RTL (listed).
+       retrain and four do, a round that moves DQ ends the row, the
+       host's reads match throughout.
      - T6
    * - hram/hram_reset_taps
      - A clk_hram reset inside a probe read with six streams running, and

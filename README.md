@@ -232,16 +232,13 @@ release 2.1:
    stream are cut (review row T3); the phase hand-over that removes this is
    designed and not built. Drift common to all lanes faster than 2 taps an
    interval is not followed (row T2).
-3. The trainer counts dropped probe rounds from the start of a chain, so
-   three dropped rounds, a round that moves a lane and one more dropped
-   round retrain, where the specification asks for k in a row
-   (`hram/hram_eye_track_pause_apart` fails, listed in
-   `tests/known_misses.tsv`). The fix is on branch `shell-next`: the
-   trainer is shell logic, and the change renames about 2,200 of its
-   packed cells, so it waits for the next freeze of the shell placement.
-   On that branch a free-shell run of the fix met every clock (seed 1:
-   clk_core 111.50, clk_hram 117.95 MHz, capture spread 0.558 ns) and its
-   shell is frozen, but no frozen run of either image has been made on it.
+3. The trainer's count of dropped probe rounds is now cleared on every
+   round that is not dropped, as the specification asks (k in a row), and
+   `hram/hram_eye_track_pause_apart` passes. The trainer is shell logic, so
+   the shell placement was frozen again from a free-shell run of this
+   change (seed 1: clk_core 111.50, clk_hram 117.95 MHz, capture spread
+   0.558 ns). The release figures above come from the shell frozen before
+   it, and `make full` has not yet been run on the new one.
 4. clk_core keeps less than 10 % over its target on two of the eight
    other seeds, on engine 2's scheduler, whose logic spans its band:
    classify seed 2 at 98.36 MHz (frame order, 8.51 ns of routing) and

@@ -213,19 +213,19 @@ The prefetch-index mutant had not applied. Its `sed` pattern no longer matched `
 
 ### Probe rounds, resets and the ends of the tap range
 
-On the RTL of commit 5f9aaa7 (`make -C tb/hram <test>` for each):
+On the RTL of commit 5f9aaa7 (`make -C tb/hram <test>` for each), with hram_eye_track_pause_apart also on the trainer fix that followed:
 
 | Test | Result | Time |
 |---|---|---|
 | hram_eye_track_pause | pass: 4 rounds with 3 dropped and no retraining, then 4 dropped rounds and a retraining, `hram_ready` again 968 us after it fell, 41 frames read back | 13 s |
-| hram_eye_track_pause_apart | fail: the unit trains again after round 5 | 12 s |
+| hram_eye_track_pause_apart | fail on 5f9aaa7: the unit trains again after round 5; pass with the trainer fix | 12 s |
 | hram_reset_taps | pass: taps 91 (DQ) and 75 (RWDS) before and after, `hram_ready` 1,012 us after the release | 25 s |
 | hram_eye_track_edge_low | pass: RWDS at tap 4, then 5, 4, and a retraining from 4 with the probes at 8 and 0 | 16 s |
 | hram_eye_track_edge_high | pass: RWDS at tap 123, then 122, 123, and a retraining from 123 with the probes at 127 and 119 | 17 s |
 
-hram_eye_track_pause_apart fails because the trainer counts dropped rounds from the first round of a chain and clears the count only when a chain starts from the interval, so a moved round between them does not end the row. The specification (Interface timing, HyperRAM, Eye tracking) and the design note ask for k dropped rounds in a row.
+hram_eye_track_pause_apart failed on 5f9aaa7 because the trainer counted dropped rounds from the first round of a chain and cleared the count only when a chain started from the interval, so a moved round between them did not end the row. The specification (Interface timing, HyperRAM, Eye tracking) and the design note ask for k dropped rounds in a row. The trainer now clears the count on every round that is not dropped.
 
-With these tests on that RTL, `make -C tb/hram unit` passed 40 of its 41 tests, all but hram_eye_track_pause_apart, in 11 min 7 s on a loaded machine, and `make -C tb/hram selftest` and `make -C tb/hram model` passed all 6 and 18 of theirs. With the count cleared on every round that is not dropped, `make -C tb/hram unit` passed all 41 tests (10 min 20 s, loaded machine), but the trainer is shell logic and that change moves the shell netlist away from the frozen shell placement, so it is kept for the next freeze and the test stays a listed miss.
+With these tests on 5f9aaa7, `make -C tb/hram unit` passed 40 of its 41 tests, all but hram_eye_track_pause_apart, in 11 min 7 s on a loaded machine, and `make -C tb/hram selftest` and `make -C tb/hram model` passed all 6 and 18 of theirs. With the count cleared on every round that is not dropped, `make -C tb/hram unit` passed all 41 tests (10 min 20 s, loaded machine). The trainer is shell logic, so the shell placement was frozen again with the change.
 
 The controller keeps fixed 2x latency (CR0 = 0x8F1F), so refresh collisions never change an access. The variable-latency path of the model has run only in its own self-test.
 
@@ -248,6 +248,6 @@ Each of the tests for probe rounds, resets and the ends of the tap range failed 
 | hram_reset_taps | `aq_hram_prefetch.sv` takes a start while `ready_ctrl` is low | `preroll_level 128 after training with no start since the clk_hram reset`, then `5 pre-roll reads made for a start refused after the clk_hram reset` |
 | hram_eye_track_edge_low, _high | `aq_hram_train.sv` treats a setting of k or 127 - k before the probes as a read error | `edge, at the end of the range: the unit trained again with RWDS probes at taps 8 0` (127 119 on _high) |
 
-hram_eye_track_pause_apart fails on the RTL itself, as in Results.
+hram_eye_track_pause_apart failed on the RTL of 5f9aaa7 before the trainer fix, as in Results.
 
 Not yet seen to fail: the checks that `hram_ready` is low in the first cycle after the clk_hram reset, that a freeze sent during the reset is dropped, the read-back of the first read after training, and the CS#-while-RESET#-low check. Of the tests for probe rounds, resets and the ends of the tap range, these checks have not failed either: the taps of each probe read and after the dropped rounds, the host's reads across the retraining, the RESET#, CR0 and scan checks of the training after the clk_hram reset, and the RWDS taps after the inward and back moves of the edge tests.

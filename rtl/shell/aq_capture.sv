@@ -162,7 +162,8 @@ module aq_capture (
     else        group_done <= in_window && column[1:0] == 2'd3;
 
   // BINNING, COLUMN ACCUMULATORS
-  (* ram_style = "block" *)
+  // A read never meets the write of the same entry, so no read-first bypass is built.
+  (* ram_style = "block", no_rw_check *)
   logic [30:0] acc_mem [0:255];   // {blue 10, green 11, red 10} per binned pixel
   logic [30:0] acc_read;
   logic [8:0]  even_part, odd_part;

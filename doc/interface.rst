@@ -314,6 +314,12 @@ Address  Register          Bits  Reset           Field and meaning
 0xD4     FRAME_COUNT3      15:0  0               RO, sensor 3
 0xD8     FRAME_COUNT4      15:0  0               RO, sensor 4
 0xDC     FRAME_COUNT5      15:0  0               RO, sensor 5
+0xE0     MOTION_CONTROL    5:0   0               RW, ENABLE, the motion gate may skip frames of
+                                                 sensor ``i``
+\                          9:8   1               RW, SHIFT, tile threshold ``T = 2^(4+SHIFT)``
+\                          21:16 0               RW, RANGE, sensor ``i`` codes green in 8 DN steps
+\                          29:24 0               RW, WAKE, a MOTION skip record of stream ``i``
+                                                 may wake
 ======== ================= ===== =============== ==============================================
 
 The loader status byte has bit 0 busy, bit 1 done, bit 2 refused, and the
@@ -390,6 +396,14 @@ snapshot behind a toggle handshake, so the fields of one snapshot agree with
 each other. A copy is at most 12 clk_ctrl cycles old, and it is kept through
 a clk_ctrl reset because the state it shows lives in clk_hram.
 
+MOTION_CONTROL sets the motion gate of the capture units (Motion gate design
+note). ENABLE and WAKE take every write. SHIFT and RANGE take a write only
+when ENABLE reads zero before it, and otherwise keep their value while
+ENABLE and WAKE change, so they never change under an enabled gate. A
+sensor's capture unit takes ENABLE at each VSYNC fall, which decides whether
+that frame may be skipped. With ENABLE at zero every frame runs and no skip
+record is made.
+
 Result log
 ==========
 
@@ -397,6 +411,12 @@ Records arrive from the three heads through the result crossing, one at a
 time, in the format of the specification's Result record section. In
 clk_ctrl each record gets its wake bit (below) and is then appended to the
 log, a FIFO of 512 records in block RAM.
+
+A frame that the motion gate skipped gives a skip record in place of the
+network's record. It has SKIPPED (bit 11 of word 0) set and carries the
+gate's verdict in MOTION (bit 12), with class 0 and words 1 to 3 zero. Bits
+11 and 12 are zero in every network record. A stream's records arrive in
+frame order, one for every whole frame, whether it ran or was skipped.
 
 The host empties the log with the result-log read command, whose address is
 ignored. Each unit of the burst carries the oldest record, which is removed
@@ -427,10 +447,13 @@ Wake line
 =========
 
 The wake rule of the specification is applied to each record as it enters
-clk_ctrl, with the values that WAKE_CLASS_MASK, WAKE_THRESHOLD and
-WAKE_STREAM_MASK hold in that cycle. A waking record sets bit 8 of its word
-0, sets the WAKE_STATUS bit of its stream, is copied into WAKE_LAST and adds
-one to WAKE_COUNT.
+clk_ctrl, with the values that WAKE_CLASS_MASK, WAKE_THRESHOLD,
+WAKE_STREAM_MASK and the WAKE field of MOTION_CONTROL hold in that cycle. A
+skip record is judged by MOTION, WAKE and WAKE_STREAM_MASK alone, never by
+its class or its zero score. A waking record sets bit 8 of its word 0, sets
+the WAKE_STATUS bit of its stream, is copied into WAKE_LAST, adds one to
+WAKE_COUNT and acts on the freeze (below), whether it is a skip record or
+not.
 
 WAKE_N is low while any WAKE_STATUS bit is set. It falls within 2 clk_ctrl
 cycles of the record's arrival in clk_ctrl, and rises within 2 cycles of the
@@ -563,16 +586,18 @@ clk_ctrl       every register returns to its reset value, which releases the clk
                because they live in clk_hram. The I2C, FRAME_COUNT, FREEZE_STATUS,
                FREEZE_FRAME and QUEUE fields show state that this reset leaves alone, and
                are not cleared. QSPI accesses during the reset are answered IN_RESET, and
-               records on their way are counted in LOG_DROPPED.
+               records on their way are counted in LOG_DROPPED. ENABLE of MOTION_CONTROL
+               falls, so every frame runs from its sensor's next VSYNC fall.
 clk_core       every stream drops and rejoins at its next full frame. Frames in the engines
-               and heads are lost without a record, and a record already in the crossing
-               arrives once. STREAM_STATUS reads zero and BUSY counters restart from zero.
-               The weight image is kept. During a load the reset pauses the loader, which
-               goes on once clk_core leaves reset. If the reset met a load-bus write, the
-               engines answer it as dropped and the loader starts the load again from the
-               flash (about 11 ms). In both cases LOADER_STATUS shows busy and bit 8 low
-               until the image is loaded, and the streams join at their first full frame
-               after that.
+               and heads are lost without a record, and so is a skip record that waits in a
+               head or reaches one during the reset. A record already in the crossing
+               arrives once. STREAM_STATUS reads zero and BUSY counters restart from
+               zero. The weight image is kept. During a load the reset pauses the loader,
+               which goes on once clk_core leaves reset. If the reset met a load-bus
+               write, the engines answer it as dropped and the loader starts the load
+               again from the flash (about 11 ms). In both cases LOADER_STATUS shows
+               busy and bit 8 low until the image is loaded, and the streams join at their
+               first full frame after that.
 clk_hram       the pre-roll becomes invalid. Every freeze, arm and incomplete mark clears,
                HELD and the QUEUE fields go to zero, the prefetch buffer empties,
                PREROLL_NEXT goes to zero and pre-roll units report IN_RESET until the
@@ -602,6 +627,9 @@ follows.
   returns the old value and leaves the counter at 1.
 * A write to a wake register and a record in the same cycle. The record is
   judged with the old value.
+* A write of ENABLE in MOTION_CONTROL that meets a VSYNC fall of that
+  sensor. The frame is judged with the old or the new value, and the order
+  is free.
 * A record that arrives while a burst is reading the log. It is delivered
   either in this burst or in the next one, never twice and never lost. The
   order is free.

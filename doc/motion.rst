@@ -10,13 +10,14 @@ written to the pre-roll, but no row of it enters the input ring, so the
 partner stream gets the lanes, and the head sends a skip record with the
 gate's verdict in place of the network's.
 
-The gate is not built. No figure here comes from synthesis, simulation or
-place and route of the gate. Each is derived by arithmetic, or comes from
-scratch runs made outside the repository for this design and its review
-(design review, rows M1 to M12): a copy of the scheduler model with skip
-patterns, NumPy tile sums through the binning rule, tile sums of the
-model's scenes, and Yosys 0.69 ``synth_ecp5 -nowidelut`` maps of small
-test modules and of ``aq_capture``.
+The gate is built as this note describes, in the capture unit, the heads,
+the host unit and the weight loader. Its figures are still derived, and none
+comes yet from synthesis, simulation or place and route of the built gate.
+Each is derived by arithmetic, or comes from scratch runs made outside the
+repository for this design and its review (design review, rows M1 to M12):
+a copy of the scheduler model with skip patterns, NumPy tile sums through
+the binning rule, tile sums of the model's scenes, and Yosys 0.69
+``synth_ecp5 -nowidelut`` maps of small test modules and of ``aq_capture``.
 
 Design
 ======

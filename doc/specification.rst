@@ -210,6 +210,8 @@ The weight-image builder rejects any layer table that breaks one of these:
 * tail work at most 3.0 M MAC;
 * a last layer with at most 32 channels, and ``W_in`` up to 160 and
   ``H_in`` up to 120 for layer 0;
+* ``H_in`` of layer 0 a multiple of 8, or the motion gate's last tile row
+  would never be judged;
 * for the classify head, a last layer with at most 8 channels and zero head
   weights past its last channel;
 * for the locate head, a last layer with at least 5 channels and an even
@@ -547,6 +549,12 @@ value 0). A locate record wakes when its score is at least
 ``WAKE_THRESHOLD``. Records of a stream whose bit is clear in
 ``WAKE_STREAM_MASK`` (reset value 0x3F) never wake.
 
+A skip record wakes when its MOTION bit is set and its stream's bits are
+set in both ``WAKE_STREAM_MASK`` and the WAKE field of ``MOTION_CONTROL``
+(reset value 0). The class and score rules are not applied to it, because
+its zero score would meet the reset value of ``WAKE_THRESHOLD`` in the
+locate image.
+
 Result record
 =============
 
@@ -562,7 +570,9 @@ Word   Bits    Field
 0      9       head kind (0 classify, 1 locate)
 0      10      lost before, set when records of this stream were lost on
                the way to the log since the previous record
-0      15:11   zero
+0      11      skipped, the record is a skip record
+0      12      motion, the gate's verdict of a skipped frame (1 moving)
+0      15:13   zero
 0      31:16   frame number (the capture unit's frame counter, modulo 2^16)
 1      31:0    score (signed)
 2      31:0    classify: ``logit[class]``. Locate: x0 in 15:0, y0 in 31:16
@@ -572,6 +582,13 @@ Word   Bits    Field
 Each capture unit counts frames from 0 after its own reset. The counter
 advances at every VSYNC, including frames that are dropped, so the frame
 number in a record matches the frame number in the pre-roll.
+
+A frame that the motion gate skips (Motion gate design note) never reaches
+the engine. Its head sends a skip record in its place, in both images, with
+bits 11 and 12 as above, class 0 and words 1 to 3 zero. Its stream, frame
+number and lost-before bit are formed as in a network record. Bits 11 and 12
+are zero in a network record, so with the gate off at reset every record is
+a network record.
 
 Weight image
 ============
@@ -945,6 +962,13 @@ equal when it leaves reset. If clk_ctrl is in reset instead, it answers
 with the dropped flag and nothing is logged. Either way there is one record
 or none.
 
+The skip toggle of a capture unit has no acknowledge. The toggle and the
+frame number and verdict held behind it keep their values through a PCLK
+reset, so a reset makes no skip record. The head's synchronizer and its
+copy of the toggle follow the toggle while clk_core is in reset, so a skip
+record that reaches the head during the reset is lost with the frames in
+the engines, and none is made up once the reset ends.
+
 Clock crossings
 ===============
 
@@ -964,6 +988,8 @@ From           To             Scheme                                           B
 ============== ============== ================================================ ========
 PCLK i         clk_core       input ring in a dual-clock EBR, Gray-coded row   11.1 ns
                               counters, ``stream_up`` and epoch synchronized
+PCLK i         clk_core       skip toggle through two flops, frame number and  11.1 ns
+                              verdict of the skipped frame held behind it
 clk_core       PCLK i         ``ring_free`` in Gray code, epoch acknowledge    11.1 ns
 PCLK i         clk_hram       pre-roll write queue, dual-clock FIFO in EBR     10.0 ns
                               with Gray write pointer and frame markers
@@ -972,6 +998,9 @@ PCLK i         clk_ctrl       toggle synchronizer for the clock monitor,       2
                               handshake for frame count and errors
 clk_ctrl       PCLK i         ``cfg_*``, quasi-static while ``cfg_valid``,     20.0 ns
                               with ``cfg_valid`` synchronized
+clk_ctrl       PCLK i         ``MOTION_CONTROL`` ENABLE through two flops,     20.0 ns
+                              SHIFT and RANGE quasi-static while ENABLE is
+                              seen low
 clk_ctrl       PCLK i         ``pclk_reset``, asserted asynchronously,         n/a
                               released through two PCLK flops
 clk_ctrl       clk_core       quasi-static registers with an update            11.1 ns
@@ -1036,8 +1065,9 @@ global clock nets at zero delay as nextpnr counts them. Every such input
 must fall in exactly one row of the list. A row may be restricted to the
 nets that the launching register drives, to the capturing cells or to
 their pins, and then it takes its inputs ahead of the unrestricted row of
-the same clocks. The asynchronous reset assertions and the DELAYF outputs
-have restricted rows, so one path never hides the others of its pair. The
+the same clocks. The asynchronous reset assertions, the DELAYF outputs, the
+skip records and ``MOTION_CONTROL`` have restricted rows, so one path never
+hides the others of its pair. The
 check must fail the build on an input that no row takes, an input over its
 row's bound and a row that takes no input. For the PLL B clocks it checks
 routed setup and hold against the bounds above, and any other path between

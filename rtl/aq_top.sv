@@ -181,6 +181,10 @@ module aq_top #(
   logic [5:0][7:0]  pre_data;
   logic [5:0]       i2c_busy, i2c_done, i2c_nack_error;
   logic [5:0][4:0]  i2c_entry;
+  logic [5:0]       motion_enable, motion_range;
+  logic [1:0]       motion_shift;
+  logic [5:0]       skip_toggle, skip_motion;
+  logic [5:0][15:0] skip_frame;
 
   // RESET_N resets the PCLK domains too, which the clock monitors alone would not do.
   assign pclk_reset = monitor_reset | {6{~reset_n}};
@@ -227,7 +231,13 @@ module aq_top #(
         .pre_sof          (pre_sof[i]),
         .pre_frame        (pre_frame[i]),
         .frame_count      (frame_count[i]),
-        .error_sticky     (stream_error[i])
+        .error_sticky     (stream_error[i]),
+        .motion_enable    (motion_enable[i]),
+        .motion_shift     (motion_shift),
+        .motion_range     (motion_range[i]),
+        .skip_toggle      (skip_toggle[i]),
+        .skip_frame       (skip_frame[i]),
+        .skip_motion      (skip_motion[i])
     );
 
     aq_i2c u_i2c (
@@ -266,7 +276,8 @@ module aq_top #(
 
   // ENGINE BANDS
   // Engine i serves capture i in slot 0 and capture i+3 in slot 1. Each engine takes the load
-  // bus and image_valid, and each head the load bus, into registers of its own band.
+  // bus and image_valid, and each head the load bus and the skip records of its two captures,
+  // into registers of its own band.
   logic [2:0][1:0][10:0]  band_ring_addr;
   logic [2:0][1:0][7:0]   band_ring_data;
   logic [2:0][1:0][3:0]   band_ring_rows, band_ring_free, band_epoch, band_epoch_ack;
@@ -281,6 +292,8 @@ module aq_top #(
   logic [2:0][31:0]       busy_cycles;
   logic [2:0]             rec_offer, rec_take, head_kind;
   logic [2:0][127:0]      rec_data;
+  logic [2:0][1:0]        band_skip_toggle, band_skip_motion;
+  logic [2:0][1:0][15:0]  band_skip_frame;
 
   for (genvar e = 0; e < 3; e++) begin : g_band
     assign ring_addr[e]             = band_ring_addr[e][0];
@@ -294,6 +307,9 @@ module aq_top #(
     assign stream_epoch_ack[e]      = band_epoch_ack[e][0];
     assign stream_epoch_ack[e+3]    = band_epoch_ack[e][1];
     assign band_join_frame[e]       = {join_frame[e+3], join_frame[e]};
+    assign band_skip_toggle[e]      = {skip_toggle[e+3], skip_toggle[e]};
+    assign band_skip_frame[e]       = {skip_frame[e+3], skip_frame[e]};
+    assign band_skip_motion[e]      = {skip_motion[e+3], skip_motion[e]};
   end
 
   aq_engine u_engine0 (
@@ -350,6 +366,9 @@ module aq_top #(
       .frame_done_stream (frame_done_stream[0]),
       .frame_done_frame  (frame_done_frame[0]),
       .stream_clear      (stream_clear[0]),
+      .skip_toggle       (band_skip_toggle[0]),
+      .skip_frame        (band_skip_frame[0]),
+      .skip_motion       (band_skip_motion[0]),
       .load_taken        (load_taken[0]),
       .head_kind         (head_kind[0]),
       .rec_offer         (rec_offer[0]),
@@ -411,6 +430,9 @@ module aq_top #(
       .frame_done_stream (frame_done_stream[1]),
       .frame_done_frame  (frame_done_frame[1]),
       .stream_clear      (stream_clear[1]),
+      .skip_toggle       (band_skip_toggle[1]),
+      .skip_frame        (band_skip_frame[1]),
+      .skip_motion       (band_skip_motion[1]),
       .load_taken        (load_taken[1]),
       .head_kind         (head_kind[1]),
       .rec_offer         (rec_offer[1]),
@@ -472,6 +494,9 @@ module aq_top #(
       .frame_done_stream (frame_done_stream[2]),
       .frame_done_frame  (frame_done_frame[2]),
       .stream_clear      (stream_clear[2]),
+      .skip_toggle       (band_skip_toggle[2]),
+      .skip_frame        (band_skip_frame[2]),
+      .skip_motion       (band_skip_motion[2]),
       .load_taken        (load_taken[2]),
       .head_kind         (head_kind[2]),
       .rec_offer         (rec_offer[2]),
@@ -626,7 +651,10 @@ module aq_top #(
       .preroll_data       (preroll_data),
       .preroll_level      (preroll_level),
       .queue_high_water   (queue_high_water),
-      .queue_overflow     (queue_overflow)
+      .queue_overflow     (queue_overflow),
+      .motion_enable      (motion_enable),
+      .motion_shift       (motion_shift),
+      .motion_range       (motion_range)
   );
 
 endmodule

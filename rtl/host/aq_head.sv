@@ -29,12 +29,19 @@ module aq_head #(
     input  logic [15:0]  frame_done_frame,
     input  logic [1:0]   stream_clear,
 
+    // Skipped frames of the two capture units, on their PCLKs
+    input  logic [1:0]       skip_toggle,
+    input  logic [1:0][15:0] skip_frame,
+    input  logic [1:0]       skip_motion,
+
     output logic         load_taken,      // a load-bus write landed in this band
     output logic         head_kind,       // HEAD_KIND, for the shell
 
     output logic         rec_offer,       // toggles with each new record
     input  logic         rec_take,        // toggles as the crossing takes it
+    /* verilator lint_off MULTIDRIVEN */
     output logic [127:0] rec_data
+    /* verilator lint_on MULTIDRIVEN */
 );
 
     assign head_kind = HEAD_KIND;
@@ -150,6 +157,63 @@ module aq_head #(
     logic [31:0]       finish_word3;
     logic              offer;
 
+    // SKIP RECORDS
+    // Each capture unit toggles skip_toggle once for every skipped frame, with the frame number
+    // and verdict already held behind it. The synchronizer and the seen flop take no reset and
+    // follow the toggle through a clk_core reset, so a skip record that arrives during the
+    // reset is lost and none is made up after it.
+    logic [1:0]       skip_meta;
+    logic [1:0]       skip_sync;
+    logic [1:0]       skip_seen;
+    logic [1:0]       skip_arrived;
+    logic [1:0][15:0] skip_held_frame;
+    logic [1:0]       skip_held_motion;
+    logic [1:0]       skip_pending;
+    logic [1:0]       skip_lost;         // a skip record was replaced while it waited
+    logic [1:0]       skip_load;
+
+    initial begin
+        skip_meta = '0;
+        skip_sync = '0;
+        skip_seen = '0;
+    end
+
+    assign skip_arrived = skip_sync ^ skip_seen;
+
+    always_ff @(posedge clk) begin
+        skip_meta <= skip_toggle;
+        skip_sync <= skip_meta;
+        skip_seen <= skip_sync;
+        for (int s = 0; s < 2; s++) begin
+            if (skip_arrived[s]) begin
+                skip_held_frame[s]  <= skip_frame[s];
+                skip_held_motion[s] <= skip_motion[s];
+            end
+        end
+    end
+
+    // A skip record waits for its slot to be empty, and a network record that finishes in the
+    // same cycle goes first.
+    for (genvar s = 0; s < 2; s++) begin : g_skip
+        assign skip_load[s] = skip_pending[s] && !result_valid[s] && !(finish && finish_slot == 1'(s));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_pending <= '0;
+            skip_lost    <= '0;
+        end else begin
+            for (int s = 0; s < 2; s++) begin
+                if (skip_arrived[s]) begin
+                    skip_pending[s] <= 1'b1;
+                    skip_lost[s]    <= skip_pending[s] && !skip_load[s];
+                end else if (skip_load[s]) begin
+                    skip_pending[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
     // OFFER TO THE CROSSING
     // The crossing sits in another band, so the record leaves from registers and the take
     // toggle comes back into one. A record is offered while rec_offer differs from the take
@@ -158,6 +222,7 @@ module aq_head #(
     logic offer_free;
     logic accepted;
     logic replaces;
+    logic offer_skipped;
 
     assign offer_free = rec_offer == take_seen;
     assign accepted   = offer_free && result_valid[offer];
@@ -167,17 +232,35 @@ module aq_head #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            take_seen <= 1'b0;
-            rec_offer <= 1'b0;
-            rec_data  <= '0;
+            take_seen       <= 1'b0;
+            rec_offer       <= 1'b0;
+            rec_data[31:8]  <= '0;
+            rec_data[3:0]   <= '0;
         end else begin
             take_seen <= rec_take;
             if (accepted) begin
-                rec_offer <= ~rec_offer;
-                rec_data  <= result[offer];
+                rec_offer       <= ~rec_offer;
+                rec_data[31:8]  <= result[offer][31:8];
+                rec_data[3:0]   <= result[offer][3:0];
             end
         end
     end
+
+    // The class and words 1 to 3 take no reset, so that a skip record can clear them with the
+    // flip-flops' synchronous reset. They are read only behind a toggle of rec_offer.
+    assign offer_skipped = result[offer][11];
+
+    always_ff @(posedge clk) begin
+        if (accepted) begin
+            rec_data[127:32] <= offer_skipped ? 96'd0 : result[offer][127:32];
+            rec_data[7:4]    <= offer_skipped ? 4'd0 : result[offer][7:4];
+        end
+    end
+
+    // A skip record writes word 0 alone. Its class and words 1 to 3 are cleared on the way out.
+    logic [127:0] network_record;
+    assign network_record = {finish_word3, finish_word2, finish_score, finish_frame, 5'd0, replaces,
+                             HEAD_KIND, 1'b0, finish_class, finish_slot ? STREAM1 : STREAM0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -190,11 +273,16 @@ module aq_head #(
             if (!result_valid[offer] || accepted)
                 offer <= ~offer;
 
-            if (finish) begin
-                result_valid[finish_slot] <= 1'b1;
-                result[finish_slot] <= {finish_word3, finish_word2, finish_score,
-                                        finish_frame, 5'd0, replaces, HEAD_KIND, 1'b0, finish_class,
-                                        finish_slot ? STREAM1 : STREAM0};
+            for (int s = 0; s < 2; s++) begin
+                if (finish && finish_slot == 1'(s)) begin
+                    result_valid[s] <= 1'b1;
+                    result[s]       <= network_record;
+                end else if (skip_load[s]) begin
+                    result_valid[s] <= 1'b1;
+                    result[s][31:8] <= {skip_held_frame[s], 3'd0, skip_held_motion[s], 1'b1, skip_lost[s],
+                                        HEAD_KIND, 1'b0};
+                    result[s][3:0]  <= s == 0 ? STREAM0 : STREAM1;
+                end
             end
         end
     end

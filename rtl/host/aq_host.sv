@@ -71,7 +71,12 @@ module aq_host (
     input  logic [127:0]      preroll_data,
     input  logic [8:0]        preroll_level,
     input  logic [5:0][11:0]  queue_high_water,
-    input  logic [5:0][15:0]  queue_overflow
+    input  logic [5:0][15:0]  queue_overflow,
+
+    // Motion gate of the capture units, clk_ctrl
+    output logic [5:0]        motion_enable,
+    output logic [1:0]        motion_shift,
+    output logic [5:0]        motion_range
 );
 
     // QSPI TARGET
@@ -303,7 +308,10 @@ module aq_host (
         .preroll_data       (preroll_data_arrived),
         .preroll_level      (preroll_level_arrived),
         .queue_high_water   (high_water_arrived),
-        .queue_overflow     (overflow_arrived)
+        .queue_overflow     (overflow_arrived),
+        .motion_enable      (motion_enable),
+        .motion_shift       (motion_shift),
+        .motion_range       (motion_range)
     );
 
 endmodule

@@ -78,7 +78,12 @@ module aq_host_regs (
     input  logic [127:0]      preroll_data,
     input  logic [8:0]        preroll_level,
     input  logic [5:0][11:0]  queue_high_water,
-    input  logic [5:0][15:0]  queue_overflow
+    input  logic [5:0][15:0]  queue_overflow,
+
+    // Motion gate of the capture units
+    output logic [5:0]        motion_enable,
+    output logic [1:0]        motion_shift,
+    output logic [5:0]        motion_range
 );
 
     localparam logic [1:0] KIND_READ    = 2'd0;
@@ -124,6 +129,7 @@ module aq_host_regs (
     localparam logic [5:0] ADDR_QUEUE5           = 6'h31;
     localparam logic [5:0] ADDR_FRAME_COUNT0     = 6'h32;
     localparam logic [5:0] ADDR_FRAME_COUNT5     = 6'h37;
+    localparam logic [5:0] ADDR_MOTION_CONTROL   = 6'h38;
 
     // REQUEST RECEIVER
     // The receiver flops have no reset. While clk_ctrl is in reset they still
@@ -270,6 +276,7 @@ module aq_host_regs (
     logic [5:0]  freeze_with_wake;
     logic [15:0] log_overflow;
     logic [5:0]  lost_flags;
+    logic [5:0]  motion_wake;
 
     // Wake rule, applied in the cycle a record arrives
     logic [3:0]  record_stream;
@@ -279,6 +286,9 @@ module aq_host_regs (
     logic        stream_allowed;
     logic        score_passes;
     logic        class_passes;
+    logic        record_skipped;
+    logic        record_motion;
+    logic        motion_passes;
     logic        wakes;
 
     assign record_stream  = rec_data[3:0];
@@ -290,7 +300,14 @@ module aq_host_regs (
     assign class_passes   = record_kind ||
                             (record_class != 4'd0 && record_class < 4'd4 &&
                              wake_class_mask[record_class[1:0]]);
-    assign wakes          = rec_valid && stream_allowed && score_passes && class_passes;
+    assign record_skipped = rec_data[11];
+    assign record_motion  = rec_data[12];
+    assign motion_passes  = record_motion && motion_wake[record_stream[2:0]];
+
+    // A skip record carries a zero score, which would meet the locate image's reset threshold,
+    // so it is judged by its verdict alone.
+    assign wakes          = rec_valid && stream_allowed &&
+                            (record_skipped ? motion_passes : score_passes && class_passes);
 
     // The incoming wake bit is always zero and is replaced here.
     logic unused_wake_bit;
@@ -341,6 +358,10 @@ module aq_host_regs (
             freeze_wake_others <= '0;
             log_overflow       <= '0;
             lost_flags         <= '0;
+            motion_enable      <= '0;
+            motion_shift       <= 2'd1;
+            motion_range       <= '0;
+            motion_wake        <= '0;
             staged             <= 1'b0;
             staged_upper       <= '0;
             staged_stream      <= '0;
@@ -373,6 +394,16 @@ module aq_host_regs (
             if (write_to(ADDR_FREEZE_WITH_WAKE))
                 freeze_with_wake <= req_wdata[5:0];
             freeze_now     <= write_to(ADDR_FREEZE_CONTROL) ? req_wdata[5:0] : 6'h00;
+
+            // SHIFT and RANGE stay quasi-static for the capture units while any ENABLE is set.
+            if (write_to(ADDR_MOTION_CONTROL)) begin
+                motion_enable <= req_wdata[5:0];
+                motion_wake   <= req_wdata[29:24];
+                if (motion_enable == '0) begin
+                    motion_shift <= req_wdata[9:8];
+                    motion_range <= req_wdata[21:16];
+                end
+            end
             freeze_release <= write_to(ADDR_FREEZE_CONTROL) ? req_wdata[13:8] : 6'h00;
 
             // Wake decision
@@ -461,6 +492,8 @@ module aq_host_regs (
             ADDR_FREEZE_STATUS:    read_value = {7'd0, hram_ready, 2'd0, incomplete, 2'd0, armed, 2'd0, frozen};
             ADDR_PREROLL_NEXT:     read_value = {preroll_open, 8'd0, preroll_next};
             ADDR_PREROLL_LEVEL:    read_value = {23'd0, preroll_level};
+            ADDR_MOTION_CONTROL:   read_value = {2'd0, motion_wake, 2'd0, motion_range, 6'd0, motion_shift,
+                                                 2'd0, motion_enable};
             default: begin
                 if (word >= ADDR_LOG_HEAD0 && word <= ADDR_LOG_HEAD3)
                     read_value = peek_valid ? log_data[32*head_select +: 32] : 32'd0;

@@ -24,7 +24,13 @@ module aq_capture (
     output logic        pre_sof,
     output logic [15:0] pre_frame,
     output logic [15:0] frame_count,
-    output logic [3:0]  error_sticky
+    output logic [3:0]  error_sticky,
+    input  logic        motion_enable,
+    input  logic [1:0]  motion_shift,
+    input  logic        motion_range,
+    output logic        skip_toggle,
+    output logic [15:0] skip_frame,
+    output logic        skip_motion
 );
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
@@ -62,6 +68,21 @@ module aq_capture (
   end
 
   wire [3:0] free_count = from_gray(free_sync);
+
+  // MOTION CONTROL
+  logic       enable_seen;
+  logic [1:0] shift;
+  logic       range;
+
+  aq_sync u_enable_sync (.clk(pclk), .in(motion_enable), .out(enable_seen));
+
+  // SHIFT and RANGE change only while ENABLE is low, and they are taken only while its
+  // synchronized copy is low, so they have settled by the time it is seen high.
+  always_ff @(posedge pclk)
+    if (!enable_seen) begin
+      shift <= motion_shift;
+      range <= motion_range;
+    end
 
   // WINDOW
   logic       cfg_on;
@@ -162,28 +183,59 @@ module aq_capture (
     else        group_done <= in_window && column[1:0] == 2'd3;
 
   // BINNING, COLUMN ACCUMULATORS
-  // A read never meets the write of the same entry, so no read-first bypass is built.
+  // Counted from group_done, a group reads its column sums in cycle 1, writes them and reads
+  // its tile's own word in cycle 2, writes that and reads the other word in cycle 3, and
+  // writes the other word in the next cycle 0. Tile words are used in line 4r + 3 only. No
+  // read meets the write of the same word, which is three PCLK apart at the least, so no
+  // read-first bypass is built.
   (* ram_style = "block", no_rw_check *)
-  logic [30:0] acc_mem [0:255];   // {blue 10, green 11, red 10} per binned pixel
+  logic [30:0] acc_mem [0:511];   // {blue 10, green 11, red 10}, tile words in green from 256
   logic [30:0] acc_read;
   logic [8:0]  even_part, odd_part;
   logic [7:0]  acc_x;
+  logic [6:0]  acc_row;           // binned row
   logic [1:0]  acc_phase;
-  logic        acc_step;
+  logic        acc_last;          // last group of the line
+  logic        column_step, acc_step, own_step, other_step;   // cycles 1, 2, 3 and 0
+  logic [8:0]  write_address;
+  logic        write_enable;
+  logic [2:0]  code;
 
   always_ff @(posedge pclk) begin
     if (group_done) begin
-      acc_read  <= acc_mem[group_x];
       even_part <= even_sum;
       odd_part  <= odd_sum;
       acc_x     <= group_x;
+      acc_row   <= line[8:2];
       acc_phase <= group_phase;
+      acc_last  <= line_end;
+    end else if (acc_step) begin
+      even_part <= {6'd0, code};
     end
   end
 
   always_ff @(posedge pclk or negedge rst_n)
-    if (!rst_n) acc_step <= 1'b0;
-    else        acc_step <= group_done;
+    if (!rst_n) {column_step, acc_step, own_step, other_step} <= 4'b0000;
+    else        {column_step, acc_step, own_step, other_step}
+                  <= {group_done, column_step, acc_step, own_step};
+
+  // Tile word 256 + 32 * tile column + 16 * entry + tile row, own entry f mod 2
+  wire       tile_line    = acc_phase == 2'd3;
+  wire       entry        = frame_number[0] ^ own_step;
+  wire [8:0] read_address = column_step ? {1'b0, acc_x} : {1'b1, acc_x[7:5], entry, acc_row[6:3]};
+  wire       first_pixel  = acc_step && tile_line && acc_row[2:0] == 3'd0 && acc_x[4:0] == 5'd0;
+
+  // The own word starts from zero at the tile's first pixel. The zero is the synchronous
+  // reset of the EBR's read register, so it costs no multiplexer.
+  always_ff @(posedge pclk) begin
+    if (first_pixel) acc_read <= '0;
+    else             acc_read <= acc_mem[read_address];
+    write_address <= read_address;
+  end
+
+  always_ff @(posedge pclk or negedge rst_n)
+    if (!rst_n) write_enable <= 1'b0;
+    else        write_enable <= column_step || (tile_line && (acc_step || own_step));
 
   wire [9:0]  red_old   = acc_read[9:0];
   wire [10:0] green_old = acc_read[20:10];
@@ -195,33 +247,47 @@ module aq_capture (
   always_comb
     case (acc_phase)
       2'd0: begin
-        red_new   = {1'b0, even_part};
-        green_new = {2'b00, odd_part};
-        blue_new  = '0;
+        red_new  = {1'b0, even_part};
+        blue_new = '0;
       end
       2'd1: begin
-        red_new   = red_old;
-        green_new = green_old + {2'b00, even_part};
-        blue_new  = {1'b0, odd_part};
+        red_new  = red_old;
+        blue_new = {1'b0, odd_part};
       end
       2'd2: begin
-        red_new   = red_old + {1'b0, even_part};
-        green_new = green_old + {2'b00, odd_part};
-        blue_new  = blue_old;
+        red_new  = red_old + {1'b0, even_part};
+        blue_new = blue_old;
       end
       default: begin
-        red_new   = red_old;
-        green_new = green_old + {2'b00, even_part};
-        blue_new  = blue_old + {1'b0, odd_part};
+        red_new  = red_old;
+        blue_new = blue_old + {1'b0, odd_part};
       end
     endcase
 
+  // Tile words take the code in cycles 3 and 0, added in an even frame and subtracted in an
+  // odd one. The subtract is an inverted operand and a carry in, because a choice between a
+  // sum and a difference maps to a second carry chain.
+  wire [10:0] green_base = acc_phase == 2'd0 ? 11'd0 : green_old;
+  wire [8:0]  green_part = acc_phase[0] ? even_part : odd_part;
+  wire        subtract   = frame_number[0] && !acc_step;
+
+  assign green_new = green_base + ({11{subtract}} ^ {2'b00, green_part}) + {10'd0, subtract};
+
   always_ff @(posedge pclk)
-    if (acc_step) acc_mem[acc_x] <= {blue_new, green_new, red_new};
+    if (write_enable) acc_mem[write_address] <= {blue_new, green_new, red_new};
 
   wire [7:0] red_byte   = 8'((red_new + 10'd2) >> 2);
   wire [7:0] green_byte = 8'((green_new + 11'd4) >> 3);
   wire [7:0] blue_byte  = 8'((blue_new + 10'd2) >> 2);
+
+  // TILE CODE
+  // min((h + d) >> 5, 7), with h = G, or min(4G, 255) with RANGE set, and a dither d of 0,
+  // 16, 24 and 8 by binned row and column parity. Bits 2:0 of h cannot carry into the result.
+  wire [4:0] level  = !range ? green_byte[7:3] : |green_byte[7:6] ? 5'h1f : green_byte[5:1];
+  wire [1:0] dither = {acc_row[0] ^ acc_x[0], acc_row[0]};
+  wire [3:0] coded  = 4'(({1'b0, level} + {4'd0, dither}) >> 2);
+
+  assign code = coded[3] ? 3'd7 : coded[2:0];
 
   // RING WRITE
   logic        row_open;
@@ -262,14 +328,16 @@ module aq_capture (
 
   // JOIN AND ERRORS
   logic        joined, up, seeded, commit_wait;
+  logic        moving, skip;   // verdict of the frame so far, and this frame skipped
   logic [3:0]  epoch;
   logic [15:0] join_number;
 
   wire [3:0] ring_used  = rows_written - free_count;
   wire       ring_full  = ring_used >= 4'd4;
-  wire       pipe_idle  = !group_done && !acc_step && out_left == 2'd0;
+  wire       pipe_idle  = !group_done && !column_step && !acc_step && out_left == 2'd0;
   wire       commit     = commit_wait && pipe_idle;
   wire       group_line = line[1:0] == 2'd3;
+  wire       lines_done = line == frame_lines;
 
   // The window checks need the configuration. In the cycle in which cfg_on falls the stream
   // still counts as joined and drops for that reason alone, so the 640x480 default must not
@@ -278,16 +346,23 @@ module aq_capture (
   wire err_size = windowed && ((href && column >= line_pixels)
                             || (line_end && column != line_pixels)
                             || (line_start && line >= frame_lines));
-  wire err_overflow = windowed && up && line_start && group_line && line < frame_lines && ring_full;
+  // A skipped frame has no overflow check, because the engine may still hold rows of the
+  // frame before.
+  wire err_overflow = windowed && up && !skip && line_start && group_line && line < frame_lines
+                      && ring_full;
   wire err_ack  = joined && ((commit && !up) || (up && (ack_stable != epoch || !core_ok)));
-  wire err_runt = windowed && frame_end && (line != frame_lines || href);
+  wire err_runt = windowed && frame_end && (!lines_done || href);
   wire drop     = err_size || err_overflow || err_ack || err_runt
                || (joined && (!cfg_on || !core_ok));
 
   // A new epoch never equals the acknowledge in sight, so the engine always clears for it.
+  // A run frame after a skipped one joins again as after a drop.
   wire [3:0] epoch_step = epoch + 4'd1;
   wire [3:0] next_epoch = epoch_step == ack_stable ? epoch + 4'd2 : epoch_step;
-  wire       join_now   = frame_start && !joined && cfg_on && core_ok && seeded;
+  wire       held       = joined && !drop;
+  wire       run_next   = !enable_seen || moving || frame_count[2:0] == 3'd0;
+  wire       rejoin     = frame_start && held && skip && run_next;
+  wire       join_now   = (frame_start && !joined && cfg_on && core_ok && seeded) || rejoin;
 
   always_ff @(posedge pclk or negedge rst_n)
     if (!rst_n) begin
@@ -319,7 +394,7 @@ module aq_capture (
         row_open    <= 1'b0;
         commit_wait <= 1'b0;
       end else if (line_start && group_line && line < frame_lines) begin
-        row_open    <= joined && (!up || !ring_full);
+        row_open    <= joined && !skip && (!up || !ring_full);
         commit_wait <= 1'b0;
       end else if (line_end && group_line && row_open && column == line_pixels) begin
         commit_wait <= 1'b1;
@@ -336,6 +411,38 @@ module aq_capture (
     if (!core_ok)      epoch <= '0;
     else if (!seeded)  epoch <= ack_stable;
     else if (join_now) epoch <= next_epoch;
+
+  // MOTION GATE
+  // A frame is moving from its VSYNC fall when the stream was not joined through the frame
+  // before, and later on a changed tile or a drop. A tile has changed when V, the other
+  // word at its last pixel, lies outside [-T, T), that is when bits 10 to 4 + SHIFT differ.
+  // Every judged line ends at the fall of HREF, so its last group is the last column.
+  wire [5:0] above      = green_new[9:4] ^ {6{green_new[10]}};
+  wire       changed    = |above[5:3] || |(above[2:0] >> shift);
+  wire       tile_end   = other_step && tile_line && acc_row[2:0] == 3'd7
+                          && (acc_x[4:0] == 5'd31 || acc_last);
+  wire       last_pixel = other_step && acc_last && lines_done;
+  wire       verdict    = moving || (tile_end && changed);
+
+  always_ff @(posedge pclk or negedge rst_n)
+    if (!rst_n) begin
+      moving <= 1'b1;
+      skip   <= 1'b0;
+    end else if (frame_start) begin
+      moving <= !held;
+      skip   <= held && !run_next;
+    end else begin
+      moving <= verdict || !joined;
+    end
+
+  // A skipped frame that ends joined is reported six PCLK after its last pixel. The toggle
+  // and the data behind it take no reset, so that a reset never makes a record.
+  always_ff @(posedge pclk)
+    if (last_pixel && skip && held) begin
+      skip_toggle <= ~skip_toggle;
+      skip_frame  <= frame_number;
+      skip_motion <= verdict;
+    end
 
   // PCLK TO CORE CROSSINGS
   logic [3:0] epoch_gray, rows_gray;
@@ -354,6 +461,9 @@ module aq_capture (
     epoch        = '0;
     epoch_gray   = '0;
     rows_gray    = '0;
+    skip_toggle  = 1'b0;
+    skip_frame   = '0;
+    skip_motion  = 1'b0;
   end
 
   always_ff @(posedge pclk) epoch_gray <= to_gray(epoch);

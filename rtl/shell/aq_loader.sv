@@ -227,7 +227,7 @@ module aq_loader #(
   wire shape_ok =
        (kernel == 8'd1 || kernel == 8'd3) && (stride == 8'd1 || stride == 8'd2)
     && (first_layer ? cin == 16'd3 && width_in != 16'd0 && width_in <= 16'd160
-                      && height_in != 16'd0 && height_in <= 16'd120
+                      && height_in != 16'd0 && height_in <= 16'd120 && height_in[2:0] == 3'd0
                     : cin == prev_cout && width_in == prev_width && height_in == prev_height
                       && 9'(prev_slots) >= slots_need)
     && taps <= 20'd576

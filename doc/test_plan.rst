@@ -61,7 +61,8 @@ Short frames in CI
        reset ends.
      - Both requests land in that cycle. The read returns 0xA9 with SCRATCH
        at 0, the log read 0xA1 (empty log). A request that lands earlier
-       must get 0xA2.
+       must get 0xA2. MOTION_CONTROL is then checked as in Motion gate,
+       below.
      - first access after reset
    * - top_ctrl_reset_wake
      - WAKE_N low with the host not clearing wakes, then writes to
@@ -330,6 +331,124 @@ We ran each new test once on a design that must fail it, where we had one:
 * These have not been seen to fail on a bad design: the HELD and INCOMPLETE
   checks of the two freeze tests, top_late_before_lock,
   top_wake_release_adjacent and top_reset_pulse_during_write.
+
+Motion gate
+===========
+
+The gate's top-level tests run on cases made with it (``python3 -m model
+case``, or ``tb/make_case.py rgb`` and ``tiny``, with ``--motion-enable`` and
+the scene options of the model's README). Each runs in both images, the
+locate one as ``<test>_locate`` on the same case made with the locate head.
+The bench writes MOTION_CONTROL and WAKE_STREAM_MASK from ``case.txt``
+before the sensors start, and every record is compared with the case's.
+
+At the end the bench judges every frame of every stream by the run rule of
+the Motion gate design note, with the verdicts of ``motion.txt``:
+
+* The first frame with a record after a start or a disturbance joins, and
+  it runs with the frame after it.
+* Any later frame runs when ENABLE was clear at its VSYNC fall, the frame
+  before moved or its number is a multiple of 8, and is skipped otherwise.
+* A skipped frame gives a skip record whose MOTION is the model's verdict,
+  and no row, binned read or frame_done.
+* A stream's records arrive in frame order.
+
+A frame whose VSYNC fall lies within 2 us of an ENABLE change is not judged,
+and neither is a frame that overlaps a disturbance. Where a disturbance
+makes a frame run that the case skips, its record comes from the ``N`` lines
+of ``motion.txt`` and its rows from ``skipped_rows.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 33 15
+
+   * - Test
+     - Drives
+     - Checks
+     - Covers
+   * - top_motion_off
+     - The ``test`` case with MOTION_CONTROL written to 0x3F3F0300 before
+       the sensors start, every field but ENABLE away from its reset value.
+     - The register reads back, and records, rows and latency are as in
+       top_smoke, so bits 11 and 12 stay clear and WAKE alone wakes nothing.
+     - ENABLE clear
+   * - top_motion_still
+     - Six still scenes of the test network, 40 frames.
+     - The case runs frames 0, 1 and the multiples of 8, and the design runs
+       exactly those. Every other frame gives a skip record without MOTION.
+     - run rule, skip record
+   * - top_motion_onset
+     - ``onset:12`` on every stream (bright objects from frame 12), WAKE
+       set for streams 3 and 4, WAKE_STREAM_MASK clear for stream 5.
+     - Frame 12 gives a skip record with MOTION everywhere. Streams 0 to 2
+       wake on the network record of 13 and freeze 11 to 14, streams 3 and
+       4 wake on the skip record of 12 and freeze 10 to 13, and stream 5
+       never wakes. FREEZE_STATUS, FREEZE_FRAME with HELD, and the held
+       frames read over QSPI against the raw frames.
+     - skip record wake, freeze
+   * - top_motion_moving
+     - A 640x32 window (the ``rgb`` network, five tiles) with ``appear``,
+       ``disappear``, ``edge:100`` and ``edge:-40``, 18 frames.
+     - Records and rows as the model's run list, with runs after the joins,
+       skips and skips with MOTION all seen.
+     - verdict over tiles
+   * - top_motion_disturb
+     - The ``tiny`` network, still scenes, 80 frames. In skipped frames
+       sensor 4 stops for two frames, then clk_core, sensor 2's PCLK,
+       clk_hram and clk_ctrl are reset one at a time.
+     - Two runs after each of the 20 joins. After the clk_ctrl reset
+       MOTION_CONTROL reads 0x100, LOG_DROPPED counts the crossing's drops,
+       the image is read again and every frame runs until MOTION_CONTROL is
+       written again. The partner of sensor 4 and every stream through the
+       clk_hram reset keep the model's run list. Stream 1's pre-roll, frozen
+       after skipped frames, reads back equal to the raw frames.
+     - special cases
+   * - top_motion_flicker
+     - ``band:100,30,8`` on streams 0 to 2 and ``band:100,30,80`` on 3 to
+       5, 24 frames.
+     - Run list as the model: streams 3 to 5 run every frame, and 0 to 2
+       skip the frame after each small step.
+     - mains flicker
+
+The test window's 32 rows span 71 degrees of a 100 Hz band at 30 fps, so
+the window means of frames ``3k`` and ``3k + 1`` differ little. At 8 DN only
+the other two steps of three move, and every step moves only from about 72
+DN. With full frames the model moves every frame from 2.5 DN, as the design
+note gives (``band:100,30,2.5`` at 640x480, seeds 1 to 3, 12 frames each).
+
+top_ctrl_reset_first_access adds MOTION_CONTROL. It must read 0x100 after
+RESET_N and keep SHIFT and RANGE on a write while ENABLE is set. A read aimed
+at the first clk_ctrl cycle after a RESET_CONTROL.CTRL reset returns 0x100. A
+write cannot reach that cycle, because its request leaves the host side about
+490 ns after CS# falls and the reset ends about 460 ns after CS# rises on the
+reset write. A write sent at once reaches clk_ctrl two cycles after the reset
+and is taken. A write held before its last edge through a RESET_N pulse is
+let go so that its request meets the first cycle after the stretched clk_ctrl
+reset, and it is taken. One that meets the reset gets 0xA2 and changes
+nothing.
+
+Each test failed once on a copy of the RTL with one line changed, built
+from the copy's own tree:
+
+* top_motion_off, when the capture unit's run decision leaves out ENABLE.
+  Frame 2 of every stream gives a skip record where the network's is due.
+* top_motion_still, when the forced run comes every 16 frames. Frame 8 is
+  skipped where the run list runs it.
+* top_motion_onset, when the host lets a skip record with MOTION wake
+  without its WAKE bit. WAKE_N falls on frame 12 of streams 0 to 2, whose
+  records then carry bit 8 against the model.
+* top_motion_moving, when the tile threshold is doubled. The ``edge:-40``
+  stream and the streams with objects skip frames that the run list runs,
+  and their skip records show MOTION at 0 where the model judged a change.
+  The ``edge:100`` stream still passes.
+* top_motion_disturb, when a frame keeps the verdict of the frame before
+  it at a join instead of counting as moving. The frame after each rejoin
+  of the clk_core reset and of the restarted sensor is skipped, while the
+  joins at the start still pass.
+* top_ctrl_reset_first_access, when SHIFT resets to 0. MOTION_CONTROL reads
+  0 after RESET_N and in the first cycle after the CTRL reset.
+* top_motion_flicker, when skip records carry MOTION at 0. The skipped
+  frames of streams 0 to 2 disagree with the model's verdict.
 
 Resets of one domain
 ====================

@@ -2,7 +2,7 @@ import argparse
 import sys
 import time
 
-from .golden import write_case
+from .golden import add_gate_options, gate_from_args, scenes_from_args, write_case
 from .image import ImageError, build_image, parse_image, read_image_file, write_hex
 from .networks import (HEAD_CLASSIFY, NEGATIVE_NETWORKS, NETWORKS, StoreBoundError,
                        bound_violations, check_bounds, figure_mismatches, network_by_name)
@@ -44,13 +44,16 @@ def parameters_for(args):
 def command_case(args):
     start = time.perf_counter()
     parameters = parameters_for(args)
+    network = parameters.network
+    scenes = scenes_from_args(args, args.streams, args.seed, 4 * network.width, 4 * network.height)
     summary = write_case(args.out, parameters, args.streams, args.frames, args.seed,
-                         args.weight_seed, args.send_frames)
+                         args.weight_seed, args.send_frames, scenes, gate_from_args(args))
     elapsed = time.perf_counter() - start
 
     for stream in args.streams:
         items = [item for item in summary if item[0] == stream]
-        marks = " ".join(f"{item[3]['label']}{'w' if item[4] else '-'}" for item in items)
+        marks = " ".join(f"{'s' if item[3].get('skipped') else item[3]['label']}"
+                         f"{'w' if item[4] else '-'}" for item in items)
         print(f"stream {stream} ({items[0][2]} scene): class and wake per frame {marks}")
     wake_count = sum(item[4] for item in summary)
     print(f"{len(summary)} records, {wake_count} wake, {len(summary) - wake_count} no wake, "
@@ -127,6 +130,7 @@ def main(argv=None):
     case.add_argument("--send-frames", type=int,
                       help="frames each sensor sends, cycling through the frames written")
     case.add_argument("--out", required=True)
+    add_gate_options(case)
     case.set_defaults(run=command_case)
 
     image = commands.add_parser("image", help="write a weight image (.bin or .hex)")

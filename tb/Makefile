@@ -25,17 +25,21 @@ ENGINE_TB := $(TB_PKG) $(ROOT)/tb/engine/tb_engine.sv
 MODELS := $(addprefix $(ROOT)/tb/models/,aq_sensor_model.sv aq_flash_model.sv aq_qspi_host.sv \
             hyperram.sv)
 TOP_TB := $(TB_PKG) $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv $(ROOT)/tb/top/tb_top.sv
-TOP_INCLUDES := $(ROOT)/tb/top/long_run.svh $(ROOT)/tb/top/tests_reset.svh $(ROOT)/tb/top/tests_review.svh \
+TOP_INCLUDES := $(ROOT)/tb/top/tests_motion.svh $(ROOT)/tb/top/long_run.svh $(ROOT)/tb/top/tests_reset.svh $(ROOT)/tb/top/tests_review.svh \
                 $(ROOT)/tb/top/tests_range.svh
 MODEL_SRC := $(wildcard $(ROOT)/model/*.py)
 
 RUN := $(PYTHON) $(ROOT)/tb/run.py
 
 ENGINE_TESTS := engine_layer_kinds engine_saturation_limits engine_rgb_pass_rate engine_slot_drop
-UNIT_TESTS := band_engine0 self_band_flipped_binned host_qspi_unit
+UNIT_TESTS := band_engine0 self_band_flipped_binned host_qspi_unit host_motion self_host_wake_bit_ignored \
+              self_host_score_rule_on_skips self_host_write_rule_ignored
 SELF_TESTS := self_engine_model self_engine_model_drop self_flipped_row self_bad_crc \
               self_fault_flip self_fault_slow_pass self_fault_early_release self_fault_no_done \
               self_fault_stale_write
+MOTION_TESTS := top_motion_off top_motion_still top_motion_onset top_motion_moving top_motion_disturb \
+                top_motion_flicker
+MOTION_LOCATE_TESTS := $(addsuffix _locate,$(MOTION_TESTS))
 DIRECTED := top_rgb_pass_rate top_qspi_first_after_reset top_qspi_back_to_back \
             top_ctrl_reset_read_status top_ctrl_self_reset top_core_reset_during_record \
             top_core_reset_alone top_pclk_reset_alone top_sensor_stop_restart top_frame_error \
@@ -45,11 +49,11 @@ DIRECTED := top_rgb_pass_rate top_qspi_first_after_reset top_qspi_back_to_back \
             top_join_wrap_core_reset top_preroll_restart_during_fill top_freeze_held_count \
             top_freeze_short_frame top_wake_release_adjacent top_late_before_lock \
             top_reset_pulse_during_write top_pclk_low_limit top_ctrl_reset_line_end \
-            top_loader_refuse_range
+            top_loader_refuse_range $(MOTION_TESTS)
 TOP_CASES := $(CASES)/test/case.txt $(CASES)/long/case.txt $(CASES)/tiny/case.txt \
              $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex
 
-.PHONY: all ci engine engine-full units selftest mult top-short top-full top-locate top-long top-long-trial full \
+.PHONY: all ci engine engine-full units selftest mult top-short top-full top-locate top-motion top-long top-long-trial full \
         top-locate-full top-locate-long top-locate-long-trial \
         lint-engine lint-top clean \
         $(DIRECTED)
@@ -172,6 +176,35 @@ $(OBJ)/host/tb: $(TB_PKG) $(ROOT)/tb/models/aq_qspi_host.sv $(ROOT)/tb/host/tb_h
 	    $(ROOT)/tb/models/aq_qspi_host.sv $(ROOT)/rtl/host/aq_host.sv $(ROOT)/tb/host/tb_host.sv \
 	    > $(OBJ)/host.build.log 2>&1 || (tail -30 $(OBJ)/host.build.log; false)
 
+# Copies of the host registers with one line changed: the WAKE bit left out of a skip record's
+# wake, the score and class rules applied to skip records as well, and SHIFT and RANGE written
+# while ENABLE is set.
+HOST_MUTANTS := host_wake_bit_ignored host_score_rule_on_skips host_write_rule_ignored
+HOST_REGS := $(ROOT)/rtl/host/aq_host_regs.sv
+HOST_MUTANT_BINS := $(addprefix $(OBJ)/,$(addsuffix /tb,$(HOST_MUTANTS)))
+
+define plant_host
+@mkdir -p $(@D)
+sed $(1) $< > $@.new
+! cmp -s $< $@.new && mv $@.new $@
+endef
+
+$(BUILD)/mutants/host_wake_bit_ignored/aq_host_regs.sv: $(HOST_REGS)
+	$(call plant_host,'s/assign motion_passes  = record_motion \&\& motion_wake\[record_stream\[2:0\]\];/assign motion_passes  = record_motion;/')
+
+$(BUILD)/mutants/host_score_rule_on_skips/aq_host_regs.sv: $(HOST_REGS)
+	$(call plant_host,'s/(record_skipped ? motion_passes : score_passes \&\& class_passes);/(motion_passes || score_passes \&\& class_passes);/')
+
+$(BUILD)/mutants/host_write_rule_ignored/aq_host_regs.sv: $(HOST_REGS)
+	$(call plant_host,"s/if (motion_enable == '0) begin/if (1'b1) begin/")
+
+$(HOST_MUTANT_BINS): $(OBJ)/%/tb: $(BUILD)/mutants/%/aq_host_regs.sv $(TB_PKG) $(ROOT)/tb/models/aq_qspi_host.sv \
+    $(ROOT)/tb/host/tb_host.sv $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) $(RTL_LIBS) --top-module tb_host -Mdir $(OBJ)/$* -o tb $(TB_PKG) \
+	    $(ROOT)/tb/models/aq_qspi_host.sv $< $(ROOT)/rtl/host/aq_host.sv $(ROOT)/tb/host/tb_host.sv \
+	    > $(OBJ)/$*.build.log 2>&1 || (tail -30 $(OBJ)/$*.build.log; false)
+
 # The registered multiplier at the engine's three operand widths and at 18 x 18. The planted
 # copy of the block model drops its output register, and the multiplier bench must fail on it.
 MULT_SETS := 8x8 18x17 10x17 18x18
@@ -274,7 +307,7 @@ engine-full: $(CASES)/classify_engine/case.txt
 	$(RUN) engine_full_classify
 
 units: $(SELF_CASES)
-	-$(MAKE) --no-print-directory $(OBJ)/band/tb $(OBJ)/host/tb
+	-$(MAKE) --no-print-directory $(OBJ)/band/tb $(OBJ)/host/tb $(HOST_MUTANT_BINS)
 	$(RUN) $(UNIT_TESTS)
 
 selftest: $(SELF_CASES)
@@ -285,13 +318,74 @@ mult:
 	-$(MAKE) --no-print-directory $(addprefix $(OBJ)/,$(addsuffix /tb,$(addprefix mult_,$(MULT_SETS)) mult_unregistered))
 	$(RUN) $(MULT_TESTS)
 
+# MOTION GATE CASES
+MOTION_GATE := --motion-enable 0x3f
+MOTION_ONSET := --scene onset:12 $(MOTION_GATE) --motion-wake 0x38 --wake-stream-mask 0x1f
+MOTION_FLICKER := --scene band:100,30,8 --stream-scene 3=band:100,30,80 --stream-scene 4=band:100,30,80 \
+                  --stream-scene 5=band:100,30,80 $(MOTION_GATE)
+MOTION_MOVING := --stream-scene 0=appear --stream-scene 1=disappear --stream-scene 2=edge:100 \
+                 --stream-scene 3=appear --stream-scene 4=disappear --stream-scene 5=edge:-40 $(MOTION_GATE)
+
+$(CASES)/motion_still/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network test --streams 0-5 --frames 0-39 --seed 1 \
+	    --scene still $(MOTION_GATE) --out $(CASES)/motion_still
+
+$(CASES)/motion_still_locate/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network test --head locate --streams 0-5 --frames 0-39 \
+	    --seed 1 --scene still $(MOTION_GATE) --out $(CASES)/motion_still_locate
+
+$(CASES)/motion_onset/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network test --streams 0-5 --frames 0-17 --seed 1 \
+	    $(MOTION_ONSET) --out $(CASES)/motion_onset
+
+$(CASES)/motion_onset_locate/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network test --head locate --streams 0-5 --frames 0-17 \
+	    --seed 1 $(MOTION_ONSET) --out $(CASES)/motion_onset_locate
+
+$(CASES)/motion_flicker/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network test --streams 0-5 --frames 0-23 --seed 1 \
+	    $(MOTION_FLICKER) --out $(CASES)/motion_flicker
+
+$(CASES)/motion_flicker_locate/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network test --head locate --streams 0-5 --frames 0-23 \
+	    --seed 1 $(MOTION_FLICKER) --out $(CASES)/motion_flicker_locate
+
+$(CASES)/motion_moving/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py rgb --streams 0-5 --frames 18 --seed 3 $(MOTION_MOVING) \
+	    --out $(CASES)/motion_moving
+
+$(CASES)/motion_moving_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py rgb --head locate --streams 0-5 --frames 18 --seed 3 \
+	    $(MOTION_MOVING) --out $(CASES)/motion_moving_locate
+
+$(CASES)/motion_disturb/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py tiny --streams 0-5 --frames 80 --seed 5 --scene still \
+	    $(MOTION_GATE) --out $(CASES)/motion_disturb
+
+$(CASES)/motion_disturb_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py tiny --head locate --streams 0-5 --frames 80 --seed 5 \
+	    --scene still $(MOTION_GATE) --out $(CASES)/motion_disturb_locate
+
+MOTION_CASES := $(addprefix $(CASES)/,$(addsuffix /case.txt,motion_still motion_onset motion_flicker \
+                  motion_moving motion_disturb))
+MOTION_LOCATE_CASES := $(addprefix $(CASES)/,$(addsuffix /case.txt,motion_still_locate \
+                         motion_onset_locate motion_flicker_locate motion_moving_locate \
+                         motion_disturb_locate))
+
+top-motion: $(CASES)/test/case.txt $(CASES)/test_locate/case.txt $(CASES)/tiny/case.txt \
+            $(MOTION_CASES) $(MOTION_LOCATE_CASES)
+	-$(MAKE) --no-print-directory $(OBJ)/top/tb $(OBJ)/top_locate/tb
+	$(RUN) $(MOTION_TESTS) $(MOTION_LOCATE_TESTS) top_ctrl_reset_first_access
+
 top-short: $(CASES)/test/case.txt $(BUILD)/lint_top.result
 	-$(MAKE) --no-print-directory $(OBJ)/top/tb
 	$(RUN) --extra lint_top=$$(cat $(BUILD)/lint_top.result) top_smoke
 
-LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short top_locate_empty_scene
+LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short top_locate_empty_scene \
+                $(MOTION_LOCATE_TESTS)
 
-top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt
+top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt \
+    $(MOTION_LOCATE_CASES)
 	-$(MAKE) --no-print-directory $(OBJ)/top_locate/tb
 	$(RUN) $(LOCATE_TESTS)
 
@@ -331,11 +425,11 @@ $(DIRECTED): $(TOP_CASES)
 # time and the tests run CI_JOBS at a time.
 CI_JOBS ?= 5
 CI_BINS := $(addprefix $(OBJ)/,$(addsuffix /tb,top top_locate engine engine_ref engine_model \
-             engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered))
+             engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered $(HOST_MUTANTS)))
 
 ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
-    $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
-	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins head-bins xfer-bins
+    $(MOTION_CASES) $(MOTION_LOCATE_CASES) $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
+	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins head-bins xfer-bins motion-bins
 	$(RUN) --jobs $(CI_JOBS) --extra lint_engine=$$(cat $(BUILD)/lint_engine.result) \
 	    --extra lint_top=$$(cat $(BUILD)/lint_top.result) \
 	    $(SELF_TESTS) $(ENGINE_TESTS) $(UNIT_TESTS) $(MULT_TESTS) top_smoke $(DIRECTED) $(LOCATE_TESTS) \
@@ -346,9 +440,10 @@ full-cases: $(CASES)/classify/case.txt $(CASES)/classify_long/case.txt $(CASES)/
             $(CASES)/locate_long/case.txt
 
 # Every case that the CI tests read, for the coverage run of the sign-off checks.
-cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt
+cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
+       $(MOTION_CASES) $(MOTION_LOCATE_CASES)
 
-.PHONY: cases full-cases hram-bins i2c-bins loader-bins head-bins xfer-bins
+.PHONY: cases full-cases hram-bins i2c-bins loader-bins head-bins xfer-bins motion-bins
 hram-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/hram bins
 i2c-bins:
@@ -359,6 +454,8 @@ head-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/head bins vectors
 xfer-bins:
 	$(MAKE) --no-print-directory -C $(ROOT)/tb/xfer bins
+motion-bins:
+	$(MAKE) --no-print-directory -C $(ROOT)/tb/motion bins inputs
 
 clean:
 	rm -rf $(OBJ) $(BUILD)/logs $(BUILD)/*.result $(BUILD)/*.log

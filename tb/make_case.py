@@ -12,11 +12,12 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.arith import SAT27_HIGH, SAT27_LOW, convolve  # noqa: E402
 from model.binning import to_activation  # noqa: E402
-from model.golden import frame_timing, hex_row, run_frame, write_case  # noqa: E402
+from model.golden import (add_gate_options, frame_timing, gate_from_args, hex_row,  # noqa: E402
+                          run_frame, scenes_from_args, write_case)
 from model.heads import record_words, wakes  # noqa: E402
 import model.image  # noqa: E402
 from model.image import build_image, hex_bytes, write_hex  # noqa: E402
-from model.networks import (HEAD_CLASSIFY, HEAD_LOCATE, TEST_ROWS,  # noqa: E402
+from model.networks import (HEAD_CLASSIFY, HEAD_LOCATE, HEAD_NAMES, TEST_ROWS,  # noqa: E402
                             bound_violations, check_bounds,
                             make_network, network_by_name)
 from model.scene import Scene  # noqa: E402
@@ -142,9 +143,9 @@ def saturation_report(parameters, frames):
 
 # RGB PASS-RATE NETWORK
 
-def rgb_network():
+def rgb_network(head=HEAD_CLASSIFY):
     """A 160x8 input, so each layer 0 row is 80 passes of 27 cycles."""
-    network = make_network("rgb", HEAD_CLASSIFY, 160, 8, [
+    network = make_network("rgb", head, 160, 8, [
         (3, 2, 32, True, 3),
         (1, 1, 8, False, None),
     ])
@@ -152,11 +153,23 @@ def rgb_network():
     return network
 
 
+def gate_report(summary):
+    """Runs and skips per stream of a gate case, which must show both."""
+    skipped = [item for item in summary if item[3].get("skipped")]
+    if not skipped:
+        return
+    for stream in sorted({item[0] for item in summary}):
+        marks = "".join("s" if item[3].get("skipped") else "r" for item in summary if item[0] == stream)
+        print(f"stream {stream}: run list {marks}")
+    if len(skipped) == len(summary):
+        raise SystemExit("gate case has no run frame")
+
+
 # SHORT-FRAME CASES FOR THE TOP-LEVEL BENCH
 
-def tiny_network():
+def tiny_network(head=HEAD_CLASSIFY):
     """A 16x8 input through two layers, so that frames can be short and many."""
-    network = make_network("tiny", HEAD_CLASSIFY, 16, 8, [
+    network = make_network("tiny", head, 16, 8, [
         (3, 2, 32, True, 3),
         (1, 1, 8, False, None),
     ])
@@ -329,17 +342,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["saturation", "rgb", "tiny", "head_saturation", "flipped",
                                          "flipped_binned", "bad_crc", "refused", "locate_empty"])
+    parser.add_argument("--head", choices=["classify", "locate"], default="classify",
+                        help="head of the rgb and tiny networks")
     parser.add_argument("--source", help="case to copy for flipped and bad_crc")
     parser.add_argument("--streams", default="0,3")
     parser.add_argument("--frames", type=int, default=3)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--out", required=True)
+    add_gate_options(parser)
     args = parser.parse_args()
     streams = []
     for part in args.streams.split(","):
         low, _, high = part.partition("-")
         streams += range(int(low), int(high or low) + 1)
 
+    if (gate_from_args(args) or args.scene or args.stream_scene or args.head != "classify") and \
+            args.kind not in ("rgb", "tiny"):
+        parser.error("scenes, gate settings and the head are taken by the rgb and tiny cases only")
+    head = HEAD_NAMES[args.head]
     if args.kind in ("flipped", "flipped_binned", "bad_crc"):
         what = {"flipped": "row", "flipped_binned": "binned", "bad_crc": "crc"}[args.kind]
         corrupt_copy(args.source, args.out, what)
@@ -356,9 +376,12 @@ def main():
         saturation_report(parameters, frames)
         write_frames_case(args.out, parameters, streams, frames, args.seed)
     elif args.kind == "tiny":
-        parameters, _ = team_parameters(tiny_network(), args.seed)
-        write_case(args.out, parameters, streams, list(range(args.frames)), args.seed, args.seed)
+        parameters, _ = team_parameters(tiny_network(head), args.seed)
+        scenes = scenes_from_args(args, streams, args.seed, 64, 32)
+        summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed,
+                             args.seed, scenes=scenes, gate=gate_from_args(args))
         shorten_lines(args.out, line_pclk=160, href_start=48)
+        gate_report(summary)
     elif args.kind == "head_saturation":
         parameters = head_saturation_parameters(args.seed)
         write_case(args.out, parameters, streams, list(range(args.frames)), args.seed, args.seed)
@@ -368,9 +391,12 @@ def main():
         summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed, args.seed)
         locate_empty_report(summary, args.seed)
     else:
-        network = rgb_network()
+        network = rgb_network(head)
         parameters, _ = team_parameters(network, args.seed)
-        write_case(args.out, parameters, streams, list(range(args.frames)), args.seed, args.seed)
+        scenes = scenes_from_args(args, streams, args.seed, 4 * network.width, 4 * network.height)
+        summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed,
+                             args.seed, scenes=scenes, gate=gate_from_args(args))
+        gate_report(summary)
     print(f"{args.out}: {args.kind} case, streams {args.streams}, {args.frames} frames")
     return 0
 

@@ -43,6 +43,13 @@ TESTS = {
 
     # Host unit alone, driven by the QSPI host model
     "host_qspi_unit": (binary("host"), [], None),
+    "host_motion": (binary("host"), ["+test=host_motion"], None),
+    "self_host_wake_bit_ignored": (binary("host_wake_bit_ignored"), ["+test=host_motion"],
+                                   "expected 006d1802 and zero"),
+    "self_host_score_rule_on_skips": (binary("host_score_rule_on_skips"), ["+test=host_motion"],
+                                      "expected 006e0a02 and zero"),
+    "self_host_write_rule_ignored": (binary("host_write_rule_ignored"), ["+test=host_motion"],
+                                     "ENABLE 3F before: motion outputs"),
 
     # Registered multiplier alone, and its checks against a block model without the register
     # and against a product wanted a cycle early
@@ -103,7 +110,15 @@ TOP_TESTS = {
     "top_late_before_lock": ("tiny", []),
     "top_reset_pulse_during_write": ("tiny", []),
     "top_pclk_low_limit": ("tiny", ["+frames=8", "+low_pclk_hz=5110000"]),
+    "top_motion_off": ("test", []),
+    "top_motion_still": ("motion_still", []),
+    "top_motion_onset": ("motion_onset", []),
+    "top_motion_moving": ("motion_moving", []),
+    "top_motion_disturb": ("motion_disturb", []),
+    "top_motion_flicker": ("motion_flicker", []),
 }
+MOTION_TESTS = ["top_motion_off", "top_motion_still", "top_motion_onset", "top_motion_moving",
+                "top_motion_disturb", "top_motion_flicker"]
 for name, (case, extra) in TOP_TESTS.items():
     TESTS[name] = (TOP, ["+case=" + CASES + "/" + case, "+test=" + name] + extra, None)
 
@@ -115,18 +130,24 @@ TESTS["top_loader_refuse_pitch"] = (binary("top_locate"), [
     "+refused=" + CASES + "/refused"], None)
 TESTS["top_locate_empty_scene"] = (binary("top_locate"), [
     "+case=" + CASES + "/locate_empty", "+test=top_smoke"], None)
+for name in MOTION_TESTS:
+    case = "test_locate" if name == "top_motion_off" else TOP_TESTS[name][0] + "_locate"
+    TESTS[name + "_locate"] = (binary("top_locate"), ["+case=" + CASES + "/" + case, "+test=" + name], None)
 
 
 # The HyperRAM, I2C, loader, head and result crossing unit benches list their tests in tests.txt:
 # name, binary, the text that a planted fault must give (or -), arguments. They are named here as
-# hram/<name>, i2c/<name>, loader/<name>, head/<name> and xfer/<name>. @IMAGES@ in the
-# arguments names the loader bench's image folder and @VECTORS@ the head bench's vector folder.
+# hram/<name>, i2c/<name>, loader/<name>, head/<name>, xfer/<name> and motion/<name>. @IMAGES@ in
+# the arguments names the loader bench's image folder, @VECTORS@ the head bench's vector folder and
+# @CASES@ the motion bench's case folder.
 def unit_suite(prefix, path, binaries):
     images = os.path.join(BUILD_ROOT, "tbloader", "images")
     vectors = os.path.join(BUILD_ROOT, "tbhead", "vectors")
+    cases = os.path.join(BUILD_ROOT, "tbmotion", "cases")
     with open(path) as handle:
         for line in handle:
-            fields = shlex.split(line.strip().replace("@IMAGES@", images).replace("@VECTORS@", vectors))
+            fields = shlex.split(line.strip().replace("@IMAGES@", images).replace("@VECTORS@", vectors)
+                            .replace("@CASES@", cases))
             if not fields or fields[0].startswith("#"):
                 continue
             name, program, expect = fields[:3]
@@ -142,8 +163,10 @@ unit_suite("head", os.path.join(ROOT, "tb", "head", "tests.txt"),
            os.path.join(BUILD_ROOT, "tbhead", "obj"))
 unit_suite("xfer", os.path.join(ROOT, "tb", "xfer", "tests.txt"),
            os.path.join(BUILD_ROOT, "tbxfer", "obj"))
+unit_suite("motion", os.path.join(ROOT, "tb", "motion", "tests.txt"),
+           os.path.join(BUILD_ROOT, "tbmotion", "obj"))
 SUITE_TESTS = sorted(name for name in TESTS
-                     if name.startswith(("hram/", "i2c/", "loader/", "head/", "xfer/")))
+                     if name.startswith(("hram/", "i2c/", "loader/", "head/", "xfer/", "motion/")))
 
 TESTS["top_full_classify"] = (binary("top_full"), ["+case=" + CASES + "/classify", "+test=top_full",
                                     "+summary=" + BUILD + "/full_summary.txt"], None)

@@ -22,9 +22,12 @@ TESTS := $(shell awk '!/^\#/ && NF {print $$1}' tests.txt)
 SELF_TESTS := $(filter self_%,$(TESTS))
 BENCHES := head_locate head_classify
 LOCATE_MUTANTS := tie_reversed x_limit lower_clamp dx_shift unsigned_objectness score_unsigned \
-                  shared_slot clear_ignored offer_free data_unheld stream_number
+                  shared_slot clear_ignored offer_free data_unheld stream_number \
+                  skip_over_network skip_seen_in_reset skip_words_kept
 CLASSIFY_MUTANTS := class_tie_reversed no_saturation
-SELF_BENCHES := $(addprefix head_,$(LOCATE_MUTANTS) $(CLASSIFY_MUTANTS))
+# Copies built in both images, the classify one named with _classify
+BOTH_MUTANTS := skip_over_network skip_seen_in_reset
+SELF_BENCHES := $(addprefix head_,$(LOCATE_MUTANTS) $(CLASSIFY_MUTANTS) $(addsuffix _classify,$(BOTH_MUTANTS)))
 
 # A mutant whose change did not apply must not stay behind as a target.
 .DELETE_ON_ERROR:
@@ -120,6 +123,22 @@ $(MUTANTS)/class_tie_reversed/aq_head.sv: $(RTL)
 
 $(MUTANTS)/no_saturation/aq_head.sv: $(RTL)
 	$(call plant,"s/return 32'h7FFFFFFF;/return value[31:0];/")
+
+# A skip record loaded over a network record finishing in the same cycle, the seen flop of the
+# skip synchronizer held in reset instead of following the toggle, and words 1 to 3 of a
+# skip record left as the slot's last network record had them.
+$(MUTANTS)/skip_over_network/aq_head.sv: $(RTL)
+	$(call plant,"s/ \&\& !(finish \&\& finish_slot == 1'(s));/;/")
+
+$(MUTANTS)/skip_seen_in_reset/aq_head.sv: $(RTL)
+	$(call plant,'s/skip_seen <= skip_sync;/skip_seen <= rst_n ? skip_sync : skip_seen;/')
+
+$(MUTANTS)/skip_words_kept/aq_head.sv: $(RTL)
+	$(call plant,"s/rec_data\[127:32\] <= offer_skipped ? 96'd0 : /rec_data[127:32] <= /")
+
+$(addprefix $(OBJ)/head_,$(addsuffix _classify/tb,$(BOTH_MUTANTS))): $(OBJ)/head_%_classify/tb: $(MUTANTS)/%/aq_head.sv $(BENCH)
+	@mkdir -p $(OBJ)
+	$(call build_bench,head_$*_classify,0,$<)
 
 $(addprefix $(OBJ)/head_,$(addsuffix /tb,$(LOCATE_MUTANTS))): $(OBJ)/head_%/tb: $(MUTANTS)/%/aq_head.sv $(BENCH)
 	@mkdir -p $(OBJ)

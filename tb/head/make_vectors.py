@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspa
 
 from model.heads import WAKE_THRESHOLD, classify_head, locate_head, record_words, wakes  # noqa: E402
 from model.image import build_image, write_hex  # noqa: E402
+from model.motion import skip_record  # noqa: E402
 from model.networks import HEAD_LOCATE, network_by_name  # noqa: E402
 from model.weights import LayerParameters, Parameters  # noqa: E402
 
@@ -57,13 +58,18 @@ class Events:
     D slot frame delay          frame_done, delay cycles after the line before ends
     C slot                      stream_clear
     G cycles                    idle cycles
+    S slot frame motion delay   skip toggle with its frame and verdict, delay cycles on
+    K slot frame motion         skip toggle timed to load in the cycle of the slot's last record
+    X cycles                    crossing takes each later record this long after its offer
+    Z delay cycles              clk_core reset, delay cycles on, held for cycles
     R stream frame w0 w1 w2 w3 note   expected record
     """
 
-    def __init__(self, network, engine, rng):
+    def __init__(self, network, engine, rng, params=None):
         self.network = network
         self.engine = engine
         self.rng = rng
+        self.params = params
         self.lines = [f"H {network.head} {engine}"]
         self.records = []
         self.last_slot = None
@@ -79,7 +85,7 @@ class Events:
         row = int(self.rng.integers(0, self.network.layers[layer].height_out))
         self.lines.append(f"N {slot} {frame & 0xFFFF} {layer} {row} {pixels}")
 
-    def done(self, slot, frame, last, params=None):
+    def done(self, slot, frame, last, params=None, record=True):
         self.lines.append(f"D {slot} {frame} {int(self.rng.integers(1, 9))}")
         stream = self.engine + 3 * slot
         if self.network.head == HEAD_LOCATE:
@@ -89,18 +95,38 @@ class Events:
             result = classify_head(last, params.head_weights, params.head_bias)
             note = f"class_{result['label']}"
         words = record_words(result, self.network.head, stream, frame & 0xFFFF, wake=False)
-        self.lines.append(f"R {stream} {frame & 0xFFFF} " + " ".join(f"{w:08x}" for w in words) +
-                          f" {note}")
+        if record:
+            self.record(stream, frame, words, note)
         self.records.append(result)
         return result
 
+    def record(self, stream, frame, words, note):
+        self.lines.append(f"R {stream} {frame & 0xFFFF} " + " ".join(f"{w:08x}" for w in words) +
+                          f" {note}")
+
+    def skip(self, slot, frame, motion, delay=0, record=True):
+        self.lines.append(f"S {slot} {frame & 0xFFFF} {int(motion)} {delay}")
+        if record:
+            self.skip_record(slot, frame, motion)
+
+    # The bench times this toggle from the slot's last frame end, so the skip meets the
+    # network record loading its slot.
+    def collision(self, slot, frame, motion):
+        self.lines.append(f"K {slot} {frame & 0xFFFF} {int(motion)}")
+        self.skip_record(slot, frame, motion)
+
+    def skip_record(self, slot, frame, motion):
+        stream = self.engine + 3 * slot
+        words = skip_record(stream, frame & 0xFFFF, motion, self.network.head, wake=False)["words"]
+        self.record(stream, frame, words, "skip_moving" if motion else "skip_still")
+
     # The next frame of a slot starts well after its frame_done, as in the engine.
-    def frame(self, slot, frame, last, params=None):
+    def frame(self, slot, frame, last, params=None, record=True):
         if self.last_slot == slot:
             self.lines.append("G 16")
         self.rows(slot, frame, last)
         self.last_slot = slot
-        return self.done(slot, frame, last, params)
+        return self.done(slot, frame, last, params or self.params, record)
 
     def write(self, path):
         with open(path, "w") as handle:
@@ -439,6 +465,140 @@ def case_classify(events, rng, params):
           f"scores {sum(r['score'] in (-(1 << 31), (1 << 31) - 1) for r in events.records)} saturated")
 
 
+# SKIP RECORDS
+
+def any_grid(events, rng):
+    network = events.network
+    height, width, _ = grid_shape(network)
+    if network.head == HEAD_LOCATE:
+        return random_grid(rng, network, int(rng.integers(0, height * width)), int(rng.integers(-100, 128)))
+    return rng.integers(-128, 128, size=grid_shape(network))
+
+
+class Counter:
+    """Frame numbers of the two slots, stepped once for every frame, run or skipped."""
+
+    def __init__(self, first):
+        self.frames = list(first)
+
+    def take(self, slot):
+        frame = self.frames[slot]
+        self.frames[slot] = (frame + 1) & 0xFFFF
+        return frame
+
+
+def case_skip(events, rng):
+    """Skips of both slots among network frames: one alone to time the head, runs across the
+    frame-count wrap, both slots in one cycle, skips beside the partner's rows and frame end, one
+    meeting the load of its slot's network record, and skips behind a record that waits."""
+    network = events.network
+    height = grid_shape(network)[0]
+    count = Counter([300, 65530])
+    gap = "G 300"
+
+    # A network frame and a skip, each alone on slot 0, so the bench can time both loads
+    events.frame(0, count.take(0), any_grid(events, rng))
+    events.lines.append(gap)
+    events.skip(0, count.take(0), 1)
+    events.lines.append(gap)
+
+    # Seven skips of slot 1 in a row, over the wrap, both verdicts
+    for index in range(7):
+        events.skip(1, count.take(1), index % 3 == 0, int(rng.integers(0, 4)))
+        events.lines.append("G 40")
+
+    # Both slots in the same cycle
+    events.skip(0, count.take(0), 0, 2)
+    events.skip(1, count.take(1), 1, 2)
+    events.lines.append("G 100")
+
+    # A skip of slot 1 during the rows of slot 0, another just after slot 0's frame end
+    grid = any_grid(events, rng)
+    frame = count.take(0)
+    events.rows(0, frame, grid, 0, height // 2)
+    events.skip(1, count.take(1), 1, 1)
+    events.rows(0, frame, grid, height // 2, height)
+    events.done(0, frame, grid, events.params)
+    events.skip(1, count.take(1), 0, 12)
+    events.lines.append(gap)
+
+    # A skip meeting its slot's network record, on each slot
+    for slot in (0, 1):
+        events.frame(slot, count.take(slot), any_grid(events, rng))
+        events.collision(slot, count.take(slot), slot == 0)
+        events.lines.append(gap)
+    events.last_slot = None
+
+    # Crossing held: slot 1's record is offered and held, slot 0's waits in its slot, and a
+    # skip of each slot follows. Slot 0's skip must wait behind its slot's record. The frame
+    # ends are a row apart, as the engine gives them.
+    events.lines.append("X 3000")
+    grids = [any_grid(events, rng), any_grid(events, rng)]
+    frames = [count.take(0), count.take(1)]
+    for row in range(height):
+        events.rows(1, frames[1], grids[1], row, row + 1)
+        if row == height - 1:
+            events.done(1, frames[1], grids[1], events.params)
+        events.rows(0, frames[0], grids[0], row, row + 1)
+    events.done(0, frames[0], grids[0], events.params)
+    events.lines.append("G 200")
+    events.skip(0, count.take(0), 1, 0)
+    events.skip(1, count.take(1), 1, 5)
+    events.lines.append("G 12000")
+    events.lines.append("X 0")
+
+    # Network frames after skips, as at a run frame after a skipped one
+    for slot in (1, 0):
+        events.frame(slot, count.take(slot), any_grid(events, rng))
+    events.lines.append("G 200")
+
+
+def case_skip_reset(events, rng):
+    """Skip toggles meeting clk_core resets: in the synchronizer as the reset asserts, during the
+    reset, and with the record waiting for a held crossing. None of them may give a record, and
+    skips after each reset must."""
+    count = Counter([500, 700])
+
+    def after_reset():
+        events.lines.append("X 0")
+        events.lines.append("G 20")
+        events.skip(0, count.take(0), 1, 0)
+        events.skip(1, count.take(1), 0, 3)
+        events.lines.append("G 60")
+
+    events.skip(0, count.take(0), 1)
+    events.skip(1, count.take(1), 1, 2)
+    events.lines.append("G 60")
+
+    # Toggle in the same cycle as the reset, and one cycle before it
+    for delay in (1, 2):
+        events.skip(0, count.take(0), 1, 0, record=False)
+        events.lines.append(f"Z {delay} 30")
+        after_reset()
+
+    # Toggle a few cycles before the reset, its record kept from the crossing by a record
+    # of the partner that the crossing holds
+    for delay in (3, 4, 6, 10, 30):
+        events.lines.append("X 100000")
+        events.skip(1, count.take(1), 0, 0, record=False)
+        events.lines.append("G 10")
+        events.skip(0, count.take(0), 1, 0, record=False)
+        events.lines.append(f"Z {delay} 30")
+        after_reset()
+
+    # Toggles of both slots while the reset is held
+    events.skip(0, count.take(0), 1, 20, record=False)
+    events.skip(1, count.take(1), 1, 35, record=False)
+    events.lines.append("Z 2 60")
+    after_reset()
+
+    # A network frame and a skip after the resets
+    events.frame(0, count.take(0), any_grid(events, rng))
+    events.lines.append("G 300")
+    events.skip(0, count.take(0), 0)
+    events.lines.append("G 100")
+
+
 LOCATE_CASES = {
     "every_cell": case_every_cell,
     "clip_corners": case_clip_corners,
@@ -448,6 +608,8 @@ LOCATE_CASES = {
     "extreme_fields": case_extreme_fields,
     "interleaved": case_interleaved,
     "stream_clear": case_stream_clear,
+    "skip": case_skip,
+    "skip_reset": case_skip_reset,
 }
 
 
@@ -465,7 +627,7 @@ def main():
         events = Events(LOCATE, args.engine, np.random.default_rng([args.seed, zlib.crc32(name.encode())]))
         make(events, events.rng)
         events.write(os.path.join(args.out, f"{name}.txt"))
-        print(f"{name}: {len(events.records)} records")
+        print(f"{name}: {sum(line.startswith('R ') for line in events.lines)} records")
 
     for name, saturating in (("classify", False), ("classify_saturating", True)):
         params = classify_parameters(rng, saturating)
@@ -474,6 +636,14 @@ def main():
         case_classify(events, events.rng, params)
         events.write(os.path.join(args.out, f"{name}.txt"))
         print(f"{name}: {len(events.records)} records")
+        if saturating:
+            continue
+        for case, make in (("skip_classify", case_skip), ("skip_reset_classify", case_skip_reset)):
+            events = Events(CLASSIFY, args.engine, np.random.default_rng([args.seed, zlib.crc32(case.encode())]),
+                            params)
+            make(events, events.rng)
+            events.write(os.path.join(args.out, f"{case}.txt"))
+            print(f"{case}: {sum(line.startswith('R ') for line in events.lines)} records")
     return 0
 
 

@@ -34,6 +34,9 @@ module tb_head #(
   logic         frame_done_stream = 0;
   logic [15:0]  frame_done_frame = 0;
   logic [1:0]   stream_clear = 0;
+  logic [1:0]       skip_toggle = '0;
+  logic [1:0][15:0] skip_frame = '0;
+  logic [1:0]       skip_motion = '0;
   logic         load_taken, head_kind, rec_offer;
   logic         rec_take = 0;
   logic [127:0] rec_data;
@@ -59,6 +62,9 @@ module tb_head #(
       .frame_done_stream (frame_done_stream),
       .frame_done_frame  (frame_done_frame),
       .stream_clear      (stream_clear),
+      .skip_toggle       (skip_toggle),
+      .skip_frame        (skip_frame),
+      .skip_motion       (skip_motion),
       .load_taken        (load_taken),
       .head_kind         (head_kind),
       .rec_offer         (rec_offer),
@@ -86,6 +92,13 @@ module tb_head #(
   function automatic string record_key(int stream, int frame);
     return $sformatf("%0d/%0d", stream, frame);
   endfunction
+
+  function automatic int stream_of(int slot);
+    return slot != 0 ? ENGINE + 3 : ENGINE;
+  endfunction
+
+  // Records of a stream, in the order of the event file
+  string stream_order[int][$];
 
   function automatic bit read_events(string path);
     int fd;
@@ -121,6 +134,7 @@ module tb_head #(
       end
       expected[record_key(stream, frame)] = {words[3], words[2], words[1], words[0]};
       expected_note[record_key(stream, frame)] = note;
+      stream_order[stream].push_back(record_key(stream, frame));
     end
     return expected.size() > 0;
   endfunction
@@ -223,6 +237,75 @@ module tb_head #(
     frame_done_frame  = 16'($urandom);
   endtask
 
+  // SKIP TOGGLES
+  // The capture unit holds a skip's frame and verdict from before its toggle to the next one,
+  // so new data for a slot may follow only a toggle that the head has had time to see.
+  bit [1:0] toggle_pending = '0;
+  longint   toggle_driven[2] = '{-1000, -1000};
+  int       toggles = 0;
+
+  task automatic skip_data(int slot, int frame, int motion);
+    if (toggle_pending[slot] || cycle - toggle_driven[slot] < 16)
+      $fatal(1, "TEST FAILED: skip data of slot %0d changed %0d cycles after its toggle", slot,
+             cycle - toggle_driven[slot]);
+    toggle_pending[slot] = 1'b1;
+    skip_frame[slot]     = 16'(frame);
+    skip_motion[slot]    = 1'(motion);
+  endtask
+
+  task automatic toggle_skip(int slot);
+    skip_toggle[slot]    = ~skip_toggle[slot];
+    toggle_pending[slot] = 1'b0;
+    toggle_driven[slot]  = cycle;
+    toggles++;
+  endtask
+
+  task automatic skip_after(int slot, int delay);
+    repeat (delay) @(negedge clk);
+    @(negedge clk);
+    toggle_skip(slot);
+  endtask
+
+  // LOAD TIMES
+  // The first frame end and the first skip of the file each find the head idle. The cycles
+  // from either to its record entering the slot give the toggle time at which a skip meets
+  // a network record loading the same slot.
+  longint net_done = -1, net_load = -1, skip_seen = -1, skip_load = -1;
+  int     net_slot, skip_slot;
+  longint collision_at[2] = '{-1, -1};
+  int     collisions = 0;
+  int     collision_offset = 0;     // a wrong expectation, for the bench's own check
+
+  task automatic collide(int slot, string pair);
+    longint lead;
+    while (!done_cycle.exists(pair)) @(negedge clk);
+    if (net_load < 0 || skip_load < 0)
+      $fatal(1, "TEST FAILED: a timed skip before the head's load times were measured");
+    lead = (net_load - net_done) - (skip_load - skip_seen) + collision_offset;
+    if (lead < 1)
+      $fatal(1, "TEST FAILED: a skip loads %0d cycles after its toggle, a network record %0d after its end",
+             skip_load - skip_seen, net_load - net_done);
+    collision_at[slot] = done_cycle[pair] + net_load - net_done + collision_offset;
+    repeat (lead - 1) @(negedge clk);
+    toggle_skip(slot);
+  endtask
+
+  // CLK_CORE RESET
+  int resets = 0;
+  bit in_reset = 0;          // rst_n low, as the monitors see it
+
+  task automatic core_reset(int delay, int cycles);
+    repeat (delay) @(negedge clk);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    resets++;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+  endtask
+
+  string last_done[2] = '{"", ""};
+
   task automatic play();
     if (lines[0].getc(0) != "H") $fatal(1, "TEST FAILED: the events do not begin with their header");
     foreach (lines[i]) begin
@@ -248,12 +331,44 @@ module tb_head #(
         "D": begin
           if ($sscanf(lines[i], "D %d %d %d", slot, frame, count) != 3)
             $fatal(1, "TEST FAILED: unparsed line: %s", lines[i]);
+          last_done[slot] = record_key(stream_of(slot), frame);
           fork
             automatic int done_slot = slot;
             automatic int done_frame = frame;
             automatic int delay = count;
             end_frame(done_slot, done_frame, delay);
           join_none
+        end
+        "S": begin
+          int motion;
+          if ($sscanf(lines[i], "S %d %d %d %d", slot, frame, motion, count) != 4)
+            $fatal(1, "TEST FAILED: unparsed line: %s", lines[i]);
+          skip_data(slot, frame, motion);
+          fork
+            automatic int skip_slot_now = slot;
+            automatic int delay = count;
+            skip_after(skip_slot_now, delay);
+          join_none
+        end
+        "K": begin
+          int motion;
+          if ($sscanf(lines[i], "K %d %d %d", slot, frame, motion) != 3 || last_done[slot] == "")
+            $fatal(1, "TEST FAILED: unparsed line or no frame end before it: %s", lines[i]);
+          skip_data(slot, frame, motion);
+          collisions++;
+          fork
+            automatic int skip_slot_now = slot;
+            automatic string pair = last_done[slot];
+            collide(skip_slot_now, pair);
+          join_none
+        end
+        "X": begin
+          if ($sscanf(lines[i], "X %d", take_cycles) != 1) $fatal(1, "TEST FAILED: unparsed line: %s", lines[i]);
+        end
+        "Z": begin
+          if ($sscanf(lines[i], "Z %d %d", layer, count) != 2)
+            $fatal(1, "TEST FAILED: unparsed line: %s", lines[i]);
+          core_reset(layer, count);
         end
         "C": begin
           if ($sscanf(lines[i], "C %d", slot) != 1) $fatal(1, "TEST FAILED: unparsed line: %s", lines[i]);
@@ -272,10 +387,43 @@ module tb_head #(
     end
   endtask
 
-  // FRAME ENDS
-  always @(posedge clk)
-    if (running && frame_done)
+  // FRAME ENDS AND SKIPS
+  // A skip record is timed from the cycle in which its toggle reaches the head.
+  logic [1:0] toggle_seen = '0;
+  logic [1:0] valid_before = '0;
+
+  always @(posedge clk) if (running) begin
+    if (frame_done && !in_reset) begin
       done_cycle[record_key(frame_done_stream ? ENGINE + 3 : ENGINE, int'(frame_done_frame))] = cycle;
+      if (net_done < 0) begin
+        net_done = cycle;
+        net_slot = int'(frame_done_stream);
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (skip_toggle[s] != toggle_seen[s]) begin
+        done_cycle[record_key(stream_of(s), int'(skip_frame[s]))] = cycle;
+        if (skip_seen < 0) begin
+          skip_seen = cycle;
+          skip_slot = s;
+        end
+      end
+
+      // Loads into the result slots
+      if (u_head.result_valid[s] && !valid_before[s]) begin
+        if (net_done >= 0 && net_load < 0 && s == net_slot && cycle > net_done) net_load = cycle;
+        if (skip_seen >= 0 && skip_load < 0 && s == skip_slot && cycle > skip_seen) skip_load = cycle;
+      end
+      if (collision_at[s] >= 0 && cycle == collision_at[s]) begin
+        if (!u_head.result_valid[s] || valid_before[s] || u_head.result[s][11])
+          tb_error($sformatf("slot %0d: no network record loaded at cycle %0d, where its skip was timed to meet it",
+                             s, cycle));
+        collision_at[s] = -1;
+      end
+    end
+    toggle_seen  = skip_toggle;
+    valid_before = u_head.result_valid;
+  end
 
   // RECORD CHECK
   function automatic void compare(string what, string key, longint actual, longint model);
@@ -317,7 +465,9 @@ module tb_head #(
     compare("wake bit", key, data[8], model[8]);
     compare("head kind", key, data[9], model[9]);
     compare("lost before", key, data[10], model[10]);
-    compare("bits 15:11", key, data[15:11], model[15:11]);
+    compare("SKIPPED bit 11", key, data[11], model[11]);
+    compare("MOTION bit 12", key, data[12], model[12]);
+    compare("bits 15:13", key, data[15:13], model[15:13]);
     compare("score", key, $signed(data[63:32]), $signed(model[63:32]));
     if (HEAD_KIND) begin
       compare("x0", key, data[79:64], model[79:64]);
@@ -346,7 +496,41 @@ module tb_head #(
   longint     take_at;
   int         offers = 0;
 
-  always @(posedge clk) if (running) begin
+  int skips_offered = 0;
+  int dropped_in_reset = 0;
+
+  // A stream's records leave in the order of the file, so a skip never overtakes the record
+  // that waits in its slot.
+  function automatic void check_order(bit [127:0] data);
+    int stream = int'(data[3:0]);
+    string key = record_key(stream, int'(data[31:16]));
+    string queue[$];
+    string first;
+    int position = -1;
+    if (!stream_order.exists(stream)) return;
+    queue = stream_order[stream];
+    foreach (queue[i])
+      if (position < 0 && queue[i] == key) position = i;
+    if (position < 0) return;
+    first = queue[0];
+    if (position > 0)
+      tb_error($sformatf("record %s offered before record %s of its stream, which arrived at cycle %0d", key,
+                         first, done_cycle.exists(first) ? done_cycle[first] : -1));
+    queue.delete(position);
+    stream_order[stream] = queue;
+  endfunction
+
+  // A clk_core reset clears the crossing's side of the handshake, so a record offered and not
+  // yet taken is lost, as in the result crossing.
+  always @(posedge clk) if (running && in_reset) begin
+    dropped_in_reset += outstanding;
+    outstanding = 0;
+    offer_seen = 1'b0;
+    data_seen = rec_data;
+    rec_take <= 1'b0;
+  end
+
+  always @(posedge clk) if (running && !in_reset) begin
     if (rec_offer != offer_seen) begin
       offers++;
       if (outstanding) tb_error("rec_offer toggled before the crossing took the previous record");
@@ -354,6 +538,8 @@ module tb_head #(
       offered = rec_data;
       offered_at = cycle;
       take_at = cycle + longint'(take_cycles > 0 ? take_cycles : $urandom_range(1, 8));
+      skips_offered += rec_data[11];
+      check_order(rec_data);
     end else if (rec_data != data_seen) begin
       tb_error($sformatf("rec_data changed at cycle %0d without a new offer", cycle));
     end
@@ -395,6 +581,7 @@ module tb_head #(
     void'($value$plusargs("record_cycles=%d", record_cycles));
     void'($value$plusargs("take_cycles=%d", take_cycles));
     void'($value$plusargs("load_answer_cycles=%d", load_answer_cycles));
+    void'($value$plusargs("collision_offset=%d", collision_offset));
     if (load_answer_cycles < 1 || load_answer_cycles > 4)
       $fatal(1, "TEST FAILED: +load_answer_cycles is 1 to 4");
     check_threshold = $value$plusargs("below_threshold=%d", below_threshold);
@@ -407,9 +594,14 @@ module tb_head #(
     if (!read_events(events_path) || !read_records())
       $fatal(1, "TEST FAILED: events %s unreadable or without records", events_path);
 
-    // Time-out from the rows in the file
+    // Time-out from the rows, gaps, resets and crossing holds in the file
     limit = 100_000;
-    foreach (lines[i]) limit += (lines[i].getc(0) == "W" || lines[i].getc(0) == "N") ? 40 * 32 : 20;
+    foreach (lines[i]) begin
+      int first, second;
+      limit += (lines[i].getc(0) == "W" || lines[i].getc(0) == "N") ? 40 * 32 : 20;
+      if ($sscanf(lines[i], "G %d", first) == 1 || $sscanf(lines[i], "X %d", first) == 1) limit += 4 * first;
+      if ($sscanf(lines[i], "Z %d %d", first, second) == 2) limit += first + second;
+    end
     fork
       begin
         wait (cycle > limit);
@@ -436,6 +628,14 @@ module tb_head #(
     foreach (expected[key])
       if (!received.exists(key)) tb_error($sformatf("record %s (%s) never offered", key, expected_note[key]));
     if (expect_waiting && waited == 0) tb_error("no record waited for the crossing to take the one before");
+    foreach (collision_at[s])
+      if (collision_at[s] >= 0) tb_error($sformatf("slot %0d: the timed skip never met its network record", s));
+    if (toggles > 0)
+      tb_note($sformatf("%0d skip toggles, %0d skip records offered, %0d timed to meet a network record, %0d clk_core resets, %0d offers lost in them",
+                        toggles, skips_offered, collisions, resets, dropped_in_reset));
+    if (collisions > 0)
+      tb_note($sformatf("loads %0d cycles after a frame end, %0d after a skip toggle", net_load - net_done,
+                        skip_load - skip_seen));
     tb_note($sformatf("%0d records offered, %0d expected, %0d cycles", offers, expected.size(), cycle));
     tb_note($sformatf("offers at most %0d cycles after the frame end, %0d waited for a take", worst_offer,
                       waited));

@@ -34,6 +34,11 @@ module tb_host;
   logic [3:0] io_out, io_oe;
   logic rec_valid = 0;
   logic [127:0] rec_data = 0;
+  logic [5:0] motion_enable, motion_range;
+  logic [1:0] motion_shift;
+  logic freeze_wake, freeze_wake_self;
+  logic [2:0] freeze_wake_stream;
+  logic [15:0] freeze_wake_frame;
 
   for (genvar i = 0; i < 4; i++) begin : g_io
     assign qspi_io[i] = io_oe[i] ? io_out[i] : 1'bz;
@@ -49,10 +54,12 @@ module tb_host;
     .pclk_lost_sticky(6'd0), .pclk_clear_sticky(), .stream_up(6'd0), .stream_error('0),
     .busy_cycles('0), .loader_status(8'h02), .cfg_valid(1'b1), .cfg_head_kind(1'b0),
     .cfg_width(8'd16), .cfg_height(8'd8), .loader_start(), .freeze_now(), .freeze_release(),
-    .freeze_wake(), .freeze_wake_stream(), .freeze_wake_self(), .freeze_wake_frame(),
+    .freeze_wake(freeze_wake), .freeze_wake_stream(freeze_wake_stream),
+    .freeze_wake_self(freeze_wake_self), .freeze_wake_frame(freeze_wake_frame),
     .freeze_wake_others(), .frozen(6'd0), .armed(6'd0), .incomplete(6'd0), .frozen_frame('0),
     .hram_ready(1'b0), .preroll_start(), .preroll_address(), .preroll_pop(), .preroll_index(),
-    .preroll_data(128'd0), .preroll_level(9'd0)
+    .preroll_data(128'd0), .preroll_level(9'd0), .motion_enable(motion_enable),
+    .motion_shift(motion_shift), .motion_range(motion_range)
   );
 
   aq_qspi_host u_qspi (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
@@ -88,13 +95,21 @@ module tb_host;
     rec_valid = 0;
   endtask
 
-  initial begin
+  // A write of RESET_CONTROL.CTRL, answered before its own reset takes the unit
+  task automatic ctrl_self_reset();
+    bit [3:0] data[$], none[$];
+    for (int b = 0; b < 4; b++) begin
+      data.push_back(4'h0);
+      data.push_back(b == 0 ? 4'h4 : 4'h0);
+    end
+    u_qspi.transfer(8'h38, 24'h10, data, 0, none);
+    reset_write_end = $time;
+  endtask
+
+  // QSPI, LOG AND WAKE LINE
+  task automatic qspi_unit();
     bit [7:0] bytes[$];
     bit [127:0] record;
-    bit [3:0] data[$], none[$];
-    int units_with_data = 0;
-    #200ns;
-    rst_ctrl_n = 1;
 
     // First transaction after reset, then back to back at the minimum CS# high time
     #100ns;
@@ -129,20 +144,197 @@ module tb_host;
     if (!wake_n) tb_error("WAKE_N low after WAKE_STATUS was cleared");
 
     // A read that meets the clk_ctrl reset its own write asked for
-    for (int b = 0; b < 4; b++) begin
-      data.push_back(4'h0);
-      data.push_back(b == 0 ? 4'h4 : 4'h0);
-    end
     write(24'h24, 32'h1234_5678);
-    u_qspi.transfer(8'h38, 24'h10, data, 0, none);
-    reset_write_end = $time;
+    ctrl_self_reset();
     expect_read(24'h00, 0, IN_RESET);
     #1us;
     expect_read(24'h24, 0, SERVED);
     expect_read(24'h00, 32'h4151_4E50, SERVED);
+    if (u_qspi.transactions < 40) tb_error("too few transactions");
+  endtask
+
+  // MOTION_CONTROL
+  localparam bit [23:0] MOTION_CONTROL = 24'hE0;
+  localparam bit [31:0] MOTION_RESET = 32'h0000_0100;
+
+  bit [5:0] enable_now = '0, range_now = '0, wake_now = '0;
+  bit [1:0] shift_now = 2'd1;
+
+  function automatic bit [31:0] motion_value();
+    return {2'b00, wake_now, 2'b00, range_now, 6'd0, shift_now, 2'b00, enable_now};
+  endfunction
+
+  task automatic check_motion(string when);
+    expect_read(MOTION_CONTROL, motion_value(), SERVED);
+    if (motion_enable != enable_now || motion_shift != shift_now || motion_range != range_now)
+      tb_error($sformatf("%s: motion outputs enable %02x shift %0d range %02x, expected %02x %0d %02x", when,
+                         motion_enable, motion_shift, motion_range, enable_now, shift_now, range_now));
+  endtask
+
+  // SHIFT and RANGE take a write only while ENABLE held zero before it.
+  task automatic write_motion(bit [31:0] value);
+    if (enable_now == 0) begin
+      shift_now = value[9:8];
+      range_now = value[21:16];
+    end
+    enable_now = value[5:0];
+    wake_now   = value[29:24];
+    write(MOTION_CONTROL, value);
+  endtask
+
+  // WAKES SEEN BY THE HYPERRAM UNIT
+  bit [19:0] wakes_seen[$];             // self, stream, frame
+  always @(posedge clk_ctrl)
+    if (rst_ctrl_n_eff && freeze_wake)
+      wakes_seen.push_back({freeze_wake_self, 1'b0, freeze_wake_stream, freeze_wake_frame});
+
+  // One skip record of every stream, verdict and head kind, with the stream's WAKE and
+  // WAKE_STREAM_MASK bits as given, and a locate network record of score 0 beside them.
+  int frame_number = 100;
+  int skip_wakes = 0;
+
+  task automatic wake_round(bit [5:0] wake_bits, bit [5:0] mask_bits, bit [31:0] threshold);
+    bit [31:0] sent[$];
+    bit [5:0] status = '0;
+    bit [31:0] last_wake = '0;
+    bit [7:0] bytes[$];
+    int woken = 0;
+    int control_stream = 0;
+    bit [19:0] wakes_expected[$];
+
+    write_motion({2'b00, wake_bits, 2'b00, range_now, 6'd0, shift_now, 2'b00, enable_now});
+    write(24'h58, {26'd0, mask_bits});
+    write(24'h54, threshold);
+    wakes_seen.delete();
+    while (control_stream < 5 && !mask_bits[control_stream]) control_stream++;
+
+    for (int s = 0; s < 6; s++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int motion = 0; motion < 2; motion++) begin
+          bit [31:0] word0 = {16'(frame_number), 3'b000, 1'(motion), 1'b1, 1'b0, 1'(kind), 1'b0, 4'd0, 4'(s)};
+          bit wakes = motion && wake_bits[s] && mask_bits[s];
+          offer_record({96'd0, word0});
+          repeat (4) @(negedge clk_ctrl);
+          sent.push_back(word0 | (wakes ? 32'h100 : 32'h0));
+          if (wakes) begin
+            status[s] = 1'b1;
+            last_wake = word0 | 32'h100;
+            woken++;
+            wakes_expected.push_back({1'b1, 1'b0, 3'(s), 16'(frame_number)});
+          end
+          if (wake_n != (status == 0))
+            tb_error($sformatf("WAKE_N %0d four cycles after the skip record %08x, WAKE_STATUS should be %02x",
+                               wake_n, word0, status));
+          frame_number++;
+        end
+    skip_wakes += woken;
+
+    // The same zero score in a locate network record wakes at a threshold of 0.
+    begin
+      bit [31:0] word0 = {16'(frame_number), 6'd0, 1'b1, 1'b0, 4'd0, 4'(control_stream)};
+      bit wakes = mask_bits[control_stream] && $signed(threshold) <= 0;
+      offer_record({96'd0, word0});
+      repeat (4) @(negedge clk_ctrl);
+      sent.push_back(word0 | (wakes ? 32'h100 : 32'h0));
+      if (wakes) begin
+        status[control_stream] = 1'b1;
+        last_wake = word0 | 32'h100;
+        woken++;
+        wakes_expected.push_back({1'b1, 1'b0, 3'(control_stream), 16'(frame_number)});
+      end
+      frame_number++;
+    end
+
+    // Log, wake registers and the wakes passed on to freeze
+    u_qspi.log_read(sent.size() + 1, bytes);
+    foreach (sent[i]) begin
+      bit [127:0] logged;
+      for (int b = 0; b < 16; b++) logged[8 * b +: 8] = bytes[17 * i + 1 + b];
+      if (bytes[17 * i] != SERVED || logged != {96'd0, sent[i]})
+        tb_error($sformatf("log unit %0d: status %02x word 0 %08x, words 1 to 3 %024x, expected %08x and zero",
+                           i, bytes[17 * i], logged[31:0], logged[127:32], sent[i]));
+    end
+    if (bytes[17 * sent.size()] != EMPTY) tb_error("the log holds more records than were sent");
+    expect_read(24'h5C, {26'd0, status}, SERVED);
+    expect_read(24'h64, woken, SERVED);
+    if (woken > 0) expect_read(24'h60, last_wake, SERVED);
+    if (wakes_seen.size() != wakes_expected.size())
+      tb_error($sformatf("%0d wakes passed to the freeze logic, expected %0d", wakes_seen.size(),
+                         wakes_expected.size()));
+    else
+      foreach (wakes_seen[i])
+        if (wakes_seen[i] != wakes_expected[i])
+          tb_error($sformatf("wake %0d to the freeze logic is %05x (self, stream, frame), expected %05x", i,
+                             wakes_seen[i], wakes_expected[i]));
+    write(24'h5C, 32'h3F);
+    #100ns;
+    if (!wake_n) tb_error("WAKE_N low after WAKE_STATUS was cleared");
+  endtask
+
+  task automatic host_motion();
+    // Reset values and outputs
+    #100ns;
+    check_motion("after reset");
+
+    // Every field written while ENABLE is zero, other bits ignored
+    write_motion(32'hFFFF_FFFF);
+    check_motion("all ones with ENABLE zero before");
+    if (motion_value() != 32'h3F3F_033F) tb_error("bench expectation of an all-ones write is wrong");
+
+    // With ENABLE set, SHIFT and RANGE hold and ENABLE and WAKE change.
+    write_motion(32'h0002_0215);
+    check_motion("ENABLE 3F before");
+    write_motion(32'h2A01_0000);
+    check_motion("ENABLE 15 before, ENABLE cleared");
+    write_motion(32'h2A05_0001);
+    check_motion("ENABLE zero before");
+    write_motion(32'h2A00_0200);
+    check_motion("a single ENABLE bit before");
+    write_motion(32'h0000_0100);
+    check_motion("back to the reset values");
+
+    // Wake rule of skip records. Each stream takes every pair of WAKE and mask bits over four
+    // rounds, at threshold 0 with ENABLE clear and at threshold 1 with ENABLE set.
+    for (int round = 0; round < 8; round++) begin
+      bit [5:0] wake_bits = '0, mask_bits = '0;
+      for (int s = 0; s < 6; s++) begin
+        int pair = (s + round) % 4;
+        wake_bits[s] = pair[0];
+        mask_bits[s] = pair[1];
+      end
+      if (round == 4) begin
+        write_motion(32'h0000_013F);
+        check_motion("ENABLE set for the wake rounds");
+      end
+      wake_round(wake_bits, mask_bits, round < 4 ? 32'd0 : 32'd1);
+    end
+    write(24'h58, 32'h3F);
+    write(24'h54, 32'h0);
+    if (skip_wakes != 24) tb_error($sformatf("%0d skip records woke, the rounds should give 24", skip_wakes));
+
+    // A clk_ctrl reset returns the register and its outputs to their reset values.
+    write_motion(32'h1503_0207);
+    check_motion("before the clk_ctrl reset");
+    ctrl_self_reset();
+    #1us;
+    enable_now = '0;
+    shift_now = 2'd1;
+    range_now = '0;
+    wake_now = '0;
+    check_motion("after the clk_ctrl reset");
+    expect_read(MOTION_CONTROL, MOTION_RESET, SERVED);
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) test = "host_qspi_unit";
+    #200ns;
+    rst_ctrl_n = 1;
+    if (test == "host_motion") host_motion();
+    else if (test == "host_qspi_unit") qspi_unit();
+    else $fatal(1, "TEST FAILED: no test %s", test);
 
     $display("%0d transactions, %0d errors", u_qspi.transactions, error_count);
-    if (u_qspi.transactions < 40) tb_error("too few transactions");
     if (error_count == 0) begin
       $display("TEST PASSED");
       $finish;

@@ -213,6 +213,9 @@ module tb_loader;
       if (!status[1] || status[2]) tb_error($sformatf("image not loaded, status %02x", status));
       if (!cfg_valid || !image_valid) tb_error("cfg_valid or image_valid low after the load");
       if (head_kind != image_kind) tb_error("head kind differs from the image kind");
+      if (cfg_width != 8'(u16_at(72)) || cfg_height != 8'(u16_at(74)))
+        tb_error($sformatf("window %0dx%0d after the load, the image's layer 0 takes %0dx%0d", cfg_width,
+                           cfg_height, u16_at(72), u16_at(74)));
       for (int band = 0; band < 3; band++) begin
         if (stored[band].size() != expected.size())
           tb_error($sformatf("band %0d holds %0d words, the image has %0d", band,

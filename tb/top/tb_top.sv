@@ -329,10 +329,15 @@ module tb_top #(
   bit registers_at_reset = 1;
 
   // The wake rule with the registers as they stand in this cycle, before this edge's writes.
+  // MOTION_CONTROL.WAKE is kept as the bench wrote it, and a skip record wakes on MOTION
+  // alone, without the class and score rules.
+  bit [5:0] motion_wake_mask = 0;
+
   function automatic bit wake_rule(bit [31:0] word0, bit [31:0] score);
     int stream = int'(word0[3:0]);
     int klass = int'(word0[7:4]);
     if (stream > 5 || !probe_stream_mask[stream]) return 0;
+    if (word0[11]) return word0[12] && motion_wake_mask[stream];
     if ($signed(score) < $signed(probe_threshold)) return 0;
     if (word0[9]) return 1;
     return klass != 0 && klass < 4 && probe_class_mask[klass];
@@ -369,9 +374,10 @@ module tb_top #(
           log_time[key] = $time;
           arrivals_of[sensor]++;
           expect_wake[key] = wake_rule(record[31:0], record[63:32]);
-          if (registers_at_reset && expect_wake[key] != records.words[model_key][0][8])
+          if (registers_at_reset && expect_wake[key] != motion_model_wake(model_key, record[31:0]))
             tb_error($sformatf("record %s: the wake rule at reset values gives %0d, the model %0d",
-                               key, expect_wake[key], records.words[model_key][0][8]));
+                               key, expect_wake[key], motion_model_wake(model_key, record[31:0])));
+          motion_arrived(sensor, generation, frame, record[31:0], expect_wake[key], key);
           if (expect_wake[key]) begin
             wakes_arrived++;
             last_waking_arrival = $time;
@@ -449,6 +455,7 @@ module tb_top #(
   function automatic void take_record(bit [7:0] bytes[$], int first);
     bit [31:0] words[4];
     bit [31:0] model_word0;
+    bit [31:0] expected[4];
     int sensor, frame, generation;
     string key, model_key;
     for (int w = 0; w < 4; w++)
@@ -478,15 +485,15 @@ module tb_top #(
       tb_error($sformatf("record %s is not in the model's records", key));
       return;
     end
-    model_word0 = records.words[model_key][0];
+    motion_expected_words(model_key, words[0], expected);
+    model_word0 = expected[0];
     model_word0[8] = expect_wake.exists(key) && expect_wake[key];
     model_word0[10] = expect_lost.exists(key) && expect_lost[key];
-    if (words[0] != model_word0 || words[1] != records.words[model_key][1] ||
-        words[2] != records.words[model_key][2] || words[3] != records.words[model_key][3]) begin
+    if (words[0] != model_word0 || words[1] != expected[1] || words[2] != expected[2] ||
+        words[3] != expected[3]) begin
       tb_error($sformatf("record %s: %08x %08x %08x %08x, expected %08x %08x %08x %08x", key,
-                         words[0], words[1], words[2], words[3], model_word0,
-                         records.words[model_key][1], records.words[model_key][2],
-                         records.words[model_key][3]));
+                         words[0], words[1], words[2], words[3], model_word0, expected[1],
+                         expected[2], expected[3]));
     end else begin
       records_matched++;
     end
@@ -816,13 +823,17 @@ module tb_top #(
             continue;
           end
           required_frames++;
-          if (!top_board.frame_complete(s + 8 * g, f))
-            tb_error($sformatf("frame %s: %0d rows missing, sent from %0.3f to %0.3f us", key,
-                               top_board.missing_rows(s + 8 * g, f), top_first_pixel[key] / 1.0e6,
-                               top_last_pixel[key] / 1.0e6));
-          if (!top_binned.frame_read(s, g, f, top_image.height_in()))
-            tb_error($sformatf("frame %s: binned rows not all read from the ring", key));
-          if (!top_done_time.exists(key)) tb_error($sformatf("frame %s: no frame_done", key));
+
+          // A frame with a skip record has no rows, which motion_final_checks judges.
+          if (!motion_skipped(key)) begin
+            if (!top_board.frame_complete(s + 8 * g, f))
+              tb_error($sformatf("frame %s: %0d rows missing, sent from %0.3f to %0.3f us", key,
+                                 top_board.missing_rows(s + 8 * g, f), top_first_pixel[key] / 1.0e6,
+                                 top_last_pixel[key] / 1.0e6));
+            if (!top_binned.frame_read(s, g, f, top_image.height_in()))
+              tb_error($sformatf("frame %s: binned rows not all read from the ring", key));
+            if (!top_done_time.exists(key)) tb_error($sformatf("frame %s: no frame_done", key));
+          end
           if (!read_words.exists(key) && !refused_key.exists(key))
             tb_error($sformatf("frame %s: record not read", key));
           if (!log_time.exists(key)) begin
@@ -1757,6 +1768,7 @@ module tb_top #(
   `include "tests_reset.svh"
   `include "tests_review.svh"
   `include "tests_range.svh"
+  `include "tests_motion.svh"
 
   // MAIN SEQUENCE
 
@@ -1841,11 +1853,13 @@ module tb_top #(
       test_ctrl_reset_read_status();
     end else if (test_name == "top_ctrl_reset_first_access") begin
       test_ctrl_reset_first_access();
+      test_motion_first_access();
     end else if (test_name == "top_late_before_lock") begin
       test_late_before_lock();
     end else if (test_name == "top_reset_pulse_during_write") begin
       test_reset_pulse_during_write();
     end else begin
+      motion_setup();
       if (test_name inside {"top_loader_refuse", "top_loader_refuse_bounds"}) begin
         wait (top_case_ready);
       end else begin
@@ -1862,6 +1876,9 @@ module tb_top #(
         run_traffic();
         case (test_name)
           "top_smoke", "top_full", "top_rgb_pass_rate", "top_head_saturation": ;
+          "top_motion_off", "top_motion_still", "top_motion_moving", "top_motion_flicker": ;
+          "top_motion_onset": test_motion_onset();
+          "top_motion_disturb": test_motion_disturb();
           "top_ctrl_self_reset": test_ctrl_self_reset();
           "top_core_reset_alone": test_core_reset_alone();
           "top_pclk_reset_alone": test_pclk_reset_alone();
@@ -1890,6 +1907,7 @@ module tb_top #(
         endcase
       join
       final_checks();
+      motion_final_checks();
       if (test_name == "top_rgb_pass_rate") begin
         if (top_board.stats[0].pass_gaps == 0 || top_board.stats[0].gap_max != 27 ||
             top_board.stats[0].gap_min != 27)

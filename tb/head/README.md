@@ -1,6 +1,6 @@
 # Result head testbench
 
-The bench drives one `aq_head` with the bytes that an engine's drain would give for the last layer of a full-size network, and compares every record that the head offers with the record of the bit-exact model. It is built twice, with `HEAD_KIND=1` on the locate network (a 20x15 grid of eight channels) and with `HEAD_KIND=0` on the classify network, both as the head of engine 1 (streams 1 and 4).
+The bench drives one `aq_head` with the bytes that an engine's drain would give for the last layer of a full-size network, and compares every record that the head offers with the record of the bit-exact model. It is built twice, with `HEAD_KIND=1` on the locate network (a 20x15 grid of eight channels) and with `HEAD_KIND=0` on the classify network, both as the head of engine 1 (streams 1 and 4). The skip inputs of the two slots stand for the capture units of sensors 1 and 4.
 
 ## Stimulus
 
@@ -13,14 +13,22 @@ The bench first writes the weight image over the load bus in image order, with r
 | `D slot frame delay` | `frame_done`, `delay` cycles after the line before ends, beside the next line |
 | `C slot` | `stream_clear` for one cycle |
 | `G cycles` | idle cycles |
+| `S slot frame motion delay` | skip frame number and verdict at once, the slot's `skip_toggle` `delay` cycles after the line before ends |
+| `K slot frame motion` | as `S`, with the toggle timed so that the skip would load the slot in the cycle in which the slot's last network record loads it |
+| `X cycles` | the crossing takes each later record `cycles` after its offer (0 for 1 to 8 cycles) |
+| `Z delay cycles` | clk_core reset, asserted `delay` cycles after the line before ends and held for `cycles` |
 | `R stream frame w0 w1 w2 w3 note` | the model's record, matched by stream and frame |
 
 A pass gives its channel pairs in consecutive cycles, as the drain does, and lasts 32 cycles (the 1x1 last layer with 32 input channels), with a stall of up to 3 cycles now and then. While `wr_valid` is low the other `wr_*` fields carry random values.
 
+Skip toggles change on the falling edge of the core clock, and a slot's frame and verdict change only at its next `S` or `K`, at least 16 cycles after its toggle, as the capture unit holds them. For `K` the bench measures two load times on the file's first frame end and first skip, each with the head idle, by watching the head's `result_valid`: frame end to network record in the slot, and toggle to skip record in the slot. It then toggles the skip so that both loads fall in the same cycle, and fails unless a network record loads the slot in that cycle.
+
 ## Checks
 
-- Every field of every record equals the model's: stream, class, wake bit (zero at the head), head kind, lost before, the zero bits, frame number, score, and the box (locate) or the two logits (classify). Each record is offered once, and every record of the file is offered.
-- A record is offered at most 64 cycles after its `frame_done`, or after the crossing took the record before it.
+- Every field of every record equals the model's: stream, class, wake bit (zero at the head), head kind, lost before, SKIPPED (bit 11), MOTION (bit 12), the zero bits, frame number, score, and the box (locate) or the two logits (classify). A skip record has class 0 and words 1 to 3 zero. Each record is offered once, and every record of the file is offered.
+- The records of a stream are offered in the order of the file, so a skip record never overtakes the record that waits in its slot.
+- A record is offered at most 64 cycles after its `frame_done` (a skip record after its toggle reaches the head), or after the crossing took the record before it.
+- A clk_core reset clears the crossing model's side of the handshake, as in the result crossing, so a record offered and not yet taken is lost. No record may follow for a skip whose toggle met the reset.
 - `rec_offer` toggles only after the crossing has taken the previous record, and `rec_data` changes only with a new offer. The crossing model takes a record 1 to 8 cycles after its offer, or after `+take_cycles`.
 - `load_taken` follows each load-bus write by two cycles, and `head_kind` equals the parameter.
 - With `+below_threshold=N` every score must be below `N` (the reset WAKE_THRESHOLD is 0).
@@ -40,6 +48,8 @@ A pass gives its channel pairs in consecutive cycles, as the drain does, and las
 | head_interleaved_streams | rows of the two slots interleaved, inner-layer rows between, and frame ends of one slot while the other writes. Each slot's objectness is higher where the partner's best cell is low |
 | head_stream_clear | a slot cleared in mid-frame after its highest cell, while the partner's frame runs across the clear |
 | head_slow_crossing | the interleaved events with the crossing taking each record 4,000 cycles after its offer, so that some records wait |
+| head_skip_record, head_skip_record_classify | a network frame and a skip alone on slot 0 (the load times), seven skips of slot 1 over the frame-count wrap, skips of both slots in one cycle, a skip of slot 1 during slot 0's rows and 12 cycles after its frame end, a skip of each slot meeting its network record's load, and, with the crossing holding each record 3,000 cycles, a skip of each slot while slot 0's record waits, then network frames again. Both verdicts |
+| head_skip_core_reset, head_skip_core_reset_classify | skip toggles in the cycle of a clk_core reset and one cycle before it, toggles 2 to 29 cycles before a reset while a held record of the partner keeps the skip from the crossing, and toggles of both slots during a reset, each followed by skips of both slots that must give records, and a network frame and a skip at the end |
 | head_classify, head_classify_saturating | the classify head with rows all 127, all -128, zero, one channel high and at random, both slots, partly interleaved. Head weights of classes 1 and 2 are equal, so those logits tie. The second image has biases of -2^30 and 2^30, so that scores saturate |
 
-The planted faults are copies of the head with one line changed, each run on the test that must catch it: the tie rule reversed (head_tie_first), the x limit one too high (head_clip_corners), a lower clamp that passes -1 (head_clip_edges), dx shifted without its sign (head_extreme_fields), objectness compared unsigned (head_every_cell), the score not sign-extended (head_empty_scene), both slots taking every byte (head_interleaved_streams), the stream clear ignored (head_stream_clear), an offer while the previous one waits and `rec_data` loaded every cycle (head_slow_crossing events), the second stream numbered 3 (head_every_cell), the classify tie rule reversed (head_classify) and the score not saturated (head_classify_saturating). Two more runs check the bench against a wrong expectation: a 4-cycle record limit and load answers expected after three cycles.
+The planted faults are copies of the head with one line changed, each run on the test that must catch it: the tie rule reversed (head_tie_first), the x limit one too high (head_clip_corners), a lower clamp that passes -1 (head_clip_edges), dx shifted without its sign (head_extreme_fields), objectness compared unsigned (head_every_cell), the score not sign-extended (head_empty_scene), both slots taking every byte (head_interleaved_streams), the stream clear ignored (head_stream_clear), an offer while the previous one waits and `rec_data` loaded every cycle (head_slow_crossing events), the second stream numbered 3 (head_every_cell), the classify tie rule reversed (head_classify), the score not saturated (head_classify_saturating), a skip record loaded over a network record that finishes in the same cycle (head_skip_record, both images), the seen flop of the skip synchronizer held in reset instead of following the toggle (head_skip_core_reset, both images) and words 1 to 3 of a skip record left as the slot's last network record had them (head_skip_record). Three more runs check the bench against a wrong expectation: a 4-cycle record limit, load answers expected after three cycles, and a timed skip expected two cycles after its network record loads.

@@ -945,6 +945,24 @@ equal when it leaves reset. If clk_ctrl is in reset instead, it answers
 with the dropped flag and nothing is logged. Either way there is one record
 or none.
 
+The clk_core reset asserts asynchronously, so its clear reaches the result
+crossing's arbiter flops at any time against the clock, while the toggle,
+the held record and the lost flags keep their state. A clear that lands
+just before an edge can be seen by some of those flops and not by others.
+When the arbiter granted and sent in one cycle, a head's last record could
+then be sent a second time, or a record sent torn. The arbiter therefore
+only picks a head, into ``pick_valid`` and a pick register without reset,
+and the send follows on the next edge from ``pick_valid`` alone. The held
+record is loaded on every edge while the crossing is idle, with its select
+from the pick register, and a stream's lost flag is cleared in the cycle
+after the toggle moved. A clear near an edge then sends the whole record or
+nothing. A record picked in the cycle before the clear is lost with its
+head, as a record still in a head is. On the clk_ctrl side
+``dropped_count`` counts from the registered dropped flag one cycle later,
+because ``out_valid`` may clear while the counter samples it. The pick costs
+one clk_core cycle a record. ``make formal`` proves the crossing under any
+such view of either clear (``formal/xfer_reset``).
+
 Clock crossings
 ===============
 

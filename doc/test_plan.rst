@@ -748,6 +748,17 @@ edge after its take has passed fewer than two synchronizer flops. A record
 still at its head when clk_core is reset must never arrive. The tests run in
 CI with the other unit benches.
 
+Zero-delay simulation cannot show a clear that some flops see before an
+edge and others after it. ``make formal`` therefore proves, on the RTL of
+the crossing with three head models and the real reset synchronizers, that
+every record the log takes is whole, was offered and is later than the last
+one taken from its head, and that ``dropped_count`` moves by at most one
+step, while every flop without reset may see any mixture of the cleared
+flops at the first edge after a clear and any cleared flop may leave reset
+an edge late (``formal/xfer_reset``, in CI's flow lane). The proof fails on
+the crossing that granted and sent in one cycle and on a copy that loads
+the held record on the send.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 33 15

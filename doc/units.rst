@@ -222,7 +222,10 @@ Result crossing
 clk_core and moves one record at a time to clk_ctrl with a toggle
 handshake. The toggle and its held data are outside the single-domain
 resets, and a receiver in reset answers with a dropped flag, so a pending
-record arrives once or is counted as dropped, never repeated.
+record arrives once or is counted as dropped, never repeated. The arbiter
+picks a head on one edge and the record is sent on the next, so that of the
+flops the clk_core reset clears only ``pick_valid`` reaches the handshake
+(Resets, Toggle handshakes, in the specification).
 
 ===================== === =================================
 Port                  Dir Meaning

@@ -30,6 +30,7 @@ module aq_result_xfer (
     logic         ack_toggle;
     logic         ack_dropped;
     logic         answer_due;
+    logic         count_due;
 
     initial begin
         send_toggle   = 1'b0;
@@ -42,6 +43,7 @@ module aq_result_xfer (
         ack_toggle    = 1'b0;
         ack_dropped   = 1'b0;
         answer_due    = 1'b0;
+        count_due     = 1'b0;
         dropped_count = '0;
         out_valid     = 1'b0;
         out_data      = '0;
@@ -50,7 +52,7 @@ module aq_result_xfer (
     // HEAD OFFERS
     // Two of the heads sit in other bands, so their offers and records are taken in registers
     // here and the take toggles leave from registers. A head's record is pending while its
-    // offer differs from its take toggle, and it is granted with rec_ready.
+    // offer differs from its take toggle, and it is taken with rec_ready.
     logic [2:0]        offer_seen;
     logic [2:0]        rec_valid;
     logic [2:0]        rec_ready;
@@ -72,13 +74,26 @@ module aq_result_xfer (
         rec_data <= head_data;
 
     // CORE SIDE
+    // The clk_core reset clears the arbiter at once, at any time against the clock, while the
+    // handshake flops keep their state. So the arbiter only picks a head, into pick_valid and a
+    // pick register without reset, and the send follows on the next edge from pick_valid alone.
+    // A clear near that edge then either sends the whole held record or sends nothing.
     logic [1:0] last_grant;
     logic [1:0] grant;
     logic       grant_any;
     logic       idle;
+    logic       pick_valid;
+    logic [1:0] pick;
+    logic       pick_now;
+    logic       send;
+    logic       sent_seen;
     logic [5:0] lost;            // a record of this stream was dropped
 
-    initial lost = '0;
+    initial begin
+        pick      = 2'd0;
+        sent_seen = 1'b0;
+        lost      = '0;
+    end
 
     assign idle = (ack_sync == send_toggle);
 
@@ -95,16 +110,20 @@ module aq_result_xfer (
         end
     end
 
-    // No head is pending while clk_core is in reset, because offer_seen and head_take are
-    // cleared, so send needs no reset term.
-    logic send;
-    assign send = idle && grant_any;
+    assign pick_now = idle && grant_any && !pick_valid;
+    assign send     = idle && pick_valid;
 
-    always_comb begin
-        rec_ready = 3'b000;
-        if (send)
-            rec_ready[grant] = 1'b1;
-    end
+    assign rec_ready = send ? 3'b001 << pick : 3'b000;
+
+    always_ff @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            last_grant <= 2'd2;
+            pick_valid <= 1'b0;
+        end else begin
+            pick_valid <= pick_now;
+            if (pick_now)
+                last_grant <= grant;
+        end
 
     // The dropped flag is read once the acknowledge has passed the
     // synchronizer, when it has been stable for two clk_core cycles.
@@ -118,37 +137,42 @@ module aq_result_xfer (
                             6'(1) << held_stream[2:0] : 6'h00;
     assign lost_now       = lost | dropped_now;
 
-    logic [127:0] granted;
-    logic [3:0]   granted_stream;
-    logic         granted_lost;
-    logic [5:0]   granted_mask;
-    assign granted        = rec_data[grant];
-    assign granted_stream = granted[3:0];
-    assign granted_lost   = granted_stream < 4'd6 && lost_now[granted_stream[2:0]];
-    assign granted_mask   = (send && granted_stream < 4'd6) ? 6'(1) << granted_stream[2:0] : 6'h00;
+    logic [127:0] picked;
+    logic [3:0]   picked_stream;
+    logic         picked_lost;
+    logic         sent;
+    logic [5:0]   sent_mask;
+    assign picked        = rec_data[pick];
+    assign picked_stream = picked[3:0];
+    assign picked_lost   = picked_stream < 4'd6 && lost_now[picked_stream[2:0]];
+    assign sent          = (send_toggle != sent_seen);
+    assign sent_mask     = (sent && held_stream < 4'd6) ? 6'(1) << held_stream[2:0] : 6'h00;
 
+    // The held record is loaded on every idle edge, not on the send, so that its enable and
+    // select come from flops without reset. It stays put from the send until the answer.
+    // A stream's lost flag is cleared in the cycle after its record was sent, from the toggle
+    // itself, and stays through a clk_core reset, so that a record refused before it, or
+    // answered as refused during it, still marks its stream's next record.
     always_ff @(posedge core_clk) begin
-        ack_meta <= ack_toggle;
-        ack_sync <= ack_meta;
-        ack_seen <= ack_sync;
-        if (send) begin
+        ack_meta  <= ack_toggle;
+        ack_sync  <= ack_meta;
+        ack_seen  <= ack_sync;
+        sent_seen <= send_toggle;
+        if (pick_now)
+            pick <= grant;
+        if (send)
             send_toggle <= ~send_toggle;
-            held_record <= {granted[127:11], granted[10] || granted_lost, granted[9:0]};
-        end
-
-        // The lost flags stay through a clk_core reset, so that a record refused before it, or
-        // answered as refused during it, still marks its stream's next record.
-        lost <= lost_now & ~granted_mask;
+        if (idle)
+            held_record <= {picked[127:11], picked[10] || picked_lost, picked[9:0]};
+        lost <= lost_now & ~sent_mask;
     end
-
-    always_ff @(posedge core_clk or negedge core_rst_n)
-        if (!core_rst_n) last_grant <= 2'd2;
-        else if (send)   last_grant <= grant;
 
     // CONTROL SIDE
     // The clk_ctrl reset reaches only the reset pin of out_valid. The arrival is answered a
     // cycle later, as dropped unless out_valid carried the record through that cycle, so a
-    // record is either delivered or counted, even when the reset asserts in between.
+    // record is either delivered or counted, even when the reset asserts in between. The
+    // count follows the registered dropped flag a cycle later, because out_valid may clear
+    // while the counter samples it.
     logic arrived;
     assign arrived = (send_sync != ack_toggle) && !answer_due;
 
@@ -160,14 +184,15 @@ module aq_result_xfer (
         send_meta  <= send_toggle;
         send_sync  <= send_meta;
         answer_due <= arrived;
+        count_due  <= answer_due;
         if (arrived)
             out_data <= held_record;
         if (answer_due) begin
             ack_toggle  <= send_sync;
             ack_dropped <= !out_valid;
-            if (!out_valid)
-                dropped_count <= dropped_count + 8'd1;
         end
+        if (count_due && ack_dropped)
+            dropped_count <= dropped_count + 8'd1;
     end
 
 endmodule

@@ -87,7 +87,7 @@ $(MUTANTS)/take_kept/aq_result_xfer.sv: $(RTL)
 # The request toggle copies the synchronized acknowledge while clk_core is in reset.
 $(MUTANTS)/toggle_copy/aq_result_xfer.sv: $(RTL)
 	@mkdir -p $(@D)
-	sed 's/^        if (send) begin$$/        if (!core_rst_n) send_toggle <= ack_sync;\n        else if (send) begin/' $< > $@
+	sed 's/^        if (send)$$/        if (!core_rst_n) send_toggle <= ack_sync;\n        else if (send)/' $< > $@
 	! cmp -s $< $@
 
 # The request crosses into clk_ctrl through one flop.

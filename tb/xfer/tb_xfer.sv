@@ -237,12 +237,13 @@ module tb_xfer;
     in_flight.push_back(flight);
     takes++;
 
-    // Round robin: a head that the arbiter saw pending waits for at most two other takes
+    // Round robin: a head that the arbiter saw pending waits for at most two other takes. The
+    // arbiter picks on the edge before the take, from offers registered on the edge before that.
     if (others_since[head] > longest_wait) longest_wait = others_since[head];
     if (others_since[head] > 2)
       tb_error($sformatf("head %0d waited for %0d takes of other heads", head, others_since[head]));
     for (int other = 0; other < 3; other++)
-      if (other != head && offer_open[other] && $time > offer_time[other] + 3 * core_period / 2)
+      if (other != head && offer_open[other] && $time > offer_time[other] + 5 * core_period / 2)
         others_since[other]++;
     ->record_taken;
   endfunction

@@ -249,17 +249,15 @@ release 2.1:
    same `finish` on both sides, nor by the engine bench and five top-level
    tests of stops, resets and restarts. It is believed to change only the
    timing of the next task, but that is not shown (listed).
-6. The result crossing's take state is cleared by the assertion of the
-   clk_core reset, which is asynchronous, beside flip-flops without reset
-   (`send_toggle`, the held record, `lost`). Worked through the RTL and the
-   routed strict run, and shown in a formal model of the crossing outside
-   the repository: a head's last record can be sent twice, or a record sent
-   torn, when a clk_core reset asserts while the crossing is idle or about
-   to send; the routed skew gives a pulse of about 0.74 ns, and whether
-   the LUTs pass it was not simulated. The release is synchronous in both
-   domains and met by nextpnr with 8.19 ns (clk_core) and 16.94 ns
-   (clk_ctrl) of slack on the strict classify run of 5f9aaa7. A fix that
-   picks on one edge and sends on the next is worked out and not built.
+6. The result crossing's arbiter is cleared by the assertion of the
+   clk_core reset, which is asynchronous, beside flip-flops without reset.
+   When it granted and sent in one cycle, a head's last record could be
+   sent twice or a record sent torn. The crossing now picks on one edge and
+   sends on the next, and `make formal` proves it under any mixed view of
+   either clear (`formal/xfer_reset`). That commit came after the release
+   run, so no place-and-route figure of this README includes it, and the
+   proof does not model metastability beyond a flop settling to either
+   value.
 7. Review rows D5 and D7 are fixed, but their tests do not reach the whole
    race: D5's reaches only the order in which the wake and the release
    cross in separate transfers, and D7's needs a routing delay that

@@ -9,7 +9,7 @@ The crossing reads only the stream field of a record and sets lost-before, so it
 The bench keeps a reference queue of the records the crossing took, with the lost-before bit each must carry.
 
 - A take comes only for a head with a record on offer, and only when no earlier record is still in flight.
-- A head that the arbiter saw waiting is taken within two takes of the other heads.
+- A head that the arbiter saw waiting is taken within two takes of the other heads. The arbiter picks a record on the edge before its take, from offers registered on the edge before that, so it has seen every offer made at least two and a half clk_core cycles before a take.
 - Every taken record ends once, delivered whole on `out_valid` outside the clk_ctrl reset or counted by one step of `dropped_count`, within 10 clk_ctrl cycles. A record delivered that was not taken, or twice, is an error, and so is one that differs from the record taken (a torn record).
 - A record is seen on `out_valid` no earlier than the fourth clk_ctrl edge after its take, behind two synchronizer flops and the output register.
 - A record is counted as dropped only if clk_ctrl was reset after its take. The next record of its stream must carry lost-before.
@@ -45,4 +45,4 @@ Each self test runs a test on a copy of the crossing with one change, made by th
 
 xfer_lost_across_core_reset failed on the crossing of release 2.0, which cleared its lost flags with clk_core, and passes since the flags stay through a clk_core reset.
 
-The bench is zero-delay, so it cannot show the hazard of the asynchronous clk_core reset assertion, which clears the take state beside flip-flops without reset (README, Known issues).
+The bench is zero-delay, so every flip-flop sees an asynchronous clear at the same moment. A clk_core or clk_ctrl clear that some flip-flops without reset see before a clock edge and others after it is covered by the crossing's reset proof, which `make formal` runs.

@@ -16,8 +16,8 @@ note. Rows T11 to T15 came from a review of the phase hand-over design
 (HyperRAM design note, Phase hand-over), made from the requirements and
 that design note before any of its RTL was written. Rows M1 to M12 came
 from a review of the motion gate design (Motion gate), made from the
-requirements and that note before any of the gate was built. Their tests
-are listed in that note and are all planned. The last column names the test
+requirements and that note before any of the gate was built. The gate has
+been built since, and its tests are listed in that note. The last column names the test
 or run of the test plan that covers each row, and a test marked planned is
 not written yet.
 
@@ -504,8 +504,8 @@ plan. Each row below is a case that breaks the specification as it stands.
        note states the cost (35.0 to 37.3 ms and 69.1 to 70.7 ms to the
        network's decision, a one-frame event seen only as MOTION) and the
        cost of the records, apart from the gate's bound.
-     - top_motion_onset, top_motion_still, head_skip_record, host_motion
-       (planned)
+     - top_motion_onset and top_motion_still in both images,
+       head_skip_record, head_skip_record_classify, host_motion
    * - M2
      - A night scene whose binned green stays below 32 DN gives ``g = 0``
        everywhere, so nothing darker can make a frame moving. A simulated
@@ -516,7 +516,8 @@ plan. Each row below is a case that breaks the specification as it stands.
        was moving in 9 of 29 frames with it and in none without the
        object. The onset figures are stated for objects that change a
        tile's sum by ``T``.
-     - motion_tiles (planned)
+     - motion_tiles (RANGE 1 codes). No night scene has been run with
+       RANGE 1, and no top-level test sets it
    * - M3
      - A flat wall at a bin edge (96 DN) flips about half its pixels each
        frame, so ``D`` has a deviation of 11.3, not 2.8. A frame of such
@@ -527,7 +528,8 @@ plan. Each row below is a case that breaks the specification as it stands.
        in 0 of 29 frames at ``T = 32`` and 1 of 29 at ``T = 16``. The reset
        SHIFT of 1 is derived from the flat tile (deviation at most 5.7),
        and the model gains flat scenes.
-     - motion_tiles (planned)
+     - motion_tiles (flat scenes, one dither phase at its edge) and its
+       planted copy with the dither phases swapped
    * - M4
      - ``top_motion_moving`` could not pass on the test network. Its 16 x 8
        window is one tile, in which the scene model's objects cancel, so 0
@@ -537,7 +539,7 @@ plan. Each row below is a case that breaks the specification as it stands.
      - The test runs a 640 x 32 window (five tiles) with appear, disappear
        and edge scenes and compares records and rows with the model's run
        list.
-     - top_motion_moving (planned)
+     - top_motion_moving, top_motion_moving_locate
    * - M5
      - The sweep expected 0.96 and 1.32 ms for a stream running 1 frame in
        8 beside a partner running every frame. The partner's tail still
@@ -547,7 +549,7 @@ plan. Each row below is a case that breaks the specification as it stands.
      - Every skip pattern is held to the release figures, 1.184 and
        1.636 ms. The 0.96 and 1.32 ms bound is stated only for a frame
        that ends while its partner holds no unfinished frame.
-     - model_scheduler_sweep with skip patterns (planned)
+     - open: the scheduler sweep's skip patterns are not built
    * - M6
      - The last-pixel detect ``acc_x == W_in - 1`` and the threshold test
        map to 24 LUT4 equivalents against the 8 budgeted, which puts the
@@ -557,7 +559,11 @@ plan. Each row below is a case that breaks the specification as it stands.
        ``no_rw_check`` on the column accumulator lands first as its own
        change (328 LUT4 and 418 FF become 287 and 346 in a scratch map),
        and the gate's size is its growth over the unit after it.
-     - motion_tiles, ``make unit-table`` (planned)
+     - motion_tiles and its planted copy with the last-column flag late.
+       Yosys ``synth_ecp5 -nowidelut`` of ``aq_capture`` alone gives the
+       gate 35 LUT4 equivalents over ``no_rw_check``, or 51 if the adder
+       merge's saving is not credited (Motion gate, Size and timing).
+       ``make unit-table`` does not report it yet
    * - M7
      - The busy-share criterion of 8.5 and 8.8 % within 0.1 point fails for
        any practical run, because the join frame and the next always run
@@ -567,7 +573,7 @@ plan. Each row below is a case that breaks the specification as it stands.
      - Busy share is counted from the first forced frame over whole
        periods and compared with the run fraction times the model's
        all-run share.
-     - model_scheduler_sweep with skip patterns (planned)
+     - open: the scheduler sweep's skip patterns are not built
    * - M8
      - ``sub ? a - g : a + g`` maps to two chains (34 LUT4 equivalents
        against 12 for the add), so it costs 22 LUT4 equivalents, not the
@@ -576,7 +582,9 @@ plan. Each row below is a case that breaks the specification as it stands.
      - The design names ``a + ({11{sub}} ^ g) + sub`` (6 CCU2C and 3 LUT4),
        and the unit-table check fails if the capture unit gains six CCU2C
        or more.
-     - ``make unit-table`` (planned)
+     - Yosys ``synth_ecp5 -nowidelut`` of ``aq_capture`` alone: 79 CCU2C
+       against 82 before the gate. The ``make unit-table`` rule is not
+       built
    * - M9
      - An image with ``H_in = 60`` passes every store bound, but tile row 7
        never reaches its last row, so motion in binned rows 56 to 59 is
@@ -584,7 +592,8 @@ plan. Each row below is a case that breaks the specification as it stands.
      - low
      - ``H_in`` a multiple of 8 becomes a store bound, refused with loader
        cause 6.
-     - loader_height_multiple_8 (planned)
+     - loader_height_multiple_8_8, loader_height_multiple_8_120,
+       loader_height_multiple_8_60, loader_height_multiple_8_60_locate
    * - M10
      - Flicker was tested as a global gain alternating every frame. 100 Hz
        light at 30 fps gives rolling bands that step a third of a cycle a
@@ -594,7 +603,9 @@ plan. Each row below is a case that breaks the specification as it stands.
      - The scene model's flicker becomes a rolling band of a chosen mains
        frequency and frame rate, and the busy shares are stated as holding
        with anti-banding exposure set in the I2C start-up table.
-     - top_motion_flicker (planned)
+     - top_motion_flicker in both images, at 8 and 80 DN in the 32-row
+       window. The 2.5 DN onset of full frames is shown by the model
+       alone
    * - M11
      - The host's rule that a gap without a lost-before bit or a changed
        error register is a run of skipped frames fails once a STREAM_ERROR
@@ -602,7 +613,7 @@ plan. Each row below is a case that breaks the specification as it stands.
      - low
      - Every skipped frame now gives a record, so a skipped frame is no gap
        and no gap rule is needed.
-     - top_motion_still (planned)
+     - top_motion_still, top_motion_still_locate
    * - M12
      - The reset tests had no clk_hram reset during skipping and no
        MOTION_CONTROL access in the first clk_ctrl cycle after a clk_ctrl
@@ -610,4 +621,5 @@ plan. Each row below is a case that breaks the specification as it stands.
      - low
      - ``top_motion_disturb`` adds a clk_hram reset in a skipped frame, and
        ``top_ctrl_reset_first_access`` adds MOTION_CONTROL.
-     - top_motion_disturb, top_ctrl_reset_first_access (planned)
+     - top_motion_disturb, top_motion_disturb_locate,
+       top_ctrl_reset_first_access

@@ -11,13 +11,14 @@ partner stream gets the lanes, and the head sends a skip record with the
 gate's verdict in place of the network's.
 
 The gate is built as this note describes, in the capture unit, the heads,
-the host unit and the weight loader. Its figures are still derived, and none
-comes yet from synthesis, simulation or place and route of the built gate.
-Each is derived by arithmetic, or comes from scratch runs made outside the
-repository for this design and its review (design review, rows M1 to M12):
-a copy of the scheduler model with skip patterns, NumPy tile sums through
-the binning rule, tile sums of the model's scenes, and Yosys 0.69
-``synth_ecp5 -nowidelut`` maps of small test modules and of ``aq_capture``.
+the host unit and the weight loader. The design figures are derived by
+arithmetic, or come from scratch runs made outside the repository for this
+design and its review (design review, rows M1 to M12): a copy of the
+scheduler model with skip patterns, NumPy tile sums through the binning
+rule, tile sums of the model's scenes, and Yosys 0.69 ``synth_ecp5
+-nowidelut`` maps of small test modules and of ``aq_capture``. Size and
+timing puts the maps of the built units beside them, and Tests says what was
+run. Neither image has been placed and routed with the gate.
 
 Design
 ======
@@ -111,14 +112,15 @@ At every VSYNC fall of a joined stream the capture unit decides::
 
     run(n) = not ENABLE  or  moving(n-1)  or  n mod 8 = 0
 
-A stream that is not joined joins as today and runs that frame and the
-next. At most 7 frames in a row are skipped (233 ms at 30 fps). In a
-skipped frame ``row_open`` stays low, so no ring row is written and the
-overflow check (STREAM_ERROR bit 1) is off, because the engine may still
-hold rows of the frame before. The other checks, the pre-roll and the frame
-counter are unchanged. A run frame after a skipped one joins again as after
-a drop, so the epoch steps, rows restart at 0, ``join_frame`` takes its
-number and the engine clears the idle slot. The scheduler does not change.
+A stream that is not joined joins as it would without the gate and runs
+that frame and the next. At most 7 frames in a row are skipped (233 ms at
+30 fps). In a skipped frame ``row_open`` stays low, so no ring row is
+written and the overflow check (STREAM_ERROR bit 1) is off, because the
+engine may still hold rows of the frame before. The other checks, the
+pre-roll and the frame counter are unchanged. A run frame after a skipped
+one joins again as after a drop, so the epoch steps, rows restart at 0,
+``join_frame`` takes its number and the engine clears the idle slot. The
+scheduler does not change.
 
 Ports and registers
 -------------------
@@ -130,7 +132,7 @@ capture ``motion_enable``    in  ctrl: ENABLE bit of the sensor, two flops
 capture ``motion_shift``     in  ctrl: SHIFT, sampled while ENABLE is seen low
 capture ``motion_range``     in  ctrl: RANGE bit of the sensor, sampled likewise
 capture ``skip_toggle``      out pclk: toggles at a skipped frame's verdict, no reset
-capture ``skip_frame[15:0]`` out pclk: that frame's number, held, no reset
+capture ``skip_frame[15:0]`` out pclk: that frame's number, set with the toggle, no reset
 capture ``skip_motion``      out pclk: that frame's verdict, likewise
 head ``skip_*`` of each slot in  core: toggle through two flops, data registered
 ============================ === ==================================================
@@ -151,11 +153,13 @@ VSYNC fall gives that frame the old or new value, the order being free.
 Records
 -------
 
-A skipped frame that ends joined gives a skip record. Six PCLK after its
-last pixel the capture unit holds the frame number and verdict and toggles
-``skip_toggle``. The head loads the record into the stream's result slot
-once the slot is empty and no network record loads it. It then takes the
-normal result path (offer, result crossing, wake rule, log) within the
+A skipped frame that is still joined at its last pixel gives a skip
+record. Six PCLK after that pixel the capture unit toggles ``skip_toggle``
+and sets the frame number and verdict on the same edge, and holds them
+until the next toggle. The head takes them on the toggle it has seen
+through two flops, and loads the record into the stream's result slot once
+the slot is empty and no network record loads it. It then takes the normal
+result path (offer, result crossing, wake rule, log) within the
 specification's 0.05 ms. Two zero bits of word 0 of the specification's
 Result record are used, in both images:
 
@@ -173,8 +177,8 @@ and its stream's WAKE and WAKE_STREAM_MASK bits are set. The class and score
 rules are not applied, because its zero score would meet the locate image's
 reset threshold. It then sets bit 8, WAKE_STATUS and WAKE_N and freezes like
 any waking record. ENABLE is 0 after reset, and with it at 0 nothing is
-skipped, bits 11 and 12 stay zero and the device behaves as today, apart
-from the store bound on ``H_in``. With ENABLE set:
+skipped, bits 11 and 12 stay zero and the device behaves as it did before
+the gate, apart from the store bound on ``H_in``. With ENABLE set:
 
 * The onset frame of an event is usually skipped and gets the gate's
   verdict. The network's decision follows with the next frame, 35.0 to
@@ -183,7 +187,8 @@ from the store bound on ``H_in``. With ENABLE set:
   0.7 and 1.3 ms later with PCLK 2 % slow. An event in one frame only
   reaches the host only as MOTION.
 * A stream's records come in frame order, one for every whole frame, so a
-  skipped frame is no gap and the host needs no gap rule.
+  skipped frame is no gap and the host needs no gap rule. Open points gives
+  three cases in which the built design departs from this.
 * BUSY counts run frames only, and STREAM_STATUS drops for about 1 us at
   the join that ends a skip.
 
@@ -217,11 +222,13 @@ Size and timing
 
 The requirements ask for under a tenth of the binning unit. The units
 design note (Resources by unit) gives the capture unit 494 LUT4
-equivalents, 418 FF and 2 EBR a sensor. The scratch map gives 328 LUT4,
-82 CCU2C and 418 FF today, and 287 LUT4, 82 CCU2C and 346 FF with
-``no_rw_check``. We hold the gate to a tenth of the first, which the bound
-was set against (49.4 LUT4 equivalents, 41.8 FF, no EBR), as growth over the
-unit after ``no_rw_check``, so that change's saving is not credited to it.
+equivalents, 418 FF and 2 EBR a sensor. We hold the gate to a tenth of
+that figure (49.4 LUT4 equivalents, 41.8 FF, no EBR), as growth over the
+unit after ``no_rw_check``, so that change's saving is not credited to
+it. LUT4 equivalents are LUT4 plus two per CCU2C.
+
+Estimate
+--------
 
 =================================================== ======= ===
 Part, a sensor                                      LUT4 eq FF
@@ -242,11 +249,7 @@ and 32.3 a sensor. That is 98 % and 77 % of the bound, and 108 % and 93 %
 of a tenth of the unit after ``no_rw_check`` (45.1 and 34.6). ``g`` maps to
 17 LUT4 in the scratch run against 5 for ``G >> 5``, so the gate has no
 settable tile count or forced period, which saves about 5 LUT4 and 7 FF a
-sensor. After synthesis ``make unit-table`` gives the capture unit's growth
-plus a sixth of the host's against the flow with ``no_rw_check`` alone. Its
-check gains a rule that fails when the capture unit gains six CCU2C or more
-(a second chain). Over the bound, SHIFT is fixed at 1 (about 2 LUT4 and
-2 FF a sensor), and a miss left after that goes to the known issues.
+sensor.
 
 Skip records, counted apart, take 134 LUT4 equivalents and 258 FF: 1 LUT4
 and 18 FF a sensor for the toggle and held data, 40 LUT4 and 48 FF a head
@@ -255,85 +258,202 @@ two new bits) and 8 LUT4 and 6 FF in the host (WAKE and the wake rule).
 Words 1 to 3 and the class of the head's offer register lose their reset,
 so a synchronous reset zeroes them. They hold data offered behind a toggle.
 
+Measured
+--------
+
+We mapped each unit alone with Yosys 0.69 ``synth_ecp5 -nowidelut``. The
+capture unit at each step:
+
+============================================= ==== ===== ======= === ===
+``aq_capture``                                LUT4 CCU2C LUT4 eq FF  EBR
+============================================= ==== ===== ======= === ===
+Before ``no_rw_check`` and the gate, b3b458e  328  82    492     418 2
+``no_rw_check`` alone                         287  82    451     346 2
+Gate                                          330  79    488     392 2
+Gate without the skip record outputs          328  79    486     374 2
+============================================= ==== ===== ======= === ===
+
+The unit grows by 37 LUT4 equivalents and 46 FF over ``no_rw_check``
+alone. The skip record's toggle and held data take 2 LUT4 and 18 FF of it,
+and the gate itself 35 LUT4 equivalents and 28 FF, 71 % and 67 % of the
+bound. ``acc_mem`` stays one 512 x 36 EBR, and the unit has 3 CCU2C fewer,
+with no second chain. The gate keeps two flags
+(``moving``, ``skip``) where the estimate has four, and the accumulator's
+read port is always enabled.
+
+The same maps against the estimate, in LUT4 equivalents and FF:
+
+========================== ============= ============= ======= ========
+Unit                       Before        Gate          Growth  Estimate
+========================== ============= ============= ======= ========
+``aq_capture``, a sensor   451 / 346     488 / 392     37 / 46 48 / 48
+``aq_head``, classify      1,351 / 1,303 1,401 / 1,353 50 / 50 40 / 48
+``aq_head``, locate        930 / 1,108   984 / 1,158   54 / 50 40 / 48
+``aq_host``                1,928 / 2,381 1,938 / 2,401 10 / 20 17 / 20
+========================== ============= ============= ======= ========
+
+The capture unit's "before" is the unit with ``no_rw_check`` alone, and its
+estimate is the gate's 47 and 30 with the skip record's 1 and 18. Each head
+is 10 to 14 LUT4 equivalents over its estimate. Its 2 FF of lost-before for
+a replaced skip record (Open points) were not in the estimate. The host's
+growth holds the fields and the wake rule together. A sixth of all of it
+brings the gate to 36.7 LUT4 equivalents and 31.3 FF a sensor, 74 % and
+75 % of the bound.
+
+Part of the capture unit's small growth comes from one change of form. The
+gate merges the four green adders of the line phases into one, which adds
+or subtracts as Storage and arithmetic says. Kept apart, the adders cost 87
+LUT4 equivalents more in the same map, 9 more CCU2C (a second chain) among
+them. The merge alone, made on the unit with ``no_rw_check``, saves 16 LUT4
+equivalents there (283 LUT4 and 76 CCU2C). If that saving is not credited
+to the gate, the gate is 51 LUT4 equivalents, 53 with the skip record
+outputs, which is over both the estimate of 47 and the bound of 49.4. With
+the saving credited the gate is under the bound, so SHIFT stays settable.
+
+``make unit-table`` does not yet report the gate's growth, and its rule
+that fails when the capture unit gains six CCU2C or more is not built. The
+whole-image figures of the units design note predate the gate.
+
+``make ooc UNIT=aq_capture THREADS=1`` (seed 1) gave these Fmax figures in
+MHz. The figures before the gate are those of the floorplan note (Pins,
+clocks, floorplan, Status).
+
+========= ====== =============== =======
+Clock     Target Before the gate Gate
+========= ====== =============== =======
+PCLK      36.7   95.8            80.74
+clk_core  120    243.7           227.38
+========= ====== =============== =======
+
+The worst PCLK path, 12.39 ns, runs from the EBR output through the green
+adder, the rounding and the code into ``even_part``.
+
 A verdict is complete 6 PCLK after the last pixel of line 479, 13 lines
 (0.83 ms at 30 fps) before it is used. The join after a skip clears the
 slot, so the last run frame ``F`` must end by the VSYNC fall of ``F+2``,
 538.5 lines after its last pixel (34.2 ms at 30 fps, and 0.758 ms in short
 frames, where the scheduler copy gave the test network 0.235 ms at worst).
 The join handshake takes about 0.5 us (*estimate*), well inside the 36
-lines from the VSYNC fall to row 0. Run frames keep the specification's
-bound (1.69 and 2.41 ms), and the scheduler copy's worst was 1.184 and
-1.636 ms for every skip pattern. Only a frame that ends while its partner
-holds no unfinished frame is bounded by 0.96 and 1.32 ms. From the model's
-all-run busy share of 68.41 % (classify) and 69.84 % (locate), a static
-pair takes 8.55 % and 8.73 %.
+lines from the VSYNC fall to row 0. In the capture bench ``stream_up`` was
+low for at most 1.54 us at a run after a skip, with the engine stub's two
+scrubs of 20 to 60 clk_core cycles in it. Run frames keep the
+specification's bound (1.69 and 2.41 ms), and the scheduler copy's worst
+was 1.184 and 1.636 ms for every skip pattern. Only a frame that ends while
+its partner holds no unfinished frame is bounded by 0.96 and 1.32 ms. From
+the model's all-run busy share of 68.41 % (classify) and 69.84 % (locate), a
+static pair takes 8.55 % and 8.73 %.
 
 Tests
 =====
 
-All are planned. The model gains ``model/motion.py`` (tile sums, words,
-verdicts, run list, skip records), ``motion.txt`` per case (every ``V`` and
-every frame's verdict and run) and the scenes ``still``, ``flat:L``,
+The gate's tests are built and were run on this source, the benches under
+Verilator 5.046. The model has ``model/motion.py`` (tile sums, words,
+verdicts, run list, skip records), ``motion.txt`` per case (every ``V``
+and every frame's verdict and run) and the scenes ``still``, ``flat:L``,
 ``onset:N``, ``appear``, ``disappear``, ``edge:D`` (one tile changes by
-``D``) and ``band:HZ,FPS,A`` (rolling bands of ``A`` DN). The capture bench
-(``make -C tb/motion``) has an engine stub that acknowledges epochs and
-releases or holds rows.
+``D``) and ``band:HZ,FPS,A`` (rolling bands of ``A`` DN). The capture bench drives one
+``aq_capture`` with an engine stub and a head model and checks only at the
+unit's ports, so ``V`` is judged through verdicts, with single tiles changed
+by ``T - 1``, ``T``, ``-T`` and ``-T - 1``. The test plan (Motion gate)
+gives what the top-level tests drive and check. They run in CI in both
+images, and ``make -C tb top-motion`` runs them alone.
 
-=========================== ======================================== ================================================
-Test                        Drives                                   Checks
-=========================== ======================================== ================================================
-motion_tiles                random, ``flat`` and ``edge`` scenes,    every ``V`` at its tile's last pixel as
-                            RANGE 0 and 1, G of 0, 55, 56 and 255,   ``motion.txt`` in both parities, and a change
-                            widths 160, 150 and 16                   in the last column alone
-motion_threshold            ``edge`` with D of T - 1, T, -T, -T - 1  ``+T`` changes only in even frames, ``-T`` only
-                            at each SHIFT                            in odd ones, the rest as the rule
-motion_period               a still scene over the frame-count wrap, runs at the join, the next frame and each
-                            ENABLE changed mid-frame and at VSYNC    multiple of 8 (0 after 65,535), ENABLE's effect
-                                                                     from the next VSYNC fall
-motion_rejoin               motion ending a skip, stub holding rows  epoch and ``join_frame`` at the run frame, rows
-                                                                     from 0, no ring write or error in skips
-motion_resets               a drop, PCLK and clk_core resets in      one skip toggle per skipped whole frame, none
-                            skips, each parity and group cycle       from a reset, then two run frames
-head_skip_record            skips of both slots, one in the cycle of layout table, each skip offered after the
-                            a network record of its slot             slot's waiting record, none lost
-host_motion                 writes, skip records under each WAKE     reset values, write rule, a wake only with
-                            and stream mask bit, locate threshold 0  MOTION and both bits, never by the zero score
-loader_height_multiple_8    images with ``H_in`` of 60, 8 and 120    60 refused with cause 6, the others loaded
-top_motion_off              ``top_smoke`` with ENABLE 0              records, rows and latency as ``top_smoke``
-top_motion_still            six still scenes, 40 frames              network records at J, J + 1 and each multiple
-                                                                     of 8, a skip record for every other frame
-top_motion_onset            ``onset:12``, bright, WAKE clear, then   skip record of 12 with MOTION. Clear: 13 wakes,
-                            set                                      freeze 11 to 14. Set: 12 wakes, freeze 10 to 13
-top_motion_moving           640 x 32 window, ``appear``,             records and rows as the model's run list, both
-                            ``disappear`` and ``edge`` scenes        skips and runs seen
-top_motion_disturb          sensor stop, then clk_core, PCLK,        two runs after each rejoin, the partner, the
-                            clk_hram and clk_ctrl resets in skips    pre-roll and the run list as the model
-top_ctrl_reset_first_access MOTION_CONTROL added                     written and read in the first cycle
-top_motion_flicker          ``band:100,30,A`` at two amplitudes      run list as the model, one all runs
-=========================== ======================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 27 50 23
 
-Top-level tests run on the test network in CI, in both images. Capture
-tests must fail on copies with the parity sign swapped, the own word not
-zeroed, the last-column flag late, the forced run late, the overflow check
-on in skips, the dither phases swapped or the toggle reset by PCLK.
-``make full`` runs two seconds of six streams in both images (still, onset
-and moving scenes), matching every row and record, one record per whole
-frame and no latency over 4 ms or over the run without the gate. The scheduler
-sweep adds the patterns every frame, 1 in 8 beside every frame, both 1 in 8
-and alternating, each at most 1.184 and 1.636 ms without overflow, deadlock
-or clip, and a busy share from the first forced frame over whole periods
-equal to the run fraction times the all-run share within 0.1 point.
+   * - Run
+     - Tests of the gate
+     - Result
+   * - ``python3 -m pytest -q tests/test_model_motion.py
+       tests/test_model_motion_case.py``
+     - the model's codes, sums, alias bound, verdicts, run list and skip
+       records
+     - 57 passed
+   * - ``make -C tb/motion``
+     - motion_tiles, motion_threshold, motion_period, motion_rejoin,
+       motion_resets, and copies of ``aq_capture`` with the parity sign
+       swapped, the own word not zeroed, the last-column flag late, the
+       forced run late, the overflow check on in skips, the dither phases
+       swapped and the toggle reset by PCLK, each of which must fail
+     - 12 passed, 0 failed
+   * - ``make -C tb/head``
+     - head_skip_record, head_skip_record_classify, head_skip_core_reset,
+       head_skip_core_reset_classify and six planted runs, beside the
+       bench's other tests
+     - 36 passed
+   * - ``make -C tb/loader``
+     - loader_height_multiple_8_8, loader_height_multiple_8_120,
+       loader_height_multiple_8_60, loader_height_multiple_8_60_locate and
+       two planted copies, beside the bench's other tests
+     - 28 passed
+   * - ``make -C tb units``
+     - host_motion and three copies of the host registers that must fail
+       it (WAKE left out of a skip record's wake, the score rule applied
+       to skip records, SHIFT and RANGE written while ENABLE is set),
+       beside the band and host tests
+     - 7 passed, 0 failed
+   * - top-level bench, classify
+     - top_motion_off, top_motion_still, top_motion_onset,
+       top_motion_moving, top_motion_disturb, top_motion_flicker and
+       top_ctrl_reset_first_access with MOTION_CONTROL
+     - 10 passed
+   * - top-level bench, locate
+     - the six motion tests as ``<test>_locate``
+     - 7 passed
+
+Each top-level test failed once on a copy of the RTL with one line changed
+(test plan, Motion gate). In the top-level tests every skip record reached
+clk_ctrl at most 0.5 us after its frame's last pixel, and in the capture
+bench every skip toggle came exactly 6 PCLK after the edge that took that
+pixel. top_motion_disturb runs on the two-layer test network of 16 x 8.
+top_motion_flicker uses bands of 8 DN (streams 0 to 2) and 80 DN (3 to 5),
+because in the 32-row test window a 100 Hz band at 30 fps moves every frame
+only from about 72 DN. On 640 x 480 frames the model moves every frame from
+2.5 DN, as Special cases gives.
+
+These are not built:
+
+* The two-second runs of ``make full`` with the gate, in both images (still,
+  onset and moving scenes), matching every row and record, one record per
+  whole frame and no latency over 4 ms or over the run without the gate.
+* The scheduler sweep's skip patterns: every frame, 1 in 8 beside every
+  frame, both 1 in 8 and alternating, each at most 1.184 and 1.636 ms
+  without overflow, deadlock or clip, and a busy share from the first
+  forced frame over whole periods equal to the run fraction times the
+  all-run share within 0.1 point.
+* The rule of ``make unit-table`` that fails when the capture unit gains six
+  CCU2C or more.
 
 Open points
 ===========
 
-* The estimate is 98 % of the LUT bound and over a tenth of the unit after
-  ``no_rw_check``. Only synthesis of the gate can show that it fits.
+* The gate is under the bound only with the adder merge's saving credited
+  to it (Size and timing).
+* A skipped frame that is still joined at its last pixel gets its skip
+  record six PCLK later. If the stream drops between that pixel and the
+  VSYNC fall, a record has already been sent for a frame that the model does
+  not call whole. No test makes this happen.
+* A skip record that arrives while the stream's previous skip record still
+  waits for its slot replaces it and sets lost-before, so the earlier
+  frame has no record.
+* A skip record can overtake a network record of the frame before that is
+  still in the head's 64-cycle pipeline. Frame order then rests on frame
+  timing, 33 ms between frames at 30 fps against the 4 ms deadline.
+* The top-level flicker test uses large bands, because of its 32-row
+  window. The 2.5 DN onset of full frames comes from the model alone.
+* Not run: the full 160 x 120 window in the capture bench (its columns and
+  rows are run apart), a second PCLK rate, and a sensor stop, clk_ctrl or
+  clk_hram reset in that bench. At the top level there is no RANGE 1, no
+  ENABLE that differs between sensors and no ENABLE change at a VSYNC fall
+  (the model's tests and the capture bench run these), no clk_core reset
+  met a skip record in flight, and the clk_ctrl reset dropped no skip record.
 * A MOTION wake can come from a tree or a light that the network would
   reject. The next frame's network record tells the host.
 * The dither with RANGE 1 has not been run on a night scene. Motion that
   keeps a tile's sum (inside a tile, a slow pan) waits for a forced frame.
 * The store bound refuses images with ``H_in`` not a multiple of 8.
-* The capture unit changes, so the shell placement must be frozen again and
-  both images placed with four seeds each. The locate image's committed
-  seed keeps only 8.5 % on clk_core today.
+* The capture unit has changed, so the shell placement must be frozen again
+  and both images placed with four seeds each. Neither has been run with
+  the gate. Before it, the locate image's committed seed kept only 8.5 % on
+  clk_core.

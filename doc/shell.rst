@@ -111,18 +111,31 @@ Pipeline
   VSYNC fall after it starts the next frame.
 * Two pair sums collect the even and the odd columns of each group of four
   pixels. Even lines give R and G, odd lines G and B.
-* A column accumulator of 256 x 31 bits in one EBR holds the R, G and B sums
-  of each binned pixel (10, 11 and 10 bits). A group reads its entry, adds
-  its pair sums and writes it back one PCLK later. Groups come every four
-  PCLK, so a read never meets the write of the same entry.
+* A column accumulator of 512 words of 31 bits in one EBR (512 x 36) holds
+  the R, G and B sums of each binned pixel (10, 11 and 10 bits) in words 0
+  to 159. The motion gate keeps its tile words in the green field from word
+  256. A group reads its column sums one PCLK after ``group_done``, adds its
+  pair sums and writes them back in the next PCLK. In line ``4r + 3`` the
+  same port then reads and writes the group's two tile words. No read meets
+  the write of the same word, so the memory carries ``no_rw_check`` and no
+  read-first bypass is built.
 * In line ``4r + 3`` the sums are rounded as the specification's binning
   rule says, and the three bytes go to ring address ``slot * 512 + 3X + c``
-  in the three PCLK after the group. The last write of a row ends five PCLK
+  in the three PCLK after the group. The last write of a row ends six PCLK
   after the row's last pixel, and the row is counted when the pipeline is
   empty.
 * The input ring is one EBR of 2048 x 9. clk_core reads it through a fabric
   address register and the EBR's synchronous read, two cycles from
   ``ring_addr`` to ``ring_data``.
+
+The motion gate sits in this pipeline (Motion gate). In line ``4r + 3`` the
+green byte of each binned pixel is coded and added to its tile's words,
+and at each VSYNC fall the unit decides whether the new frame runs. A
+skipped frame is binned and passed to the pre-roll as usual, but
+``row_open`` stays low, so no ring row is written and the overflow check is
+off. Six PCLK after a skipped frame's last pixel ``skip_toggle`` carries its
+number and verdict to the head. A run frame after a skipped one joins again
+as after a drop. With ENABLE clear every frame runs.
 
 The ring slot is the row count of the epoch modulo 4. It equals the row
 within the frame whenever ``H_in`` is a multiple of 4, which holds for both
@@ -319,11 +332,17 @@ PCLK i         clk_core   rows written, epoch              Gray code, two flops,
 PCLK i         clk_core   ``up``                           two flops, cleared by
                                                            ``pclk_reset``
 PCLK i         clk_core   ``join_number``                  held, sampled with a new epoch
+PCLK i         clk_core   ``skip_toggle``                  two flops in the head
+PCLK i         clk_core   ``skip_frame``, ``skip_motion``  held, sampled on a seen toggle
 clk_core       PCLK i     ``ring_free``                    Gray code, two flops
 clk_core       PCLK i     ``stream_epoch_ack``             two flops, two equal samples
 clk_core       PCLK i     clk_core reset                   reset synchronizer
 clk_ctrl       PCLK i     ``cfg_valid``                    two flops
 clk_ctrl       PCLK i     ``cfg_width``, ``cfg_height``    quasi-static, see below
+clk_ctrl       PCLK i     ``motion_enable``                two flops
+clk_ctrl       PCLK i     ``motion_shift``                 quasi-static, taken while
+                                                           ``motion_enable`` is seen low
+clk_ctrl       PCLK i     ``motion_range``                 as ``motion_shift``
 clk_ctrl, pins PCLK i     ``pclk_reset``                   asynchronous assert, two flops
 PCLK i         clk_ctrl   clock monitor toggle             two flops
 clk_ctrl       clk_core   load request toggle              two flops

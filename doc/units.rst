@@ -65,7 +65,8 @@ Capture unit
 
 ``aq_capture`` runs on the sensor's PCLK. It bins each group of four lines
 into one row of the input ring and passes raw pixels to the pre-roll queue.
-The input ring's read side and its counters are on clk_core.
+The input ring's read side and its counters are on clk_core. The unit also
+holds the motion gate's tile sums and run decision (Motion gate).
 
 ======================== === =============================================
 Port                     Dir Meaning
@@ -92,6 +93,14 @@ pre_valid, pre_data[7:0] out pclk: raw pixel for the pre-roll queue
 pre_sof, pre_frame[15:0] out pclk: first pixel of a frame, its number
 frame_count[15:0]        out pclk: frames since the unit's reset
 error_sticky[3:0]        out pclk: frame size, overflow, ack loss, runt
+motion_enable            in  ctrl: ENABLE bit of this sensor, two flops
+motion_shift[1:0]        in  ctrl: SHIFT, taken while ENABLE is seen low
+motion_range             in  ctrl: RANGE bit of this sensor, taken likewise
+skip_toggle              out pclk: toggles six PCLK after the last pixel
+                             of a skipped frame still joined, no reset
+skip_frame[15:0]         out pclk: that frame's number, set with the
+                             toggle and held, no reset
+skip_motion              out pclk: that frame's verdict, likewise
 ======================== === =============================================
 
 Join protocol
@@ -203,17 +212,30 @@ both sides. A new record is offered by loading ``rec_data`` and toggling
 registered ``rec_take``. The crossing toggles ``rec_take`` when it takes
 the record.
 
-==================== ==== =========================================
-Port                 Dir  Meaning
-==================== ==== =========================================
-rec_offer            out  toggles with each record offered
-rec_take             in   toggles when the crossing takes it
-rec_data[127:0]      out  words 0 to 3 of the result record, word 0
-                          in 31:0, wake bit zero, registered
-load_taken           out  pulse two cycles after a load-bus write,
-                          low while clk_core is in reset
-head_kind            out  ``HEAD_KIND``, a constant for the shell
-==================== ==== =========================================
+Slot ``s`` of head ``e`` also takes the skip records of capture unit
+``e + 3s``. A skip toggle seen through two flops makes a record of word 0
+alone, with SKIPPED, MOTION and the frame number. It is loaded into the
+slot once the slot is empty and no network record loads it in that cycle,
+and then offered like any record. A skip record that arrives while the one
+before still waits replaces it and sets lost-before.
+
+====================== ==== =========================================
+Port                   Dir  Meaning
+====================== ==== =========================================
+skip_toggle[1:0]       in   pclk of each slot's capture unit, taken
+                            through two flops, no reset
+skip_frame[1:0][15:0]  in   held frame number, registered on a seen
+                            toggle
+skip_motion[1:0]       in   held verdict, likewise
+rec_offer              out  toggles with each record offered
+rec_take               in   toggles when the crossing takes it
+rec_data[127:0]        out  words 0 to 3 of the result record, word 0
+                            in 31:0, wake bit zero, registered. The
+                            class and words 1 to 3 take no reset
+load_taken             out  pulse two cycles after a load-bus write,
+                            low while clk_core is in reset
+head_kind              out  ``HEAD_KIND``, a constant for the shell
+====================== ==== =========================================
 
 Result crossing
 ===============
@@ -255,6 +277,18 @@ Host unit
 result log and the wake line on clk_ctrl. It owns every register of the
 interface document and drives the control levels of the other units
 (``soft_reset_*``, ``host_reset`` per sensor, wake masks, freeze controls).
+The motion gate's fields of MOTION_CONTROL leave it as levels to the
+capture units. WAKE stays inside, where it joins the wake rule for skip
+records.
+
+================== === ==================================================
+Port               Dir Meaning
+================== === ==================================================
+motion_enable[5:0] out clk_ctrl: ENABLE, bit ``i`` to capture unit ``i``
+motion_shift[1:0]  out clk_ctrl: SHIFT, to all six
+motion_range[5:0]  out clk_ctrl: RANGE, bit ``i`` to capture unit ``i``.
+                       SHIFT and RANGE change only while ENABLE is zero
+================== === ==================================================
 
 Weight loader
 =============
@@ -307,8 +341,10 @@ The figures below are from the RTL of commit 837608c, made with::
     make IMAGE=locate synth unit-table
     make IMAGE=classify synth unit-table
 
-Both runs passed the check. The locate image against the requirements'
-estimate:
+Both runs passed the check. They predate the motion gate. The gate's growth
+of the capture unit, the heads and the host unit, from maps of each unit
+alone, is given in the Motion gate design note (Size and timing). The
+locate image against the requirements' estimate:
 
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
 Unit                                     Count LUT4 eq each LUT4 eq  Estimate FF     EBR   Estimate MULT18 Estimate

@@ -8,6 +8,7 @@ import pytest
 from model.binning import bin_frame
 from model.motion import run_list, tile_sums
 from model.scene import KINDS, gate_scene
+from test_model_case import write_case
 
 WINDOW = (64, 32)
 FRAME_BYTES = WINDOW[0] * WINDOW[1]
@@ -17,12 +18,6 @@ STILL = ["--network", "test", "--streams", "0-5", "--frames", "0-19", "--seed", 
 ONSET = ["--network", "test", "--streams", "0-5", "--frames", "0-17", "--seed", "1",
          "--scene", "onset:12", "--motion-enable", "0x3f", "--motion-wake", "0x38",
          "--wake-stream-mask", "0x1f"]
-
-
-def write_case(reference, folder, *arguments):
-    result = reference.run_model("case", *arguments, "--out", str(folder))
-    assert result.returncode == 0, result.stdout + result.stderr
-    return folder
 
 
 @pytest.fixture(scope="module")

@@ -47,7 +47,9 @@ module tb_band;
       .ring_addr(ring_addr[s]), .ring_data(ring_data[s]), .ring_rows(ring_rows[s]),
       .ring_free(ring_free[s]), .stream_up(stream_up[s]), .stream_epoch(stream_epoch[s]),
       .stream_epoch_ack(stream_epoch_ack[s]), .join_frame(join_frame[s]), .pre_valid(),
-      .pre_data(), .pre_sof(), .pre_frame(), .frame_count(), .error_sticky(error_sticky[s])
+      .pre_data(), .pre_sof(), .pre_frame(), .frame_count(), .error_sticky(error_sticky[s]),
+      .motion_enable(1'b0), .motion_shift(2'd1), .motion_range(1'b0), .skip_toggle(),
+      .skip_frame(), .skip_motion()
     );
   end
 

@@ -15,9 +15,10 @@ The testbenches compare the RTL with the bit-exact model byte for byte. Every ca
 | `models/` | sensor, SPI flash, QSPI host, HyperRAM and I2C target models |
 | `top/tb_top.sv`, `top/aq_engine_monitor.sv` | `aq_top` with six sensors, the flash, the HyperRAM, the QSPI host and a monitor on each engine |
 | `hram/`, `i2c/`, `loader/` | the HyperRAM, I2C and loader unit benches, each with its own Makefile and test list; `hram/` also holds the eye model and its sweep |
-| `top/tests_reset.svh`, `top/tests_review.svh`, `top/long_run.svh` | the reset, loader and review-row tests and the two-second run, included by `tb_top.sv` |
+| `motion/` | the motion gate bench: one `aq_capture` with an engine stub and a head model, its case generator, Makefile and test list |
+| `top/tests_reset.svh`, `top/tests_review.svh`, `top/tests_motion.svh`, `top/long_run.svh` | the reset, loader, review-row and motion gate tests and the two-second run, included by `tb_top.sv` |
 | `make_case.py` | cases that the model's own `case` command does not write (saturation, 160x8 RGB rate, a two-layer network for many short frames, saturating head, corrupted copies) |
-| `run.py`, `Makefile` | test table and targets; `run.py` also runs the tests listed in `hram/tests.txt`, `i2c/tests.txt` and `loader/tests.txt` |
+| `run.py`, `Makefile` | test table and targets; `run.py` also runs the tests listed in `hram/tests.txt`, `i2c/tests.txt`, `loader/tests.txt`, `head/tests.txt`, `xfer/tests.txt` and `motion/tests.txt` |
 
 ## Engine bench
 
@@ -33,9 +34,11 @@ The drop test builds the bench with a second engine (`-GWITH_REFERENCE=1`) that 
 
 ## Band and host benches
 
-The band bench runs sensors 0 and 3 at +1.5 % and -2 % drift into their capture units and engine 0, with the image written on the load bus as in the engine bench. It uses the same monitor as the top-level bench, so the sensor model, the binned-row check and the monitor run against real capture RTL before `aq_top` exists. Every frame both sensors send is required.
+The band bench runs sensors 0 and 3 at +1.5 % and -2 % drift into their capture units and engine 0, with the image written on the load bus as in the engine bench. It uses the same monitor as the top-level bench, so the sensor model, the binned-row check and the monitor run against real capture RTL before `aq_top` exists. Every frame both sensors send is required. The capture units' motion gates are tied off (ENABLE 0, SHIFT 1, RANGE 0), so every frame runs.
 
 The host bench drives `aq_host` through the QSPI host model with its other inputs tied off. It covers the first read after reset, back-to-back register traffic at the minimum CS# high time, two records through the log with their wake bits, WAKE_STATUS and WAKE_LAST, and a read that meets the clk_ctrl reset asked for by the write before it. The bench stretches `soft_reset_ctrl` to 18 clk_ctrl cycles as the clock unit would.
+
+`host_motion` checks MOTION_CONTROL's reset value, its write rule (SHIFT and RANGE taken only while ENABLE was zero before the write) and its outputs to the capture units, then offers skip records of every stream and verdict under each pair of WAKE and WAKE_STREAM_MASK bits, beside a locate network record of score 0, and checks the log, WAKE_N, WAKE_STATUS, WAKE_LAST, WAKE_COUNT and the wakes passed to the freeze logic. A clk_ctrl reset must return the register and its outputs to their reset values. Three copies of `aq_host_regs` with one line changed must fail it: WAKE left out of a skip record's wake, the score and class rules applied to skip records as well, and SHIFT and RANGE written while ENABLE is set.
 
 ## Top-level bench
 
@@ -95,8 +98,14 @@ The synthesized netlist keeps the unit ports and the nets between units only. Wi
 | top_pclk_low_limit | tiny, 8 frames | a sensor at 5.11 MHz, 2 % slow, never flagged, then stopped and rejoined (D8) |
 | top_locate_smoke | test_locate | the locate image, built with HEAD_KIND=1: rows and best boxes against the model |
 | top_loader_refuse_pitch | test_locate | the locate image with a wrong cell pitch, refused with cause 10, then the right image |
+| top_motion_off | test | MOTION_CONTROL written with every field but ENABLE away from its reset value: records, rows and latency as top_smoke |
+| top_motion_still | motion_still, 40 frames | still scenes with the gate on: runs at frames 0, 1 and each multiple of 8, a skip record for every other frame |
+| top_motion_onset | motion_onset, 18 frames | bright objects from frame 12: skip records with MOTION, wakes by the network record and by the skip record under WAKE, freezes |
+| top_motion_moving | motion_moving, 18 frames | the 640x32 `rgb` window with appear, disappear and edge scenes: records and rows as the model's run list |
+| top_motion_disturb | motion_disturb, 80 frames | a sensor stop, then clk_core, PCLK, clk_hram and clk_ctrl resets in skipped frames, on the `tiny` network |
+| top_motion_flicker | motion_flicker, 24 frames | 100 Hz bands of 8 DN (streams 0 to 2) and 80 DN (3 to 5): run list as the model |
 
-The cases are made at build time: `test` (five frames), `long` (the same scenes for 30 frames), `tiny` (a two-layer 16x8 network with 6.7 us lines, 100 frames), `head_saturation` and `rgb_top` from `make_case.py`.
+The cases are made at build time: `test` (five frames), `long` (the same scenes for 30 frames), `tiny` (a two-layer 16x8 network with 6.7 us lines, 100 frames), `head_saturation` and `rgb_top` from `make_case.py`. The motion cases are made with the gate enabled for all six sensors: `motion_still`, `motion_onset` and `motion_flicker` on the test network by the model, `motion_moving` on the `rgb` network and `motion_disturb` on the `tiny` one by `make_case.py`. Each motion test also runs in the locate image as `<test>_locate`, on the same case made with the locate head, and the test plan (Motion gate) gives what each checks.
 
 ## Targets
 
@@ -104,15 +113,17 @@ The cases are made at build time: `test` (five frames), `long` (the same scenes 
 |---|---|
 | `make -C tb engine` | engine lint, `engine_layer_kinds`, `engine_saturation_limits`, `engine_rgb_pass_rate`, `engine_slot_drop` |
 | `make -C tb engine-full` | classify network at full size on one engine, two frames, 4 ms latency limit |
-| `make -C tb units` | `band_engine0`, its flipped-binned-byte self-test, and `host_qspi_unit` |
+| `make -C tb units` | `band_engine0`, its flipped-binned-byte self-test, `host_qspi_unit`, `host_motion` and its three planted copies of the host registers |
+| `make -C tb/motion` | the motion gate bench: five tests and seven planted copies of `aq_capture`, built in `build/tbmotion/` or under `AQ_BUILD` |
 | `make -C tb mult` | `aq_mult` at 8 x 8, 18 x 17, 10 x 17 and 18 x 18, and on a model copy without its output register, which must fail |
 | `make -C tb selftest` | the engine bench on the behavioural engine, on corrupted cases and with planted faults |
 | `make -C tb top-short` | top-level lint and `top_smoke` |
 | `make -C tb <test>` | one directed top-level test, named as in the test plan, on seeds 1 to 3 in parallel with `SEEDS=1,2,3` |
 | `make -C tb top-full` | classify network, six streams, three full-size frames, with a binary of its own, summary with each frame's latency in `build/tb/full_summary.txt` |
 | `make -C tb top-long` | the two-second run: classify network, six streams at full size for 62 frames each, drift, a stopped and rejoined sensor, HyperRAM pauses, host reads and freezes, summary in `build/tb/long_summary.txt`; `top-long-trial` runs 4 frames |
-| `make -C tb top-locate` | the locate image's bench and its two tests |
-| `make -C tb ci` | lint, self-tests, engine, band, multiplier and host units, every short top-level test, the locate tests, and the HyperRAM, I2C and loader unit benches; benches built four at a time, tests run `CI_JOBS` (5) at a time |
+| `make -C tb top-locate` | the locate image's bench and its tests, the six `<test>_locate` motion tests among them |
+| `make -C tb top-motion` | the six top-level motion tests in both images and `top_ctrl_reset_first_access` |
+| `make -C tb ci` | lint, self-tests, engine, band, multiplier and host units, every short top-level test, the locate tests, the motion tests in both images, and the HyperRAM, I2C, loader, head, result crossing and motion unit benches; benches built four at a time, tests run `CI_JOBS` (5) at a time |
 
 Lint uses `-Wall` on the RTL and the benches. `lint.vlt` waives only style rules in testbench files. Builds use at most three jobs and `-O1`.
 

@@ -51,8 +51,8 @@ equals the formula for every input. ``S`` is at most 256 x 7 = 1,792.
 Storage and arithmetic
 ----------------------
 
-``acc_mem`` grows to 512 words, which its PDPW16KD (512 x 36) already
-holds, and keeps the column sums in words 0 to 159. Each tile has two
+``acc_mem`` grows to 512 words, which its DP16KD (36 bits wide, 512
+words) already holds, and keeps the column sums in words 0 to 159. Each tile has two
 words, entry 0 and 1, in the green field at
 ``256 + 32 * tile column + 16 * entry + tile row`` (at most 414). Entry
 ``f mod 2`` is the own word of frame ``f``, the other entry its other word.

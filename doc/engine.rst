@@ -253,8 +253,11 @@ Stream slots
 * The clear is a register, computed a cycle ahead from the next values of
   the registers that its expression reads, so that its loads at the far
   side of the engine (the drain's stale check, the free-slot and tag
-  registers) start from a flip-flop. ``make formal`` proves by induction
-  that it equals the expression in every cycle out of reset.
+  registers) start from a flip-flop. The end of the scrub, which the
+  expression reads, is a flip-flop too, set in the scrub's fifteenth cycle,
+  so the clear's cone holds no counter compare. ``make formal`` proves by
+  induction that both registers equal their expressions in every cycle out
+  of reset.
 * The running task compares its tag every cycle and stops at its next pass
   boundary when the tag is stale. Its remaining bytes and its completion
   write nothing, and a next-task slot with a stale tag is emptied.

@@ -637,7 +637,8 @@ Unit and model tests in CI
      - T9
    * - formal clear_now (``make formal``)
      - The row scheduler under any inputs from reset, by induction.
-     - The registered stream clear equals its expression in every cycle.
+     - The registered stream clear equals its expression in every cycle,
+       and the registered end of scrub equals the scrub's last index.
      - stream clear
    * - test_model_motion
      - The motion gate's model on synthetic tile sums and scenes.

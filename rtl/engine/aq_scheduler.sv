@@ -409,6 +409,7 @@ module aq_scheduler
   logic [7:0]  walk_x0;
   logic        scrub_stream;
   logic [3:0]  scrub_index;
+  logic        scrub_last;
   logic        job_stale;
 
   logic [8:0]  row_scaled;
@@ -737,6 +738,21 @@ module aq_scheduler
   assign need0_stream = job_pair[4];
   assign need0_value = entry.need;
 
+  // scrub_last marks the last scrub cycle (J_SCRUB at index 15) from a
+  // flip-flop set a cycle ahead, so that the stream clear, whose cone reads
+  // scrub_done, starts from registers alone. A scrub is entered only from
+  // J_IDLE, which sets the index to 0, and the index counts up by one a
+  // cycle, so index 14 in J_SCRUB is always followed by index 15 in J_SCRUB.
+  // The formal check in formal/clear_now proves the two equal.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scrub_last <= 1'b0;
+    else scrub_last <= job == J_SCRUB && scrub_index == 4'd14;
+  end
+
+`ifdef FORMAL
+  always_comb if (rst_n) assert (scrub_last == (job == J_SCRUB && scrub_index == 4'd15));
+`endif
+
   always_comb begin
     scrub_taken = '0;
     if (job == J_IDLE && done_count == 2'd0) begin
@@ -744,7 +760,7 @@ module aq_scheduler
       else if (scrub_req[1]) scrub_taken[1] = 1'b1;
     end
     scrub_done = '0;
-    if (job == J_SCRUB && scrub_index == 4'd15) scrub_done[scrub_stream] = 1'b1;
+    if (scrub_last) scrub_done[scrub_stream] = 1'b1;
     frame_pop = '0;
     if (job == J_WRITE && !job_stale && layer.last && frame_end) frame_pop[job_pair[4]] = 1'b1;
   end
@@ -782,7 +798,7 @@ module aq_scheduler
         J_DESCRIBE: job <= J_ROWS;
         J_ROWS: if (row_step == 3'd7) job <= J_FINISH;
         J_FINISH: job <= J_IDLE;
-        J_SCRUB: if (scrub_index == 4'd15) job <= J_IDLE;
+        J_SCRUB: if (scrub_last) job <= J_IDLE;
         default: job <= J_IDLE;
       endcase
     end

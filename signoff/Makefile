@@ -175,8 +175,11 @@ $(FOUR)/planted/tb.vvp: four_state/tb_four_state.sv $(PLANTED_REGS) $(RTL) $(RTL
 	  $(filter-out %/aq_host_regs.sv,$(RTL)) $(RTL_SIM) > $(@D)/build.log 2>&1 \
 	  || { grep -v "sorry: constant selects" $(@D)/build.log | head -20; exit 1; }
 
-.PHONY: four-state-planted $(addprefix four-state-,$(IMAGES))
+.PHONY: four-state-planted four-state-build $(addprefix four-state-,$(IMAGES))
 four-state: $(addprefix four-state-,$(IMAGES))
+
+# Icarus elaborates the RTL more strictly than Verilator, so CI builds both images here.
+four-state-build: $(addprefix $(FOUR)/,$(addsuffix /tb.vvp,$(IMAGES)))
 
 # Relative $readmemh paths in the RTL need the runs to start at the top of the tree.
 four-state-planted: $(FOUR)/planted/tb.vvp

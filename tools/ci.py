@@ -32,6 +32,7 @@ FLOW = [
     ("sync", "make sync-check", "make"),
     ("shell_netlist", "make shell-netlist", "make"),
     ("formal", "make formal", "make"),
+    ("icarus_build", "make -C signoff four-state-build", "make"),
     ("planted", "python3 tools/plant_bugs.py run --workdir {build}", "tb"),
 ]
 STAGES = SIMULATION + FLOW

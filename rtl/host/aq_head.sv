@@ -223,7 +223,9 @@ module aq_head #(
     logic accepted;
     logic replaces;
     logic offer_skipped;
+    logic [127:0] offered;
 
+    assign offered    = result[offer];
     assign offer_free = rec_offer == take_seen;
     assign accepted   = offer_free && result_valid[offer];
 
@@ -240,25 +242,32 @@ module aq_head #(
             take_seen <= rec_take;
             if (accepted) begin
                 rec_offer       <= ~rec_offer;
-                rec_data[31:8]  <= result[offer][31:8];
-                rec_data[3:0]   <= result[offer][3:0];
+                rec_data[31:8]  <= offered[31:8];
+                rec_data[3:0]   <= offered[3:0];
             end
         end
     end
 
     // The class and words 1 to 3 take no reset, so that a skip record can clear them with the
     // flip-flops' synchronous reset. They are read only behind a toggle of rec_offer.
-    assign offer_skipped = result[offer][11];
+    assign offer_skipped = offered[11];
 
     always_ff @(posedge clk) begin
         if (accepted) begin
-            rec_data[127:32] <= offer_skipped ? 96'd0 : result[offer][127:32];
-            rec_data[7:4]    <= offer_skipped ? 4'd0 : result[offer][7:4];
+            rec_data[127:32] <= offer_skipped ? 96'd0 : offered[127:32];
+            rec_data[7:4]    <= offer_skipped ? 4'd0 : offered[7:4];
         end
     end
 
     // A skip record writes word 0 alone. Its class and words 1 to 3 are cleared on the way out.
-    logic [127:0] network_record;
+    logic [127:0]      network_record;
+    logic [1:0][127:0] skip_record;
+
+    for (genvar s = 0; s < 2; s++) begin : g_skip_record
+        assign skip_record[s] = {result[s][127:32], skip_held_frame[s], 3'd0, skip_held_motion[s], 1'b1,
+                                 skip_lost[s], HEAD_KIND, 1'b0, result[s][7:4], s == 0 ? STREAM0 : STREAM1};
+    end
+
     assign network_record = {finish_word3, finish_word2, finish_score, finish_frame, 5'd0, replaces,
                              HEAD_KIND, 1'b0, finish_class, finish_slot ? STREAM1 : STREAM0};
 
@@ -279,9 +288,7 @@ module aq_head #(
                     result[s]       <= network_record;
                 end else if (skip_load[s]) begin
                     result_valid[s] <= 1'b1;
-                    result[s][31:8] <= {skip_held_frame[s], 3'd0, skip_held_motion[s], 1'b1, skip_lost[s],
-                                        HEAD_KIND, 1'b0};
-                    result[s][3:0]  <= s == 0 ? STREAM0 : STREAM1;
+                    result[s]       <= skip_record[s];
                 end
             end
         end

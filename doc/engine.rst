@@ -257,7 +257,8 @@ Stream slots
   expression reads, is a flip-flop too, set in the scrub's fifteenth cycle,
   so the clear's cone holds no counter compare. ``make formal`` proves by
   induction that both registers equal their expressions in every cycle out
-  of reset.
+  of reset, and that a slot is neither joined nor live while its scrub is
+  requested or running.
 * The running task compares its tag every cycle and stops at its next pass
   boundary when the tag is stale. Its remaining bytes and its completion
   write nothing, and a next-task slot with a stale tag is emptied.

@@ -638,8 +638,11 @@ Unit and model tests in CI
    * - formal clear_now (``make formal``)
      - The row scheduler under any inputs from reset, by induction.
      - The registered stream clear equals its expression in every cycle,
-       and the registered end of scrub equals the scrub's last index.
-     - stream clear
+       and the registered end of scrub equals the scrub's last index. A
+       slot is neither joined nor live while its scrub is requested or
+       running, and its ``stream_epoch_ack`` holds. The join and the
+       acknowledge come only in the cycle after the scrub writes entry 15.
+     - stream clear, R5
    * - test_model_motion
      - The motion gate's model on synthetic tile sums and scenes.
      - Codes, sums, the alias bound, the verdict and run list, skip

@@ -751,6 +751,44 @@ module aq_scheduler
 
 `ifdef FORMAL
   always_comb if (rst_n) assert (scrub_last == (job == J_SCRUB && scrub_index == 4'd15));
+
+  // No join or acknowledge during a scrub
+  // The acknowledge is compared with its value of the cycle before, because
+  // it moves on the edge that also takes the last scrub write.
+  logic            f_before_valid = 1'b0;
+  logic [1:0]      f_joined_before;
+  logic [1:0][3:0] f_ack_before;
+  logic [1:0]      f_scrub_end_before;
+  logic [1:0]      f_scrubbing;
+
+  always_ff @(posedge clk) begin
+    f_before_valid <= 1'b1;
+    f_joined_before <= joined;
+    f_ack_before <= stream_epoch_ack;
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_scrub_check
+    assign f_scrubbing[j] = scrub_req[j] || (job == J_SCRUB && scrub_stream == 1'(j));
+
+    always_ff @(posedge clk)
+      f_scrub_end_before[j] <= job == J_SCRUB && scrub_stream == 1'(j) && scrub_index == 4'd15;
+
+    always_comb begin
+      if (rst_n && f_scrubbing[j]) begin
+        assert (!joined[j]);
+        assert (!live[j]);
+        if (f_before_valid) assert (stream_epoch_ack[j] == f_ack_before[j]);
+      end
+    end
+
+    // A scrub cut short ends before its last index, so the join and the
+    // acknowledge are also tied to the write of entry 15 in the cycle before.
+    always_comb begin
+      if (rst_n && f_before_valid &&
+          ((joined[j] && !f_joined_before[j]) || stream_epoch_ack[j] != f_ack_before[j]))
+        assert (f_scrub_end_before[j]);
+    end
+  end
 `endif
 
   always_comb begin

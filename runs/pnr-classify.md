@@ -426,6 +426,140 @@ clk_core         0.107   0.107  0.107  0.107    0.107   0.027  0.107  0.107
 RESULT  met
 ```
 
+## Run K (trainer fix, make full cut off)
+
+The trainer fix (a row of dropped probe rounds ends at any round that is
+not dropped) changes `u_hram.u_train`, which is shell logic. On the shell of
+run J it renamed about 2,200 packed cells, and every frozen run stopped in
+`regions.py`, so the shell was placed again. A free-shell run of commit
+055f6f2 (`make FROZEN_SHELL= SEEDS="1 2" pnr-seeds`) met every clock on
+both seeds:
+
+| Free-shell seed | clk_core | clk_hram | clk_ctrl | Least hold margin | Capture spread |
+|---|---|---|---|---|---|
+| 1 (frozen) | 111.50 | 117.95 | 90.29 | 0.107 | 0.558 ns |
+| 2 | 103.52 | 113.08 | | | |
+
+`make shell-freeze SHELL_RUN=build/pnr-seeds/seed1` wrote its 26,714 shell
+cells to `constraints/shell_placement.tsv` (d3cf859, on main as 3b0707a).
+`make -k -j12 THREADS=2 full` on a clean clone of b3b458e then placed and
+routed the strict run and four seeds of each image on that shell, beside
+the full-size and two-second simulations and the sign-off. The machine was
+shut down between 3 h 41 min and 3 h 54 min into the run, while both
+two-second runs were in their last tenth of traffic, so the run has no exit status and its logs are gone. The figures
+below were read from its reports before that. The release moved to the
+motion gate's commit (Release run M).
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least hold margin | Crossings | Shell cells moved |
+|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 113.52 | 118.71 | 90.14 | 145.54 | 0.027 | all within bound | 0 of 26,714 |
+| classify, seed 2 | 106.37 | 116.16 | 90.75 | 141.16 | 0.107 | all within bound | 0 |
+| classify, seed 3 | 102.17 | 116.48 | 90.69 | 141.84 | 0.107 | all within bound | 0 |
+| classify, seed 4 | 117.61 | 115.98 | 89.04 | 141.20 | 0.107 | all within bound | 0 |
+| locate, strict, seed 1 (committed) | 101.34 | 114.46 | 91.06 | 140.81 | 0.027 | all within bound | 0 of 26,714 |
+| locate, seed 2 | 110.24 | 116.71 | 91.22 | 141.74 | 0.107 | all within bound | 0 |
+| locate, seed 3 | 104.36 | 116.60 | 91.36 | 142.37 | 0.027 | all within bound | 0 |
+| locate, seed 4 | 111.42 | 118.09 | 88.07 | 140.85 | 0.107 | all within bound | 0 |
+
+Every clock keeps at least 12.6 % over its target on every run (locate,
+committed seed: engine 0's stream clear, `scrub_index` to `clear_now`,
+8.21 ns of routing). The 0.027 ns hold margins are EBR address inputs of
+engine 0 or 1 (`u_weights` or `u_params`, ADB pins), as in runs I and J.
+Both strict runs packed their bitstreams, the capture spread was at most
+0.561 ns, and `make dsp-check` read back all 114 MULT18X18D blocks of each
+image with 0 problems (1,393 and 1,397 register settings from the
+bitstreams). `make shell-netlist` found the shell cells of both images
+identical. Locate seed 3 routed slowly (router1 9,889 s against 3,178 s for
+classify seed 2, on a loaded machine) but met every clock.
+`make pnr-table`, in ns:
+
+```
+SETUP SLACK   classify 1  c 2    c 3    c 4    locate 1  l 2    l 3    l 4
+clk_core         2.302   1.710  1.323  2.608    1.243   2.040  1.529  2.136
+clk_hram         1.576   1.391  1.415  1.378    1.263   1.432  1.424  1.532
+HOLD MARGIN
+clk_core         0.027   0.107  0.107  0.107    0.027   0.107  0.027  0.107
+RESULT  met
+```
+
+## Run L (motion gate, free shell)
+
+The motion gate adds tile sums and verdicts to the capture unit, which is
+shell logic, so the shell was placed again. `make FROZEN_SHELL= pnr-seeds`
+on the motion gate's merge with the result crossing change (fb3e5f2, whose
+RTL ceb93ec keeps) met every clock on seed 1 of the classify image:
+clk_core 97.71, clk_hram 120.00 and clk_ctrl 90.65 MHz, least hold margin
+0.107 ns, capture spread 0.496 ns. clk_core keeps only 8.6 % there, but a
+free-shell run is judged on the shell alone, and the core is placed again
+on the frozen shell. `make shell-freeze SHELL_RUN=build/pnr-seeds/seed1`
+wrote its 26,549 shell cells to `constraints/shell_placement.tsv`
+(ceb93ec), and `make sync-check` passed with the crossings table of that
+commit.
+
+A `make -k -j10 THREADS=2 full-pnr` on a clean clone of ceb93ec was cut
+off by the same shutdown as run K, after six of its ten runs, all met with
+0 shell cells moved and every crossing within bound. Its locate seed 3
+kept only 7.7 % on clk_core (96.91 MHz), on engine 2's stream clear
+(`scrub_index` to `clear_now`, 8.30 ns of routing across the band), the
+path that held locate's committed seed in run K too.
+
+## Release run M (release 2.2)
+
+Two changes came after run L. The stream clear's cone read the scrub's
+index counter through a compare (`job == J_SCRUB && scrub_index == 15`),
+which held clk_core on run K's committed locate seed and on run L's locate
+seed 3. Commit dbc8ac6 makes that compare a flip-flop set a cycle ahead
+(`scrub_last`), so the clear is computed from registers alone; `make
+formal` proves the two equal, and fails on a copy whose flip-flop is set at
+index 13. Commit 29dd24a rewrites two part-selects of the head, which Icarus
+could not elaborate, without changing their function. Neither is shell
+logic, so the frozen shell of run L is kept.
+
+`make -k -j12 THREADS=2 full` on a clean clone of d659345 placed and routed
+the strict run (seed 1, with its bitstream) and four seeds of each image on
+that shell, beside the full-size and two-second simulations and the
+sign-off. A first run on 9d13431 was stopped after an hour because the
+four-state build of the sign-off failed on the head's part-selects.
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least hold margin | Crossings | Shell cells moved |
+|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 114.35 | 121.67 | 89.06 | 164.55 | 0.107 | 124 lines within bound | 0 of 26,549 |
+| classify, seed 2 | 115.01 | 119.90 | 91.33 | 169.58 | 0.107 | within bound | 0 |
+| classify, seed 3 | 114.89 | 119.90 | 92.19 | 169.06 | 0.027 | within bound | 0 |
+| classify, seed 4 | 113.53 | 121.70 | 88.11 | 168.21 | 0.027 | within bound | 0 |
+| locate, strict, seed 1 (committed) | 116.81 | 121.07 | 88.91 | 167.93 | 0.107 | within bound | 0 of 26,549 |
+| locate, seed 2 | 114.51 | 121.27 | 91.11 | 161.79 | 0.107 | within bound | 0 |
+| locate, seed 3 | 110.85 | 119.63 | 89.97 | 166.83 | 0.027 | within bound | 0 |
+| locate, seed 4 | 112.30 | 119.63 | 90.11 | 163.03 | 0.107 | within bound | 0 |
+
+Every clock is met on every run, and clk_core keeps at least 23.2 % and
+clk_hram at least 19.6 % over its target. Against run K, locate's committed
+seed moves from 101.34 to 116.81 MHz on clk_core and run L's locate seed 3
+from 96.91 to 110.85. The least clk_core path is now the frame order of
+engine 0's scheduler on locate seed 3:
+
+```
+u_engine0.u_scheduler ... TRELLIS_FF_Q.Q (63,11) -> routing 2.51 -> (15,12)
+  -> 2 LUT -> routing 2.13 -> (63,14) s4_key carry chain
+```
+
+The 0.027 ns hold margins are EBR address inputs of engine 0 or 1 (ADB
+pins of `u_params`, `u_weights` or `u_act`), as in runs I to K. The
+least PCLK Fmax is 76.63 MHz against 27.54. Both strict runs packed their
+bitstreams, the capture spread was at most 0.509 ns, and `make dsp-check`
+read back all 114 MULT18X18D blocks of each image with 0 problems (1,397
+and 1,394 register settings). `make shell-netlist` found the shell cells of
+both images identical. `make pnr-table`, in ns:
+
+```
+SETUP SLACK   classify 1  c 2    c 3    c 4    locate 1  l 2    l 3    l 4
+clk_core         2.366   2.416  2.407  2.303    2.550   2.378  2.090  2.206
+clk_hram         1.781   1.660  1.660  1.783    1.740   1.754  1.641  1.641
+HOLD MARGIN
+clk_core         0.107   0.107  0.027  0.027    0.107   0.107  0.027  0.107
+RESULT  met
+```
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock

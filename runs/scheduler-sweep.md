@@ -115,6 +115,13 @@ Both ended with PASS after 625 s and 499 s, with no overflow, deadlock or miss a
 
 The worst cases fall by about 0.02 ms, because the lost cycles a pass are gone and only a task that waits pays its 83 cycles. The analytic bound (1.685 and 2.412 ms) does not change, since it rests on 90 % lane use and the measured losses of both tails fit inside it (specification, Bound). Picking at the switch makes every task wait and is the slower of the two measured runs.
 
+`make full` on a clean clone of d659345 (release 2.2) ran the sweep of
+commit 78d2ff4's model again (`make full-schedule`) and gave its figures
+exactly: worst latency 1.184 ms (classify) and 1.636 ms (locate) over
+3,600 cases each, no overflow, deadlock or miss, and the partner's worst
+1.174 and 1.617 ms with the stop. The sweep has no skip patterns of the
+motion gate.
+
 ## Not modelled
 
 - Drift of clk_core, which is taken as exactly 90 MHz.

@@ -81,6 +81,29 @@ logic, so it waits for the next freeze of the shell placement. The planted
 four-state copy (`wake_n` without its reset value) failed as it must, with
 `wake_n` unknown until 2.46 us.
 
+## Release 2.2
+
+`make -k -j12 THREADS=2 full` on a clean clone of commit d659345 (the
+motion gate, the result crossing's pick and send, the trainer fix and the
+registered end of scrub) ran the sign-off beside the release's other runs.
+A first run on 9d13431 failed in the four-state build, because Icarus could
+not elaborate two part-selects that the motion gate had added to the head
+(`result[offer][31:8]`, and `result[s][31:8]` as the target of a loop).
+Commit 29dd24a rewrites them as whole words, and CI now builds both images
+in Icarus (`make -C signoff four-state-build`), which fails on 9d13431's
+head.
+
+| Target | Result | Figure |
+|---|---|---|
+| coverage | passes: 98 of 98 tests, 10 on the locate build | 3,718 of 3,793 lines, 98.0 % (target 90 %) |
+| netlist-smoke-classify | passes | 480 rows and 30 records match, 10 WAKE_N falls |
+| netlist-smoke-locate | passes | 2,304 rows and 144 records match, 51 WAKE_N falls |
+| four-state-classify | passes | 22 signals known from 0.12 us, 532,569 samples, no X or Z |
+| four-state-locate | passes | 22 signals, 531,801 samples, no X or Z |
+
+The least covered files are `aq_layer_table.sv` (94.0 %), `aq_head.sv` and
+`aq_hram_train.sv` (95.2 %) and `aq_host_regs.sv` (96.8 %).
+
 ## Coverage
 
 The benches are built a second time with `verilator --coverage-line` into

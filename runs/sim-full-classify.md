@@ -42,6 +42,15 @@ matched, with 64 bytes of training pattern, and the worst latency to the
 result log was 0.903 ms (sensor 5). The image loaded earlier than before,
 so 134.3 ms were simulated.
 
+## Release 2.2
+
+Run as part of `make full` on a clean clone of commit d659345 (the motion
+gate, off at reset, and the result crossing's pick and send), `make -C tb
+top-full` passed in 765 s beside the release's other runs. All 4,320
+layer rows, 2,160 binned rows, 18 records and 4,915,200 pre-roll bytes
+matched, with 64 bytes of training pattern, and the worst latency to the
+result log was 0.903 ms (sensor 5). 134 ms were simulated.
+
 ## Latency
 
 Latency runs from the sensor's last pixel to the record's arrival in clk_ctrl, which is where the result log and the wake rule take it, and to the fall of WAKE_N. Only streams 1 and 4 have waking records in this case, because the scenes of the others give class 0. WAKE_N fell for each of their six records, none while WAKE_N was already low. Figures of the second run, against the 4 ms deadline:

@@ -34,6 +34,12 @@ same run passed in 1,687 s with all 4,320 layer rows, 2,160 binned rows,
 result log was 1.443 ms (sensor 4, which also dropped WAKE_N within it),
 against 1.411 ms on release 2.0's RTL; 259.7 ms were simulated.
 
+On commit d659345 (release 2.2), in `make full` on a clean clone, the
+same run passed in 1,511 s with all 4,320 layer rows, 2,160 binned rows,
+18 records and 4,915,200 pre-roll bytes matching. The worst latency to the
+result log was 1.443 ms (sensor 4, which also dropped WAKE_N within it);
+260 ms were simulated.
+
 ## Two-second run
 
 `make -C tb top-locate-long` runs the two-second events of the classify

@@ -1014,6 +1014,18 @@ Full-size and sign-off runs
      - Every row and record against the model and each frame's latency
        at the pins within 4 ms (run record Full-size classify simulation).
      - requirements
+   * - top_motion_full, self_motion_full_still_onset
+     - ``make -C tb top-motion-full``: the classify image at 640x480 with
+       MOTION_CONTROL ENABLE on all six streams, twelve frames each of a
+       still scene, an onset, an object appearing and disappearing and two
+       moving edges, WAKE on streams 1 and 5. The planted copy judges
+       stream 1's onset still in the model.
+     - Every row of the frames that run, every network and skip record
+       with its MOTION bit, and every pre-roll write against the model;
+       each stream's run, skipped and moving-skipped counts against the
+       model's run list; latency within 4 ms; lane use (run record
+       Full-size run of the motion gate). The planted copy must fail.
+     - requirements (motion gate)
    * - top_long_classify
      - ``make -C tb top-long``: 2 s of six-stream classify traffic with a
        sensor stop, HyperRAM pauses and the host reading pre-roll.

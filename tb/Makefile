@@ -366,6 +366,21 @@ $(CASES)/motion_disturb_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py tiny --head locate --streams 0-5 --frames 80 --seed 5 \
 	    --scene still $(MOTION_GATE) --out $(CASES)/motion_disturb_locate
 
+# The classify network at full size, twelve frames a sensor. WAKE is set for the onset and
+# edge:-32 streams, whose skip records of frames 4 and 7 wake.
+MOTION_FULL := --scene still --stream-scene 1=onset:4 --stream-scene 2=appear:5 --stream-scene 3=disappear:6 \
+               --stream-scene 4=edge:100 --stream-scene 5=edge:-32 $(MOTION_GATE) --motion-wake 0x22
+
+$(CASES)/motion_full/case.txt: $(MODEL_SRC)
+	cd $(ROOT) && $(PYTHON) -m model case --network classify --streams 0-5 --frames 0-11 --seed 1 \
+	    $(MOTION_FULL) --out $(CASES)/motion_full
+
+# A copy of it in which frame 4 of stream 1, the onset, is judged still.
+$(CASES)/motion_full_still_onset/case.txt: $(CASES)/motion_full/case.txt
+	rm -rf $(@D) && cp -r $(<D) $(@D).new
+	sed -i 's/^F 1 4 1 0$$/F 1 4 0 0/' $(@D).new/motion.txt
+	! cmp -s $(<D)/motion.txt $(@D).new/motion.txt && mv $(@D).new $(@D)
+
 MOTION_CASES := $(addprefix $(CASES)/,$(addsuffix /case.txt,motion_still motion_onset motion_flicker \
                   motion_moving motion_disturb))
 MOTION_LOCATE_CASES := $(addprefix $(CASES)/,$(addsuffix /case.txt,motion_still_locate \
@@ -397,6 +412,19 @@ top-full: $(CASES)/classify/case.txt
 top-long: $(CASES)/classify_long/case.txt
 	-$(MAKE) --no-print-directory $(OBJ)/top_long/tb
 	$(RUN) --timeout 36000 top_long_classify
+
+$(OBJ)/top_motion_full/tb: $(TOP_TB) $(TOP_INCLUDES) $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) $(RTL_LIBS) --top-module tb_top -Mdir $(OBJ)/top_motion_full -o tb \
+	    $(TB_PKG) $(TOP_PKGS) $(ROOT)/rtl/aq_top.sv $(MODELS) $(ROOT)/tb/top/aq_engine_monitor.sv \
+	    $(ROOT)/tb/top/tb_top.sv > $(OBJ)/top_motion_full.build.log 2>&1 \
+	    || (tail -30 $(OBJ)/top_motion_full.build.log; false)
+
+# The planted copy sends six frames a sensor beside the full run.
+.PHONY: top-motion-full
+top-motion-full: $(CASES)/motion_full/case.txt $(CASES)/motion_full_still_onset/case.txt
+	-$(MAKE) --no-print-directory $(OBJ)/top_motion_full/tb
+	$(RUN) --timeout 20000 --jobs 2 top_motion_full self_motion_full_still_onset
 
 top-long-trial: $(CASES)/classify_long/case.txt
 	-$(MAKE) --no-print-directory $(OBJ)/top_long/tb

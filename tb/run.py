@@ -171,6 +171,14 @@ SUITE_TESTS = sorted(name for name in TESTS
 TESTS["top_full_classify"] = (binary("top_full"), ["+case=" + CASES + "/classify", "+test=top_full",
                                     "+summary=" + BUILD + "/full_summary.txt"], None)
 
+# The classify image at full size with the motion gate on every stream, and a copy of its case
+# in which the onset of stream 1 is judged still, which must fail.
+TESTS["top_motion_full"] = (binary("top_motion_full"), ["+case=" + CASES + "/motion_full", "+test=top_full",
+                                                        "+summary=" + BUILD + "/motion_full_summary.txt"], None)
+TESTS["self_motion_full_still_onset"] = (binary("top_motion_full"), [
+    "+case=" + CASES + "/motion_full_still_onset", "+test=top_full", "+frames=6"],
+    "frame 1/0/4: MOTION 1, the model's verdict is 0")
+
 # Two seconds of the classify image with a sensor stop, HyperRAM refreshes and read pauses of
 # up to 12 CK, and the host reading pre-roll at its share. The trial sends four frames.
 LONG = ["+case=" + CASES + "/classify_long", "+test=top_long", "+hram_pause_permille=4",

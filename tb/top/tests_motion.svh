@@ -227,6 +227,9 @@
     $display("NOTE: MOTION_CONTROL %08x, WAKE_STREAM_MASK %02x, %0d verdicts, %0d tile values, %0d skipped frames",
              motion_register(), motion_case_mask, motion_verdict.size(), motion_values,
              motion_network_words.size());
+
+    // The full-size case counts lane use with the long run's counters
+    if (test_name == "top_full") long_active = 1;
   endtask
 
   // RUN LIST AT THE END
@@ -381,8 +384,85 @@
       "top_motion_disturb":
         if (motion_anchors < 6 + 2 * 6 + 2)
           tb_error($sformatf("%0d joins judged, the disturbances should give at least 20", motion_anchors));
+      "top_full": motion_full_checks();
       default: ;
     endcase
+  endtask
+
+  // FULL-SIZE CASE
+
+  // Nothing disturbs the full-size case, so every frame is judged and each stream's counts
+  // equal those of the case's run list.
+  task automatic motion_full_checks();
+    int forced = 0, skip_falls = 0, skip_already_low = 0;
+    longint engine_macs[3] = '{default: 0};
+    longint cycles;
+    int engine;
+
+    // EVERY FRAME
+    for (int s = 0; s < 6; s++)
+      for (int f = 0; f < frames; f++) begin
+        string key = frame_key(s, 0, f);
+        string model_key = motion_key(s, f);
+        string kind = "run", model_kind = "run";
+        bit skipped = motion_skipped(key);
+        if (!log_time.exists(key) || !top_last_pixel.exists(key) || !motion_case_run.exists(model_key))
+          continue;
+        if (skipped) kind = read_words[key][0][12] ? "skip with MOTION" : "skip";
+        if (!motion_case_run[model_key]) model_kind = "skip";
+        if (motion_verdict[model_key]) model_kind = {model_kind, ", moving"};
+        $display("NOTE: stream %0d frame %0d: %s (model %s), log %0.4f ms, WAKE_N %s ms", s, f, kind, model_kind,
+                 (log_time[key] - top_last_pixel[key]) / 1.0e9,
+                 wake_time.exists(key) ? $sformatf("%0.4f", (wake_time[key] - top_last_pixel[key]) / 1.0e9) : "-");
+        if (!skipped && f > 1 && f % 8 == 0 && !motion_verdict[motion_key(s, f - 1)]) forced++;
+        if (skipped && expect_wake.exists(key) && expect_wake[key] && wake_time.exists(key)) begin
+          if (wake_already_low.exists(key)) skip_already_low++;
+          else skip_falls++;
+        end
+      end
+
+    // COUNTS AGAINST THE RUN LIST
+    for (int s = 0; s < 6; s++) begin
+      int model_runs = 0, model_skips = 0, model_moving = 0;
+      for (int f = 0; f < frames; f++) begin
+        string model_key = motion_key(s, f);
+        if (!motion_case_run.exists(model_key)) continue;
+        if (motion_case_run[model_key]) begin
+          model_runs++;
+        end else begin
+          model_skips++;
+          model_moving += int'(motion_verdict[model_key]);
+        end
+      end
+      $display("NOTE: stream %0d: %0d run, %0d skipped, %0d with MOTION, the model %0d, %0d and %0d", s,
+               motion_runs[s], motion_skips[s], motion_moving_skips[s], model_runs, model_skips, model_moving);
+      if (motion_runs[s] != model_runs || motion_skips[s] != model_skips || motion_moving_skips[s] != model_moving)
+        tb_error($sformatf("stream %0d: %0d run, %0d skipped and %0d with MOTION, the model's run list has %0d, %0d and %0d",
+                           s, motion_runs[s], motion_skips[s], motion_moving_skips[s], model_runs, model_skips,
+                           model_moving));
+    end
+    if (motion_unjudged != 0) tb_error($sformatf("%0d frames not judged in an undisturbed run", motion_unjudged));
+    if (motion_moving_skips.sum() == 0 || forced == 0 || skip_falls == 0)
+      tb_error($sformatf("%0d skips with MOTION, %0d forced runs and %0d WAKE_N falls on a skip record, each is needed",
+                         motion_moving_skips.sum(), forced, skip_falls));
+    $display("NOTE: %0d forced runs after a still frame, WAKE_N fell for %0d skip records (%0d more while already low)",
+             forced, skip_falls, skip_already_low);
+
+    // LANE USE
+    if (!INNER_PROBES) return;
+    foreach (top_board.rows[key])
+      if (top_board.rows[key].done) begin
+        engine = (top_board.rows[key].stream % 8) % 3;
+        engine_macs[engine] += layer_row_macs(top_board.rows[key].layer);
+      end
+    for (int e = 0; e < 3; e++) begin
+      cycles = long_task_cycles[e];
+      $display("NOTE: engine %0d: %0d frames done, %0d task cycles, lane use %0.2f %%", e, long_frames_done[e],
+               cycles, cycles ? 100.0 * real'(engine_macs[e]) / (32.0 * real'(cycles)) : 0.0);
+    end
+    $display("NOTE: lane use %0.2f %% of %0d MACs a frame", long_lane_use(), frame_macs());
+    if (long_lane_use() < long_lane_use_min)
+      tb_error($sformatf("lane use %0.2f %%, under %0.1f %%", long_lane_use(), long_lane_use_min));
   endtask
 
   // TESTS

@@ -18,7 +18,8 @@ scheduler model with skip patterns, NumPy tile sums through the binning
 rule, tile sums of the model's scenes, and Yosys 0.69 ``synth_ecp5
 -nowidelut`` maps of small test modules and of ``aq_capture``. Size and
 timing puts the maps of the built units beside them, and Tests says what was
-run. Neither image has been placed and routed with the gate.
+run. Both images are placed and routed with the gate on a shell frozen for
+it (release 2.2).
 
 Design
 ======
@@ -311,8 +312,9 @@ outputs, which is over both the estimate of 47 and the bound of 49.4. With
 the saving credited the gate is under the bound, so SHIFT stays settable.
 
 ``make unit-table`` does not yet report the gate's growth, and its rule
-that fails when the capture unit gains six CCU2C or more is not built. The
-whole-image figures of the units design note predate the gate.
+that fails when the capture unit gains six CCU2C or more is not built. In
+the whole-image synthesis of commit d659345 the capture unit takes 495 LUT4
+equivalents and 392 FF a sensor (units design note, Resources by unit).
 
 ``make ooc UNIT=aq_capture THREADS=1`` (seed 1) gave these Fmax figures in
 MHz. The figures before the gate are those of the floorplan note (Pins,
@@ -327,6 +329,11 @@ clk_core  120    243.7           227.38
 
 The worst PCLK path, 12.39 ns, runs from the EBR output through the green
 adder, the rounding and the code into ``even_part``.
+
+On the device, the release run of d659345 placed the gate with the shell
+frozen for it, and every PCLK kept at least 76.63 MHz against its 27.54 MHz
+check in all ten runs of both images (Place and route of the classify
+image, Release run M).
 
 A verdict is complete 6 PCLK after the last pixel of line 479, 13 lines
 (0.83 ms at 30 fps) before it is used. The join after a skip clears the
@@ -412,6 +419,15 @@ because in the 32-row test window a 100 Hz band at 30 fps moves every frame
 only from about 72 DN. On 640 x 480 frames the model moves every frame from
 2.5 DN, as Special cases gives.
 
+``make -C tb top-motion-full`` runs the classify image at full size with
+ENABLE on all six streams, twelve frames each of a still scene, an onset,
+an object that appears or disappears and two moving edges. On the RTL of
+d659345 all 72 records, 9,360 layer rows and 15,052,800 pre-roll bytes
+matched, 33 frames were skipped exactly as the model's run list has them,
+the worst latency to the log was 0.887 ms, and WAKE_N fell for the skip
+records of streams 1 and 5. A copy of the case with the onset judged still
+fails it (run record: Full-size run of the motion gate).
+
 These are not built:
 
 * The two-second runs of ``make full`` with the gate, in both images (still,
@@ -443,7 +459,7 @@ Open points
 * The top-level flicker test uses large bands, because of its 32-row
   window. The 2.5 DN onset of full frames comes from the model alone.
 * Not run: the full 160 x 120 window in the capture bench (its columns and
-  rows are run apart), a second PCLK rate, and a sensor stop, clk_ctrl or
+  rows are run apart, and the whole window runs only at the top level), a second PCLK rate, and a sensor stop, clk_ctrl or
   clk_hram reset in that bench. At the top level there is no RANGE 1, no
   ENABLE that differs between sensors and no ENABLE change at a VSYNC fall
   (the model's tests and the capture bench run these), no clk_core reset
@@ -453,7 +469,5 @@ Open points
 * The dither with RANGE 1 has not been run on a night scene. Motion that
   keeps a tile's sum (inside a tile, a slow pan) waits for a forced frame.
 * The store bound refuses images with ``H_in`` not a multiple of 8.
-* The capture unit has changed, so the shell placement must be frozen again
-  and both images placed with four seeds each. Neither has been run with
-  the gate. Before it, the locate image's committed seed kept only 8.5 % on
-  clk_core.
+* The locate image has not been run with the gate at full size, and no
+  gated full-size run has a sensor stop or a reset.

@@ -331,7 +331,7 @@ The worst PCLK path, 12.39 ns, runs from the EBR output through the green
 adder, the rounding and the code into ``even_part``.
 
 On the device, the release run of d659345 placed the gate with the shell
-frozen for it, and every PCLK kept at least 76.63 MHz against its 27.54 MHz
+frozen for it, and every PCLK kept at least 76.32 MHz against its 27.54 MHz
 check in all ten runs of both images (Place and route of the classify
 image, Release run M).
 

@@ -421,7 +421,8 @@ only from about 72 DN. On 640 x 480 frames the model moves every frame from
 
 ``make -C tb top-motion-full`` runs the classify image at full size with
 ENABLE on all six streams, twelve frames each of a still scene, an onset,
-an object that appears or disappears and two moving edges. On the RTL of
+an object that appears or disappears, and one tile stepped by 100 and by
+exactly T (``edge:100``, ``edge:-32``). On the RTL of
 d659345 all 72 records, 9,360 layer rows and 15,052,800 pre-roll bytes
 matched, 33 frames were skipped exactly as the model's run list has them,
 the worst latency to the log was 0.887 ms, and WAKE_N fell for the skip

@@ -1016,16 +1016,19 @@ Full-size and sign-off runs
      - requirements
    * - top_motion_full, self_motion_full_still_onset
      - ``make -C tb top-motion-full``: the classify image at 640x480 with
-       MOTION_CONTROL ENABLE on all six streams, twelve frames each of a
-       still scene, an onset, an object appearing and disappearing and two
-       moving edges, WAKE on streams 1 and 5. The planted copy judges
-       stream 1's onset still in the model.
-     - Every row of the frames that run, every network and skip record
-       with its MOTION bit, and every pre-roll write against the model;
-       each stream's run, skipped and moving-skipped counts against the
-       model's run list; latency within 4 ms; lane use (run record
-       Full-size run of the motion gate). The planted copy must fail.
-     - requirements (motion gate)
+       ENABLE on all six streams and drift, twelve frames each of
+       ``still``, ``onset:4``, ``appear:5``, ``disappear:6``, ``edge:100``
+       and ``edge:-32`` (a tile stepping by exactly T), WAKE on streams 1
+       and 5. The planted copy of the case judges stream 1's onset still
+       and sends six frames.
+     - Every row of run frames, every record with its SKIPPED and MOTION
+       bits and every pre-roll write against the model, every frame by the
+       run rule, each stream's run, skipped and MOTION counts against the
+       model's run list, a forced eighth frame, WAKE_N on a skip record,
+       each frame's latency within 4 ms and lane use of at least 90 % (run
+       record Full-size run of the motion gate). The planted copy must
+       fail on frame 4's MOTION.
+     - requirements
    * - top_long_classify
      - ``make -C tb top-long``: 2 s of six-stream classify traffic with a
        sensor stop, HyperRAM pauses and the host reading pre-roll.

@@ -130,6 +130,44 @@ train again in 2.4 s of traffic, while tracking ran its probe rounds every
 32,768 clk_hram cycles; this bench did not count those rounds (the count
 was added to the summary after cf32b3d).
 
+### Release 2.2
+
+Run again as part of `make full` on a clean clone of commit d659345 (the
+motion gate, off, the trainer fix, the result crossing's pick and send and
+the registered end of scrub), the same command passed in 11,301 s of wall
+time (212 us a second, beside the classify two-second run, ten
+place-and-route runs and the sign-off):
+
+```
+traffic_ms 2387.711
+required_frames 186
+rows_matched 44642
+rows_differ 0
+records_read 186
+records_matched 186
+preroll_writes_checked 47934080
+preroll_writes_bad 0
+frames_over_deadline 0
+worst_log_ms 1.5059 sensor 1 generation 0 frame 28
+worst_wake_ms 1.5059 sensor 1 generation 0 frame 28
+lane_use_percent 99.65
+hram_tracking_chains 7247 trainer_ready_falls 0
+stop_sensor 2 stopped_ms 851.875 flagged_after_us 88.3 limit_us 133350.0 restarted_ms 1118.575 rejoined_ms 1120.055
+partner 5 worst_log_ms before 1.3832 (12 frames) stopped 0.9499 (5) after 1.3902 (14)
+freezes 30 releases 30 held_frames_compared 32 differ 0 held_bytes 9830400
+hram reads 389068 writes 848737 refresh_hidden 308775 collisions 0 pauses 92217 longest_pause_ck 12 longest_cs_low_ns 2890
+host preroll_bytes_clocked 50744320 preroll_bytes_served 47754512 served_mb_s 20.00 log_bytes 1588072 transactions 65583
+```
+
+All 186 records (boxes included), 44,642 rows and every pre-roll write
+matched, and no frame missed 4 ms: worst 1.506 ms to the result log and to
+WAKE_N, against 1.636 ms from the scheduler model. Sensor 2 was flagged
+88.3 us after its clock stopped and rejoined 1.48 ms after its restart,
+and its partner's worst was 1.383 ms before the stop, 0.950 ms during it and
+1.390 ms after. The trainer ran 7,247 chains of probe
+rounds in 2.39 s of traffic with 92,217 read pauses, and its ready never
+fell, so the unit did not train again.
+
 ## Trial and short run
 
 `make -C tb top-locate-long-trial` runs the same bench for four frames. On

@@ -145,6 +145,41 @@ read pauses, while tracking ran its probe rounds every 32,768 clk_hram
 cycles; this bench did not count the rounds (the count was added to the
 summary after cf32b3d).
 
+## Release 2.2
+
+Run as part of `make full` on a clean clone of commit d659345 (the motion
+gate, off, the trainer fix, the result crossing's pick and send and the
+registered end of scrub), the same command passed in 11,821 s of wall time
+(192 us a second, beside the locate two-second run, ten place-and-route
+runs and the sign-off). `make full` as a whole took 3 h 27 min and exited
+with success.
+
+```
+traffic_ms 2256.020
+required_frames 372
+rows_matched 89282
+rows_differ 0
+records_read 372
+records_matched 372
+preroll_writes_checked 95550080
+preroll_writes_bad 0
+frames_over_deadline 0
+worst_log_ms 1.1051 sensor 5 generation 0 frame 22
+worst_wake_ms 1.0907 sensor 1 generation 0 frame 1
+lane_use_percent 99.30
+hram_tracking_chains 6846 trainer_ready_falls 0
+stop_sensor 2 stopped_ms 854.193 flagged_after_us 33.6 limit_us 66675.0 restarted_ms 987.543 rejoined_ms 988.309
+partner 5 worst_log_ms before 1.1051 (25 frames) stopped 0.7204 (5) after 0.8867 (32)
+freezes 61 releases 61 held_frames_compared 63 differ 0 held_bytes 19353600
+hram reads 367778 writes 1582194 refresh_hidden 486371 collisions 0 pauses 87777 longest_pause_ck 12 longest_cs_low_ns 2890
+```
+
+All 372 frames, 89,282 rows and 372 records matched and no frame missed
+4 ms (worst 1.105 ms to the log and 1.091 ms to WAKE_N, against 1.184 ms
+from the scheduler model). The trainer ran 6,846 chains of probe rounds in
+2.26 s of traffic with 87,777 read pauses, and its ready never fell, so the
+unit did not train again.
+
 ## Trial at reduced length
 
 `make -C tb top-long-trial` runs the same bench for four frames with the

@@ -11,7 +11,8 @@ Two images come from one source. The classify image (30 fps, 33 M MAC
 network) is built with `HEAD_KIND=0` and fixes the pinout and the shell
 floorplan. The locate image (15 fps, 66 M MAC network, best box per stream)
 is built with `HEAD_KIND=1`. The network is a layer table that travels with
-the weights in the configuration flash.
+the weights in the configuration flash. A per-tile motion gate in each
+capture unit can let the engines skip static frames (MOTION_CONTROL).
 
 ## Documents
 
@@ -22,7 +23,7 @@ the weights in the configuration flash.
 | doc/units.rst | ports between the internal units |
 | doc/floorplan.rst | pin and bank plan, clocks at the pins, floorplan regions |
 | doc/engine.rst, doc/shell.rst, doc/hram.rst, doc/i2c.rst | unit design notes |
-| doc/motion.rst | the motion gate's design, reviewed and not built |
+| doc/motion.rst | the motion gate's design, its measured size and tests, and its open points |
 | doc/design_review.rst | review findings with their fixes and covering tests |
 | doc/test_plan.rst | directed tests and runs |
 | runs/ | records of the runs that decided something |
@@ -47,7 +48,8 @@ testbench: the engine, band, multiplier, host, HyperRAM, I2C and loader
 benches, the self-tests, and the short top-level tests of both images. The flow lane
 runs the model, flow and document tests (pytest), lint, the pin check,
 synthesis packed for the device, the region-boundary, synchronizer and
-shell-netlist checks, the formal proofs, and the planted faults. It then compares every
+shell-netlist checks, the formal proofs, an Icarus build of both images,
+and the planted faults. It then compares every
 failure with `tests/known_misses.tsv` and fails on any failure that is not
 listed there, or on a listed one that now passes.
 
@@ -61,11 +63,12 @@ listed there, or on a listed one that now passes.
 | `make boundary-check`, `make sync-check`, `make shell-netlist` | the netlist checks of region boundaries, clock crossings and the shell of both images |
 | `make shell-freeze` | writes the shell placement of a classify run to `constraints/shell_placement.tsv` |
 | `make ooc UNIT=aq_engine` | out-of-context timing of one unit |
-| `make formal` | the proofs by induction under `formal/` (SymbiYosys): the scheduler's registered stream clear equals the expression it replaces |
+| `make formal` | the proofs under `formal/` (SymbiYosys): the scheduler's registered stream clear equals the expression it replaces, and the result crossing delivers only whole, offered records in order under mixed views of either clock domain's reset |
 | `make lint`, `make pins-check` | Verilator lint, pin plan against the Trellis database |
 | `make -C tb top-full`, `top-long` | the full-size and two-second simulations of the classify image |
 | `make -C tb top-locate-full`, `top-locate-long`, `top-locate` | the same of the locate image, and its short top-level tests |
-| `make -C tb/head`, `make -C tb/xfer` | the result head and result crossing unit benches |
+| `make -C tb/head`, `make -C tb/xfer`, `make -C tb/motion` | the result head, result crossing and motion gate (capture unit) benches |
+| `make -C tb top-motion`, `top-motion-full` | the top-level motion gate tests of both images, and the classify image with the gate at full size |
 | `make pnr-table`, `make unit-table` | the slack table of both images' runs, and the resources by unit |
 | `make -C tb/hram sweep` | the HyperRAM eye sweep, 153 points |
 | `make -C signoff all` | line coverage, and the netlist smoke test and the four-state run of each image |
@@ -76,51 +79,78 @@ listed there, or on a listed one that now passes.
 
 ## Status
 
-Release 2.1 is tagged `v2.1` (earlier releases are `v1.0`, `v1.1` and
-`v2.0`). Against release 2.0 it changes the HyperRAM capture and launch
-(rising edges of four PLL B clocks, CK at 2.75 ns, eye tracking), holds the
-row scheduler's stream clear in a register, and keeps the result crossing's
-lost-before flags through a clk_core reset. Every figure of the full-size
-and two-second simulations, the place-and-route runs of both images, the
-HyperRAM eye sweep, the simulation sign-off and the scheduler sweep comes
-from one run of `make -k -j12 THREADS=2 full` on a clean clone of commit
-cf32b3d, which ran every part to its end in 3 h 41 min and failed in one
-step only, the line coverage of the sign-off, because
-`hram_eye_track_pause_apart` fails there as it does in CI (Known issue 3).
-So `make full` does not yet exit with success. CI comes from `.ci/run` on a
-clean clone of cf32b3d. The commits after cf32b3d change no RTL,
-constraint or input of synthesis or nextpnr; one adds two counters to the
-long run's summary. Each figure names the run record or command that gave
-it.
+Release 2.2 is tagged `v2.2` on commit d659345 (earlier releases are
+`v1.0`, `v1.1`, `v2.0` and `v2.1`). Against release 2.1 it adds the motion
+gate (off at reset) to the capture units, the heads, the host unit and the
+loader, with the shell placement frozen again for it; ends the HyperRAM
+trainer's row of dropped probe rounds at any round that is not dropped;
+makes the result crossing pick on one edge and send on the next; holds the
+end of a stream slot's scrub in a register; and reads the head's offer
+through whole words, which Icarus elaborates. Every figure of the
+full-size and two-second simulations, the place-and-route runs of both
+images, the HyperRAM eye sweep, the simulation sign-off and the scheduler
+sweep comes from one run of `make -k -j12 THREADS=2 full` on a clean clone
+of d659345, which ran every part and exited with success in 3 h 27 min. CI comes from `.ci/run` on a clean
+clone of ceb28d6. The full-size motion gate run was made on d659345's RTL
+with the bench of ceb28d6. The commits after d659345 change no RTL, constraint or input of synthesis or
+nextpnr. Each figure names the run record or command that gave it.
 
 ### Met
 
-- The whole classify and locate design is built and integrated, apart from
-  the motion gate (Known issues): every net between floorplan regions
-  registered at both ends, the lanes' and requantizers' products held in
-  the MULT18X18D output registers, an engine that answers load-bus writes
-  during its reset, a loader that refuses overlapping rings, tail work over
-  the bound, a wrong locate pitch and out-of-range weights, shifts and head
-  biases, a pre-roll prefetch that shows only the units of reads that ended
-  in full, and a clock monitor that accepts PCLKs of 5.11 to 27 MHz.
+- The whole classify and locate design is built and integrated, the motion
+  gate included: every net between floorplan regions registered at both
+  ends, the lanes' and requantizers' products held in the MULT18X18D
+  output registers, an engine that answers load-bus writes during its
+  reset, a loader that refuses overlapping rings, tail work over the bound,
+  a wrong locate pitch, out-of-range weights, shifts and head biases and a
+  network whose heights are not multiples of 8, a pre-roll prefetch that
+  shows only the units of reads that ended in full, and a clock monitor
+  that accepts PCLKs of 5.11 to 27 MHz.
 - Both images are built from one source and closed on one frozen shell.
   `make full` places and routes the strict run (seed 1, with bitstream) and
   four seeds of each image on the shell placement committed in
-  `constraints/shell_placement.tsv`. Every clock is met, hold too, on all ten runs, every crossing is within its bound, and 0 of the 26,712 shell cells is away from its frozen BEL in any run, so the shell placement is identical in both images (`make shell-netlist`: the shell netlists are identical too). On the committed seed:
+  `constraints/shell_placement.tsv`. Every clock is met, hold too, on all
+  ten runs, every crossing is within its bound, and 0 of the 26,549 shell
+  cells is away from its frozen BEL in any run, so the shell placement is
+  identical in both images (`make shell-netlist`: the shell netlists are
+  identical too). On the committed seed:
 
   | Image | clk_core (90) | clk_hram (100) | clk_ctrl (50) | qspi_sclk (50) | Least PCLK (27.54) | Least hold margin |
   |---|---|---|---|---|---|---|
-  | classify | 110.58 (22.9 %) | 112.66 (12.7 %) | 86.96 | 153.80 | 83.96 | 0.107 ns |
-  | locate | 102.73 (14.1 %) | 115.10 (15.1 %) | 88.73 | 153.02 | 82.79 | 0.107 ns |
+  | classify | 114.35 (27.1 %) | 121.67 (21.7 %) | 89.06 | 164.55 | 76.65 | 0.107 ns |
+  | locate | 116.81 (29.8 %) | 121.07 (21.1 %) | 88.91 | 167.93 | 76.63 | 0.107 ns |
 
-  The other seeds reach clk_core 98.36 to 111.82 MHz and clk_hram 109.36 to 114.43 in the classify image, and clk_core 97.88 to 109.00 MHz and clk_hram 110.11 to 118.89 in the locate image; classify seed 2 (9.3 %) and locate seed 4 (8.8 %) keep less than 10 % on clk_core, on engine 2's scheduler (Known issues), and locate seed 2 keeps 0.027 ns of hold on an EBR address input. `make pnr-table` gives one table of least setup slack
-  and hold margin per clock and run for both images (run record: Place and
-  route of the classify image, Release run J).
-- The scheduler's stream clear, which limited clk_core on the shell frozen
-  for the HyperRAM change (97.61 MHz, 8.5 %, on the locate image's
-  committed seed), is a register computed a cycle ahead, and `make formal`
-  proves it equal to the expression it replaces in every cycle (SymbiYosys,
-  k-induction, about 20 s). The same seed now reaches 102.73 MHz (14.1 %), and the classify image's committed seed 110.58 MHz (22.9 %), from 105.33.
+  The other seeds reach clk_core 113.53 to 115.01 MHz and clk_hram 119.90
+  to 121.70 in the classify image, and clk_core 110.85 to 114.51 MHz and
+  clk_hram 119.63 to 121.27 in the locate image, so every run keeps at
+  least 23.2 % on clk_core and 19.6 % on clk_hram. Three seeds keep
+  0.027 ns of hold on an EBR address input. `make pnr-table` gives one
+  table of least setup slack and hold margin per clock and run for both
+  images (run record: Place and route of the classify image, Release run
+  M).
+- The scheduler's stream clear, which held clk_core on the committed locate
+  seed of release 2.1's shell and on a locate seed of the motion gate's
+  shell (96.91 MHz, 7.7 %), is computed from registers alone: the clear
+  and the end of a slot's scrub are both registers set a cycle ahead.
+  `make formal` proves each equal to the expression it replaces in every
+  cycle, and that a slot is neither joined nor live while its scrub is
+  requested or running (SymbiYosys, k-induction, about 20 s).
+- The motion gate (motion gate design note): per-tile green sums in each
+  capture unit, skip records with the gate's verdict from the heads, and
+  MOTION_CONTROL and the MOTION wake in the host unit. Its bench
+  (`make -C tb/motion`, 12 tests), the head and loader benches, host tests
+  and six top-level tests in each image pass in CI, and each planted fault
+  in copies of the capture unit, head and host is caught. At full size
+  (`make -C tb top-motion-full`, classify image, six streams of twelve
+  frames with still, onset, appearing, disappearing and tile-step scenes) all
+  72 records, 9,360 rows and every pre-roll write match the model, 33
+  frames are skipped exactly as its run list has them, the worst latency
+  is 0.887 ms, and a planted still onset fails the run (run record:
+  Full-size run of the motion gate).
+  With the gate the capture unit takes 495 LUT4 equivalents and 392
+  flip-flops a sensor, against 494 and 418 before it, because the
+  accumulator's `no_rw_check` saves about as much as the gate adds (units
+  design note, Resources by unit).
 - HyperRAM: the four read capture phases are rising edges of clk_hram,
   clk_hram_90 (2.75 ns), clk_hram_180 (5.0 ns) and clk_hram_270 (7.75 ns)
   from PLL B at a VCO of 500 MHz, and CK on clk_hram_90 sits in the middle
@@ -131,49 +161,53 @@ it.
   duty rows and 0.2 ns of phase error between PLL outputs in (both
   *assumed*), the tap-by-tap model (`python3 -m model.hram_eye`) gives a
   write margin of +0.046 ns and a worst read run of 29 taps against the 9
-  needed; release 1.1's capture gives -0.204 ns and 14 taps against 41
-  (review rows H2 and T1 to T10).
-- The unit bench's duty sweep (`make -C tb/hram sweep-duty`, 0.5 ns of duty
-  error on every launching and capturing edge and on CK, 0.9 ns of spread
-  on capture phases 1 and 3, every sign over the whole cycle at tCKD 1, 4
-  and 7 ns) passes all 2,418 points on this capture and fails 193 of 834 on
-  release 1.1's; DQ moved 1.0 ns against RWDS, or with it, during traffic
-  reads back without a wrong word here and not on release 1.1 (run record:
-  HyperRAM eye sweep). These runs were made on the change before the
-  release commit, whose HyperRAM RTL differs from it only by the
-  Icarus cast. The 153-point eye sweep of `make full` passes all 153 points, each trained in 992 to 1,033 us without a restart (run record: HyperRAM eye sweep)..
+  needed (review rows H2 and T1 to T10). The trainer's count of dropped
+  probe rounds is cleared on every round that is not dropped, and
+  `hram_eye_track_pause_apart` passes.
+- The unit bench's duty sweep (`make -C tb/hram sweep-duty`, 2,418 points)
+  passes on this capture and fails 193 of 834 on release 1.1's (run record:
+  HyperRAM eye sweep, run on the capture change before release 2.1). The
+  153-point eye sweep of `make full` passes all 153 points, each trained in
+  992 to 1,033 us without a restart (run record: HyperRAM eye sweep).
 - Probe rounds cut short by the device, a clk_hram reset inside a probe
   read and a 9-tap eye at either end of the tap range have tests of their
-  own (`hram_eye_track_pause`, `hram_reset_taps`,
-  `hram_eye_track_edge_low` and `_high`, review rows T6, T8 and T9), each
-  seen to fail on a planted copy.
-- The classify image's two-second run passes with eye tracking active:
-  372 frames (62 a sensor) over 2.26 s of traffic, every row, record and
-  pre-roll write matching, no frame over 4 ms, worst 1.105 ms to the log
-  and 1.091 ms to WAKE_N, lane use 99.30 %, sensor 2 flagged after 34 us,
-  61 freezes with 63 held frames read back, 88,063 HyperRAM read pauses
-  and no retraining (run record: Two-second run of the classify image).
-- The locate image at full size (three frames from each of six sensors at 15 fps) matches all 4,320 layer rows and 18 records, boxes included, with a worst latency of 1.443 ms (run record: Full-size and two-second runs of the locate image). Its two-second run passes: 186 frames (31 a sensor) over 2.39 s of
-  traffic at 15 fps with drift of -2 to +2 %, a stopped and rejoined
-  sensor flagged after 89 us, its partner not delayed, HyperRAM read
-  pauses and refreshes, 30 freezes and host reads at 20 MB/s, all 186
-  records and 44,642 rows matching with no frame over 4 ms, worst 1.506 ms
-  to the result log and to WAKE_N against the scheduler model's 1.636 ms,
-  lane use 99.65 %, and no retraining (run record: Full-size and
-  two-second runs of the locate image).
-- The classify image at full size matches all 4,320 layer rows, 18 records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run record: Full-size classify simulation).
+  own (`hram_eye_track_pause`, `hram_eye_track_pause_apart`,
+  `hram_reset_taps`, `hram_eye_track_edge_low` and `_high`, review rows T6,
+  T8 and T9), each seen to fail on a planted copy.
+- The classify image's two-second run passes: 372 frames (62 a sensor)
+  over 2.26 s of traffic, every row, record and pre-roll write matching,
+  no frame over 4 ms, worst 1.105 ms to the log and 1.091 ms to WAKE_N,
+  lane use 99.30 %, sensor 2 flagged after 34 us, 61 freezes with 63 held
+  frames read back, 87,777 HyperRAM read pauses, 6,846 chains of probe
+  rounds and no fall of the trainer's ready (run record: Two-second run of
+  the classify image).
+- The classify image at full size matches all 4,320 layer rows, 18
+  records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run record:
+  Full-size classify simulation).
+- The locate image at full size (three frames from each of six sensors at
+  15 fps) matches all 4,320 layer rows and 18 records, boxes included, with
+  a worst latency of 1.443 ms (run record: Full-size and two-second runs of
+  the locate image).
+- The locate image's two-second run passes: 186 frames (31 a sensor) over
+  2.39 s of traffic at 15 fps with drift of -2 to +2 %, a stopped and
+  rejoined sensor flagged after 88 us, HyperRAM read pauses and refreshes,
+  30 freezes and host reads at 20 MB/s, all 186 records and 44,642 rows
+  matching with no frame over 4 ms, worst 1.506 ms to the result log and
+  to WAKE_N against the scheduler model's 1.636 ms, lane use 99.65 %, 7,247
+  chains of probe rounds and no fall of the trainer's ready (run record:
+  Full-size and two-second runs of the locate image).
 - The locate head is tested on its own against the model's box decode
   (`make -C tb/head`): the best cell on every one of the 300 cells of the
   20x15 grid, boxes clipped at 0, 639 and 479 at every corner and edge,
   equal scores (first cell in raster order wins), an empty scene, extreme
-  offsets and sizes, interleaved streams and stream clears. An empty scene
-  at the top level wakes nothing (`top_locate_empty_scene`). Each of the
-  13 planted faults in copies of the head is caught.
-- The result crossing has a bench of its own (`make -C tb/xfer`), which
-  offers records from three heads in both record layouts around resets of
-  either clock domain, in the first cycle after a reset and in the cycle
-  in which one asserts, at swept phases. All eight tests pass, and each of
-  seven planted faults is caught.
+  offsets and sizes, interleaved streams, stream clears and skip records.
+  An empty scene at the top level wakes nothing (`top_locate_empty_scene`).
+- The result crossing picks on one edge and sends on the next, so an
+  asynchronous clk_core reset sends a whole record or none. `make formal`
+  proves that it delivers only whole, offered records in order under any
+  mixed view of either clock domain's clear (`formal/xfer_reset`, fails on
+  the previous RTL), and its bench (`make -C tb/xfer`) passes with each of
+  its planted faults caught.
 - The routed crossing check bounds every register input timed from another
   clock, from the routed SDF, and agrees with nextpnr at the endpoint of
   nextpnr's critical path of every pair of clock events within 0.05 ns. The
@@ -181,7 +215,11 @@ it.
   and no clock crossing without its synchronizer, and both images
   synthesize the shell identically.
 - The MULT18X18D registers are read back from each strict run's
-  configuration and bitstream (`make dsp-check`, run by `make pnr`): all 114 blocks of each image, 108 with the output register on CLK0 (clk_core) and the 6 head blocks without, as the RTL asks, and no problem (run record: Place and route of the classify image, Release run J).
+  configuration and bitstream (`make dsp-check`, run by `make pnr`): all
+  114 blocks of each image, 108 with the output register on CLK0
+  (clk_core) and the 6 head blocks without, as the RTL asks, and no
+  problem (run record: Place and route of the classify image, Release run
+  M).
 - The registered multiplier is tested at the engine's three operand widths
   and at 18 x 18 (`make -C tb mult`), and the drain and prefetch fixes of
   release 1.1 have tests that fail on planted copies (test plan).
@@ -190,40 +228,48 @@ it.
   QSPI output 5.94 ns and input 2.40 ns (specification, Interface timing).
 - Every domain's reset is tested alone in mid-traffic with an access in the
   first cycle after it at every port it serves (test plan).
-- Per-unit resources of the locate image from its synthesis, beside the
+- Per-unit resources from the synthesis of d659345, beside the
   requirements' estimate (`make IMAGE=locate unit-table`, units design
-  note, Resources by unit): 41,085 LUT4 equivalents against 48,000, 165 EBR
-  against 152 and 114 MULT18 against 108. Capture and binning take 494
-  LUT4 equivalents a sensor and the clock monitor 72, counted apart. These
-  figures are of release 2.0's RTL.
-- Simulation sign-off of both images in `make full` on cf32b3d: line coverage 98.0 % (3,627 of 3,702 lines over the builds of both images, target 90 %), but 84 of its 85 tests pass, so the coverage target fails (Known issue 3); the netlist smoke test of each image passes (30 records and 480 rows match on the classify netlist, 144 records and 2,304 rows on the locate netlist), and so does the four-state run of each image (22 control signals known from 0.12 us, no X or Z) (run record: Simulation sign-off checks).
-- CI (`.ci/run` on a clean clone of cf32b3d with an empty HOME) passes:
-  781 checks passed, and the two failures are the listed known misses. It
-  took 28 min 38 s beside `make full` on the same machine; on 6a0e740,
-  with about 2 minutes less of tests, it took 17 min 43 s on an idle
-  machine.
+  note, Resources by unit): the locate image takes 41,760 LUT4
+  equivalents against 48,000, 165 EBR against 152 and 114 MULT18 against
+  108, and the classify image 43,022 LUT4 equivalents.
+- Simulation sign-off of both images in `make full` on d659345: line
+  coverage 98.0 % (3,718 of 3,793 lines over the builds of both images,
+  target 90 %) with all 98 of its tests passing; the netlist smoke test of
+  each image passes (30 records and 480 rows match on the classify
+  netlist, 144 records and 2,304 rows on the locate netlist), and so does
+  the four-state run of each image (22 control signals known from 0.12 us,
+  no X or Z) (run record: Simulation sign-off checks).
+- CI (`.ci/run` on a clean clone of ceb28d6 with an empty HOME) passes:
+  852 checks passed, none failed, and no known miss is left (planted fault
+  row 9 is now caught by `make formal`). It took 24 min 15 s, 22 minutes of
+  it beside the last of the release's two-second runs.
 - Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate)
   over 3,600 cases each, no overflow, deadlock or miss, and a stopped
   stream never delays its partner (run record: Row scheduler sweep).
-- The motion gate and the HyperRAM phase hand-over are designed and
-  reviewed before any RTL (motion gate design note, rows M1 to M12;
-  HyperRAM design note, Phase hand-over, rows T11 to T15), and the motion
-  gate has a bit-exact model with its tests (`model/motion.py`). Neither
-  is built.
+- The HyperRAM phase hand-over is designed and reviewed before any RTL
+  (HyperRAM design note, Phase hand-over, rows T11 to T15), and not built.
 
 ### Known issues
 
 Missed targets, failing tests, unbuilt parts and known weaknesses of
-release 2.1:
+release 2.2:
 
-1. The motion gate is not built, so the engines never skip a frame, and its
-   cost in LUTs and margin is known only from the design's arithmetic. The
-   design keeps a tenth of the binning unit (49.4 LUT4 equivalents a
-   sensor) at 98 % by estimate, and over it if the bound is taken after the
-   accumulator RAM's `no_rw_check` change that it asks for first. With the
-   gate on, the onset frame of an event gets the gate's verdict, not the
-   network's (review row M1). The capture unit is shell logic, so the gate
-   needs the shell placement frozen again.
+1. The motion gate is built, but parts of its check are not: no
+   two-second run has the gate on, the full-size gated run covers the
+   classify image only, for twelve frames a sensor without stops or
+   resets, outside `make full`, with its planted fault in the case rather
+   than the RTL, the scheduler sweep has no skip patterns, and the rule of `make unit-table` that should fail when the
+   capture unit gains six CCU2C or more is not written. The gate stays
+   under a tenth of the binning unit only when the `no_rw_check` saving
+   made just before it is credited to it. A skipped frame's record is sent
+   at its last pixel, so a stream that drops before the VSYNC fall has a
+   record of a frame that the model does not call whole; a skip record
+   that arrives while the previous one still waits replaces it and sets
+   lost-before; and the onset frame of an event gets the gate's verdict,
+   not the network's (review row M1). The top-level flicker test needs
+   large bands because of its 32-row window (motion gate design note,
+   Open points).
 2. The HyperRAM write margin of +0.046 ns rests wholly on assumed figures
    (0.5 ns duty rows, 0.2 ns phase error), and the 200 MHz single-rate
    launch that would take the duty rows out is not built. A lane whose run
@@ -232,60 +278,41 @@ release 2.1:
    stream are cut (review row T3); the phase hand-over that removes this is
    designed and not built. Drift common to all lanes faster than 2 taps an
    interval is not followed (row T2).
-3. The trainer's count of dropped probe rounds is now cleared on every
-   round that is not dropped, as the specification asks (k in a row), and
-   `hram/hram_eye_track_pause_apart` passes. The trainer is shell logic, so
-   the shell placement was frozen again from a free-shell run of this
-   change (seed 1: clk_core 111.50, clk_hram 117.95 MHz, capture spread
-   0.558 ns). The release figures above come from the shell frozen before
-   it, and `make full` has not yet been run on the new one.
-4. clk_core keeps less than 10 % over its target on two of the eight
-   other seeds, on engine 2's scheduler, whose logic spans its band:
-   classify seed 2 at 98.36 MHz (frame order, 8.51 ns of routing) and
-   locate seed 4 at 97.88 MHz (readiness scan, 8.56 ns). The committed
-   seeds keep 22.9 % and 14.1 %.
-5. Planted fault row 9 (the clear's `finish` true whenever no scrub is
-   requested) is caught neither by the stream-clear proof, which reads the
-   same `finish` on both sides, nor by the engine bench and five top-level
-   tests of stops, resets and restarts. It is believed to change only the
-   timing of the next task, but that is not shown (listed).
-6. The result crossing's arbiter is cleared by the assertion of the
-   clk_core reset, which is asynchronous, beside flip-flops without reset.
-   When it granted and sent in one cycle, a head's last record could be
-   sent twice or a record sent torn. The crossing now picks on one edge and
-   sends on the next, and `make formal` proves it under any mixed view of
-   either clear (`formal/xfer_reset`). That commit came after the release
-   run, so no place-and-route figure of this README includes it, and the
-   proof does not model metastability beyond a flop settling to either
-   value.
-7. Review rows D5 and D7 are fixed, but their tests do not reach the whole
+3. The result crossing's proof treats a flip-flop that sees a clear
+   change as settling to either value; it does not model metastability
+   beyond that.
+4. Review rows D5 and D7 are fixed, but their tests do not reach the whole
    race: D5's reaches only the order in which the wake and the release
    cross in separate transfers, and D7's needs a routing delay that
    zero-delay simulation lacks. D2's restart half passes on the RTL before
    its fix too, because that RTL never had the restart race (the reset
    half fails there).
-8. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
+5. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
    delay, so the interface budgets take those from the speed-grade
    database or keep them assumed, and hold is judged with an assumed
    0.30 ns of clock skew. The reset assertions from clk_ctrl into the PCLK
    and clk_core reset synchronizers are reported but not bounded.
-9. Both images take 165 EBR and 114 MULT18 against the requirements'
+6. Both images take 165 EBR and 114 MULT18 against the requirements'
    estimate of 152 and 108 (each engine's third parameter EBR and its two
-   requantizers), and bottom_left, which holds the loader, uses 2,285 of
-   its 2,600 LUTs (88 %).
-10. The two-second runs cannot resume from a checkpoint, because Verilator
+   requantizers), and the HyperRAM unit is 934 LUT4 equivalents (26 %)
+   over its estimate, most of it the trainer's eye tracking and the six
+   pre-roll queues. bottom_left, which holds the loader, uses 2,232 of its
+   2,600 LUTs (86 %) in the locate image.
+7. The two-second runs cannot resume from a checkpoint, because Verilator
    5.046 refuses `--savable` with `--timing`, and each was run once, on
-   seed 1. The release's two-second runs did not count the trainer's probe
-   rounds; the count was added after the release commit, and the short
-   locate run gives 60 chains of rounds and no fall of ready in its
-   traffic.
-11. The MULT18X18D output register's clock-enable selection, and the reset
-    selection of slots 1 and 5, have no bits in the Trellis database, so
-    neither the configuration nor the bitstream shows them. The freeze
-    feeds a frozen flip-flop through M where the packer pairs it with
-    another LUT than in the frozen run, and that was read in a
-    configuration, not simulated. No bitstream was loaded into a device.
-12. CI took 28 min 38 s on the release commit beside the release runs,
-    over the twenty minutes it aims at; it was not timed on an idle machine
-    at this commit. Verilator 5.046 does not count the lines inside two
-    functions of the head, so the coverage figure is slightly low there.
+   seed 1.
+8. The MULT18X18D output register's clock-enable selection, and the reset
+   selection of slots 1 and 5, have no bits in the Trellis database, so
+   neither the configuration nor the bitstream shows them. The freeze
+   feeds a frozen flip-flop through M where the packer pairs it with
+   another LUT than in the frozen run, and that was read in a
+   configuration, not simulated. No bitstream was loaded into a device.
+9. CI took 24 min 15 s on ceb28d6 beside one or two long simulations,
+   over the twenty minutes it aims at; it was not timed on an idle machine
+   at this commit. Verilator 5.046 does not count the lines inside two functions
+   of the head, so the coverage figure is slightly low there.
+10. The Icarus build that the four-state check needs was first run in
+    `make full`, outside CI, so a construct that Verilator and Yosys accept
+    reached the release candidate 9d13431 and failed there. CI now builds
+    both images in Icarus, but the four-state run itself (about an hour)
+    stays outside CI.

@@ -83,9 +83,10 @@ module aq_scheduler
 
   // JOIN AND CLEAR
   // stream_up can fall asynchronously when the capture unit loses PCLK, so
-  // it and the counters that come with it pass two flops.
-  logic [1:0]      up_meta, up_sync, up_prev;
-  logic [1:0][3:0] epoch_meta, epoch_sync;
+  // it and the counters that come with it pass two flops, and only the
+  // second and later flops feed logic.
+  logic [1:0]      up_meta, up_sync, up_prev, up_last;
+  logic [1:0][3:0] epoch_meta, epoch_sync, epoch_prev;
   logic [1:0][3:0] rows_meta, rows_sync;
   logic [1:0]      joined;
   logic [1:0]      clearing;
@@ -103,24 +104,28 @@ module aq_scheduler
       up_meta <= '0;
       up_sync <= '0;
       up_prev <= '0;
+      up_last <= '0;
       epoch_meta <= '0;
       epoch_sync <= '0;
+      epoch_prev <= '0;
       rows_meta <= '0;
       rows_sync <= '0;
     end else begin
       up_meta <= stream_up;
       up_sync <= up_meta;
       up_prev <= up_sync;
+      up_last <= up_prev;
       epoch_meta <= stream_epoch;
       epoch_sync <= epoch_meta;
+      epoch_prev <= epoch_sync;
       rows_meta <= ring_rows;
       rows_sync <= rows_meta;
     end
   end
 
   // A stream is cleared in the cycle in which
-  //   clear = (up_prev && !up_sync) ||
-  //           (!clearing && !up_sync && epoch_sync != stream_epoch_ack).
+  //   clear = (up_last && !up_prev) ||
+  //           (!clearing && !up_prev && epoch_prev != stream_epoch_ack).
   // clear_now holds that value as a register, computed a cycle ahead from
   // the next values of the same registers, so that its loads in the drain,
   // at the far side of the engine, start from a flip-flop. The formal
@@ -140,8 +145,8 @@ module aq_scheduler
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) clear_now[j] <= 1'b0;
-      else clear_now[j] <= (up_sync[j] && !up_meta[j]) ||
-                           (!clearing_next && !up_meta[j] && epoch_meta[j] != ack_next);
+      else clear_now[j] <= (up_prev[j] && !up_sync[j]) ||
+                           (!clearing_next && !up_sync[j] && epoch_sync[j] != ack_next);
     end
 
 `ifdef FORMAL
@@ -152,9 +157,9 @@ module aq_scheduler
     // Reference: the expression of the clear on the registers of this cycle.
     always_comb begin
       if (rst_n)
-        assert (clear_now[j] == ((up_prev[j] && !up_sync[j]) ||
-                                 (!clearing[j] && !up_sync[j] &&
-                                  epoch_sync[j] != stream_epoch_ack[j])));
+        assert (clear_now[j] == ((up_last[j] && !up_prev[j]) ||
+                                 (!clearing[j] && !up_prev[j] &&
+                                  epoch_prev[j] != stream_epoch_ack[j])));
     end
 `endif
 
@@ -177,8 +182,8 @@ module aq_scheduler
           joined[j] <= 1'b0;
           clearing[j] <= 1'b1;
           scrub_req[j] <= 1'b1;
-          ack_after[j] <= !up_prev[j] || up_sync[j];
-          clear_epoch[j] <= epoch_sync[j];
+          ack_after[j] <= !up_last[j] || up_prev[j];
+          clear_epoch[j] <= epoch_prev[j];
         end else if (finish) begin
           clearing[j] <= 1'b0;
           if (ack_after[j]) begin
@@ -193,11 +198,17 @@ module aq_scheduler
   end
 
   // INPUT ROWS
-  // ring_free keeps its value through an engine reset, as the capture unit
-  // expects, so it has only a power-up value.
+  // ring_free crosses to PCLK in Gray code, so it counts up by one a cycle
+  // towards the rows freed, never past the rows that have arrived, because
+  // layer 0 can release a row before the capture unit has written it. After
+  // a clear it counts on round to 0, within 15 cycles, well before the
+  // stream is acknowledged after its 16-cycle scrub. It keeps its value
+  // through an engine reset, as the capture unit expects, so it has only a
+  // power-up value.
   logic [1:0][15:0] in_rows;
   logic [1:0][7:0]  arrived_row;
   logic [1:0][15:0] need0;
+  logic [1:0][3:0]  free_target;
   logic [1:0][3:0]  free_q = '0;
   logic [1:0]       arrive;
   logic [1:0]       row0_event;
@@ -235,10 +246,15 @@ module aq_scheduler
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (clear_now[j]) free_q[j] <= '0;
-      else if (need0_write && need0_stream == 1'(j)) free_q[j] <= need0_value[3:0];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) free_target[j] <= '0;
+      else if (clear_now[j]) free_target[j] <= '0;
+      else if ($signed(in_rows[j] - need0[j]) < 0) free_target[j] <= in_rows[j][3:0];
+      else free_target[j] <= need0[j][3:0];
     end
+
+    always_ff @(posedge clk)
+      if (free_q[j] != free_target[j]) free_q[j] <= free_q[j] + 4'd1;
   end
 
   assign ring_free = free_q;

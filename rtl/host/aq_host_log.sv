@@ -57,14 +57,15 @@ module aq_host_log #(
             read_data <= memory_data;
     end
 
-    // The oldest record is in read_data once its address has been steady for three cycles
-    // with no write since.
+    // The oldest record is in read_data once its address has been steady for three cycles.
+    // Only a push into an empty log writes the oldest record, so a push behind it leaves the
+    // count alone.
     logic [1:0] steady;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             steady <= '0;
-        else if (do_push || do_pop || hold || read_index)
+        else if ((do_push && empty) || do_pop || hold || read_index)
             steady <= '0;
         else if (steady != 2'd3)
             steady <= steady + 2'd1;

@@ -241,7 +241,7 @@ Training
 
 After clk_hram leaves reset the trainer holds RESET# low for 2.56 us, waits
 40.96 us, writes CR0, and writes the 32-word pattern. Word i of the pattern
-is ``{v, ~v}`` with ``v = 37 i + 91`` modulo 256, so every DQ bit toggles
+is ``{v, ~v}`` with ``v = 41 i + 91`` modulo 256, so every DQ bit toggles
 within each word and a word read one beat off fails on every pin. A word
 read one word off fails too, because ``v`` changes its lowest bit from one
 word to the next.

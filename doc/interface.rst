@@ -256,7 +256,7 @@ Address  Register          Bits  Reset           Field and meaning
 0x14     SENSOR_CONTROL    5:0   0               RW, PWDN pin level of sensor ``i``
 \                          13:8  0x3F            RW, RESET_B pin level of sensor ``i``
 0x18     CLOCK_STATUS      0     0               RO, both PLLs locked
-\                          13:8  0               RO, PCLK of sensor ``i`` absent now
+\                          13:8  0x3F            RO, PCLK of sensor ``i`` absent now
 \                          21:16 0               W1C, PCLK of sensor ``i`` lost since cleared
 0x1C     STREAM_STATUS     5:0   0               RO, stream ``i`` joined and running
 0x20     STREAM_ERROR      23:0  0               RO, 4 error bits of sensor ``i`` at ``4i``
@@ -347,12 +347,18 @@ Cause Name           The image
 ===== ============== ==========================================================
 
 The checks run as the image is read, so a layer table entry that breaks
-several bounds reports the lowest of causes 6, 8, 9 and 10 among them. Cause
-11 is reported only when the whole image has been read and the CRC and every
-other check have passed, so a corrupted image gives cause 5 even where a
-byte is out of range. A refused image leaves bit 8 of LOADER_STATUS low,
-every stream out of STREAM_STATUS, the BUSY counters unchanged and the result log without records,
-until a write to LOADER_CONTROL loads an image that passes.
+several bounds reports the lowest of causes 6, 8, 9 and 10 among them. A
+header that breaks several checks reports the first of causes 1, 2, 3, 6
+and 4, in that order. Cause 11 is reported only when the whole image has
+been read and the CRC and every other check have passed, so a corrupted
+image gives cause 5 even where a byte is out of range. A refused image
+leaves bit 8 of LOADER_STATUS low, every stream out of STREAM_STATUS, the
+BUSY counters unchanged and the result log without records, until a write
+to LOADER_CONTROL loads an image that passes.
+
+The absent bits of CLOCK_STATUS are the clock monitors' lost state. After
+configuration they read 1, with every PCLK running, until two 20 us windows
+have counted that clock, about 40 us after clk_ctrl first leaves reset.
 
 The error bits of a sensor are the capture unit's sticky flags. They clear
 only with that sensor's PCLK-domain reset.
@@ -366,9 +372,13 @@ Bit Name             Set when
 2   acknowledge loss row 0 completes before the engine acknowledges the stream,
                      the acknowledge changes while the stream is up, or
                      clk_core is reset while the stream is up
-3   runt             VSYNC rises before ``4 * H_in`` lines, or during a line,
-                     so a frame cut short sets this bit and not bit 0
+3   runt             VSYNC rises while HREF is high, or no later than the end
+                     of line ``4 * H_in``
 === ================ ============================================================
+
+A line that ends short sets bit 0, also when it ends in the PCLK cycle in
+which VSYNC rises. A stream that has dropped sets no bit until it joins
+again.
 
 BUSY counters come from clk_core in Gray code, so a read always returns a
 value that the counter held within the last 4 clk_ctrl cycles.
@@ -416,7 +426,9 @@ A frame that the motion gate skipped gives a skip record in place of the
 network's record. It has SKIPPED (bit 11 of word 0) set and carries the
 gate's verdict in MOTION (bit 12), with class 0 and words 1 to 3 zero. Bits
 11 and 12 are zero in every network record. A stream's records arrive in
-frame order, one for every whole frame, whether it ran or was skipped.
+frame order, one for every whole frame, whether it ran or was skipped. A
+frame error found after the frame's last binned row may or may not suppress
+that frame's record.
 
 The host empties the log with the result-log read command, whose address is
 ignored. Each unit of the burst carries the oldest record, which is removed
@@ -473,7 +485,8 @@ at::
 The map takes 7,372,800 of the 8,388,608 bytes. A short window (for example
 64x32) starts at the base of its slot in the same way, with its own row
 length in place of 640. Every frame is written, including frames that the
-engines dropped.
+engines dropped. The bytes of a frame with a frame error are unspecified,
+but stay in its own slot.
 
 Freeze
 ------
@@ -498,8 +511,8 @@ therefore starts again from 0 after:
 
 * a release
 * a clk_hram reset
-* a loss or PCLK-domain reset of the stream, which also restarts its frame
-  numbers
+* a loss or PCLK-domain reset of the stream, from the stream's first frame
+  after it, because its frame numbers restart
 * a frame that was cut short, or a frame that a full queue refused entirely.
 
 HELD is 4 whenever the stream has written at least four whole frames in a
@@ -583,11 +596,12 @@ clk_ctrl       every register returns to its reset value, which releases the clk
                clk_hram and sensor resets held in RESET_CONTROL. The log empties, together
                with a record that was entering it, WAKE_STATUS clears and WAKE_N goes high.
                The weight loader restarts and loads the image again. Freezes are kept,
-               because they live in clk_hram. The I2C, FRAME_COUNT, FREEZE_STATUS,
-               FREEZE_FRAME and QUEUE fields show state that this reset leaves alone, and
-               are not cleared. QSPI accesses during the reset are answered IN_RESET, and
-               records on their way are counted in LOG_DROPPED. ENABLE of MOTION_CONTROL
-               falls, so every frame runs from its sensor's next VSYNC fall.
+               because they live in clk_hram. The CLOCK_STATUS absent bits and the I2C,
+               FRAME_COUNT, FREEZE_STATUS, FREEZE_FRAME and QUEUE fields show state that
+               this reset leaves alone, and are not cleared. QSPI accesses during the reset
+               are answered IN_RESET, and records on their way are counted in LOG_DROPPED.
+               ENABLE of MOTION_CONTROL falls, so every frame runs from its sensor's next
+               VSYNC fall.
 clk_core       every stream drops and rejoins at its next full frame. Frames in the engines
                and heads are lost without a record, and so is a skip record that waits in a
                head or reaches one during the reset. A record already in the crossing

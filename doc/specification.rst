@@ -581,7 +581,9 @@ Word   Bits    Field
 
 Each capture unit counts frames from 0 after its own reset. The counter
 advances at every VSYNC, including frames that are dropped, so the frame
-number in a record matches the frame number in the pre-roll.
+number in a record matches the frame number in the pre-roll. A network
+record is sent once the head has processed the last layer's last row, which
+can be before the frame's last pixel.
 
 A frame that the motion gate skips (Motion gate design note) never reaches
 the engine. Its head sends a skip record in its place, in both images, with
@@ -829,9 +831,10 @@ The partner loses nothing, because a cleared slot only removes work from
 the engine.
 
 The two limits set the PCLK range. A running clock must never be marked
-lost, and a clock that returns must be released. A window counts at least
-``f x 20 us - 1`` edges of a clock at ``f``, so 100 edges need more than
-5.0 MHz, which is 5.11 MHz nominal when the clock runs 2 % slow. Such a
+lost once two windows after configuration have counted it, and a clock that
+returns must be released. A window counts at least ``f x 20 us - 1`` edges
+of a clock at ``f``, so 100 edges need more than 5.0 MHz, which is 5.11 MHz
+nominal when the clock runs 2 % slow. Such a
 clock counts at least 100 edges, twice the loss limit. At 27.54 MHz a window
 counts at most 552 edges, which the 10-bit counter holds. A clock between
 2.5 and 5.0 MHz is outside the range. It is not marked lost while it runs,

@@ -61,7 +61,7 @@ module aq_hram_train #(
 
   function automatic logic [15:0] pattern(input logic [4:0] index);
     logic [7:0] value;
-    value = {index, 3'd0} + {index[2:0], 5'd0} + {3'd0, index} + 8'd91;   // 37 x index + 91
+    value = {index, 3'd0} + {index[2:0], 5'd0} + {3'd0, index} + 8'd91;   // 41 x index + 91
     return {value, ~value};
   endfunction
 

@@ -244,12 +244,13 @@ Stream slots
 
 ``stream_up``, ``stream_epoch`` and ``ring_rows`` pass two flops, because
 ``stream_up`` can fall asynchronously when the capture unit loses PCLK.
+Only the second and later flops feed logic.
 
 * A fall of ``stream_up`` clears the slot. So does an epoch that differs
   from ``stream_epoch_ack`` while ``stream_up`` is low, and that clear ends
   with the acknowledge. A clear increments the slot's 4-bit tag, pulses
-  ``stream_clear``, sets ``ring_free`` to 0 and scrubs the row state before
-  the acknowledge.
+  ``stream_clear``, brings ``ring_free`` back to 0 and scrubs the row state
+  before the acknowledge.
 * The clear is a register, computed a cycle ahead from the next values of
   the registers that its expression reads, so that its loads at the far
   side of the engine (the drain's stale check, the free-slot and tag
@@ -264,8 +265,15 @@ Stream slots
   write nothing, and a next-task slot with a stale tag is emptied.
 * A slot runs only after the engine has cleared and acknowledged it since
   its own reset.
+* ``ring_free`` counts up by one a cycle towards the rows that layer 0 has
+  released, and never past the rows that have arrived, because a 1x1
+  stride-2 layer 0 and every frame end release a row before the capture
+  unit has written it. Its Gray code therefore changes in one bit a cycle
+  across the crossing to PCLK. After a clear it counts on round to 0,
+  which takes at most 15 cycles, fewer than the 16-cycle scrub before the
+  acknowledge.
 * ``ring_free`` has a power-up value of 0 and no reset, so an engine reset
-  leaves it unchanged.
+  leaves it counting towards 0.
 
 Results
 =======

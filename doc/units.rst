@@ -84,7 +84,8 @@ core_clk, core_rst_n     in
 ring_addr[10:0]          in  core: ``slot * 512 + 3 * X + c``
 ring_data[7:0]           out core: two cycles after ring_addr
 ring_rows[3:0]           out core: rows complete in this epoch, mod 16
-ring_free[3:0]           in  core: rows released in this epoch, mod 16
+ring_free[3:0]           in  core: rows released in this epoch, mod 16,
+                             one count a cycle, never past ``ring_rows``
 stream_up                out core: the stream is joined and running
 stream_epoch[3:0]        out core: join count, mod 16
 stream_epoch_ack[3:0]    in  core: epoch the engine has cleared for

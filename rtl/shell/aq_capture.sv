@@ -45,11 +45,16 @@ module aq_capture (
   endfunction
 
   // RESETS
-  logic rst_n;     // PCLK domain, released on PCLK
-  logic core_ok;   // core out of reset, seen on PCLK
+  logic rst_n;       // PCLK domain, released on PCLK
+  logic core_seen;   // clears at once with the core reset
+  logic core_ok;     // core out of reset, seen on PCLK
 
   aq_reset_sync u_reset (.clk(pclk), .arst_n(~pclk_reset), .rst_n(rst_n));
-  aq_reset_sync u_core_seen (.clk(pclk), .arst_n(core_rst_n), .rst_n(core_ok));
+
+  // The core reset clears core_seen at any moment, so it passes two more flops before
+  // logic reads it.
+  aq_reset_sync u_core_seen (.clk(pclk), .arst_n(core_rst_n), .rst_n(core_seen));
+  aq_sync u_core_sync (.clk(pclk), .in(core_seen), .out(core_ok));
 
   // CORE TO PCLK CROSSINGS
   logic [3:0] ack_core, free_core, free_gray_core;   // free_core is the engine's ring_free, registered

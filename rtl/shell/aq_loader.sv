@@ -58,9 +58,13 @@ module aq_loader #(
   cause_t cause;
 
   // CORE RESET SEEN FROM CLK_CTRL
+  // The core reset clears core_seen at any moment, so it passes two more flops before
+  // logic reads it.
+  logic core_seen;
   logic core_alive;
 
-  aq_reset_sync u_core_seen (.clk(clk), .arst_n(core_rst_n), .rst_n(core_alive));
+  aq_reset_sync u_core_seen (.clk(clk), .arst_n(core_rst_n), .rst_n(core_seen));
+  aq_sync u_core_sync (.clk(clk), .in(core_seen), .out(core_alive));
 
   // LOAD REQUESTS
   // The start pulse comes from the host unit's region and is registered first.

@@ -1101,16 +1101,30 @@ checks the structure of every crossing in the synthesized netlist. The
 domain of a flip-flop is its clock net, traced back through clock buffers to
 a PLL output or a clock pin. A flip-flop that takes data from another domain
 must be the first of two flip-flops of its own clock with no logic before it
-or between them. Otherwise its clock enable, its synchronous reset or its
-data logic must come from such a synchronizer through at most two more
-flip-flops, as in a handshake or a Gray pointer compare. An asynchronous
-reset from another domain must end in a reset synchronizer. Each dual-clock
-EBR needs a Gray-coded pointer (a register with ``gray`` in its name)
-synchronized each way in its own unit. The check fails on a crossing that
-the list lacks. Pin inputs are checked only for listed rows, and flash MISO
-counts as clk_ctrl data because the flash shifts it on MCLK. The check
-cannot see whether held data stay stable, so those bounds rest on the routed
-check above.
+or between them, and it may feed nothing but the data input of the second.
+Otherwise its clock enable, its synchronous reset or its data logic must
+come from such a synchronizer through at most two more flip-flops, as in a
+handshake or a Gray pointer compare. An asynchronous reset from another
+domain must end in a reset synchronizer.
+
+A register that a reset of another domain clears asynchronously changes at
+a time that its own clock does not set. The check therefore treats it as a
+source in that domain for every register of its clock that the same reset
+does not clear (``stream_up``, which the PCLK reset clears through
+``up_clear_n``, is such a source for the scheduler). The clear of a register
+is traced back through logic and through the reset synchronizer stages of
+its own clock, and a register with no asynchronous clear is taken to be
+cleared with most registers of its clock. Such a crossing must end in a
+first flip-flop as above, because an enable cannot hold off a clear.
+
+Each dual-clock EBR needs a Gray-coded pointer (a register with ``gray`` in
+its name) synchronized each way in its own unit, and the first flip-flops of
+the pointer take it straight from that register. The check fails on a
+crossing that the list lacks. Pin inputs are checked only for listed rows,
+and flash MISO counts as clk_ctrl data because the flash shifts it on MCLK.
+The check cannot see whether held data stay stable, so those bounds rest on
+the routed check above. Nor can it see whether a Gray pointer moves by one
+code at a time.
 
 Interface timing
 ================

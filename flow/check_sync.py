@@ -50,6 +50,8 @@ class Domains:
         self.names = names
         self.roots = {}
         self.cones = {}
+        self.starts = {}
+        self.main = None
 
     # CLOCKS
     def clock(self, bit):
@@ -103,18 +105,123 @@ class Domains:
         edge = "negedge" if param(cell, "CLKMUX", "CLK") == "INV" else "posedge"
         return edge, self.pin_clock(cell, "CLK")
 
+    # ASYNCHRONOUS CLEARS
+    def clear_origins(self, name, visiting=None):
+        """Where the asynchronous clear of a flip-flop is asserted from, as a set of
+        ((edge, clock), cell or pin). The trace passes logic and the reset synchronizer stages
+        of the flip-flop's own clock, and stops at any other register or at a pin."""
+        cell = self.netlist.cells[name]
+        if param(cell, "SRMODE", "LSR_OVER_CE") != "ASYNC":
+            return frozenset()
+        clock = self.register_domain(name)[1]
+        found = set()
+        for bit in cell["connections"].get("LSR", []):
+            if isinstance(bit, int):
+                found |= self.origins(bit, clock, set() if visiting is None else visiting)
+        return frozenset(found)
+
+    def origins(self, bit, clock, visiting):
+        key = (bit, clock)
+        if key in self.starts:
+            return self.starts[key]
+        if key in visiting:
+            raise FlowError(f"reset loop through {self.netlist.name(bit)}")
+        visiting.add(key)
+        driver, port = self.netlist.driver.get(bit, (None, None))
+        kind = self.netlist.cells[driver]["type"] if driver else None
+        if driver is None:
+            found = {((None, PADS), port)}
+        elif kind == "EHXPLLL" and port == "LOCK":
+            found = {((None, PADS), driver)}
+        elif kind == "TRELLIS_FF":
+            domain = self.register_domain(driver)
+            cell = self.netlist.cells[driver]
+            if (domain[1] == clock and param(cell, "SRMODE", "LSR_OVER_CE") == "ASYNC"
+                    and reset_stage(self.netlist, cell)):
+                found = self.clear_origins(driver, visiting)
+            else:
+                found = {(domain, driver)}
+        elif kind in COMBINATIONAL:
+            cell, ports = self.netlist.cells[driver], COMBINATIONAL[kind]
+            found = set()
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] not in ("input", "inout"):
+                    continue
+                if ports is None or pin in ports:
+                    for b in bits:
+                        if isinstance(b, int):
+                            found |= self.origins(b, clock, visiting)
+        else:
+            raise FlowError(f"cell {driver} of type {kind} drives the reset "
+                            f"{self.netlist.name(bit)} and the check does not know it")
+        self.starts[key] = frozenset(found)
+        return self.starts[key]
+
+    def foreign_clear(self, name):
+        """Origins of a flip-flop's clear that lie outside its own clock."""
+        clock = self.register_domain(name)[1]
+        return frozenset(origin for origin in self.clear_origins(name) if origin[0][1] != clock)
+
+    def receiver_clear(self, name, clock):
+        """Clear origins of a receiving cell. A cell with no asynchronous clear takes those of
+        the clear that most flip-flops of its clock share, because it restarts with them."""
+        cell = self.netlist.cells[name]
+        if cell["type"] == "TRELLIS_FF" and self.clear_origins(name):
+            return self.clear_origins(name)
+        if self.main is None:
+            counts = {}
+            for other, each in self.netlist.cells.items():
+                if each["type"] == "TRELLIS_FF" and self.clear_origins(other):
+                    key = (self.register_domain(other)[1], self.clear_origins(other))
+                    counts[key] = counts.get(key, 0) + 1
+            self.main = {}
+            for (owner, origins), _ in sorted(counts.items(),
+                                              key=lambda item: (-item[1], str(item[0]))):
+                self.main.setdefault(owner, origins)
+        return self.main.get(clock, frozenset())
+
+    def uncleared(self, clears, name, clock):
+        """Domains whose reset can clear a source of the same clock while it leaves the
+        receiving cell running. clears holds (clock, origins) of the sources."""
+        domains = set()
+        for owner, origins in clears:
+            if owner == clock:
+                domains |= {origin[0] for origin in origins - self.receiver_clear(name, clock)}
+        return domains
+
+    def cleared_sources(self, bit, name, clock, domain):
+        """Names of the registers behind a net that a reset of another domain clears while it
+        leaves the receiving cell running."""
+        missing = self.receiver_clear(name, clock)
+        found, stack, seen = set(), [bit], set()
+        while stack:
+            current = stack.pop()
+            if not isinstance(current, int) or current in seen:
+                continue
+            seen.add(current)
+            driver, _ = self.netlist.driver.get(current, (None, None))
+            if driver is not None and self.netlist.cells[driver]["type"] == "TRELLIS_FF":
+                if self.register_domain(driver)[1] == clock and any(
+                        origin[0] == domain and origin not in missing
+                        for origin in self.foreign_clear(driver)):
+                    found.add(self.netlist.base_name(current))
+                continue
+            stack += self.drivers(current)[0]
+        return sorted(found)
+
     # SOURCES
     def sources(self, bit):
-        """Source domains of a net as a set of (edge, clock), pads included, and whether some
-        path to it passes through logic."""
+        """Source domains of a net as a set of (edge, clock), pads included, whether some path
+        to it passes through logic, and the foreign clears of its source registers as a set of
+        (clock, origins)."""
         if not isinstance(bit, int):
-            return frozenset(), False
+            return frozenset(), False, frozenset()
         if bit in self.cones:
             return self.cones[bit]
         visiting = {bit}
         stack = [(bit, *self.fanin(bit))]
         while stack:
-            current, inputs, fixed = stack[-1]
+            current, inputs, fixed, cleared = stack[-1]
             waiting = next((b for b in inputs if isinstance(b, int) and b not in self.cones), None)
             if waiting is not None:
                 if waiting in visiting:
@@ -122,17 +229,28 @@ class Domains:
                 visiting.add(waiting)
                 stack.append((waiting, *self.fanin(waiting)))
                 continue
-            domains, logic = set(fixed), bool(inputs)
+            domains, logic, clears = set(fixed), bool(inputs), set(cleared)
             for b in inputs:
                 if isinstance(b, int):
                     domains |= self.cones[b][0]
                     logic = logic or self.cones[b][1]
-            self.cones[current] = (frozenset(domains), logic)
+                    clears |= self.cones[b][2]
+            self.cones[current] = (frozenset(domains), logic, frozenset(clears))
             visiting.discard(current)
             stack.pop()
         return self.cones[bit]
 
     def fanin(self, bit):
+        """Input bits of the combinational driver of a net, the domains that it starts and
+        the foreign clear of a register that drives it."""
+        inputs, domains = self.drivers(bit)
+        driver, _ = self.netlist.driver.get(bit, (None, None))
+        if driver is None or self.netlist.cells[driver]["type"] != "TRELLIS_FF":
+            return inputs, domains, set()
+        foreign = self.foreign_clear(driver)
+        return inputs, domains, {(self.register_domain(driver)[1], foreign)} if foreign else set()
+
+    def drivers(self, bit):
         """Input bits of the combinational driver of a net, and the domains that it starts."""
         driver, port = self.netlist.driver.get(bit, (None, None))
         if driver is None and port in PIN_CLOCKS:
@@ -182,6 +300,18 @@ def output_registered(cell, name):
     return clock == "CLK0"
 
 
+def reset_stage(netlist, cell):
+    """A reset synchronizer stage: its data input is a constant or the previous stage."""
+    bits = cell["connections"].get("DI", [])
+    if cell["type"] != "TRELLIS_FF" or len(bits) != 1:
+        return False
+    if not isinstance(bits[0], int):
+        return True
+    driver, _ = netlist.driver.get(bits[0], (None, None))
+    return (driver is not None and netlist.cells[driver]["type"] == "TRELLIS_FF"
+            and netlist.cells[driver]["connections"].get("LSR") == cell["connections"]["LSR"])
+
+
 # RECEIVERS
 def receivers(netlist, domains):
     """Every register input pin as (cell, port, (edge, clock), kind), kind being data,
@@ -223,16 +353,21 @@ class Synchronizers:
     def __init__(self, netlist, domains):
         self.netlist = netlist
         self.domains = domains
-        self.first = {}
+        self.first, self.exposed, self.cleared = {}, {}, set()
         for name, cell in netlist.cells.items():
             domain = domains.register_domain(name)
-            if domain is None or not self.direct(cell, "DI") or self.enabled(cell):
+            if domain is None or self.enabled(cell):
                 continue
-            source = self.direct(cell, "DI")
-            if source[1] != domain[1] and self.feeds_only_stages(name, domain):
+            source = self.crossing(name, domain)
+            if source is None:
+                continue
+            if self.feeds_only_stages(name, domain):
                 self.first[name] = source
+            else:
+                self.exposed[name] = source
+        # A clear is not a qualifier, so only clock crossings qualify what follows them.
         self.later = set()
-        for name in self.first:
+        for name in set(self.first) - self.cleared:
             for load, port in self.q_loads(name):
                 self.later.add(load)
         self.qualified = self.forward(self.later)
@@ -242,9 +377,11 @@ class Synchronizers:
         bits = cell["connections"].get("CE", [])
         return param(cell, "CEMUX", "CE") in ("CE", "INV") and any(isinstance(b, int) for b in bits)
 
-    def direct(self, cell, port):
-        """Domain of the register that drives a pin with no logic between, or None."""
-        bits = cell["connections"].get(port, [])
+    def crossing(self, name, domain):
+        """The other domain of a register or pin that drives the data input of a flip-flop with
+        no logic between, or None. A register of the same clock counts when a reset of another
+        domain can clear it and leave the flip-flop running."""
+        bits = self.netlist.cells[name]["connections"].get("DI", [])
         if len(bits) != 1 or not isinstance(bits[0], int):
             return None
         driver, port = self.netlist.driver.get(bits[0], (None, None))
@@ -253,17 +390,51 @@ class Synchronizers:
             return None, PADS
         if kind != "TRELLIS_FF":
             return None
-        return self.domains.register_domain(driver)
+        source = self.domains.register_domain(driver)
+        if source[1] != domain[1]:
+            return source
+        clears = {(source[1], self.domains.foreign_clear(driver))}
+        others = self.domains.uncleared(clears, name, domain[1])
+        if not others:
+            return None
+        self.cleared.add(name)
+        return min(others, key=str)
 
     def q_loads(self, name):
         bit = self.netlist.cells[name]["connections"]["Q"][0]
         return self.netlist.loads.get(bit, [])
 
     def feeds_only_stages(self, name, domain):
-        """A first stage feeds only the data pins of flip-flops of its own clock."""
+        """A first stage feeds only the data pin of one flip-flop of its own clock."""
         loads = self.q_loads(name)
-        return bool(loads) and all(
-            port == "DI" and self.domains.register_domain(load) == domain for load, port in loads)
+        return len(loads) == 1 and loads[0][1] == "DI" and \
+            self.domains.register_domain(loads[0][0]) == domain
+
+    def other_loads(self, name, domain):
+        """What a first stage feeds besides the second: the registers and memories reached
+        through logic, and the other pins that it drives."""
+        found, stack, seen, second = set(), [], set(), None
+        for load, port in sorted(self.q_loads(name)):
+            if second is None and port == "DI" and self.domains.register_domain(load) == domain:
+                second = load
+                continue
+            stack.append((load, port))
+        while stack:
+            load, port = stack.pop()
+            if (load, port) in seen:
+                continue
+            seen.add((load, port))
+            cell = self.netlist.cells[load]
+            if cell["type"] in ("LUT4", "CCU2C"):
+                for pin, bits in cell["connections"].items():
+                    if cell["port_directions"][pin] == "output":
+                        for bit in bits:
+                            stack += self.netlist.loads.get(bit, [])
+            elif cell["type"] == "TRELLIS_FF":
+                found.add(self.netlist.base_name(cell["connections"]["Q"][0]))
+            else:
+                found.add(memory_unit(load) + port)
+        return sorted(found)
 
     def forward(self, starts):
         """Nets reached from the later stages through logic and at most ENABLE_DEPTH further
@@ -327,22 +498,27 @@ def check(netlist, domains, rows):
     synchronizers = Synchronizers(netlist, domains)
     findings, seen_pairs = {}, set()
 
-    def report(kind, source, target, where, bit):
-        key = (kind, source[1], target[1], where)
-        findings.setdefault(key, set()).add(netlist.name(bit) if bit is not None else where)
+    def report(kind, source, target, where, bit, item=None):
+        key = (kind, source[1], target[1], where, "endpoints" if item else "bits")
+        item = item or (netlist.name(bit) if bit is not None else where)
+        findings.setdefault(key, set()).add(item)
 
-    def fault(cell, port, domain, role, bit):
+    def fault(cell, port, domain, role, bit, cleared):
         if role == "reset":
-            if resynchronized(cell):
+            if reset_stage(netlist, cell):
                 return None
             return "asynchronous reset released without a synchronizer"
         if cell["name"] in synchronizers.first and port == "DI":
             return None
-        if synchronizers.qualifies({bit} | enables(cell, port), domain[1]):
+        # A clear lands at any time, so an enable or a qualifier cannot hold it off.
+        if not cleared and synchronizers.qualifies({bit} | enables(cell, port), domain[1]):
             return None
         stage = port == "DI" and synchronizers.feeds_only_stages(cell["name"], domain)
         if stage and domains.sources(bit)[1]:
             return "logic in front of a synchronizer"
+        if cell["name"] in synchronizers.exposed and port == "DI":
+            loads = synchronizers.other_loads(cell["name"], domain)
+            return "first flop of a synchronizer feeds " + (", ".join(loads) or "no second flop")
         return "unsynchronized"
 
     def enables(cell, port):
@@ -358,37 +534,36 @@ def check(netlist, domains, rows):
         return {bit for pin in pins for bit in cell["connections"].get(pin, [])
                 if isinstance(bit, int)}
 
-    def resynchronized(cell):
-        """A reset synchronizer stage: its data input is a constant or the previous stage."""
-        bits = cell["connections"].get("DI", [])
-        if cell["type"] != "TRELLIS_FF" or len(bits) != 1:
-            return False
-        if not isinstance(bits[0], int):
-            return True
-        driver, _ = netlist.driver.get(bits[0], (None, None))
-        return (driver is not None and netlist.cells[driver]["type"] == "TRELLIS_FF"
-                and netlist.cells[driver]["connections"].get("LSR") == cell["connections"]["LSR"])
-
     for name, port, domain, role in receivers(netlist, domains):
         cell = netlist.cells[name]
         for bit in cell["connections"].get(port, []):
-            sources, _ = domains.sources(bit)
-            foreign = {source for source in sources if source[1] != domain[1]}
-            for source in foreign:
+            sources, _, clears = domains.sources(bit)
+            foreign = {(source, False) for source in sources if source[1] != domain[1]}
+            if role != "reset":
+                foreign |= {(source, True) for source in domains.uncleared(clears, name, domain[1])}
+            for source, cleared in foreign:
                 matches = listed(rows, source, domain)
                 if source[1] == PADS and not matches:
                     continue
                 seen_pairs.update(row[0] for row in matches)
+                label = (source[0], source[1] + " reset") if cleared else source
                 if not matches:
-                    report("crossing not in the list", source, domain, netlist.base_name(bit), bit)
+                    report("crossing not in the list", label, domain, netlist.base_name(bit), bit)
                     continue
                 if all("(synchronous)" in row[3] for row in matches):
                     continue
-                problem = fault(cell, port, domain, role, bit)
-                if problem:
-                    target = netlist.base_name(cell["connections"]["Q"][0]) \
-                        if cell["type"] == "TRELLIS_FF" else memory_unit(name) + port
-                    report(problem, source, domain, target, bit)
+                problem = fault(cell, port, domain, role, bit, cleared)
+                if not problem:
+                    continue
+                target = netlist.base_name(cell["connections"]["Q"][0]) \
+                    if cell["type"] == "TRELLIS_FF" else memory_unit(name) + port
+                if cleared and name not in synchronizers.exposed:
+                    # Name the cleared registers, which is where a mend goes, and count the
+                    # registers that read them.
+                    where = ", ".join(domains.cleared_sources(bit, name, domain[1], source))
+                    report(problem, label, domain, where or target, bit, target)
+                else:
+                    report(problem, label, domain, target, bit)
 
     # Dual-clock memories
     for name, cell in netlist.cells.items():
@@ -431,7 +606,7 @@ def pointer_buses(netlist, synchronizers, unit, source, target):
     """Names of the multi-bit buses that a unit synchronizes from one clock into another."""
     buses = {}
     for name, domain in synchronizers.first.items():
-        if not name.startswith(unit) or domain[1] != source[1]:
+        if not name.startswith(unit) or domain[1] != source[1] or name in synchronizers.cleared:
             continue
         if synchronizers.domains.register_domain(name)[1] != target[1]:
             continue
@@ -442,8 +617,10 @@ def pointer_buses(netlist, synchronizers, unit, source, target):
 
 def finding_lines(findings):
     lines = []
-    for (kind, source, target, where), bits in sorted(findings.items()):
-        count = f" ({len(bits)} bits)" if len(bits) > 1 else ""
+    for (kind, source, target, where, noun), bits in sorted(findings.items()):
+        count = f" ({len(bits)} {noun})" if len(bits) > 1 else ""
+        if noun == "endpoints" and len(bits) == 1:
+            count = f" into {next(iter(bits))}"
         lines.append(f"{source} -> {target}: {kind}: {where}{count}")
     return lines
 

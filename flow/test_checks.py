@@ -710,6 +710,111 @@ class SyncCheck(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("not by a PLL, a pin or a clock buffer", result.stderr)
 
+    def test_first_flop_into_logic_fails(self):
+        design = self.design
+        design.lut("u_b.edge_LUT4_Z", ["u_b.meta", "u_b.seen"], "u_b.edge")
+        design.ff("u_b.rise_TRELLIS_FF_Q", "clk_b", "u_b.edge", "u_b.rise")
+        result = self.run_check()
+        self.assertEqual(result.returncode, 1, result.stderr)
+        self.assertIn("clk_a -> clk_b: first flop of a synchronizer feeds u_b.rise: u_b.meta",
+                      result.stdout)
+
+        design.ff("u_b.last_TRELLIS_FF_Q", "clk_b", "u_b.seen", "u_b.last")
+        design.cells["u_b.edge_LUT4_Z"]["connections"]["A"] = [design.net("u_b.last")]
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_first_flop_into_two_flops_fails(self):
+        self.design.ff("u_b.u_sync.copy_TRELLIS_FF_Q", "clk_b", "u_b.meta", "u_b.copy")
+        result = self.run_check()
+        self.assertEqual(result.returncode, 1, result.stderr)
+        self.assertIn("first flop of a synchronizer feeds u_b.seen: u_b.meta", result.stdout)
+
+    def cleared_stream(self):
+        """stream_up on clk_b, cleared at once by a clk_a reset through its own reset
+        synchronizer, and a unit that only the clk_b reset clears, which takes it through
+        up_meta, up_sync and up_prev."""
+        design = self.design
+        for clock, unit in (("clk_a", "u_a"), ("clk_b", "u_b")):
+            design.port(f"{unit}_reset_n")
+            design.lut(f"{unit}.reset_LUT4_Z", [f"{unit}_reset_n"], f"{unit}.reset")
+            design.ff(f"{unit}.u_reset.meta_TRELLIS_FF_Q", clock, "1", f"{unit}.reset_meta",
+                      LSR=f"{unit}.reset", asynchronous=True)
+            design.ff(f"{unit}.u_reset.rst_n_TRELLIS_FF_Q", clock, f"{unit}.reset_meta",
+                      f"{unit}.rst_n", LSR=f"{unit}.reset", asynchronous=True)
+        design.lut("u_b.clear_LUT4_Z", ["u_b.rst_n", "u_a.rst_n"], "u_b.clear")
+        design.ff("u_b.u_clear.meta_TRELLIS_FF_Q", "clk_b", "1", "u_b.clear_meta",
+                  LSR="u_b.clear", asynchronous=True)
+        design.ff("u_b.u_clear.rst_n_TRELLIS_FF_Q", "clk_b", "u_b.clear_meta", "u_b.clear_n",
+                  LSR="u_b.clear", asynchronous=True)
+        design.lut("u_b.up_reset_LUT4_Z", ["u_b.clear_n"], "u_b.up_reset")
+        design.ff("u_b.stream_up_TRELLIS_FF_Q", "clk_b", "u_b.seen", "u_b.stream_up",
+                  LSR="u_b.up_reset", asynchronous=True)
+        design.lut("u_c.reset_LUT4_Z", ["u_b.rst_n"], "u_c.reset")
+        for name, data in (("up_meta", "u_b.stream_up"), ("up_sync", "u_c.up_meta"),
+                           ("up_prev", "u_c.up_sync")):
+            design.ff(f"u_c.{name}_TRELLIS_FF_Q", "clk_b", data, f"u_c.{name}", LSR="u_c.reset",
+                      asynchronous=True)
+
+    def test_flop_cleared_from_another_domain_is_a_crossing(self):
+        design = self.design
+        self.cleared_stream()
+        design.lut("u_c.fall_LUT4_Z", ["u_c.up_sync", "u_c.up_meta"], "u_c.fall")
+        design.ff("u_c.clear_now_TRELLIS_FF_Q", "clk_b", "u_c.fall", "u_c.clear_now",
+                  LSR="u_c.reset", asynchronous=True)
+        result = self.run_check()
+        self.assertEqual(result.returncode, 1, result.stderr)
+        self.assertIn("clk_a reset -> clk_b: first flop of a synchronizer feeds u_c.clear_now: "
+                      "u_c.up_meta", result.stdout)
+        self.assertIn("1 clock crossing findings", result.stdout)
+
+        design.cells["u_c.fall_LUT4_Z"]["connections"]["A"] = [design.net("u_c.up_prev")]
+        design.cells["u_c.fall_LUT4_Z"]["connections"]["B"] = [design.net("u_c.up_sync")]
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_cleared_flop_read_through_logic_fails(self):
+        design = self.design
+        self.cleared_stream()
+        design.lut("u_b.armed_LUT4_Z", ["u_b.stream_up", "u_b.armed"], "u_b.arm")
+        design.ff("u_b.armed_TRELLIS_FF_Q", "clk_b", "u_b.arm", "u_b.armed", LSR="u_b.up_reset",
+                  asynchronous=True)
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+        # An enable from the synchronizer does not help, because the clear is not held off by it.
+        design.lut("u_c.late_LUT4_Z", ["u_b.stream_up", "u_c.up_sync"], "u_c.late_next")
+        design.ff("u_c.late_TRELLIS_FF_Q", "clk_b", "u_c.late_next", "u_c.late", CE="u_c.up_sync")
+        result = self.run_check()
+        self.assertEqual(result.returncode, 1, result.stderr)
+        self.assertIn("clk_a reset -> clk_b: unsynchronized: u_b.stream_up into u_c.late",
+                      result.stdout)
+
+    def test_gray_pointer_needs_its_own_register(self):
+        design = self.design
+        design.cell("u_b.ring.0.0", "DP16KD", {"CLKA": "clk_a", "CLKB": "clk_b", "WEA": "1"},
+                    {"DOB0": "u_b.word"}, {"DATA_WIDTH_A": "18", "DATA_WIDTH_B": "18"})
+        design.ff("u_b.word_TRELLIS_FF_Q", "clk_b", "u_b.word", "u_b.held")
+        self.table.append("clk_b\tclk_a\tread pointer\t11.1")
+        for bit in range(2):
+            design.ff(f"u_b.b_gray_TRELLIS_FF_Q_{bit}", "clk_b", f"u_b.b_gray[{bit}]",
+                      f"u_b.b_gray[{bit}]")
+            design.ff(f"u_b.u_a_sync.meta_{bit}", "clk_a", f"u_b.b_gray[{bit}]", f"u_b.a_meta{bit}")
+            design.ff(f"u_b.u_a_sync.out_{bit}", "clk_a", f"u_b.a_meta{bit}", f"u_b.a_sync{bit}")
+            # Gray code formed in front of the synchronizer from a binary count
+            design.ff(f"u_b.a_count_TRELLIS_FF_Q_{bit}", "clk_a", f"u_b.a_count[{bit}]",
+                      f"u_b.a_count[{bit}]")
+            design.lut(f"u_b.a_gray_LUT4_Z_{bit}", ["u_b.a_count[0]", "u_b.a_count[1]"],
+                       f"u_b.a_gray[{bit}]")
+            design.ff(f"u_b.u_b_sync.meta_{bit}", "clk_b", f"u_b.a_gray[{bit}]", f"u_b.b_meta{bit}")
+            design.ff(f"u_b.u_b_sync.out_{bit}", "clk_b", f"u_b.b_meta{bit}", f"u_b.b_sync{bit}")
+        result = self.run_check()
+        self.assertEqual(result.returncode, 1, result.stderr)
+        self.assertIn("clk_a -> clk_b: no Gray-coded pointer synchronized for the dual-clock "
+                      "memory: u_b\n", result.stdout)
+        self.assertIn("clk_a -> clk_b: logic in front of a synchronizer: u_b.b_meta0", result.stdout)
+        self.assertNotIn("clk_b -> clk_a: no Gray-coded", result.stdout)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -163,6 +163,15 @@ Short frames in CI
      - The frame-size bit alone is set, the stream drops, and it rejoins at
        the next VSYNC.
      - capture window rule
+   * - top_pointwise_stride2, top_pointwise_stride2_locate
+     - Six sensors, eight frames each, on the ``pointwise`` case: layer 0 is
+       1x1 with stride 2 (Cin 3, Cout 32, ReLU) and the last layer 1x1 from
+       32 to 4 channels (8 in the locate image), on a 64x32 window with
+       lines of 250 PCLK. Each output row of layer 0 releases the binned row
+       after the one it read, before that row is written.
+     - STREAM_ERROR zero after two frames and at the end, and a record for
+       every frame sent, with rows and records matching the model.
+     - layer arithmetic, input ring
    * - top_wake_rule
      - Nine settings of the class, threshold and stream masks, then
        WAKE_STREAM_MASK written in the cycle in which a record arrives.
@@ -275,10 +284,21 @@ Short frames in CI
      - D7
 
 The directed tests use the ``test``, ``long`` (the same scenes for 30
-frames) and ``tiny`` cases, most of them ``tiny``, whose frames last 267 us
-and whose image loads in 0.8 ms. ``make -C tb <test> SEEDS=1,2,3`` runs one
-of them on three seeds. top_loader_refuse_pitch needs a second build of the
-bench with ``-GHEAD_KIND=1`` and a ``test_locate`` case (``python3 -m model
+frames), ``tiny`` and ``pointwise`` cases, most of them ``tiny``, whose
+frames last 267 us and whose image loads in 0.8 ms.
+
+In every top-level run, the full-size and two-second runs included, each
+engine monitor checks from power-up that the Gray code of ``ring_free``
+changes in at most one bit per clk_core cycle in both stream slots, through
+resets and stream clears, because the capture unit takes it through a plain
+two-flop synchronizer. A breach is an error once per slot, and the closing
+report gives the number of cycles with a breach. Both shipped networks and
+the test network have a stride-2 layer 0, so top_smoke and most directed
+tests reach the check. The binned-row check takes only the rows and
+columns that layer 0 reads, input index ``i`` when ``(i + p) mod s < k``.
+
+``make -C tb <test> SEEDS=1,2,3`` runs one of them on three seeds.
+top_loader_refuse_pitch needs a second build of the bench with ``-GHEAD_KIND=1`` and a ``test_locate`` case (``python3 -m model
 case --network test --head locate --frames 0-23``), which CI does not make
 yet.
 
@@ -328,6 +348,19 @@ We ran each new test once on a design that must fail it, where we had one:
   whose shown pointer leaves out a fourth word stored in the cycle in which
   a read ends (self_mutant_prefetch_end_store). The next read overwrites
   that unit, and the host reads wrong bytes from unit 63 on.
+* host_log_head_arrival fails on a copy of the result log that restarts
+  its three-cycle count at every append. A LOG_HEADn read taken 1 to 3
+  cycles after an append behind a held record reads 0, and the first burst
+  unit reads 0xA1 with zero data, in 30 of its 260 trials. It also fails on
+  copies that show a record entering the empty log before its data are
+  read, or that show nothing while the log holds one record.
+* On the RTL of commit d690b2f, whose scheduler loads ``ring_free`` with
+  layer 0's advanced count, top_pointwise_stride2 and its locate run fail:
+  ``ring_free`` goes from 0 to 2 in one cycle while one row has arrived,
+  STREAM_ERROR reads 222222 after two frames (bit 1 of every sensor), and
+  no record reaches the log. top_smoke fails there on the Gray check alone,
+  with changes of 1 to 3 and 3 to 5 (two bits) and 5 to 8 (three bits) in
+  every slot, while its rows and records match.
 * These have not been seen to fail on a bad design: the HELD and INCOMPLETE
   checks of the two freeze tests, top_late_before_lock,
   top_wake_release_adjacent and top_reset_pulse_during_write.
@@ -603,6 +636,18 @@ Unit and model tests in CI
        equals their signed product. It does not move when the operands
        change between edges.
      - registered multiplier
+   * - host_log_head_arrival
+     - The host bench with the log empty or holding one to three records,
+       after every block RAM slot has been written once. A record enters
+       the log while a read of LOG_HEAD0 to LOG_HEAD3, or the first unit of
+       a result-log burst, is taken from 4 clk_ctrl cycles before its append
+       to 9 after it, in steps of one cycle. The offset is read from the
+       unit, and 1 to 3 must be reached for every probe.
+     - Behind held records, the oldest record's word, or 0xA9 and the
+       oldest record, at every offset. Into the empty log, the new record
+       from the fourth cycle on, and before that the record or the empty
+       answer (0, or 0xA1 and zero data). The log then drains in order.
+     - result log
    * - hram/hram_freeze_boundary, hram/hram_freeze_late,
        hram/hram_lost_armed, hram/hram_host_freeze,
        hram/hram_release_and_freeze

@@ -32,8 +32,8 @@ MODEL_SRC := $(wildcard $(ROOT)/model/*.py)
 RUN := $(PYTHON) $(ROOT)/tb/run.py
 
 ENGINE_TESTS := engine_layer_kinds engine_saturation_limits engine_rgb_pass_rate engine_slot_drop
-UNIT_TESTS := band_engine0 self_band_flipped_binned host_qspi_unit host_motion self_host_wake_bit_ignored \
-              self_host_score_rule_on_skips self_host_write_rule_ignored
+UNIT_TESTS := band_engine0 self_band_flipped_binned host_qspi_unit host_motion host_log_head_arrival \
+              self_host_wake_bit_ignored self_host_score_rule_on_skips self_host_write_rule_ignored
 SELF_TESTS := self_engine_model self_engine_model_drop self_flipped_row self_bad_crc \
               self_fault_flip self_fault_slow_pass self_fault_early_release self_fault_no_done \
               self_fault_stale_write
@@ -49,9 +49,10 @@ DIRECTED := top_rgb_pass_rate top_qspi_first_after_reset top_qspi_back_to_back \
             top_join_wrap_core_reset top_preroll_restart_during_fill top_freeze_held_count \
             top_freeze_short_frame top_wake_release_adjacent top_late_before_lock \
             top_reset_pulse_during_write top_pclk_low_limit top_ctrl_reset_line_end \
-            top_loader_refuse_range $(MOTION_TESTS)
+            top_loader_refuse_range top_pointwise_stride2 $(MOTION_TESTS)
 TOP_CASES := $(CASES)/test/case.txt $(CASES)/long/case.txt $(CASES)/tiny/case.txt \
-             $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex
+             $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex \
+             $(CASES)/pointwise/case.txt
 
 .PHONY: all ci engine engine-full units selftest mult top-short top-full top-locate top-motion top-long top-long-trial full \
         top-locate-full top-locate-long top-locate-long-trial \
@@ -72,6 +73,14 @@ $(CASES)/long/case.txt: $(MODEL_SRC)
 
 $(CASES)/tiny/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py tiny --streams 0-5 --frames 100 --seed 5 --out $(CASES)/tiny
+
+# Layer 0 is 1x1 with stride 2, and the lines are short at 250 PCLK.
+$(CASES)/pointwise/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py pointwise --streams 0-5 --frames 8 --seed 11 --out $(CASES)/pointwise
+
+$(CASES)/pointwise_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py pointwise --head locate --streams 0-5 --frames 8 --seed 11 \
+	    --out $(CASES)/pointwise_locate
 
 $(CASES)/head_saturation/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py head_saturation --streams 0-5 --frames 5 --seed 7 \
@@ -397,10 +406,10 @@ top-short: $(CASES)/test/case.txt $(BUILD)/lint_top.result
 	$(RUN) --extra lint_top=$$(cat $(BUILD)/lint_top.result) top_smoke
 
 LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short top_locate_empty_scene \
-                $(MOTION_LOCATE_TESTS)
+                top_pointwise_stride2_locate $(MOTION_LOCATE_TESTS)
 
 top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt \
-    $(MOTION_LOCATE_CASES)
+    $(CASES)/pointwise_locate/case.txt $(MOTION_LOCATE_CASES)
 	-$(MAKE) --no-print-directory $(OBJ)/top_locate/tb
 	$(RUN) $(LOCATE_TESTS)
 
@@ -456,7 +465,7 @@ CI_BINS := $(addprefix $(OBJ)/,$(addsuffix /tb,top top_locate engine engine_ref 
              engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered $(HOST_MUTANTS)))
 
 ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
-    $(MOTION_CASES) $(MOTION_LOCATE_CASES) $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
+    $(CASES)/pointwise_locate/case.txt $(MOTION_CASES) $(MOTION_LOCATE_CASES) $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
 	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins head-bins xfer-bins motion-bins
 	$(RUN) --jobs $(CI_JOBS) --extra lint_engine=$$(cat $(BUILD)/lint_engine.result) \
 	    --extra lint_top=$$(cat $(BUILD)/lint_top.result) \
@@ -469,7 +478,7 @@ full-cases: $(CASES)/classify/case.txt $(CASES)/classify_long/case.txt $(CASES)/
 
 # Every case that the CI tests read, for the coverage run of the sign-off checks.
 cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
-       $(MOTION_CASES) $(MOTION_LOCATE_CASES)
+       $(CASES)/pointwise_locate/case.txt $(MOTION_CASES) $(MOTION_LOCATE_CASES)
 
 .PHONY: cases full-cases hram-bins i2c-bins loader-bins head-bins xfer-bins motion-bins
 hram-bins:

@@ -177,6 +177,17 @@ def tiny_network(head=HEAD_CLASSIFY):
     return network
 
 
+def pointwise_network(head=HEAD_CLASSIFY):
+    """A 16x8 input whose layer 0 is 1x1 with stride 2, so each of its output rows releases
+    two input rows, the second of them not yet written."""
+    network = make_network("pointwise", head, 16, 8, [
+        (1, 2, 32, True, 2),
+        (1, 1, 8 if head == HEAD_LOCATE else 4, False, None),
+    ])
+    check_bounds(network)
+    return network
+
+
 def shorten_lines(out, line_pclk, href_start):
     """Rewrite the case's line timing, keeping the window and the frame's line count."""
     path = os.path.join(out, "case.txt")
@@ -340,10 +351,11 @@ def corrupt_copy(source, out, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["saturation", "rgb", "tiny", "head_saturation", "flipped",
-                                         "flipped_binned", "bad_crc", "refused", "locate_empty"])
+    parser.add_argument("kind", choices=["saturation", "rgb", "tiny", "pointwise", "head_saturation",
+                                         "flipped", "flipped_binned", "bad_crc", "refused",
+                                         "locate_empty"])
     parser.add_argument("--head", choices=["classify", "locate"], default="classify",
-                        help="head of the rgb and tiny networks")
+                        help="head of the rgb, tiny and pointwise networks")
     parser.add_argument("--source", help="case to copy for flipped and bad_crc")
     parser.add_argument("--streams", default="0,3")
     parser.add_argument("--frames", type=int, default=3)
@@ -357,8 +369,9 @@ def main():
         streams += range(int(low), int(high or low) + 1)
 
     if (gate_from_args(args) or args.scene or args.stream_scene or args.head != "classify") and \
-            args.kind not in ("rgb", "tiny"):
-        parser.error("scenes, gate settings and the head are taken by the rgb and tiny cases only")
+            args.kind not in ("rgb", "tiny", "pointwise"):
+        parser.error("scenes, gate settings and the head are taken by the rgb, tiny and pointwise "
+                     "cases only")
     head = HEAD_NAMES[args.head]
     if args.kind in ("flipped", "flipped_binned", "bad_crc"):
         what = {"flipped": "row", "flipped_binned": "binned", "bad_crc": "crc"}[args.kind]
@@ -381,6 +394,13 @@ def main():
         summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed,
                              args.seed, scenes=scenes, gate=gate_from_args(args))
         shorten_lines(args.out, line_pclk=160, href_start=48)
+        gate_report(summary)
+    elif args.kind == "pointwise":
+        parameters, _ = team_parameters(pointwise_network(head), args.seed)
+        scenes = scenes_from_args(args, streams, args.seed, 64, 32)
+        summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed,
+                             args.seed, scenes=scenes, gate=gate_from_args(args))
+        shorten_lines(args.out, line_pclk=250, href_start=100)
         gate_report(summary)
     elif args.kind == "head_saturation":
         parameters = head_saturation_parameters(args.seed)

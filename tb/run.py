@@ -44,6 +44,7 @@ TESTS = {
     # Host unit alone, driven by the QSPI host model
     "host_qspi_unit": (binary("host"), [], None),
     "host_motion": (binary("host"), ["+test=host_motion"], None),
+    "host_log_head_arrival": (binary("host"), ["+test=host_log_head_arrival"], None),
     "self_host_wake_bit_ignored": (binary("host_wake_bit_ignored"), ["+test=host_motion"],
                                    "expected 006d1802 and zero"),
     "self_host_score_rule_on_skips": (binary("host_score_rule_on_skips"), ["+test=host_motion"],
@@ -110,6 +111,7 @@ TOP_TESTS = {
     "top_late_before_lock": ("tiny", []),
     "top_reset_pulse_during_write": ("tiny", []),
     "top_pclk_low_limit": ("tiny", ["+frames=8", "+low_pclk_hz=5110000"]),
+    "top_pointwise_stride2": ("pointwise", []),
     "top_motion_off": ("test", []),
     "top_motion_still": ("motion_still", []),
     "top_motion_onset": ("motion_onset", []),
@@ -130,6 +132,8 @@ TESTS["top_loader_refuse_pitch"] = (binary("top_locate"), [
     "+refused=" + CASES + "/refused"], None)
 TESTS["top_locate_empty_scene"] = (binary("top_locate"), [
     "+case=" + CASES + "/locate_empty", "+test=top_smoke"], None)
+TESTS["top_pointwise_stride2_locate"] = (binary("top_locate"), [
+    "+case=" + CASES + "/pointwise_locate", "+test=top_pointwise_stride2"], None)
 for name in MOTION_TESTS:
     case = "test_locate" if name == "top_motion_off" else TOP_TESTS[name][0] + "_locate"
     TESTS[name + "_locate"] = (binary("top_locate"), ["+case=" + CASES + "/" + case, "+test=" + name], None)

@@ -325,12 +325,184 @@ module tb_host;
     expect_read(MOTION_CONTROL, MOTION_RESET, SERVED);
   endtask
 
+  // LOG HEAD AROUND AN ARRIVAL
+  // Cycles of the last append and of the last register read or first burst unit taken in clk_ctrl
+  int ctrl_cycle = 0;
+  int push_cycle = 0;
+  int push_total = 0;
+  int probe_cycle = 0;
+  int probe_total = 0;
+
+  always @(posedge clk_ctrl) begin
+    ctrl_cycle <= ctrl_cycle + 1;
+    if (u_host.u_regs.log_push && !u_host.u_regs.log_full) begin
+      push_cycle <= ctrl_cycle;
+      push_total <= push_total + 1;
+    end
+    if (u_host.u_regs.act && u_host.u_regs.req_first &&
+        (u_host.u_regs.req_kind == 2'd0 || u_host.u_regs.req_kind == 2'd2)) begin
+      probe_cycle <= ctrl_cycle;
+      probe_total <= probe_total + 1;
+    end
+  end
+
+  // Every word nonzero, so a word read as zero is never a match.
+  int record_serial = 0;
+
+  function automatic bit [127:0] next_record();
+    record_serial++;
+    return {8'hC3, 8'd3, 16'(record_serial), 8'hC3, 8'd2, 16'(record_serial), 8'hC3, 8'd1,
+            16'(record_serial), 16'(record_serial), 8'h00, 4'd1, 4'(record_serial % 6)};
+  endfunction
+
+  localparam int PROBES = 5;            // LOG_HEAD0 to LOG_HEAD3, then the first burst unit
+  localparam int FIRST_OFFSET = -4;
+  localparam int LAST_OFFSET = 9;
+
+  function automatic string probe_name(int probe);
+    return probe < 4 ? $sformatf("LOG_HEAD%0d", probe) : "first burst unit";
+  endfunction
+
+  // Offsets reached, per log state (0 empty, 1 holding records) and probe
+  bit reached[2][PROBES][FIRST_OFFSET:LAST_OFFSET];
+
+  task automatic take_probe(int probe, output bit [7:0] status, output bit [127:0] seen);
+    bit [7:0] bytes[$];
+    bit [31:0] value;
+    seen = '0;
+    if (probe < 4) begin
+      u_qspi.register_read(24'h40 + 24'(4 * probe), value, status);
+      seen[32 * probe +: 32] = value;
+    end else begin
+      u_qspi.log_read(1, bytes);
+      status = bytes[0];
+      for (int b = 0; b < 16; b++) seen[8 * b +: 8] = bytes[1 + b];
+    end
+  endtask
+
+  // The delay moves the arrival against the probe in whole clk_ctrl cycles, and the offset that
+  // results is taken from the unit, so the sweep does not rest on the crossing's latency.
+  task automatic arrival_trial(int probe, int held, int delay, int phase_ps);
+    bit [127:0] queue[$];
+    bit [127:0] arriving;
+    bit [127:0] oldest;
+    bit [127:0] seen;
+    bit [127:0] wanted;
+    bit [7:0] status;
+    bit [7:0] bytes[$];
+    int pushes_before, probes_before;
+    int offset;
+    bit shows_record, shows_empty;
+    string state;
+
+    // Held records, settled
+    for (int i = 0; i < held; i++) begin
+      queue.push_back(next_record());
+      offer_record(queue[$]);
+    end
+    repeat (12) @(posedge clk_ctrl);
+    arriving = next_record();
+    oldest = held > 0 ? queue[0] : arriving;
+    queue.push_back(arriving);
+    pushes_before = push_total;
+    probes_before = probe_total;
+
+    // Probe and arrival
+    @(posedge clk_ctrl);
+    #(phase_ps * 1ps);
+    fork
+      take_probe(probe, status, seen);
+      begin
+        repeat (delay) @(posedge clk_ctrl);
+        offer_record(arriving);
+      end
+    join
+    repeat (4) @(posedge clk_ctrl);
+    if (push_total != pushes_before + 1 || probe_total != probes_before + 1) begin
+      tb_error($sformatf("%s trial: %0d appends and %0d probes seen, expected one of each", probe_name(probe),
+                         push_total - pushes_before, probe_total - probes_before));
+      return;
+    end
+    offset = probe_cycle - push_cycle;
+    if (offset >= FIRST_OFFSET && offset <= LAST_OFFSET) reached[held > 0][probe][offset] = 1;
+
+    // Oldest record, or the empty answer before the fourth cycle after an arrival in an empty log
+    wanted = '0;
+    if (probe < 4) wanted[32 * probe +: 32] = oldest[32 * probe +: 32];
+    else wanted = oldest;
+    shows_record = status == SERVED && seen == wanted;
+    shows_empty = seen == '0 && status == (probe < 4 ? SERVED : EMPTY);
+    state = "into the empty log";
+    if (held > 0) state = $sformatf("behind %0d held", held);
+    if (!shows_record && !(held == 0 && offset < 4 && shows_empty))
+      tb_error($sformatf("%s taken %0d cycles after an append %s: status %02x data %032x, expected %02x and %032x",
+                         probe_name(probe), offset, state, status, seen, SERVED, wanted));
+    if (probe == 4 && status == SERVED) void'(queue.pop_front());
+
+    // Drain in order
+    u_qspi.log_read(queue.size() + 1, bytes);
+    foreach (queue[i]) begin
+      bit [127:0] logged;
+      for (int b = 0; b < 16; b++) logged[8 * b +: 8] = bytes[17 * i + 1 + b];
+      if (bytes[17 * i] != SERVED || logged != queue[i])
+        tb_error($sformatf("drain after the %s trial at offset %0d, unit %0d: status %02x data %032x, expected %032x",
+                           probe_name(probe), offset, i, bytes[17 * i], logged, queue[i]));
+    end
+    if (bytes[17 * queue.size()] != EMPTY)
+      tb_error($sformatf("drain after the %s trial at offset %0d: the log holds more records than were sent",
+                         probe_name(probe), offset));
+    repeat (8) @(posedge clk_ctrl);
+  endtask
+
+  task automatic log_head_arrival();
+    bit [127:0] filled[$];
+    bit [7:0] bytes[$];
+    #100ns;
+    write(24'h58, 32'h0);
+
+    // Every block RAM slot written once, so that a slot shown too early never reads as zero
+    for (int i = 0; i < 512; i++) begin
+      filled.push_back(next_record());
+      offer_record(filled[$]);
+    end
+    u_qspi.log_read(513, bytes);
+    foreach (filled[i]) begin
+      bit [127:0] logged;
+      for (int b = 0; b < 16; b++) logged[8 * b +: 8] = bytes[17 * i + 1 + b];
+      if (bytes[17 * i] != SERVED || logged != filled[i])
+        tb_error($sformatf("fill unit %0d: status %02x data %032x, expected %032x", i, bytes[17 * i], logged,
+                           filled[i]));
+    end
+    if (bytes[17 * 512] != EMPTY) tb_error("the log holds more records than were filled");
+
+    for (int probe = 0; probe < PROBES; probe++)
+      for (int empty = 0; empty < 2; empty++)
+        for (int phase = 0; phase < 2; phase++)
+          for (int delay = 4; delay <= 16; delay++)
+            arrival_trial(probe, empty ? 0 : 1 + delay % 3, delay, phase ? 13000 : 3000);
+
+    // Offsets each probe must have met
+    for (int probe = 0; probe < PROBES; probe++)
+      for (int held = 0; held < 2; held++) begin
+        string offsets = "";
+        string state = "into the empty log";
+        if (held) state = "behind held records";
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+          if (reached[held][probe][offset]) offsets = {offsets, $sformatf(" %0d", offset)};
+        $display("NOTE: %s %s: offsets%s", probe_name(probe), state, offsets);
+        for (int offset = 1; offset <= (held ? 3 : 5); offset++)
+          if (!reached[held][probe][offset])
+            tb_error($sformatf("%s %s: offset %0d not reached", probe_name(probe), state, offset));
+      end
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "host_qspi_unit";
     #200ns;
     rst_ctrl_n = 1;
     if (test == "host_motion") host_motion();
+    else if (test == "host_log_head_arrival") log_head_arrival();
     else if (test == "host_qspi_unit") qspi_unit();
     else $fatal(1, "TEST FAILED: no test %s", test);
 

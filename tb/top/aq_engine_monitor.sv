@@ -57,6 +57,52 @@ module aq_engine_monitor #(
     tb_error($sformatf("engine %0d: %s", ENGINE, text));
   endfunction
 
+  // A breach that lasts is an error once for each check and slot, so that it does not use up
+  // the printed errors, and its cycles are counted for the closing report.
+  localparam int RING_COUNT = 0, FREE_GRAY = 1;
+  int breaches[2][2];           // [check][slot]
+
+  function automatic void repeated_error(int check, int s, string text);
+    breaches[check][s]++;
+    if (breaches[check][s] == 1) error(text);
+  endfunction
+
+  function automatic void report_breaches();
+    for (int s = 0; s < 2; s++) begin
+      if (breaches[RING_COUNT][s] > 0)
+        $display("NOTE: engine %0d slot %0d: more rows released than received, or over 4 held, in %0d cycles",
+                 ENGINE, s, breaches[RING_COUNT][s]);
+      if (breaches[FREE_GRAY][s] > 0)
+        $display("NOTE: engine %0d slot %0d: ring_free Gray code changed in more than one bit in %0d cycles",
+                 ENGINE, s, breaches[FREE_GRAY][s]);
+    end
+  endfunction
+
+  // RING_FREE GRAY CODE
+
+  // The capture unit takes ring_free in Gray code through two plain flops, so the code may
+  // change in one bit a clk_core cycle at most. This holds from power-up, through resets and
+  // stream clears alike, so the check has no enable.
+  function automatic bit [3:0] gray(bit [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  bit [3:0] free_last[2];
+  bit free_sampled = 0;
+
+  always @(posedge clk) begin
+    int bits;
+    for (int s = 0; s < 2; s++) begin
+      bits = $countones(gray(ring_free[s]) ^ gray(free_last[s]));
+      if (free_sampled && bits > 1)
+        repeated_error(FREE_GRAY, s,
+                       $sformatf("slot %0d: ring_free went from %0d to %0d in one clk_core cycle, Gray %04b to %04b (%0d bits)",
+                                 s, free_last[s], ring_free[s], gray(free_last[s]), gray(ring_free[s]), bits));
+      free_last[s] = ring_free[s];
+    end
+    free_sampled = 1;
+  end
+
   always @(posedge clk) begin
     int s, sensor, layer, frame, height, slot, index;
     longint row_index;
@@ -112,8 +158,8 @@ module aq_engine_monitor #(
           rows_total[s] += 4'(ring_rows[s] - rows_before[s]);
           freed_total[s] += 4'(ring_free[s] - free_before[s]);
           if (freed_total[s] > rows_total[s] || rows_total[s] - freed_total[s] > 4)
-            error($sformatf("slot %0d: %0d rows received, %0d released", s, rows_total[s],
-                            freed_total[s]));
+            repeated_error(RING_COUNT, s, $sformatf("slot %0d: %0d rows received, %0d released", s,
+                                                    rows_total[s], freed_total[s]));
           if (rows_total[s] - freed_total[s] > outstanding_peak[s])
             outstanding_peak[s] = int'(rows_total[s] - freed_total[s]);
 

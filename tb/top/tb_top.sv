@@ -804,6 +804,24 @@ module tb_top #(
 
   // CHECKS AT THE END
 
+  // Every binned byte that layer 0 reads was read from the ring and checked. Input row or
+  // column i is read when (i + p) mod s < k, so a 1x1 layer of stride 2 leaves odd ones unread.
+  function automatic bit binned_frame_read(int sensor, int generation, int frame);
+    layer_t first = top_image.layers[0];
+    int pad = (first.k - 1) / 2;
+    string key;
+    for (int row = 0; row < first.height_in; row++) begin
+      if ((row + pad) % first.stride >= first.k) continue;
+      key = row_key(sensor + 8 * generation, frame, -1, row);
+      if (!top_binned.seen.exists(key)) return 0;
+      for (int x = 0; x < first.width_in; x++)
+        if ((x + pad) % first.stride < first.k)
+          for (int c = 0; c < 3; c++)
+            if (!top_binned.seen[key][3 * x + c]) return 0;
+    end
+    return 1;
+  endfunction
+
   longint worst_log[6], worst_wake[6], sum_log[6], sum_wake[6];
   int count_log[6], count_wake[6], count_already_low[6];
 
@@ -830,7 +848,7 @@ module tb_top #(
               tb_error($sformatf("frame %s: %0d rows missing, sent from %0.3f to %0.3f us", key,
                                  top_board.missing_rows(s + 8 * g, f), top_first_pixel[key] / 1.0e6,
                                  top_last_pixel[key] / 1.0e6));
-            if (!top_binned.frame_read(s, g, f, top_image.height_in()))
+            if (!binned_frame_read(s, g, f))
               tb_error($sformatf("frame %s: binned rows not all read from the ring", key));
             if (!top_done_time.exists(key)) tb_error($sformatf("frame %s: no frame_done", key));
           end
@@ -907,6 +925,9 @@ module tb_top #(
       if ((value[4 * s +: 4] & ~error_allowed[s]) != 0)
         tb_error($sformatf("STREAM_ERROR of sensor %0d is %h", s, value[4 * s +: 4]));
 
+    u_monitor0.report_breaches();
+    u_monitor1.report_breaches();
+    u_monitor2.report_breaches();
     u_ram.summary();
     if (required_frames == 0) tb_error("no required frames");
     if (top_board.matched == 0 || records_matched == 0) tb_error("no rows or records compared");
@@ -1763,6 +1784,29 @@ module tb_top #(
     registers_at_reset = 0;
   endtask
 
+  // Layer 0 is 1x1 with stride 2, so the end of each of its output rows frees the binned row
+  // after the one it read, which the capture unit has not yet written. Every frame must still
+  // give its record, and no STREAM_ERROR bit may be set.
+  task automatic test_pointwise_stride2();
+    bit [31:0] value;
+    if (top_image.layers[0].k != 1 || top_image.layers[0].stride != 2)
+      tb_error($sformatf("layer 0 of the case has k %0d and stride %0d, the test needs 1 and 2",
+                         top_image.layers[0].k, top_image.layers[0].stride));
+
+    // A false overflow shows in the first frame, so it is reported ahead of the missing records
+    phase = "pointwise stride 2: first frames";
+    wait_frames(2.0);
+    reg_read(STREAM_ERROR, value);
+    if (value[23:0] != 0) tb_error($sformatf("STREAM_ERROR %06x after two frames", value[23:0]));
+  endtask
+
+  task automatic check_pointwise_stride2();
+    for (int s = 0; s < 6; s++)
+      if (count_log[s] != frames)
+        tb_error($sformatf("sensor %0d: %0d records logged of the %0d frames sent", s, count_log[s],
+                           frames));
+  endtask
+
   `include "long_run.svh"
 
   `include "tests_reset.svh"
@@ -1902,12 +1946,14 @@ module tb_top #(
           "top_pclk_low_limit": test_pclk_low_limit();
           "top_ctrl_reset_wake": test_ctrl_reset_wake();
           "top_ctrl_reset_line_end": test_ctrl_reset_line_end();
+          "top_pointwise_stride2": test_pointwise_stride2();
           "top_long": test_long_run();
           default: tb_error($sformatf("no test named %s", test_name));
         endcase
       join
       final_checks();
       motion_final_checks();
+      if (test_name == "top_pointwise_stride2") check_pointwise_stride2();
       if (test_name == "top_rgb_pass_rate") begin
         if (top_board.stats[0].pass_gaps == 0 || top_board.stats[0].gap_max != 27 ||
             top_board.stats[0].gap_min != 27)

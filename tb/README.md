@@ -40,6 +40,8 @@ The host bench drives `aq_host` through the QSPI host model with its other input
 
 `host_motion` checks MOTION_CONTROL's reset value, its write rule (SHIFT and RANGE taken only while ENABLE was zero before the write) and its outputs to the capture units, then offers skip records of every stream and verdict under each pair of WAKE and WAKE_STREAM_MASK bits, beside a locate network record of score 0, and checks the log, WAKE_N, WAKE_STATUS, WAKE_LAST, WAKE_COUNT and the wakes passed to the freeze logic. A clk_ctrl reset must return the register and its outputs to their reset values. Three copies of `aq_host_regs` with one line changed must fail it: WAKE left out of a skip record's wake, the score and class rules applied to skip records as well, and SHIFT and RANGE written while ENABLE is set.
 
+`host_log_head_arrival` first passes 512 records through the result log, so that every block RAM slot holds old data, and then offers a record while a register read of LOG_HEAD0 to LOG_HEAD3 or a one-unit result-log burst is taken, at offsets of -4 to +9 clk_ctrl cycles from the record's append, with the log empty or holding one to three records. With records held, every read must return the oldest record's word and every first unit 0xA9 with the oldest record. Into an empty log, the new record must be seen from the fourth cycle on. Each trial ends by draining the log in order.
+
 ## Top-level bench
 
 The sensors run their PCLK from power-on with a drift drawn between -2 % and +2 %, and start their frames at random phases once the loader reports the image valid. Timing (line length, HREF start and width, VSYNC lines) comes from `case.txt`, and `+pclk_hz` replaces the nominal PCLK. A stopped PCLK ends with a 2 ns runt pulse. After a restart or a PCLK-domain reset the sensor numbers its frames from 0 again, as the capture unit does, and starts a new generation at that VSYNC. A sensor can also plant one window fault in a chosen frame: a line 4 pixels short, a frame one line long, or an HREF in the blanking after the frame.
@@ -48,7 +50,7 @@ The flash model serves commands 0x0B and 0x03 from the image at 0x400000 (classi
 
 The QSPI host keeps to the limits of the interface document by default: SCLK at 50 MHz, CS# high for 20 ns, 10 ns from CS# falling to the first edge, and sampling 3 ns before each rising edge. Every status byte is checked. A register write can be held before its last host edge and let go at a chosen moment, which the directed tests use to place a reset or a register write to within a few clk_ctrl cycles.
 
-Each engine monitor takes the rows from `u_engineN.wr_*`. It also checks every byte the engine reads from an input ring while the addressed slot holds a row, against the model's binned row, so binning and the ring are covered without looking inside the capture unit. A monitor takes the generation of a stream from its sensor when the stream joins, and a record takes the generation whose frame ended last before it arrived.
+Each engine monitor takes the rows from `u_engineN.wr_*`. It also checks every byte the engine reads from an input ring while the addressed slot holds a row, against the model's binned row, so binning and the ring are covered without looking inside the capture unit. It also counts the rows that the scheduler releases in `ring_free` against those that arrive, and checks that the Gray code of `ring_free` changes in at most one bit per clk_core cycle in both slots, from power-up on. A monitor takes the generation of a stream from its sensor when the stream joins, and a record takes the generation whose frame ended last before it arrived.
 
 Records are timed when the host's register file receives them in clk_ctrl and compared with `records.txt` when the host reads them over QSPI. The wake bit is judged with the wake registers as they stand in the arrival cycle, and lost-before is expected after a record of the same stream was dropped by the crossing or refused by a full log. A record read twice, one not in the model, or one that the crossing took and never delivered is an error. WAKE_N must fall within 2 clk_ctrl cycles of a waking record, never without one, and rise within 2 cycles of the write that clears the last WAKE_STATUS bit.
 
@@ -65,6 +67,7 @@ The synthesized netlist keeps the unit ports and the nets between units only. Wi
 | Test | Case | Stimulus and checks |
 |---|---|---|
 | top_smoke | test | six sensors, five frames each, drift and random phases |
+| top_pointwise_stride2, top_pointwise_stride2_locate | pointwise, pointwise_locate | six sensors, eight frames each, layer 0 1x1 with stride 2 on a 64x32 window: no STREAM_ERROR bit and a record for every frame |
 | top_rgb_pass_rate | rgb_top | layer 0 passes of exactly 27 cycles |
 | top_qspi_first_after_reset | none | a register read 500 ns after RESET_N rises is served, one 100 ns after a second RESET_N pulse gets IN_RESET, and one 1 us after a clk_ctrl reset is served |
 | top_qspi_back_to_back | none | 60 reads and writes at the minimum CS# high time |
@@ -113,7 +116,7 @@ The cases are made at build time: `test` (five frames), `long` (the same scenes 
 |---|---|
 | `make -C tb engine` | engine lint, `engine_layer_kinds`, `engine_saturation_limits`, `engine_rgb_pass_rate`, `engine_slot_drop` |
 | `make -C tb engine-full` | classify network at full size on one engine, two frames, 4 ms latency limit |
-| `make -C tb units` | `band_engine0`, its flipped-binned-byte self-test, `host_qspi_unit`, `host_motion` and its three planted copies of the host registers |
+| `make -C tb units` | `band_engine0`, its flipped-binned-byte self-test, `host_qspi_unit`, `host_log_head_arrival`, `host_motion` and its three planted copies of the host registers |
 | `make -C tb/motion` | the motion gate bench: five tests and seven planted copies of `aq_capture`, built in `build/tbmotion/` or under `AQ_BUILD` |
 | `make -C tb mult` | `aq_mult` at 8 x 8, 18 x 17, 10 x 17 and 18 x 18, and on a model copy without its output register, which must fail |
 | `make -C tb selftest` | the engine bench on the behavioural engine, on corrupted cases and with planted faults |

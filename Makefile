@@ -269,8 +269,9 @@ $(1)/summary.txt: $(1)/report.json $(if $(filter strict,$(3)),$(1)/$$(TOP).bit) 
 	  --image $$(IMAGE) --seed $(2) --other $$(patsubst $$(OUT)/%,$$(OTHER_OUT)/%,$(1)) \
 	  $(if $(filter record,$(3)),--record)
 
-$(1)/io.txt: $(1)/report.json flow/io_timing.py
-	$$(PYTHON) flow/io_timing.py --sdf $(1)/routed.sdf --netlist $(1)/routed.json --out $$@
+$(1)/io.txt: $(1)/report.json flow/io_timing.py flow/io_budgets.tsv
+	$$(PYTHON) flow/io_timing.py --sdf $(1)/routed.sdf --netlist $(1)/routed.json \
+	  --budgets flow/io_budgets.tsv --out $$@
 
 $(1)/cdc.txt: $(1)/report.json flow/check_cdc.py flow/io_timing.py $$(CROSSINGS)
 	$$(PYTHON) flow/check_cdc.py $(1) --crossings $$(CROSSINGS) --lpf $$(LPF) \
@@ -286,7 +287,7 @@ pnr: $(PNR_DIR)/summary.txt $(PNR_DIR)/cdc.txt $(PNR_DIR)/io.txt $(PNR_DIR)/dsp.
 SEED_DIRS := $(foreach seed,$(SEEDS),$(OUT)/pnr-seeds/seed$(seed))
 $(foreach seed,$(SEEDS),$(eval $(call run_pnr,$(OUT)/pnr-seeds/seed$(seed),$(seed),record)))
 
-pnr-seeds: $(foreach dir,$(SEED_DIRS),$(dir)/summary.txt $(dir)/cdc.txt $(call SHELL_CHECK,$(dir)))
+pnr-seeds: $(foreach dir,$(SEED_DIRS),$(dir)/summary.txt $(dir)/cdc.txt $(dir)/io.txt $(call SHELL_CHECK,$(dir)))
 	$(PYTHON) flow/report.py seeds $(SEED_DIRS)
 
 # DSP CHECK

@@ -1133,14 +1133,24 @@ nextpnr does not time the pins against external delays, so each external
 interface has a budget here. Figures marked *assumed* come from typical
 parts and must be checked against the chosen ones. The FPGA figures come
 from two places. Routes inside the device are the routed delays of the
-release run (``make pnr`` on commit c95db9e, seed 1 with the frozen shell,
-``io.txt``, read from nextpnr's SDF). The I/O
+release's own strict run (``make pnr``, seed 1 with the frozen shell,
+``io.txt``, read from nextpnr's SDF). A route runs from the pad through any
+LUTs to the register, and a register's clock to out is part of it. The I/O
 buffers and the I/O registers are the speed-8 figures of the Trellis
 timing database, because nextpnr 0.11.1 gives them no delay. nextpnr also
 routes the primary clock network with no delay, so the network itself stays
 *assumed* (at most 4.0 ns from the global buffer to a register, and 0.30 ns
 of skew between two registers). Where a figure has a range, the worse end
 is taken.
+
+Each side of the sensor and QSPI budgets leaves its routed figures a limit,
+which is what remains when every other term is at its worst.
+``flow/io_budgets.tsv`` lists the limits with their terms, and
+``flow/io_timing.py`` compares every routed figure of those budgets with
+its limit. ``make pnr`` and ``make pnr-seeds`` fail when a figure is beyond
+its limit, and also
+when a budgeted pin reaches no register, or a register of another kind,
+clock or edge than its budget assumes.
 
 Sensors
 -------

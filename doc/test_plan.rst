@@ -1143,6 +1143,16 @@ Flow checks
      - Setup within 7.5 ns and hold of 2.5 ns plus the route. The planted
        copy must fail.
      - C2
+   * - flow_io_budgets
+     - ``flow/io_timing.py`` on the routed SDF and netlist of the strict run
+       and every seed, with the limits of ``flow/io_budgets.tsv``
+       (``flow/test_io_budgets.py`` gives it a small routed design with
+       figures over their limits, missing pins and wrong registers).
+     - Every sensor and QSPI pad-to-register or register-to-pad figure
+       within the limit that its interface budget leaves, and every
+       budgeted pin reaching registers of the budget's kind, clock and
+       edge. ``make pnr`` fails otherwise.
+     - interface timing
    * - flow_seeds
      - ``make pnr-seeds`` and ``IMAGE=locate make pnr-seeds``, the
        committed seed and three others of each image on the frozen shell.

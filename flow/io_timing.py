@@ -3,10 +3,12 @@
 
 import argparse
 import json
+import math
 import pathlib
 import re
-import statistics
+import string
 import sys
+from typing import NamedTuple
 
 
 class FlowError(Exception):
@@ -57,99 +59,197 @@ def read_sdf(path):
     return wires, paths, checks
 
 
+class Timing:
+    """Routed wires and cell arcs of the SDF, indexed by pin."""
+
+    def __init__(self, wires, paths):
+        self.wires = wires
+        self.arcs_from = {}
+        self.arcs_to = {}
+        for (instance, source, sink), delay in paths.items():
+            self.arcs_from.setdefault((instance, source), []).append((sink, delay))
+            self.arcs_to.setdefault((instance, sink), []).append((source, delay))
+        self.fanout = {}
+        for (source, sink), delay in wires.items():
+            self.fanout.setdefault(source, []).append((sink, delay))
+
+    def wire(self, source, sink):
+        key = (source, sink)
+        if key not in self.wires:
+            raise FlowError(f"no SDF interconnect from {source[0]}/{source[1]} to {sink[0]}/{sink[1]}")
+        return self.wires[key]
+
+
 # NETLIST
-def read_pads(path):
-    """Each top-level port with the cells and ports on its pad's O, I and T nets."""
-    design = json.loads(pathlib.Path(path).read_text())
-    modules = design["modules"]
-    tops = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
-    if len(tops) != 1:
-        raise FlowError(f"{path}: expected one top module, found {len(tops)}")
-    module = modules[tops[0]]
-    port_of_bit = {}
-    for name, port in module["ports"].items():
-        bits = port["bits"]
-        for index, bit in enumerate(bits):
-            port_of_bit[bit] = name if len(bits) == 1 else f"{name}[{index}]"
-    drivers = {}
-    sinks = {}
-    for cell_name, cell in module["cells"].items():
-        directions = cell.get("port_directions", {})
-        for port, bits in cell["connections"].items():
-            for bit in bits:
-                if directions.get(port) == "output":
-                    drivers[bit] = (cell_name, port)
-                else:
-                    sinks.setdefault(bit, []).append((cell_name, port))
-    pads = {}
-    for cell_name, cell in module["cells"].items():
-        if cell["type"] != "TRELLIS_IO":
-            continue
-        pad_bits = cell["connections"].get("B", [])
-        if len(pad_bits) != 1 or pad_bits[0] not in port_of_bit:
-            raise FlowError(f"pad cell {cell_name} has no top-level port")
-        connections = cell["connections"]
-        pads[port_of_bit[pad_bits[0]]] = {
-            "cell": cell_name,
-            "direction": cell["parameters"].get("DIR", "?"),
-            "bel": cell.get("attributes", {}).get("NEXTPNR_BEL", "?"),
-            "in_sinks": [s for bit in connections.get("O", []) for s in sinks.get(bit, [])
-                         if s[0] != cell_name],
-            "out_driver": next((drivers[bit] for bit in connections.get("IOLDO", []) + connections.get("I", [])
-                                if bit in drivers), None),
-            "enable_driver": next((drivers[bit] for bit in connections.get("T", []) if bit in drivers),
-                                  None),
-            "types": {name: module["cells"][name]["type"] for name in module["cells"]},
-        }
-    if not pads:
-        raise FlowError(f"{path}: no TRELLIS_IO cells")
-    return pads
+class Netlist:
+    """Cells of the routed top module, with the driver and the sinks of every net bit."""
+
+    def __init__(self, path):
+        design = json.loads(pathlib.Path(path).read_text())
+        modules = design["modules"]
+        tops = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
+        if len(tops) != 1:
+            raise FlowError(f"{path}: expected one top module, found {len(tops)}")
+        module = modules[tops[0]]
+        self.cells = module["cells"]
+        self.port_of_bit = {}
+        for name, port in module["ports"].items():
+            bits = port["bits"]
+            for index, bit in enumerate(bits):
+                self.port_of_bit[bit] = name if len(bits) == 1 else f"{name}[{index}]"
+        self.drivers = {}
+        self.sinks = {}
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                for bit in bits:
+                    if directions.get(port) == "output":
+                        self.drivers[bit] = (cell_name, port)
+                    else:
+                        self.sinks.setdefault(bit, []).append((cell_name, port))
+
+    def kind(self, cell):
+        if cell not in self.cells:
+            raise FlowError(f"SDF instance {cell} is not a cell of routed.json")
+        return self.cells[cell]["type"]
+
+    def bits(self, cell, port):
+        return [bit for bit in self.cells[cell]["connections"].get(port, []) if isinstance(bit, int)]
+
+    def sinks_of(self, cell, port):
+        return [sink for bit in self.bits(cell, port) for sink in self.sinks.get(bit, [])
+                if sink != (cell, port)]
+
+    def driver_of(self, cell, port):
+        return next((self.drivers[bit] for bit in self.bits(cell, port) if bit in self.drivers), None)
+
+    def pads(self):
+        """The pad cell of every top-level port."""
+        pads = {}
+        for cell_name, cell in self.cells.items():
+            if cell["type"] != "TRELLIS_IO":
+                continue
+            pad_bits = cell["connections"].get("B", [])
+            if len(pad_bits) != 1 or pad_bits[0] not in self.port_of_bit:
+                raise FlowError(f"pad cell {cell_name} has no top-level port")
+            pads[self.port_of_bit[pad_bits[0]]] = cell_name
+        if not pads:
+            raise FlowError("routed.json has no TRELLIS_IO cells")
+        return pads
+
+
+# PATHS
+# A pad path runs through LUTs to the first cell of any other kind, which is taken as its
+# register. A LUT without delay arcs has only constant inputs and launches nothing.
+LOGIC = {"TRELLIS_COMB"}
+DEPTH = 32
+
+
+def merge(found, key, low, high):
+    least, most = found.get(key, (low, high))
+    found[key] = (min(least, low), max(most, high))
+
+
+def registers_reached(netlist, timing, start):
+    """Least and greatest delay from an output pin to each cell input that it reaches through logic."""
+    reached = {}
+
+    def visit(pin, low, high, depth):
+        if depth > DEPTH:
+            raise FlowError(f"logic after {start[0]}/{start[1]} is more than {DEPTH} cells deep")
+        for sink in netlist.sinks_of(*pin):
+            if depth == 0 and sink[0] == start[0]:
+                continue
+            delay = timing.wire(pin, sink)
+            low_in, high_in = low + delay[0], high + delay[1]
+            arcs = timing.arcs_from.get(sink, []) if netlist.kind(sink[0]) in LOGIC else []
+            for output, arc in arcs:
+                visit((sink[0], output), low_in + arc[0], high_in + arc[1], depth + 1)
+            if not arcs:
+                merge(reached, sink, low_in, high_in)
+
+    visit(start, 0.0, 0.0, 0)
+    return reached
+
+
+def registers_driving(netlist, timing, end):
+    """Least and greatest delay to an input pin from each cell output that drives it through logic,
+    the cell's clock to out included."""
+    found = {}
+
+    def visit(pin, low, high, depth):
+        if depth > DEPTH:
+            raise FlowError(f"logic before {end[0]}/{end[1]} is more than {DEPTH} cells deep")
+        driver = netlist.driver_of(*pin)
+        if driver is None or netlist.kind(driver[0]) in ("VCC", "GND"):
+            return
+        arcs = timing.arcs_to.get(driver, [])
+        logic = netlist.kind(driver[0]) in LOGIC
+        if logic and not arcs:
+            return
+        delay = timing.wire(driver, pin)
+        low, high = low + delay[0], high + delay[1]
+        if logic:
+            for source, arc in arcs:
+                visit((driver[0], source), low + arc[0], high + arc[1], depth + 1)
+            return
+        clock_low = min((arc[0] for _, arc in arcs), default=0.0)
+        clock_high = max((arc[1] for _, arc in arcs), default=0.0)
+        merge(found, driver, low + clock_low, high + clock_high)
+
+    visit(end, 0.0, 0.0, 0)
+    return found
+
+
+def pad_outputs(netlist, timing, pad, enable):
+    """Registers that drive a pad's data (IOLDO, I) or its enable (IOLTO, T)."""
+    found = {}
+    for pin in ("IOLTO", "T") if enable else ("IOLDO", "I"):
+        for register, (low, high) in registers_driving(netlist, timing, (pad, pin)).items():
+            merge(found, register, low, high)
+    return found
+
+
+def clock_insertion(timing, pad, buffer):
+    """Least and greatest delay from a clock pad through its global buffer, without the network."""
+    delay = timing.wire((pad, "O"), (buffer, "CLKI"))
+    arcs = timing.arcs_to.get((buffer, "CLKO"), [])
+    return (delay[0] + min((arc[0] for _, arc in arcs), default=0.0),
+            delay[1] + max((arc[1] for _, arc in arcs), default=0.0))
+
+
+def global_buffer(netlist, pad):
+    buffers = [cell for cell, port in netlist.sinks_of(pad, "O")
+               if port == "CLKI" and netlist.kind(cell) == "DCCA"]
+    if len(buffers) != 1:
+        raise FlowError(f"pad {pad} drives {len(buffers)} global buffers, not one")
+    return buffers[0]
 
 
 # FIGURES
-def wire(wires, source, sink):
-    key = (source, sink)
-    if key not in wires:
-        raise FlowError(f"no SDF interconnect from {source[0]}/{source[1]} to {sink[0]}/{sink[1]}")
-    return wires[key]
-
-
-def input_delays(port, pad, wires, paths):
-    """Pad to each first sink: a global buffer (clock pins) or an I/O or fabric register."""
+def input_delays(port, pad, netlist, timing):
+    """Pad to each register: through a global buffer (clock pins) or through logic."""
     rows = []
-    for sink in pad["in_sinks"]:
-        kind = pad["types"].get(sink[0], "?")
-        delay = wire(wires, (pad["cell"], "O"), sink)
+    for sink, (low, high) in sorted(registers_reached(netlist, timing, (pad, "O")).items()):
+        kind = netlist.kind(sink[0])
         if kind == "DCCA":
-            buffer = paths.get((sink[0], "CLKI", "CLKO"), (0.0, 0.0))
-            fanout = [value for (source, _), value in wires.items() if source == (sink[0], "CLKO")]
+            low, high = clock_insertion(timing, pad, sink[0])
+            fanout = [value for _, value in timing.fanout.get((sink[0], "CLKO"), [])]
             if not fanout:
                 raise FlowError(f"{port}: global buffer {sink[0]} drives nothing in the SDF")
-            low = delay[0] + buffer[0] + min(value[0] for value in fanout)
-            high = delay[1] + buffer[1] + max(value[1] for value in fanout)
-            rows.append((port, "clock insertion", low, high, f"{len(fanout)} sinks"))
+            rows.append((port, "clock insertion", low + min(value[0] for value in fanout),
+                         high + max(value[1] for value in fanout), f"{len(fanout)} sinks"))
         else:
-            rows.append((port, f"pad to {kind}.{sink[1]}", delay[0], delay[1], sink[0]))
+            rows.append((port, f"pad to {kind}.{sink[1]}", low, high, sink[0]))
     return rows
 
 
-def output_delays(port, pad, wires, paths):
-    driver = pad["out_driver"]
-    if driver is None:
-        return []
-    kind = pad["types"].get(driver[0], "?")
-    pad_port = "IOLDO" if driver[1] == "IOLDO" else "I"
-    delay = wire(wires, driver, (pad["cell"], pad_port))
-    clock_to_out = [value for (instance, _, out), value in paths.items()
-                    if instance == driver[0] and out == driver[1]]
-    low = delay[0] + (min(v[0] for v in clock_to_out) if clock_to_out else 0.0)
-    high = delay[1] + (max(v[1] for v in clock_to_out) if clock_to_out else 0.0)
-    rows = [(port, f"{kind}.{driver[1]} to pad", low, high, driver[0])]
-    enable = pad["enable_driver"]
-    if enable is not None and pad["types"].get(enable[0]) not in (None, "VCC", "GND"):
-        delay = wire(wires, enable, (pad["cell"], "T"))
-        rows.append((port, f"{pad['types'][enable[0]]}.{enable[1]} to enable", delay[0], delay[1],
-                     enable[0]))
+def output_delays(port, pad, netlist, timing):
+    rows = []
+    for enable, target in ((False, "pad"), (True, "enable")):
+        for source, (low, high) in sorted(pad_outputs(netlist, timing, pad, enable).items()):
+            kind = netlist.kind(source[0])
+            rows.append((port, f"{kind}.{source[1]} to {target}", low, high, source[0]))
     return rows
 
 
@@ -199,42 +299,206 @@ def check_capture(wires):
     return lines, failed
 
 
+# BUDGETS
+class Budget(NamedTuple):
+    name: str
+    side: str
+    pins: re.Pattern
+    clock: str
+    path: str
+    edge: str
+    registers: re.Pattern
+    limit: float
+    reason: str
+
+
+FIGURES = {
+    ("input", "setup"): "data greatest less clock least",
+    ("input", "hold"): "clock greatest less data least",
+    ("output", "setup"): "clock greatest plus data greatest",
+    ("output", "hold"): "clock least plus data least",
+    ("enable", "setup"): "clock greatest plus enable greatest",
+    ("enable", "hold"): "clock least plus enable least",
+}
+
+
+def read_budgets(path):
+    """Rows of the limit table. The limit is the sum of its terms, in ns."""
+    budgets = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 8:
+            raise FlowError(f"{where}: expected 8 tab-separated fields, found {len(fields)}")
+        name, side, pins, clock, path_kind, registers, limit, reason = fields
+        if (path_kind, side) not in FIGURES:
+            raise FlowError(f"{where}: path {path_kind!r} and side {side!r} are not one of "
+                            f"{', '.join(' '.join(key) for key in FIGURES)}")
+        edge, _, register = registers.partition(" ")
+        if edge not in ("posedge", "negedge") or not register:
+            raise FlowError(f"{where}: registers {registers!r} are not an edge and a regex")
+        try:
+            pin_pattern, register_pattern = re.compile(pins), re.compile(register)
+        except re.error as error:
+            raise FlowError(f"{where}: {error}") from error
+        groups = {field for _, field, _, _ in string.Formatter().parse(clock) if field is not None}
+        if not groups <= set(pin_pattern.groupindex):
+            raise FlowError(f"{where}: clock {clock!r} names a group that the pins {pins!r} do not have")
+        try:
+            terms = [float(term) for term in limit.split()]
+        except ValueError as error:
+            raise FlowError(f"{where}: limit {limit!r} is not a sum of numbers") from error
+        if not terms or not all(math.isfinite(term) for term in terms):
+            raise FlowError(f"{where}: limit {limit!r} is not a sum of numbers")
+        if not reason:
+            raise FlowError(f"{where}: no reason")
+        budgets.append(Budget(name, side, pin_pattern, clock, path_kind, edge, register_pattern,
+                              sum(terms), reason))
+    if not budgets:
+        raise FlowError(f"{path} lists no budget")
+    return budgets
+
+
+def register_problem(netlist, register, budget, clock_port, clock_bits):
+    """Why a register met by a budgeted pin is outside its budget, or None."""
+    cell, pin = register
+    kind = netlist.kind(cell)
+    if not budget.registers.fullmatch(f"{kind}.{pin}"):
+        return f"meets {kind}.{pin} of {cell}, which the budget does not cover"
+    if netlist.bits(cell, "CLK") != clock_bits:
+        return f"meets {cell}, which is not clocked by {clock_port}"
+    if kind == "TRELLIS_FF":
+        mux = "CLKMUX"
+    else:
+        mux = "CLKIMUX" if budget.path == "input" else "CLKOMUX"
+    inverted = netlist.cells[cell]["parameters"].get(mux, "").strip() == "INV"
+    if ("negedge" if inverted else "posedge") != budget.edge:
+        return f"meets {cell}, which is not clocked on the {budget.edge} of {clock_port}"
+    return None
+
+
+def budget_figure(budget, clock, data):
+    if budget.path == "input":
+        return data[1] - clock[0] if budget.side == "setup" else clock[1] - data[0]
+    return clock[1] + data[1] if budget.side == "setup" else clock[0] + data[0]
+
+
+def check_budget(budget, netlist, timing, pads):
+    """Report lines and failures of one row of the limit table. Every pin that the row names must
+    reach registers of the row's kind, clock and edge, and its figure must keep within the limit."""
+    least_bound = budget.path != "input" and budget.side == "hold"
+    title = f"{budget.name} {budget.path} {budget.side}"
+    details, problems, margins = [], [], []
+    ports = [(port, budget.pins.fullmatch(port)) for port in sorted(pads)]
+    ports = [(port, match) for port, match in ports if match]
+    if not ports:
+        problems.append(f"{title}: no pin matches {budget.pins.pattern}")
+    for port, match in ports:
+        clock_port = budget.clock.format(**match.groupdict())
+        if clock_port not in pads:
+            problems.append(f"{title}: {port} has no clock pin {clock_port}")
+            continue
+        try:
+            buffer = global_buffer(netlist, pads[clock_port])
+            insertion = clock_insertion(timing, pads[clock_port], buffer)
+            if budget.path == "input":
+                registers = registers_reached(netlist, timing, (pads[port], "O"))
+            else:
+                registers = pad_outputs(netlist, timing, pads[port], budget.path == "enable")
+            if not registers:
+                raise FlowError("no routed path to a register")
+            figures = []
+            for register, data in sorted(registers.items()):
+                problem = register_problem(netlist, register, budget, clock_port,
+                                           netlist.bits(buffer, "CLKO"))
+                if problem:
+                    raise FlowError(problem)
+                network = timing.wire((buffer, "CLKO"), (register[0], "CLK"))
+                clock = (insertion[0] + network[0], insertion[1] + network[1])
+                figures.append((budget_figure(budget, clock, data), clock, data))
+        except FlowError as error:
+            problems.append(f"{title}: {port}: {error}")
+            continue
+        figure = min(figures)[0] if least_bound else max(figures)[0]
+        margin = figure - budget.limit if least_bound else budget.limit - figure
+        margins.append((margin, port, figure))
+        clock = (min(c[0] for _, c, _ in figures), max(c[1] for _, c, _ in figures))
+        data = (min(d[0] for _, _, d in figures), max(d[1] for _, _, d in figures))
+        details.append(f"  {port:14} clock {clock[0]:6.3f} to {clock[1]:6.3f}  data {data[0]:6.3f} to "
+                       f"{data[1]:6.3f}  figure {figure:6.3f}  margin {margin:6.3f}  "
+                       f"{len(figures)} registers")
+        if margin < -1e-6:
+            problems.append(f"{title}: {port} {figure:.3f} ns is {'under' if least_bound else 'over'} "
+                            f"the limit of {budget.limit:.3f} ns by {-margin:.3f} ns")
+    bound = "at least" if least_bound else "at most"
+    if margins:
+        margin, port, figure = min(margins)
+        summary = (f"{title}: {FIGURES[budget.path, budget.side]} {figure:.3f} ns on {port}, "
+                   f"{bound} {budget.limit:.3f} ns, margin {margin:.3f} ns")
+    else:
+        summary = f"{title}: no routed figure, {bound} {budget.limit:.3f} ns"
+    return [f"{'FAIL' if problems else 'PASS'} {summary}"] + details, problems
+
+
+def check_budgets(budgets, netlist, timing):
+    pads = netlist.pads()
+    lines = ["Interface budgets: each routed figure against the limit that its budget leaves it"]
+    failed = []
+    for budget in budgets:
+        budget_lines, problems = check_budget(budget, netlist, timing, pads)
+        lines += budget_lines
+        failed += problems
+    return lines, failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--netlist", required=True, help="routed.json of the same run")
+    parser.add_argument("--budgets", default=str(pathlib.Path(__file__).with_name("io_budgets.tsv")),
+                        help="limits of the routed figures of the interface budgets")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
+        budgets = read_budgets(arguments.budgets)
         wires, paths, _ = read_sdf(arguments.sdf)
-        pads = read_pads(arguments.netlist)
+        timing = Timing(wires, paths)
+        netlist = Netlist(arguments.netlist)
+        pads = netlist.pads()
         rows = []
         for port in sorted(pads):
-            pad = pads[port]
-            rows += input_delays(port, pad, wires, paths)
-            rows += output_delays(port, pad, wires, paths)
+            rows += input_delays(port, pads[port], netlist, timing)
+            rows += output_delays(port, pads[port], netlist, timing)
+        budget_lines, budget_failed = check_budgets(budgets, netlist, timing)
     except (FlowError, OSError, json.JSONDecodeError) as error:
         print(f"FAIL io_timing: {error}")
         return 1
 
-    lines = ["Routed I/O delays in ns (nextpnr's delay model), min and max over the pins of a group.", ""]
+    lines = ["Routed I/O delays in ns (nextpnr's delay model), min and max over the pins of a group.",
+             "A pad's path runs through logic to its registers, clock to out included.", ""]
+    failed = []
     for name, pattern in INTERFACES:
         chosen = [row for row in rows if pattern.match(row[0])]
         if not chosen:
-            print(f"FAIL io_timing: no pin of the {name} interface")
-            return 1
+            failed.append(f"no routed path of the {name} interface")
         for kind in sorted({row[1] for row in chosen}):
             group = [row for row in chosen if row[1] == kind]
             low = min(row[2] for row in group)
             high = max(row[3] for row in group)
             lines.append(f"{name:16} {kind:32} {len(group):3} pins  {low:6.3f} to {high:6.3f}"
                          f"  skew {high - low:6.3f}")
-    capture_lines, failed = check_capture(wires)
-    lines += [""] + capture_lines + [""]
+    capture_lines, capture_failed = check_capture(wires)
+    failed += capture_failed + budget_failed
+    lines += [""] + capture_lines + [""] + budget_lines + [""]
     lines += [f"{port:22} {kind:32} {low:6.3f} {high:6.3f}  {where}"
               for port, kind, low, high, where in rows]
+    if failed:
+        lines += ["", "FAILED"] + [f"  {problem}" for problem in failed]
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if " pins " in line or line.startswith(("pin ", "HyperRAM capture"))))
+    shown = ("pin ", "HyperRAM capture", "PASS ", "FAIL ")
+    print("\n".join(line for line in lines if " pins " in line or line.startswith(shown)))
     for problem in failed:
         print(f"FAIL io_timing: {problem}")
     return 1 if failed else 0

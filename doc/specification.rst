@@ -1133,8 +1133,9 @@ nextpnr does not time the pins against external delays, so each external
 interface has a budget here. Figures marked *assumed* come from typical
 parts and must be checked against the chosen ones. The FPGA figures come
 from two places. Routes inside the device are the routed delays of the
-release's own strict run (``make pnr``, seed 1 with the frozen shell,
-``io.txt``, read from nextpnr's SDF). A route runs from the pad through any
+strict run of each image on the committed layout (``make pnr``, seed 1 with
+the frozen shell, ``io.txt``, read from nextpnr's SDF; run O of the
+place-and-route record, on commit 545d635). A route runs from the pad through any
 LUTs to the register, and a register's clock to out is part of it. The I/O
 buffers and the I/O registers are the speed-8 figures of the Trellis
 timing database, because nextpnr 0.11.1 gives them no delay. nextpnr also
@@ -1147,38 +1148,40 @@ Each side of the sensor and QSPI budgets leaves its routed figures a limit,
 which is what remains when every other term is at its worst.
 ``flow/io_budgets.tsv`` lists the limits with their terms, and
 ``flow/io_timing.py`` compares every routed figure of those budgets with
-its limit. ``make pnr`` and ``make pnr-seeds`` fail when a figure is beyond
-its limit, and also
-when a budgeted pin reaches no register, or a register of another kind,
-clock or edge than its budget assumes.
+its limit. ``make pnr`` and ``make pnr-seeds`` fail when a figure is
+beyond its limit, and also when a budgeted pin reaches no register, or a
+register of another kind, clock or edge than its budget assumes.
 
 Sensors
 -------
 
 PCLK is at most 27.54 MHz (27 MHz with 2 % drift), a period of 36.3 ns. The
 sensor launches data, HREF and VSYNC on the falling edge and the PIO input
-register samples them on the rising edge, half a period (18.2 ns) later.
+register samples them on the rising edge, half a period (18.155 ns) later.
+The routed figure is the data pad's route to its input register less the
+PCLK pad's route to its global buffer, at the worst pin.
 
 ==================================================== =========
-Item                                                  ns
+Setup item                                            ns
 ==================================================== =========
-Half period                                           18.2
+Half period                                           18.155
 Sensor clock to data, at most (*assumed*)             -8.0
 Board skew between PCLK and data (*assumed*)          -0.5
 PCLK input buffer, LVCMOS18, least (database)         +1.145
-PCLK pad to its global buffer (routed)                +0.25
 Primary network, least (*assumed*)                    0.0
 Data input buffer, LVCMOS18, most (database)          -1.237
-Data pad to the input register (routed)               -0.05
 Input register setup, IREG (database)                 -0.317
-Setup margin                                          9.49
+Limit on the routed figure                            9.246
+Routed figure, both images (0.05 - 0.25)              -0.200
+Setup margin                                          9.446
 ==================================================== =========
 
-Hold has the other half period, 18.2 ns. The capture clock arrives at
-most 1.237 + 0.25 + 4.0 = 5.49 ns after the PCLK ball and the data at least
-1.145 + 0.05 = 1.20 ns after their balls, so hold keeps 18.2 - 4.29 - 0.5
-(board skew) - 0.258 (IREG hold, database) = 13.15 ns with a sensor hold
-time of 0 ns (*assumed*).
+Hold has the other half period. The capture clock arrives at most 1.237 ns
+(PCLK buffer) plus 4.0 ns (primary network, *assumed*) after the PCLK ball,
+and the data at least 1.145 ns after their balls. Less 0.5 ns of board skew
+and 0.258 ns of IREG hold (database), with a sensor hold time of 0 ns
+(*assumed*), the PCLK route less the data route may reach 13.305 ns. It is
+0.200 ns in both images, a hold margin of 13.105 ns.
 
 HyperRAM
 --------
@@ -1487,10 +1490,12 @@ its run between two rounds trains again.
 QSPI
 ----
 
-SCLK runs at up to 50 MHz in SPI mode 0. The host launches on the falling
-edge and the target samples on the rising one. The target launches read
-data on the rising edge on which the host samples the previous nibble, so
-its output path has a full SCLK period.
+SCLK runs at up to 50 MHz in SPI mode 0, with a duty cycle of 45 to 55 %.
+The host launches on the falling edge and the target samples on the rising
+one. The target launches read data on the rising edge on which the host
+samples the previous nibble, so its output path has a full SCLK period.
+Routed figures are from the SCLK pad to its global buffer and from the
+register's clock to the pad, clock to out included, at the worst pin.
 
 ==================================================== =========
 Output item                                           ns
@@ -1498,26 +1503,49 @@ Output item                                           ns
 SCLK period                                           20.0
 Board delay, host to FPGA and back (*assumed*)        -1.0
 SCLK input buffer, LVCMOS33, most (database)          -0.970
-SCLK pad to its global buffer (routed)                -0.25
 Primary network, most (*assumed*)                     -4.0
-Output register clock to out (nextpnr)                -0.40
-Output register to the pad, most (routed)             -2.247
 Output buffer, LVCMOS33, most (database)              -2.193
 Host setup (*assumed*)                                -3.0
-Setup margin                                          5.94
+Limit on the routed figure                            8.837
+Routed figure, classify (0.25 + 3.152)                3.402
+Setup margin                                          5.435
 ==================================================== =========
 
-Output hold is the shortest of the same path: 0.921 + 0.25 + 0 + 0.40 +
-1.536 + 1.819 = 4.93 ns, against a host hold of at most 1 ns (*assumed*).
+The first nibble of a read leaves with its output enable, whose buffer
+takes at most 2.542 ns (database), so the enable path's limit is 8.488 ns.
+Its routed figure is 4.272 ns in the classify image, a margin of 4.216 ns.
+Output hold is the shortest of the same path. The routed figure must stay
+above the host hold (1 ns, *assumed*) less the least SCLK and output
+buffers (0.921 and 1.819 ns), that is above -1.740 ns. It is 2.240 ns, a
+margin of 3.980 ns.
 
-On input the target samples on the rising edge, half a period (10 ns)
-after the host launches on the falling one. Less the host's clock to out
-(4.0 ns, *assumed*), the board (0.5 ns, *assumed*), the data input buffer
-(0.970 ns, database) and the routed pad-to-register delay (3.298 ns at most,
-to the flip-flop input of the QSPI unit), plus the least SCLK insertion
-(0.921 + 0.25 + 0 ns), the setup margin is 2.40 ns. Hold keeps the other
-half period less the largest insertion, 10 - 5.22 + 0.921 + 2.428 - 0.23 =
-7.90 ns.
+On input the target samples on the rising edge, after the SCLK low time,
+which is 9.0 ns at 50 MHz and a 45 % duty cycle. The routed figure is the
+data pad's route through any LUTs to an SCLK register, less the SCLK pad's
+route to its global buffer.
+
+==================================================== =========
+Input item                                            ns
+==================================================== =========
+SCLK low time at 45 % duty                            9.0
+Host clock to out (*assumed*)                         -4.0
+Board delay (*assumed*)                               -0.5
+Data input buffer, LVCMOS33, most (database)          -0.970
+SCLK input buffer, LVCMOS33, least (database)         +0.921
+Primary network, least (*assumed*)                    0.0
+Limit on the routed figure                            4.451
+Routed figure, classify (qspi_io[0], 6.491 - 0.25)    6.241
+Setup margin                                          -1.790
+==================================================== =========
+
+The input setup budget is not met. In the locate image the routed figure
+is 5.919 ns, a margin of -1.468 ns. The QSPI pads sit at X74 to X76 of the
+top edge and the QSPI unit's registers between X104 and X120, so even a pad
+that meets a flip-flop without logic (qspi_io[0] to ``address``) takes 2.9
+to 3.3 ns of routing. Hold has the SCLK high time, 9.0 ns, less the most
+SCLK buffer and primary network (0.970 and 4.0 ns) and the flip-flop hold
+(0.232 ns), plus the least data buffer (0.921 ns), so the SCLK route less
+the data route may reach 4.719 ns. It is -2.661 ns, a margin of 7.380 ns.
 
 Configuration flash
 -------------------

@@ -560,6 +560,106 @@ clk_core         0.107   0.107  0.027  0.027    0.107   0.107  0.027  0.107
 RESULT  met
 ```
 
+## Run N (log, ring and reset changes, free shell)
+
+Four changes after release 2.2 touch shell units: the result log's head
+(`u_host.u_regs.u_log`), and the capture unit and loader, whose reads of
+the core reset now pass two more flops (b68e64e, 8157102). The frozen
+shell of run L no longer matched those netlists, so the shell was placed
+again. `make -k -j2 FROZEN_SHELL= SEEDS="1 2" THREADS=3 pnr-seeds` on a
+clean clone of 8157102:
+
+| Free-shell seed | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | Crossings |
+|---|---|---|---|---|---|---|---|
+| 2 (frozen) | 109.63 | 118.12 | 90.91 | 162.97 | 78.73 | 0.107 | within bound |
+| 1 | stopped while routing | | | | | | |
+
+Seed 2 routed in 2,124 s of router1 time. Seed 1 was still routing
+(30,008 arcs overused after 3,380 s) when seed 2 had met every clock, and
+was stopped to free its cores for the release run. `make shell-freeze
+SHELL_RUN=build/pnr-seeds/seed2` wrote its 26,584 shell cells to
+`constraints/shell_placement.tsv` (545d635), and `make sync-check` on both
+images of 8157102 found no crossing finding with the extended check.
+
+`flow/io_timing.py` with the I/O budget limits (90e47b8), run afterwards
+on this seed's routed SDF, passes every budget but QSPI input setup:
+
+```
+FAIL QSPI input setup: data greatest less clock least 5.017 ns on qspi_io[0], at most 4.451 ns, margin -0.566 ns
+PASS QSPI output setup: clock greatest plus data greatest 3.402 ns on qspi_io[0], at most 8.837 ns, margin 5.435 ns
+PASS sensor input setup: data greatest less clock least -0.200 ns on sen0_d[0], at most 9.246 ns, margin 9.446 ns
+```
+
+The QSPI data pins reach the SCLK registers through LUTs (qspi_io[0] to
+`command_done`). On the release 2.2 strict run, on run L's shell, the same
+check gives 4.353 ns against the same limit. The shell was not placed
+again for it, because the check landed after the freeze and a new
+free-shell run did not fit before the release run.
+
+## Run O (layout of the log, ring and reset changes)
+
+`make -k -j12 THREADS=2 full-pnr full-sweep full-schedule` on a clean clone
+of 545d635 placed and routed the strict run (seed 1, with its bitstream)
+and four seeds of each image on the shell of run N, and exited with success
+in 5,630 s, beside the two-second runs and the sign-off of 29baa3b, whose
+RTL, constraints and flow are the same. The I/O budget check landed in
+90e47b8, after the run had started. `make -k -j10 THREADS=2 full-pnr` in
+the same clone on 0605131 then redid only the stages whose inputs had
+changed (`io.txt` of every run and `cdc.txt`), with no nextpnr run, and
+failed on `io.txt` of every run (eight distinct runs, since the first of
+the four seeds is seed 1 again), on QSPI input setup alone.
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | QSPI input setup margin | Capture spread | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 106.71 | 119.30 | 89.57 | 162.63 | 78.67 | 0.107 | -1.790 | 0.631 | 0 of 26,584 |
+| classify, seed 2 | 103.06 | 118.79 | 90.74 | 166.58 | 79.06 | 0.027 | -1.710 | 0.486 | 0 |
+| classify, seed 3 | 115.06 | 110.60 | 86.66 | 166.36 | 78.94 | 0.107 | -2.187 | 0.484 | 0 |
+| classify, seed 4 | 113.99 | 118.30 | 92.00 | 168.52 | 79.06 | 0.027 | -0.967 | 0.530 | 0 |
+| locate, strict, seed 1 (committed) | 107.91 | 113.79 | 91.40 | 166.33 | 78.83 | 0.027 | -1.468 | 0.525 | 0 of 26,584 |
+| locate, seed 2 | 107.54 | 117.56 | 90.48 | 166.36 | 78.88 | 0.107 | -1.514 | 0.558 | 0 |
+| locate, seed 3 | 109.16 | 117.51 | 87.04 | 162.97 | 78.58 | 0.107 | -2.871 | 0.557 | 0 |
+| locate, seed 4 | 110.13 | 112.88 | 89.09 | 162.89 | 78.13 | 0.027 | -0.696 | 0.558 | 0 |
+
+Every clock is met on every run, but with less room than run M: clk_core
+keeps at least 14.5 % (classify seed 2, 103.06 MHz) and clk_hram at least
+10.6 % (classify seed 3, 110.60 MHz). The least clk_core path runs in
+engine 2's scheduler from a flip-flop at (82,77) across the band and back to
+the frame order's `s4_key` carry chain at (63,78), 8.05 ns of routing in
+9.70 ns. Every crossing is within its bound (124 lines on the strict
+runs), `make dsp-check` read back all 114 MULT18X18D blocks of each strict
+run with 0 problems (1,396 register settings each), and `make
+shell-netlist` found the shell cells of both images identical. The HyperRAM
+eye sweep passed all 153 points, and the scheduler sweep ran. `make
+pnr-table`, in ns:
+
+```
+SETUP SLACK   classify 1  c 2    c 3    c 4    locate 1  l 2    l 3    l 4
+clk_core         1.740   1.408  2.420  2.338    1.844   1.812  1.950  2.031
+clk_hram         1.618   1.582  0.958  1.547    1.212   1.494  1.490  1.141
+HOLD MARGIN
+clk_core         0.107   0.027  0.107  0.027    0.027   0.107  0.107  0.027
+RESULT  met
+```
+
+QSPI input setup fails on every run, by 0.696 to 2.871 ns. The data pads
+sit at X74 to X76 of the top edge (sites C13, C14, B13, B14) and the QSPI
+unit's SCLK registers between X104 and X120, so even a pad that meets a
+flip-flop without logic (qspi_io[0] to `address`) takes 2.9 to 3.3 ns of
+routing, and the worst pad reaches `command_valid` through LUTs in up to
+6.49 ns. The strict classify run:
+
+```
+FAIL QSPI input setup: data greatest less clock least 6.241 ns on qspi_io[0], at most 4.451 ns, margin -1.790 ns
+PASS QSPI input hold: clock greatest less data least -2.661 ns on qspi_io[0], at most 4.719 ns, margin 7.380 ns
+PASS QSPI output setup: clock greatest plus data greatest 3.402 ns on qspi_io[0], at most 8.837 ns, margin 5.435 ns
+PASS QSPI enable setup: clock greatest plus enable greatest 4.272 ns on qspi_io[1], at most 8.488 ns, margin 4.216 ns
+PASS sensor input setup: data greatest less clock least -0.200 ns on sen0_d[0], at most 9.246 ns, margin 9.446 ns
+```
+
+Taking the data into a flip-flop beside each pad before any logic would
+take most of that route out. It changes the host unit, a shell unit, so the
+shell must be placed again, which this run does not do.
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock
@@ -638,10 +738,11 @@ paired them with another LUT than in the classify run, and met every clock
 
 - Setup is nextpnr's figure, without clock skew, and hold takes an assumed
   0.30 ns of skew.
-- The scheduler's stream clear, which limited clk_core in runs H and I
-  and on the HyperRAM change's shell, is registered in run J (above). The
-  scheduler still spans its engine's band, and its paths keep 9.3 % to
-  22.9 % across the seeds of run J.
+- The scheduler still spans its engine's band. In run O its frame order
+  holds clk_core, with 14.5 % on the least seed.
+- QSPI input setup fails on every run of run O (margins -0.696 to
+  -2.871 ns), and the CS# recovery and HyperRAM write skew have no limit in
+  the I/O check.
 - The locate image's figures are those of a shell frozen from the
   classify image.
 - The bitstreams were packed but not loaded into a device.

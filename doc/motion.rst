@@ -313,8 +313,10 @@ the saving credited the gate is under the bound, so SHIFT stays settable.
 
 ``make unit-table`` does not yet report the gate's growth, and its rule
 that fails when the capture unit gains six CCU2C or more is not built. In
-the whole-image synthesis of commit d659345 the capture unit takes 495 LUT4
-equivalents and 392 FF a sensor (units design note, Resources by unit).
+the whole-image synthesis of commit 545d635 the capture unit takes 496 LUT4
+equivalents and 394 FF a sensor (units design note, Resources by unit). Two
+of the FF are the core reset's second synchronizer, which is not part of
+the gate.
 
 ``make ooc UNIT=aq_capture THREADS=1`` (seed 1) gave these Fmax figures in
 MHz. The figures before the gate are those of the floorplan note (Pins,

@@ -337,7 +337,7 @@ instances, or if the units do not add up to the utilization report of
 CCU2C, as in the README. LUT RAM (TRELLIS_DPR16X4) is counted apart and is
 not in that figure.
 
-The figures below are from the RTL of commit d659345, with the motion
+The figures below are from the RTL of commit 545d635, with the motion
 gate, made with::
 
     make IMAGE=locate synth unit-table
@@ -349,22 +349,22 @@ estimate:
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
 Unit                                     Count LUT4 eq each LUT4 eq  Estimate FF     EBR   Estimate MULT18 Estimate
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
-Sensor capture and binning               6     495          2,970    6,600    2,352  12    12       0      0
+Sensor capture and binning               6     496          2,976    6,600    2,364  12    12       0      0
 Clock monitor                            6     72           432      (above)  180    0     (above)  0      (above)
-Inference engine with its weights        3     8,430-8,436  25,297   27,000   20,136 141   120      108    102
+Inference engine with its weights        3     8,449-8,462  25,361   27,000   20,190 141   120      108    102
 Result head (box decode)                 3     977-984      2,943    3,600    3,489  0     6        6      6
 Sensor I2C master                        6     213          1,278    2,100    456    0     0        0      0
 HyperRAM controller, pre-roll queues     1     4,534        4,534    3,600    5,162  8     8        0      0
-Host QSPI target, registers, wake line   1     1,962        1,962    2,400    2,402  4     4        0      0
-Flash weight loader                      1     1,974        1,974    1,800    1,075  0     2        0      0
+Host QSPI target, registers, wake line   1     1,961        1,961    2,400    2,402  4     4        0      0
+Flash weight loader                      1     1,990        1,990    1,800    1,077  0     2        0      0
 Clocks and resets                        1     25           25       900      16     0     0        0      0
 Result crossing                          1     323          323      none     677    0     none     0      none
 Glue in ``aq_top``                                          22       none     60     0     none     0      none
-Total                                                       41,760   48,000   36,005 165   152      114    108
+Total                                                       41,845   48,000   36,073 165   152      114    108
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
 
 The estimate has one row for the capture unit and its clock monitor, so
-6,600 stands against their sum of 3,402. The whole locate image is 6,240
+6,600 stands against their sum of 3,408. The whole locate image is 6,155
 LUT4 equivalents (13 %) under the estimate, and 13 EBR and 6 MULT18 over
 it. It also has 506 DPR16X4 of LUT RAM: 140 in each engine, 76 in the
 HyperRAM unit and 10 in the loader.
@@ -374,22 +374,23 @@ HyperRAM unit and 10 in the loader.
   it. Before the gate, at commit 837608c, it took 494 LUT4 equivalents, 418
   flip-flops and 2 EBR a sensor. That is the upper bound that the gate is
   sized against (Motion gate design note, Size and timing), and a tenth of
-  it is 49 LUT4 equivalents. With the gate it takes 495 and 392
+  it is 49 LUT4 equivalents. With the gate it takes 496 and 394
   flip-flops, because the accumulator's ``no_rw_check``, which came just
   before the gate, saves about as much as the gate adds (41 against 37 LUT4
   equivalents in maps of the unit alone, Motion gate design note,
-  Measured).
+  Measured). Two of the flip-flops are the core reset's second synchronizer
+  (``u_core_sync``), which commit 837608c did not have.
 * Each engine has 47 EBR against 40: 16 of weights, 28 of activations and 3
   of parameters. Each has 36 MULT18 against 34: 32 lane multipliers and two
   requantizers of two each. The three engines are 21 EBR and 6 MULT18 over,
   while the heads use no EBR (6 under) and the loader none (2 under), which
-  gives 165 EBR and 114 MULT18 against 152 and 108. The engines are 1,703
+  gives 165 EBR and 114 MULT18 against 152 and 108. The engines are 1,639
   LUT4 equivalents under.
-* The HyperRAM unit is 934 LUT4 equivalents (26 %) over and the loader 174
-  (10 %) over. In the HyperRAM unit the six pre-roll queues take 1,176, the
+* The HyperRAM unit is 934 LUT4 equivalents (26 %) over and the loader 190
+  (11 %) over. In the HyperRAM unit the six pre-roll queues take 1,176, the
   trainer 898 (with eye tracking since release 2.1), the stream state 843,
   the drain engine 689 and the prefetch 436. In the loader 375 CCU2C, 750 of
-  its 1,974, are carry chains.
+  its 1,990, are carry chains.
 * The clock unit holds only the two PLLs, a DCCA, its reset synchronizers
   and the stretch of the soft reset, 25 LUT4 equivalents against 900. The counters of the
   estimate's row are counted in the units that keep them, such as the frame
@@ -404,7 +405,7 @@ The engine's sub-blocks, summed over the three engines of the locate image:
 =================== ======== ====== ======= ===== ======
 Sub-block           LUT4 eq  FF     DPR16X4 EBR   MULT18
 =================== ======== ====== ======= ===== ======
-u_scheduler         7,411    5,262  327     0     0
+u_scheduler         7,475    5,316  327     0     0
 u_lanes             6,852    5,613  0       0     96
 u_act               2,778    2,085  0       84    0
 u_weights           2,433    2,655  0       48    0
@@ -413,7 +414,7 @@ u_issue             1,569    1,155  0       0     0
 u_drain             282      495    93      0     0
 u_params            123      84     0       9     0
 own cells           111      321    0       0     0
-Total               25,297   20,136 420     141   108
+Total               25,361   20,190 420     141   108
 =================== ======== ====== ======= ===== ======
 
 The join removes cells of the parts whose outputs the joined design leaves
@@ -427,12 +428,12 @@ The two images, whole design:
 ========= ====== ===== ======= ====== ======= === ======
 Image     LUT4   CCU2C LUT4 eq FF     DPR16X4 EBR MULT18
 ========= ====== ===== ======= ====== ======= === ======
-locate    30,370 5,695 41,760  36,005 506     165 114
-classify  31,692 5,665 43,022  36,416 554     165 114
+locate    30,459 5,693 41,845  36,073 506     165 114
+classify  31,732 5,658 43,048  36,484 554     165 114
 ========= ====== ===== ======= ====== ======= === ======
 
 The shell units and the result crossing have the same counts in both
-images. The classify image's engines take 25,300 LUT4 equivalents, and its heads, which
+images. The classify image's engines take 25,305 LUT4 equivalents, and its heads, which
 pool and apply the FC layer, take 4,202 LUT4 equivalents and 72 DPR16X4.
 The classify heads are therefore 602 over the estimate's 3,600, which was
 made for the locate image's box decode.

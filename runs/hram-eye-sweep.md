@@ -26,6 +26,7 @@ make -C tb/hram sweep          # from a checkout, results in build/tbhram/sweep/
 | commit afea3fc (registered drain end pointer, prefetch entry step) | the same | 0 of 153 | 992 to 1,030 us |
 | commit cf32b3d (release 2.1), in `make full` | rising edges of four PLL B clocks, 9 taps needed, tracking | 0 of 153 | 992 to 1,033 us |
 | commit d659345 (release 2.2, trainer fix), in `make full` | the same | 0 of 153, no restart | 992 to 1,033 us |
+| commit 545d635 (log, ring and reset changes), in `make full-sweep` | the same | 0 of 153, no restart | 992 to 1,033 us |
 
 The old capture was run from a saved copy of its RTL with the bench of the
 new one (`make -C tb/hram RTL=<folder>`). Of its 67 failures, 24 came from

@@ -51,6 +51,17 @@ layer rows, 2,160 binned rows, 18 records and 4,915,200 pre-roll bytes
 matched, with 64 bytes of training pattern, and the worst latency to the
 result log was 0.903 ms (sensor 5). 134 ms were simulated.
 
+## Log, ring and reset changes
+
+Run as part of `make full-sim` on a clean clone of commit 29baa3b (the
+RTL of 545d635 with the tests of the result-log head and the stride-2
+ring, and the engine monitor's one-bit-a-cycle check of `ring_free`'s Gray
+code), `make -C tb top-full` passed in 1,053 s beside the layout and the
+sign-off. All 4,320 layer rows, 2,160 binned rows, 18 records and
+4,915,200 pre-roll bytes matched, with 64 bytes of training pattern, the
+Gray check found no breach, and the worst latency to the result log was
+0.903 ms (sensor 5). 134 ms were simulated.
+
 ## Latency
 
 Latency runs from the sensor's last pixel to the record's arrival in clk_ctrl, which is where the result log and the wake rule take it, and to the fall of WAKE_N. Only streams 1 and 4 have waking records in this case, because the scenes of the others give class 0. WAKE_N fell for each of their six records, none while WAKE_N was already low. Figures of the second run, against the 4 ms deadline:

@@ -40,6 +40,12 @@ same run passed in 1,511 s with all 4,320 layer rows, 2,160 binned rows,
 result log was 1.443 ms (sensor 4, which also dropped WAKE_N within it);
 260 ms were simulated.
 
+On commit 29baa3b (the RTL of 545d635), in `make full-sim` on a clean
+clone, the same run passed in 1,829 s with all 4,320 layer rows, 2,160
+binned rows, 18 records and 4,915,200 pre-roll bytes matching and no
+breach of the Gray check of `ring_free`. The worst latency to the result log was 1.443 ms (sensor 4,
+which also dropped WAKE_N within it); 260 ms were simulated.
+
 ## Two-second run
 
 `make -C tb top-locate-long` runs the two-second events of the classify

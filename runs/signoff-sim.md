@@ -200,6 +200,27 @@ Locate, 1,787 s of simulation after a 9 min build:
 144 records read, 144 match, 144 reached clk_ctrl, 0 dropped there, 144 granted by the crossing, 0 refused by the log, 51 WAKE_N falls
 ```
 
+## Log, ring and reset changes
+
+`make -k -j8 full-sim full-signoff` on a clean clone of commit 29baa3b
+(the RTL of 545d635, with the new tests of the result-log head and the
+stride-2 ring and the engine monitor's Gray check of `ring_free`) ran the
+sign-off beside the layout of 545d635 and the two-second runs. The
+netlists are those of 545d635's RTL.
+
+| Target | Result | Figure |
+|---|---|---|
+| coverage | passes: 101 of 101 tests, 11 on the locate build | 3,726 of 3,801 lines, 98.0 % (target 90 %) |
+| netlist-smoke-classify | passes | 480 rows and 30 records match, 10 WAKE_N falls |
+| netlist-smoke-locate | passes | 2,304 rows and 144 records match, 51 WAKE_N falls |
+| four-state-classify | passes | 22 signals known from 0.12 us, 532,569 samples, no X or Z |
+| four-state-locate | passes | 22 signals, 531,801 samples, no X or Z |
+
+The planted copy of `aq_host_regs.sv` failed the four-state run as it
+must. `aq_host_log.sv` and `aq_capture.sv` are covered in full,
+`aq_scheduler.sv` at 98.5 % and `aq_loader.sv` at 98.0 %. The least
+covered files and their figures are those of release 2.2.
+
 ## Four-state run
 
 `signoff/four_state/tb_four_state.sv` runs `aq_top` with our primitive

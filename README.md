@@ -58,7 +58,7 @@ listed there, or on a listed one that now passes.
 | `make ci` | everything CI runs |
 | `make -k -j12 THREADS=2 full` | every release figure, outside CI: the full-size and two-second simulations of both images, the HyperRAM eye sweep, the strict place and route with its bitstream and four seeds of each image on the frozen shell with the shell, crossing and I/O checks and one slack table, the simulation sign-off checks and the scheduler sweep |
 | `make synth`, `make pack-check` | synthesis (shell and core apart, then joined), and packing for the device |
-| `make pnr`, `make pnr-seeds` | place and route with the floorplan on the committed seed, and on it and three others |
+| `make pnr`, `make pnr-seeds` | place and route with the floorplan on the committed seed, and on it and three others, each with the crossing check and the sensor and QSPI budget check (`flow/io_budgets.tsv`) |
 | `make dsp-check` | reads back every MULT18X18D of the `make pnr` run from its configuration and bitstream and compares its registers with the netlist (`make pnr` runs it too) |
 | `make boundary-check`, `make sync-check`, `make shell-netlist` | the netlist checks of region boundaries, clock crossings and the shell of both images |
 | `make shell-freeze` | writes the shell placement of a classify run to `constraints/shell_placement.tsv` |
@@ -80,20 +80,28 @@ listed there, or on a listed one that now passes.
 ## Status
 
 Release 2.2 is tagged `v2.2` on commit d659345 (earlier releases are
-`v1.0`, `v1.1`, `v2.0` and `v2.1`). Against release 2.1 it adds the motion
-gate (off at reset) to the capture units, the heads, the host unit and the
-loader, with the shell placement frozen again for it; ends the HyperRAM
-trainer's row of dropped probe rounds at any round that is not dropped;
-makes the result crossing pick on one edge and send on the next; holds the
-end of a stream slot's scrub in a register; and reads the head's offer
-through whole words, which Icarus elaborates. Every figure of the
-full-size and two-second simulations, the place-and-route runs of both
-images, the HyperRAM eye sweep, the simulation sign-off and the scheduler
-sweep comes from one run of `make -k -j12 THREADS=2 full` on a clean clone
-of d659345, which ran every part and exited with success in 3 h 27 min. CI comes from `.ci/run` on a clean
-clone of ceb28d6. The full-size motion gate run was made on d659345's RTL
-with the bench of ceb28d6. The commits after d659345 change no RTL, constraint or input of synthesis or
-nextpnr. Each figure names the run record or command that gave it.
+`v1.0`, `v1.1`, `v2.0` and `v2.1`). Main has since mended four defects of
+release 2.2 and added the checks that find them: the result log's head and
+first burst unit no longer read empty for three cycles after a record
+joins a waiting one; `ring_free` counts one step a clk_core cycle and never
+past the rows that have arrived, so a 1x1 stride-2 layer 0 no longer drops
+every frame and its Gray code changes in one bit at a time; the scheduler's
+stream clear, the capture unit's `core_ok` and the loader's `core_alive`
+come only from second synchronizer flops; and the sensor and QSPI budgets
+are checked on every routed run. The shell was placed again for
+these changes (run N) and frozen in 545d635.
+
+Main is not released, because `make pnr` now fails on the QSPI input
+setup budget on every run of the new layout (Known issues, item 1). Its
+figures come from clean clones: the layout from `make -k -j12 THREADS=2
+full-pnr full-sweep full-schedule` on 545d635 (exit success in 5,630 s,
+run O), followed by `make -k full-pnr` on 0605131, which redid only the
+I/O and crossing checks and failed on QSPI input setup; the full-size
+simulations and the sign-off from `make -k -j8 full-sim full-signoff` on
+29baa3b, whose RTL, constraints and flow are those of 545d635. CI comes
+from `.ci/run` on a clean clone of 33a8ad1. The commits after 0605131
+change documents and run records only. Each figure names the run record or
+command that gave it.
 
 ### Met
 
@@ -107,34 +115,57 @@ nextpnr. Each figure names the run record or command that gave it.
   shows only the units of reads that ended in full, and a clock monitor
   that accepts PCLKs of 5.11 to 27 MHz.
 - Both images are built from one source and closed on one frozen shell.
-  `make full` places and routes the strict run (seed 1, with bitstream) and
+  Run O places and routes the strict run (seed 1, with bitstream) and
   four seeds of each image on the shell placement committed in
   `constraints/shell_placement.tsv`. Every clock is met, hold too, on all
-  ten runs, every crossing is within its bound, and 0 of the 26,549 shell
-  cells is away from its frozen BEL in any run, so the shell placement is
-  identical in both images (`make shell-netlist`: the shell netlists are
-  identical too). On the committed seed:
+  ten runs, every crossing is within its bound, and 0 of the 26,584 shell
+  cells is away from its frozen BEL in any run (`make shell-netlist`: the
+  shell netlists of both images are identical). On the committed seed:
 
   | Image | clk_core (90) | clk_hram (100) | clk_ctrl (50) | qspi_sclk (50) | Least PCLK (27.54) | Least hold margin |
   |---|---|---|---|---|---|---|
-  | classify | 114.35 (27.1 %) | 121.67 (21.7 %) | 89.06 | 164.55 | 76.65 | 0.107 ns |
-  | locate | 116.81 (29.8 %) | 121.07 (21.1 %) | 88.91 | 167.93 | 76.63 | 0.107 ns |
+  | classify | 106.71 (18.6 %) | 119.30 (19.3 %) | 89.57 | 162.63 | 78.67 | 0.107 ns |
+  | locate | 107.91 (19.9 %) | 113.79 (13.8 %) | 91.40 | 166.33 | 78.83 | 0.027 ns |
 
-  The other seeds reach clk_core 113.53 to 115.01 MHz and clk_hram 119.90
-  to 121.70 in the classify image, and clk_core 110.85 to 114.51 MHz and
-  clk_hram 119.63 to 121.27 in the locate image, so every run keeps at
-  least 23.2 % on clk_core and 19.6 % on clk_hram. Three seeds keep
-  0.027 ns of hold on an EBR address input. `make pnr-table` gives one
-  table of least setup slack and hold margin per clock and run for both
-  images (run record: Place and route of the classify image, Release run
-  M).
-- The scheduler's stream clear, which held clk_core on the committed locate
-  seed of release 2.1's shell and on a locate seed of the motion gate's
-  shell (96.91 MHz, 7.7 %), is computed from registers alone: the clear
-  and the end of a slot's scrub are both registers set a cycle ahead.
-  `make formal` proves each equal to the expression it replaces in every
-  cycle, and that a slot is neither joined nor live while its scrub is
-  requested or running (SymbiYosys, k-induction, about 20 s).
+  The other seeds reach clk_core 103.06 to 115.06 MHz and clk_hram 110.60
+  to 118.79 in the classify image, and clk_core 107.54 to 110.13 MHz and
+  clk_hram 112.88 to 117.56 in the locate image, so every run keeps at
+  least 14.5 % on clk_core and 10.6 % on clk_hram, less than release 2.2's
+  23.2 % and 19.6 %. Four runs keep 0.027 ns of hold on an EBR address
+  input. `make pnr-table` gives one table of least setup slack and hold
+  margin per clock and run for both images (run record: Place and route
+  of the classify image, Run O).
+- The result log shows its oldest record from the fourth clk_ctrl cycle
+  after it enters an empty log, and a record that joins a waiting one
+  changes nothing that LOG_HEAD0 to LOG_HEAD3 or a burst's first unit
+  shows. `host_log_head_arrival` (host bench, CI) sweeps reads and first
+  burst units from 4 cycles before to 9 after an append; it fails 30 of
+  260 trials on release 2.2's RTL and passes on main.
+- `ring_free` counts up by one a clk_core cycle towards the rows layer 0
+  has released, never past the rows that have arrived, and after a clear
+  counts round to 0 within 15 cycles, before the 16-cycle scrub ends.
+  `top_pointwise_stride2` and its locate run (layer 0 1x1 with stride 2,
+  six sensors of eight frames, CI) give all 48 records with no error bit;
+  on release 2.2's RTL every stream drops with STREAM_ERROR bit 1 and no
+  record arrives. Every engine monitor checks in every top-level run,
+  the full-size runs included, that `ring_free`'s Gray code changes in at
+  most one bit a cycle; top_smoke fails that check on release 2.2's RTL.
+- The scheduler's stream clear is computed from the second and third flops
+  of its synchronizers, and the capture unit and the loader read the
+  clk_core reset through two more flops after its reset synchronizer.
+  `make sync-check` now fails on a first synchronizer flop that feeds
+  anything but its second flop, counting a register cleared by another
+  domain's reset as a source in that domain: it reports 14 findings on
+  release 2.2's netlist and none on either image of main. `make formal`
+  proves the registered clear equal to its expression, and each of the
+  planted mutations of the new clear is caught.
+- The sensor and QSPI budgets take the routed figures of run O's strict
+  runs, and `make pnr` and `make pnr-seeds` fail when a figure passes its
+  limit or a budgeted pin cannot be traced (`flow/io_budgets.tsv`,
+  specification, Interface timing). On the strict classify run sensor
+  setup keeps 9.446 ns and hold 13.105 ns, QSPI output setup 5.435 ns,
+  enable 4.216 ns, output hold 3.980 ns and input hold 7.380 ns. QSPI input
+  setup fails (Known issues, item 1).
 - The motion gate (motion gate design note): per-tile green sums in each
   capture unit, skip records with the gate's verdict from the heads, and
   MOTION_CONTROL and the MOTION wake in the host unit. Its bench
@@ -142,15 +173,12 @@ nextpnr. Each figure names the run record or command that gave it.
   and six top-level tests in each image pass in CI, and each planted fault
   in copies of the capture unit, head and host is caught. At full size
   (`make -C tb top-motion-full`, classify image, six streams of twelve
-  frames with still, onset, appearing, disappearing and tile-step scenes) all
-  72 records, 9,360 rows and every pre-roll write match the model, 33
-  frames are skipped exactly as its run list has them, the worst latency
-  is 0.887 ms, and a planted still onset fails the run (run record:
-  Full-size run of the motion gate).
-  With the gate the capture unit takes 495 LUT4 equivalents and 392
-  flip-flops a sensor, against 494 and 418 before it, because the
-  accumulator's `no_rw_check` saves about as much as the gate adds (units
-  design note, Resources by unit).
+  frames with still, onset, appearing, disappearing and tile-step scenes,
+  run on release 2.2's RTL and not again on main) all 72 records, 9,360
+  rows and every pre-roll write match the model, 33 frames are skipped
+  exactly as its run list has them, the worst latency is 0.887 ms, and a
+  planted still onset fails the run (run record: Full-size run of the
+  motion gate).
 - HyperRAM: the four read capture phases are rising edges of clk_hram,
   clk_hram_90 (2.75 ns), clk_hram_180 (5.0 ns) and clk_hram_270 (7.75 ns)
   from PLL B at a VCO of 500 MHz, and CK on clk_hram_90 sits in the middle
@@ -161,41 +189,41 @@ nextpnr. Each figure names the run record or command that gave it.
   duty rows and 0.2 ns of phase error between PLL outputs in (both
   *assumed*), the tap-by-tap model (`python3 -m model.hram_eye`) gives a
   write margin of +0.046 ns and a worst read run of 29 taps against the 9
-  needed (review rows H2 and T1 to T10). The trainer's count of dropped
-  probe rounds is cleared on every round that is not dropped, and
-  `hram_eye_track_pause_apart` passes.
+  needed (review rows H2 and T1 to T10). The capture spread of run O's
+  routes is at most 0.631 ns against 0.7.
 - The unit bench's duty sweep (`make -C tb/hram sweep-duty`, 2,418 points)
   passes on this capture and fails 193 of 834 on release 1.1's (run record:
   HyperRAM eye sweep, run on the capture change before release 2.1). The
-  153-point eye sweep of `make full` passes all 153 points, each trained in
-  992 to 1,033 us without a restart (run record: HyperRAM eye sweep).
+  153-point eye sweep of `make full-sweep` on 545d635 passes all 153
+  points, each trained in 992 to 1,033 us without a restart (run record:
+  HyperRAM eye sweep).
 - Probe rounds cut short by the device, a clk_hram reset inside a probe
   read and a 9-tap eye at either end of the tap range have tests of their
   own (`hram_eye_track_pause`, `hram_eye_track_pause_apart`,
   `hram_reset_taps`, `hram_eye_track_edge_low` and `_high`, review rows T6,
   T8 and T9), each seen to fail on a planted copy.
-- The classify image's two-second run passes: 372 frames (62 a sensor)
-  over 2.26 s of traffic, every row, record and pre-roll write matching,
-  no frame over 4 ms, worst 1.105 ms to the log and 1.091 ms to WAKE_N,
-  lane use 99.30 %, sensor 2 flagged after 34 us, 61 freezes with 63 held
-  frames read back, 87,777 HyperRAM read pauses, 6,846 chains of probe
-  rounds and no fall of the trainer's ready (run record: Two-second run of
-  the classify image).
-- The classify image at full size matches all 4,320 layer rows, 18
-  records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run record:
-  Full-size classify simulation).
-- The locate image at full size (three frames from each of six sensors at
-  15 fps) matches all 4,320 layer rows and 18 records, boxes included, with
-  a worst latency of 1.443 ms (run record: Full-size and two-second runs of
-  the locate image).
-- The locate image's two-second run passes: 186 frames (31 a sensor) over
-  2.39 s of traffic at 15 fps with drift of -2 to +2 %, a stopped and
-  rejoined sensor flagged after 88 us, HyperRAM read pauses and refreshes,
-  30 freezes and host reads at 20 MB/s, all 186 records and 44,642 rows
-  matching with no frame over 4 ms, worst 1.506 ms to the result log and
-  to WAKE_N against the scheduler model's 1.636 ms, lane use 99.65 %, 7,247
-  chains of probe rounds and no fall of the trainer's ready (run record:
-  Full-size and two-second runs of the locate image).
+- On release 2.2's RTL (d659345, in its `make full`) the classify image's
+  two-second run passes: 372 frames (62 a sensor) over 2.26 s of traffic,
+  every row, record and pre-roll write matching, no frame over 4 ms, worst
+  1.105 ms to the log and 1.091 ms to WAKE_N, lane use 99.30 %, sensor 2
+  flagged after 34 us, 61 freezes with 63 held frames read back, 87,777
+  HyperRAM read pauses, 6,846 chains of probe rounds and no fall of the
+  trainer's ready; and the locate image's passes: 186 frames (31 a sensor)
+  over 2.39 s of traffic at 15 fps with drift of -2 to +2 %, a stopped and
+  rejoined sensor flagged after 88 us, 30 freezes and host reads at
+  20 MB/s, all 186 records and 44,642 rows matching, worst 1.506 ms to the
+  result log and to WAKE_N against the scheduler model's 1.636 ms, 7,247
+  chains of probe rounds and no fall of the trainer's ready (run records:
+  Two-second run of the classify image, Full-size and two-second runs of
+  the locate image). Main's two-second runs are not finished (Known
+  issues, item 11).
+- The classify image at full size on 29baa3b matches all 4,320 layer rows,
+  18 records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run
+  record: Full-size classify simulation).
+- The locate image at full size on 29baa3b (three frames from each of six
+  sensors at 15 fps) matches all 4,320 layer rows and 18 records, boxes
+  included, with a worst latency of 1.443 ms (run record: Full-size and
+  two-second runs of the locate image).
 - The locate head is tested on its own against the model's box decode
   (`make -C tb/head`): the best cell on every one of the 300 cells of the
   20x15 grid, boxes clipped at 0, 639 and 479 at every corner and edge,
@@ -218,49 +246,86 @@ nextpnr. Each figure names the run record or command that gave it.
   configuration and bitstream (`make dsp-check`, run by `make pnr`): all
   114 blocks of each image, 108 with the output register on CLK0
   (clk_core) and the 6 head blocks without, as the RTL asks, and no
-  problem (run record: Place and route of the classify image, Release run
-  M).
+  problem (run record: Place and route of the classify image, Run O).
 - The registered multiplier is tested at the engine's three operand widths
   and at 18 x 18 (`make -C tb mult`), and the drain and prefetch fixes of
   release 1.1 have tests that fail on planted copies (test plan).
-- Interface budgets take their FPGA figures from the strict classify run
-  and the speed-grade database: sensor setup 9.49 ns and hold 13.15 ns,
-  QSPI output 5.94 ns and input 2.40 ns (specification, Interface timing).
 - Every domain's reset is tested alone in mid-traffic with an access in the
   first cycle after it at every port it serves (test plan).
-- Per-unit resources from the synthesis of d659345, beside the
+- Per-unit resources from the synthesis of 545d635, beside the
   requirements' estimate (`make IMAGE=locate unit-table`, units design
-  note, Resources by unit): the locate image takes 41,760 LUT4
+  note, Resources by unit): the locate image takes 41,845 LUT4
   equivalents against 48,000, 165 EBR against 152 and 114 MULT18 against
-  108, and the classify image 43,022 LUT4 equivalents.
-- Simulation sign-off of both images in `make full` on d659345: line
-  coverage 98.0 % (3,718 of 3,793 lines over the builds of both images,
-  target 90 %) with all 98 of its tests passing; the netlist smoke test of
-  each image passes (30 records and 480 rows match on the classify
+  108, and the classify image 43,048 LUT4 equivalents.
+- Simulation sign-off of both images in `make full-signoff` on 29baa3b:
+  line coverage 98.0 % (3,726 of 3,801 lines over the builds of both
+  images, target 90 %) with all 101 of its tests passing; the netlist smoke
+  test of each image passes (30 records and 480 rows match on the classify
   netlist, 144 records and 2,304 rows on the locate netlist), and so does
   the four-state run of each image (22 control signals known from 0.12 us,
   no X or Z) (run record: Simulation sign-off checks).
-- CI (`.ci/run` on a clean clone of ceb28d6 with an empty HOME) passes:
-  852 checks passed, none failed, and no known miss is left (planted fault
-  row 9 is now caught by `make formal`). It took 24 min 15 s, 22 minutes of
-  it beside the last of the release's two-second runs.
+- CI (`.ci/run` on a clean clone of 33a8ad1 with an empty HOME) passes:
+  876 checks passed, none failed, and no known miss is left. It took
+  35 min, beside the two two-second runs. CI on 90e47b8 had failed one
+  pytest test and three planted-fault rows whose lines the stream clear's
+  change had moved; both were mended before 33a8ad1.
 - Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate)
   over 3,600 cases each, no overflow, deadlock or miss, and a stopped
-  stream never delays its partner (run record: Row scheduler sweep).
+  stream never delays its partner (run record: Row scheduler sweep; run
+  again unchanged by `make full-schedule` on 545d635).
 - The HyperRAM phase hand-over is designed and reviewed before any RTL
   (HyperRAM design note, Phase hand-over, rows T11 to T15), and not built.
 
 ### Known issues
 
 Missed targets, failing tests, unbuilt parts and known weaknesses of
-release 2.2:
+main:
 
-1. The motion gate is built, but parts of its check are not: no
+1. QSPI input setup is not met. On the layout of 545d635 the QSPI data
+   pads reach the SCLK registers through routing and LUTs in up to 6.241 ns
+   (strict classify run, `qspi_io[0]` to `command_valid`) less the SCLK
+   insertion, against the 4.451 ns that the input budget leaves at a 45 %
+   SCLK duty cycle: a margin of -1.790 ns, and -0.696 to -2.871 ns over the
+   ten runs of run O, so `make pnr` fails. The pads sit at X74 to X76 of
+   the top edge and the QSPI unit's registers between X104 and X120, so even
+   a pad that meets a flip-flop without logic takes 2.9 to 3.3 ns. A strict
+   classify run of release 2.2's inputs (d690b2f, seed 1, its frozen shell)
+   passes the same check by 0.098 ns. Taking each data pad into a flip-flop beside it before any logic
+   would take most of the route out, but it changes the host unit, a shell
+   unit, and needs the shell placed again; it is not done.
+2. The capture unit's copy of `ring_free` (its clk_core registers of the
+   count and of its Gray code) is cleared at once by the clk_core reset,
+   while the engine's `ring_free` keeps its value, so after a core reset
+   PCLK can sample a code that `ring_free` never held. The capture unit now
+   sees the core reset two PCLK cycles later than in release 2.2, because
+   `core_ok` passes two more flops, so a row that starts in that window can
+   find its slot full and set STREAM_ERROR bit 1 beside bit 2; the frame is
+   lost to the reset either way. Keeping that copy out of the core reset
+   mends it, and is a shell change. That `ring_free` is back at 0 by the
+   acknowledge after a clear rests on reasoning (at most 15 steps against
+   the 16-cycle scrub): `make formal` leaves the task outcomes free, so it
+   cannot prove it, and no testbench assertion checks it. The Gray check
+   watches the scheduler's port, not the capture unit's register, and
+   zero-delay simulation cannot show a torn sample.
+3. The layout of 545d635 keeps less room than release 2.2's: clk_core at
+   least 14.5 % and clk_hram at least 10.6 % over the ten runs, against
+   23.2 % and 19.6 %. The least clk_core path is again the frame order of
+   a scheduler across its engine's band.
+4. `host_log_head_arrival` covers the host unit alone. A record that
+   becomes the oldest by a removal, later units of a burst and records
+   through the result crossing from six streams are not swept. The
+   synchronizer check takes a register with no asynchronous clear as
+   cleared with most registers of its clock, accepts a second flop with a
+   clock enable, and recognizes a Gray pointer by its name. The I/O budget
+   check has no limit for the CS# recovery or the HyperRAM write skew.
+5. The motion gate is built, but parts of its check are not: no
    two-second run has the gate on, the full-size gated run covers the
    classify image only, for twelve frames a sensor without stops or
-   resets, outside `make full`, with its planted fault in the case rather
-   than the RTL, the scheduler sweep has no skip patterns, and the rule of `make unit-table` that should fail when the
-   capture unit gains six CCU2C or more is not written. The gate stays
+   resets, outside `make full`, on release 2.2's RTL and not again on
+   main, with its planted fault in the case rather than the RTL, the
+   scheduler sweep has no skip patterns, and the rule of `make unit-table`
+   that should fail when the capture unit gains six CCU2C or more is not
+   written. The gate stays
    under a tenth of the binning unit only when the `no_rw_check` saving
    made just before it is credited to it. A skipped frame's record is sent
    at its last pixel, so a stream that drops before the VSYNC fall has a
@@ -270,7 +335,7 @@ release 2.2:
    not the network's (review row M1). The top-level flicker test needs
    large bands because of its 32-row window (motion gate design note,
    Open points).
-2. The HyperRAM write margin of +0.046 ns rests wholly on assumed figures
+6. The HyperRAM write margin of +0.046 ns rests wholly on assumed figures
    (0.5 ns duty rows, 0.2 ns phase error), and the 200 MHz single-rate
    launch that would take the duty rows out is not built. A lane whose run
    reaches an end of the tap range retrains after about 0.5 ns of one-way
@@ -278,40 +343,45 @@ release 2.2:
    stream are cut (review row T3); the phase hand-over that removes this is
    designed and not built. Drift common to all lanes faster than 2 taps an
    interval is not followed (row T2).
-3. The result crossing's proof treats a flip-flop that sees a clear
+7. The result crossing's proof treats a flip-flop that sees a clear
    change as settling to either value; it does not model metastability
    beyond that.
-4. Review rows D5 and D7 are fixed, but their tests do not reach the whole
+8. Review rows D5 and D7 are fixed, but their tests do not reach the whole
    race: D5's reaches only the order in which the wake and the release
    cross in separate transfers, and D7's needs a routing delay that
    zero-delay simulation lacks. D2's restart half passes on the RTL before
    its fix too, because that RTL never had the restart race (the reset
    half fails there).
-5. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
+9. nextpnr 0.11.1 gives the I/O buffers and the primary clock network no
    delay, so the interface budgets take those from the speed-grade
    database or keep them assumed, and hold is judged with an assumed
    0.30 ns of clock skew. The reset assertions from clk_ctrl into the PCLK
    and clk_core reset synchronizers are reported but not bounded.
-6. Both images take 165 EBR and 114 MULT18 against the requirements'
+10. Both images take 165 EBR and 114 MULT18 against the requirements'
    estimate of 152 and 108 (each engine's third parameter EBR and its two
    requantizers), and the HyperRAM unit is 934 LUT4 equivalents (26 %)
    over its estimate, most of it the trainer's eye tracking and the six
    pre-roll queues. bottom_left, which holds the loader, uses 2,232 of its
    2,600 LUTs (86 %) in the locate image.
-7. The two-second runs cannot resume from a checkpoint, because Verilator
-   5.046 refuses `--savable` with `--timing`, and each was run once, on
-   seed 1.
-8. The MULT18X18D output register's clock-enable selection, and the reset
+11. The two-second runs of main (`make full-sim` on 29baa3b) were still
+    running when this was written: the classify run had passed 1,011 ms of
+    its simulated time and the locate run 1,110 ms, with every layer row
+    compared so far matching and no error, the Gray check of `ring_free`
+    included. Their figures above are release 2.2's. They cannot resume
+    from a checkpoint, because Verilator 5.046 refuses `--savable` with
+    `--timing`, and each is run once, on seed 1.
+12. The MULT18X18D output register's clock-enable selection, and the reset
    selection of slots 1 and 5, have no bits in the Trellis database, so
    neither the configuration nor the bitstream shows them. The freeze
    feeds a frozen flip-flop through M where the packer pairs it with
    another LUT than in the frozen run, and that was read in a
    configuration, not simulated. No bitstream was loaded into a device.
-9. CI took 24 min 15 s on ceb28d6 beside one or two long simulations,
-   over the twenty minutes it aims at; it was not timed on an idle machine
-   at this commit. Verilator 5.046 does not count the lines inside two functions
-   of the head, so the coverage figure is slightly low there.
-10. The Icarus build that the four-state check needs was first run in
+13. CI took 35 min on 33a8ad1 beside the two two-second runs, over the
+    twenty minutes it aims at, and its simulation lane alone took 2,095 s;
+    it was not timed on an idle machine. Verilator 5.046 does not count the
+    lines inside two functions of the head, so the coverage figure is
+    slightly low there.
+14. The Icarus build that the four-state check needs was first run in
     `make full`, outside CI, so a construct that Verilator and Yosys accept
     reached the release candidate 9d13431 and failed there. CI now builds
     both images in Icarus, but the four-state run itself (about an hour)

@@ -292,7 +292,9 @@ engine monitor checks from power-up that the Gray code of ``ring_free``
 changes in at most one bit per clk_core cycle in both stream slots, through
 resets and stream clears, because the capture unit takes it through a plain
 two-flop synchronizer. A breach is an error once per slot, and the closing
-report gives the number of cycles with a breach. Both shipped networks and
+report gives the number of cycles with a breach. The monitor also checks
+that ``ring_free`` is 0 in a slot when its ``stream_up`` rises, because the
+capture unit starts its row count at 0 at the join. Both shipped networks and
 the test network have a stride-2 layer 0, so top_smoke and most directed
 tests reach the check. The binned-row check takes only the rows and
 columns that layer 0 reads, input index ``i`` when ``(i + p) mod s < k``.
@@ -354,6 +356,10 @@ We ran each new test once on a design that must fail it, where we had one:
   unit reads 0xA1 with zero data, in 30 of its 260 trials. It also fails on
   copies that show a record entering the empty log before its data are
   read, or that show nothing while the log holds one record.
+* top_sensor_stop_restart fails on a copy of the scheduler whose
+  ``ring_free`` counts only up to its target, so that it never returns to
+  0 after a clear (``ring_free is 13 when the stream comes up, not 0`` in
+  all three engines).
 * On the RTL of commit d690b2f, whose scheduler loads ``ring_free`` with
   layer 0's advanced count, top_pointwise_stride2 and its locate run fail:
   ``ring_free`` goes from 0 to 2 in one cycle while one row has arrived,

@@ -132,6 +132,11 @@ module aq_engine_monitor #(
 
         // Joins, drops and clears
         // A join follows the VSYNC at which a restarted sensor begins its new generation.
+        // The capture unit starts its row count at 0 when the stream joins, so the rows
+        // released must be back at 0 by the time the stream comes up.
+        if (stream_up[s] && !up_before[s] && ring_free[s] != 0)
+          error($sformatf("slot %0d: ring_free is %0d when the stream comes up, not 0", s,
+                          ring_free[s]));
         if (stream_up[s] && !up_before[s]) begin
           generation[s] = top_sensor_generation[sensor];
           top_generation[sensor] = generation[s];

@@ -304,7 +304,9 @@ main:
    mends it, and is a shell change. That `ring_free` is back at 0 by the
    acknowledge after a clear rests on reasoning (at most 15 steps against
    the 16-cycle scrub): `make formal` leaves the task outcomes free, so it
-   cannot prove it, and no testbench assertion checks it. The Gray check
+   cannot prove it. The engine monitor checks it in every top-level run of
+   the CI (`ring_free` is 0 when `stream_up` rises), but that check came
+   after the full-size and two-second runs of 29baa3b. The Gray check
    watches the scheduler's port, not the capture unit's register, and
    zero-delay simulation cannot show a torn sample.
 3. The layout of 545d635 keeps less room than release 2.2's: clk_core at

@@ -50,7 +50,7 @@ The flash model serves commands 0x0B and 0x03 from the image at 0x400000 (classi
 
 The QSPI host keeps to the limits of the interface document by default: SCLK at 50 MHz, CS# high for 20 ns, 10 ns from CS# falling to the first edge, and sampling 3 ns before each rising edge. Every status byte is checked. A register write can be held before its last host edge and let go at a chosen moment, which the directed tests use to place a reset or a register write to within a few clk_ctrl cycles.
 
-Each engine monitor takes the rows from `u_engineN.wr_*`. It also checks every byte the engine reads from an input ring while the addressed slot holds a row, against the model's binned row, so binning and the ring are covered without looking inside the capture unit. It also counts the rows that the scheduler releases in `ring_free` against those that arrive, and checks that the Gray code of `ring_free` changes in at most one bit per clk_core cycle in both slots, from power-up on. A monitor takes the generation of a stream from its sensor when the stream joins, and a record takes the generation whose frame ended last before it arrived.
+Each engine monitor takes the rows from `u_engineN.wr_*`. It also checks every byte the engine reads from an input ring while the addressed slot holds a row, against the model's binned row, so binning and the ring are covered without looking inside the capture unit. It also counts the rows that the scheduler releases in `ring_free` against those that arrive, and checks that the Gray code of `ring_free` changes in at most one bit per clk_core cycle in both slots, from power-up on. `ring_free` must be 0 in a slot when its `stream_up` rises. A monitor takes the generation of a stream from its sensor when the stream joins, and a record takes the generation whose frame ended last before it arrived.
 
 Records are timed when the host's register file receives them in clk_ctrl and compared with `records.txt` when the host reads them over QSPI. The wake bit is judged with the wake registers as they stand in the arrival cycle, and lost-before is expected after a record of the same stream was dropped by the crossing or refused by a full log. A record read twice, one not in the model, or one that the crossing took and never delivered is an error. WAKE_N must fall within 2 clk_ctrl cycles of a waking record, never without one, and rise within 2 cycles of the write that clears the last WAKE_STATUS bit.
 

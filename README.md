@@ -99,7 +99,7 @@ run O), followed by `make -k full-pnr` on 0605131, which redid only the
 I/O and crossing checks and failed on QSPI input setup; the full-size
 simulations and the sign-off from `make -k -j8 full-sim full-signoff` on
 29baa3b, whose RTL, constraints and flow are those of 545d635. CI comes
-from `.ci/run` on a clean clone of 33a8ad1. The commits after 0605131
+from `.ci/run` on a clean clone of 47169f9. The commits after 0605131
 change documents and run records only. Each figure names the run record or
 command that gave it.
 
@@ -264,11 +264,12 @@ command that gave it.
   netlist, 144 records and 2,304 rows on the locate netlist), and so does
   the four-state run of each image (22 control signals known from 0.12 us,
   no X or Z) (run record: Simulation sign-off checks).
-- CI (`.ci/run` on a clean clone of 33a8ad1 with an empty HOME) passes:
+- CI (`.ci/run` on a clean clone of 47169f9 with an empty HOME) passes:
   876 checks passed, none failed, and no known miss is left. It took
-  35 min, beside the two two-second runs. CI on 90e47b8 had failed one
-  pytest test and three planted-fault rows whose lines the stream clear's
-  change had moved; both were mended before 33a8ad1.
+  30 min, beside the two two-second runs (35 min on 33a8ad1). CI on
+  90e47b8 had failed one pytest test and three planted-fault rows whose
+  lines the stream clear's change had moved; both were mended before
+  33a8ad1.
 - Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate)
   over 3,600 cases each, no overflow, deadlock or miss, and a stopped
   stream never delays its partner (run record: Row scheduler sweep; run
@@ -378,9 +379,9 @@ main:
    feeds a frozen flip-flop through M where the packer pairs it with
    another LUT than in the frozen run, and that was read in a
    configuration, not simulated. No bitstream was loaded into a device.
-13. CI took 35 min on 33a8ad1 beside the two two-second runs, over the
-    twenty minutes it aims at, and its simulation lane alone took 2,095 s;
-    it was not timed on an idle machine. Verilator 5.046 does not count the
+13. CI took 30 min on 47169f9 beside the two two-second runs, over the
+    twenty minutes it aims at, and its simulation lane set that time; it
+    was not timed on an idle machine. Verilator 5.046 does not count the
     lines inside two functions of the head, so the coverage figure is
     slightly low there.
 14. The Icarus build that the four-state check needs was first run in

@@ -96,12 +96,13 @@ setup budget on every run of the new layout (Known issues, item 1). Its
 figures come from clean clones: the layout from `make -k -j12 THREADS=2
 full-pnr full-sweep full-schedule` on 545d635 (exit success in 5,630 s,
 run O), followed by `make -k full-pnr` on 0605131, which redid only the
-I/O and crossing checks and failed on QSPI input setup; the full-size
-simulations and the sign-off from `make -k -j8 full-sim full-signoff` on
-29baa3b, whose RTL, constraints and flow are those of 545d635. CI comes
-from `.ci/run` on a clean clone of 47169f9. The commits after 0605131
-change documents and run records only. Each figure names the run record or
-command that gave it.
+I/O and crossing checks and failed on QSPI input setup; the full-size and
+two-second simulations and the sign-off from `make -k -j8 full-sim
+full-signoff` on 29baa3b (exit success in 16,498 s), whose RTL,
+constraints and flow are those of 545d635. CI comes from `.ci/run` on a
+clean clone of 47169f9. The commits after 0605131 change documents, run
+records and, in 47169f9, the testbench's engine monitor. Each figure names
+the run record or command that gave it.
 
 ### Met
 
@@ -202,21 +203,21 @@ command that gave it.
   own (`hram_eye_track_pause`, `hram_eye_track_pause_apart`,
   `hram_reset_taps`, `hram_eye_track_edge_low` and `_high`, review rows T6,
   T8 and T9), each seen to fail on a planted copy.
-- On release 2.2's RTL (d659345, in its `make full`) the classify image's
-  two-second run passes: 372 frames (62 a sensor) over 2.26 s of traffic,
-  every row, record and pre-roll write matching, no frame over 4 ms, worst
-  1.105 ms to the log and 1.091 ms to WAKE_N, lane use 99.30 %, sensor 2
-  flagged after 34 us, 61 freezes with 63 held frames read back, 87,777
-  HyperRAM read pauses, 6,846 chains of probe rounds and no fall of the
-  trainer's ready; and the locate image's passes: 186 frames (31 a sensor)
-  over 2.39 s of traffic at 15 fps with drift of -2 to +2 %, a stopped and
-  rejoined sensor flagged after 88 us, 30 freezes and host reads at
-  20 MB/s, all 186 records and 44,642 rows matching, worst 1.506 ms to the
-  result log and to WAKE_N against the scheduler model's 1.636 ms, 7,247
-  chains of probe rounds and no fall of the trainer's ready (run records:
-  Two-second run of the classify image, Full-size and two-second runs of
-  the locate image). Main's two-second runs are not finished (Known
-  issues, item 11).
+- The classify image's two-second run on 29baa3b passes: 372 frames (62 a
+  sensor) over 2.26 s of traffic, every row, record and pre-roll write
+  matching, no frame over 4 ms, worst 1.105 ms to the log and 1.091 ms to
+  WAKE_N, lane use 99.30 %, sensor 2 flagged after 34 us, 61 freezes with
+  63 held frames read back, 87,777 HyperRAM read pauses, 6,846 chains of
+  probe rounds, no fall of the trainer's ready and no breach of the Gray
+  check (run record: Two-second run of the classify image). Every figure
+  equals release 2.2's.
+- The locate image's two-second run on 29baa3b passes: 186 frames (31 a
+  sensor) over 2.39 s of traffic at 15 fps with drift of -2 to +2 %, a
+  stopped and rejoined sensor flagged after 88 us, 30 freezes and host
+  reads at 20 MB/s, all 186 records and 44,642 rows matching, worst
+  1.506 ms to the result log and to WAKE_N against the scheduler model's
+  1.636 ms, 7,247 chains of probe rounds and no fall of the trainer's
+  ready (run record: Full-size and two-second runs of the locate image).
 - The classify image at full size on 29baa3b matches all 4,320 layer rows,
   18 records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run
   record: Full-size classify simulation).
@@ -366,13 +367,10 @@ main:
    over its estimate, most of it the trainer's eye tracking and the six
    pre-roll queues. bottom_left, which holds the loader, uses 2,232 of its
    2,600 LUTs (86 %) in the locate image.
-11. The two-second runs of main (`make full-sim` on 29baa3b) were still
-    running when this was written: the classify run had passed 1,011 ms of
-    its simulated time and the locate run 1,110 ms, with every layer row
-    compared so far matching and no error, the Gray check of `ring_free`
-    included. Their figures above are release 2.2's. They cannot resume
-    from a checkpoint, because Verilator 5.046 refuses `--savable` with
-    `--timing`, and each is run once, on seed 1.
+11. The two-second runs cannot resume from a checkpoint, because Verilator
+    5.046 refuses `--savable` with `--timing`, and each was run once, on
+    seed 1. They ran before the monitor's check that `ring_free` is 0 when
+    a stream comes up.
 12. The MULT18X18D output register's clock-enable selection, and the reset
    selection of slots 1 and 5, have no bits in the Trellis database, so
    neither the configuration nor the bitstream shows them. The freeze

@@ -180,6 +180,21 @@ from the scheduler model). The trainer ran 6,846 chains of probe rounds in
 2.26 s of traffic with 87,777 read pauses, and its ready never fell, so the
 unit did not train again.
 
+## Log, ring and reset changes
+
+Run as part of `make -k -j8 full-sim full-signoff` on a clean clone of
+commit 29baa3b (the RTL of 545d635, whose `ring_free` steps one count a
+cycle, with the engine monitor's Gray check of `ring_free`), the same
+command passed in 15,813 s of wall time (150 us a second, beside the
+locate two-second run, ten place-and-route runs, the sign-off and two CI
+runs). The part took 16,498 s and exited with success. Every figure of the
+summary equals that of release 2.2: 372 frames, 89,282 rows, 372 records
+and 95,550,080 pre-roll writes matching, no frame over 4 ms, worst
+1.1051 ms to the log and 1.0907 ms to WAKE_N, lane use 99.30 %, sensor 2
+flagged 33.6 us after its clock stopped, 61 freezes with 63 held frames
+matching, 87,777 HyperRAM read pauses, 6,846 tracking chains and no fall of
+the trainer's ready. The Gray check found no breach.
+
 ## Trial at reduced length
 
 `make -C tb top-long-trial` runs the same bench for four frames with the

@@ -174,6 +174,20 @@ and its partner's worst was 1.383 ms before the stop, 0.950 ms during it and
 rounds in 2.39 s of traffic with 92,217 read pauses, and its ready never
 fell, so the unit did not train again.
 
+### Log, ring and reset changes
+
+Run as part of `make -k -j8 full-sim full-signoff` on a clean clone of
+commit 29baa3b (the RTL of 545d635, with the engine monitor's Gray check
+of `ring_free`), the same command passed in 15,408 s of wall time (163 us a
+second, beside the classify two-second run, ten place-and-route runs, the
+sign-off and two CI runs). Every figure of the summary equals that of
+release 2.2: 186 records (boxes included), 44,642 rows and 47,934,080
+pre-roll writes matching, no frame over 4 ms, worst 1.5059 ms to the
+result log and to WAKE_N, lane use 99.65 %, sensor 2 flagged 88.3 us after
+its clock stopped, 30 freezes with 32 held frames matching, host pre-roll
+reads at 20.00 MB/s, 7,247 tracking chains and no fall of the trainer's
+ready. The Gray check found no breach.
+
 ## Trial and short run
 
 `make -C tb top-locate-long-trial` runs the same bench for four frames. On

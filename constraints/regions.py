@@ -117,6 +117,15 @@ carve("top_left", (CK_COLUMN, TOP[0], CK_COLUMN, TOP[0]))
 REGIONS["hram_ck"] = dict(slices=[(CK_COLUMN, TOP[0], CK_COLUMN, TOP[0])])
 CAPTURE += [("u_hram.u_phy.ck_enable_fall_", "hram_ck"), ("u_hram.u_phy.u_ck_n_", "hram_ck")]
 
+# QSPI INPUT REGISTERS
+# IO[3:0] of the host link are taken into flip-flops beside their pads (X74 and X76 of row 0)
+# before any logic, with the register that holds a write's last nibble, so that the pad to
+# flip-flop route is short and the same on every layout.
+QSPI_BLOCK = (74, TOP[0], 75, TOP[0] + 1)
+carve("top_right", QSPI_BLOCK)
+REGIONS["qspi_pads"] = dict(slices=[QSPI_BLOCK])
+CAPTURE += [("u_host.u_qspi.pad_q_", "qspi_pads"), ("u_host.u_qspi.held_tail_", "qspi_pads")]
+
 # UNITS BY INSTANCE PREFIX
 # The first matching prefix wins, so sub-instances come before their unit. The clk_hram reset
 # synchronizer sits with the HyperRAM unit, because its release reaches the falling-edge CK

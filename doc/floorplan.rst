@@ -315,7 +315,16 @@ hram_dq4  A5    15 (PIO A)    (15, 2)-(16, 3)
 hram_dq5  A6    15 (PIO B)    (15, 4)-(16, 5)
 hram_dq6  A8    18 (PIO A)    (18, 2)-(19, 3)
 hram_dq7  A9    18 (PIO B)    (18, 4)-(19, 5)
+qspi_pads C13   74, 76        (74, 2)-(75, 3)
 ========= ===== ============= =======================
+
+The QSPI input register (``u_host.u_qspi.pad_q``) and the register that
+holds a write's last nibble (``held_tail``) take the region ``qspi_pads``
+beside the four IO pads (C13, C14, B13 and B14 at columns 74 and 76 of row
+0), carved from top_right. They are the only loads of those pads, so the
+route from pad to flip-flop stays short on every layout. Their paths into the
+rest of the host unit run on SCLK with a whole period, and the boundary check
+lists them as exceptions.
 
 These rules come from placement-only runs (``--no-route``, heap placer)
 of the working tree that followed commit c0c19e4:

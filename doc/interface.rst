@@ -138,20 +138,26 @@ Dummy cycles
 The dummy count covers the round trip of a request through clk_ctrl. With
 SCLK and clk_ctrl both at 50 MHz (``T`` = 20 ns) the worst case is:
 
-* The request toggle is launched on edge ``L``. It reaches the first flop of
+* The target takes IO[3:0] into a register beside the pads on every rising
+  edge, and its shift logic reads that register one edge later. A read's
+  request therefore leaves on edge ``L + 1``. A write's leaves on edge ``L``,
+  because its last nibble goes from the pads straight into the register
+  that holds it for clk_ctrl, so a write still takes place when CS# rises
+  right after that edge. The worst case is a read.
+* The request toggle is launched on edge ``L + 1``. It reaches the first flop of
   the clk_ctrl synchronizer, and a metastable first capture can cost one
   more cycle, so the second synchronizer flop holds it within 3T.
 * The access takes at most 2 clk_ctrl cycles, and the acknowledge toggle
-  flips with the data held behind it, 5T after edge ``L``.
+  flips with the data held behind it, 5T after edge ``L + 1``.
 * We allow ``d`` = 40 ns for clock-to-out and routing of the two crossing
   nets together, which is the routed bound that the flow checks (one
   period of the faster clock on each net).
 * The acknowledge is then at the SCLK synchronizer by 140 ns, which is 7T.
-  It is captured for certain on edge ``L + 8``, passes the second flop on
-  edge ``L + 9`` and is used on edge ``L + 10``.
+  It is captured for certain on edge ``L + 9``, passes the second flop on
+  edge ``L + 10`` and is used on edge ``L + 11``.
 
-The status could therefore be launched on edge ``L + 10``. We use 12 dummy
-cycles and launch on ``L + 12``, which leaves two cycles of margin. A slower
+The status could therefore be launched on edge ``L + 11``. We use 12 dummy
+cycles and launch on ``L + 12``, which leaves one cycle of margin. A slower
 SCLK only adds margin.
 
 Bursts
@@ -207,8 +213,8 @@ shorter than 100 ns may reset some domains and not others. Once RESET_N has
 passed a two-flop synchronizer, the clock unit holds clk_ctrl in reset for 18
 more clk_ctrl cycles and releases it through two flops. clk_ctrl therefore
 leaves reset within 22 clk_ctrl cycles (440 ns) of RESET_N rising, once the
-PLLs are locked. The first request reaches clk_ctrl no earlier than edge 14,
-which is at least 270 ns after CS# falls, so a transaction that starts
+PLLs are locked. The first request leaves no earlier than edge 15, which is
+at least 290 ns after CS# falls, so a transaction that starts
 500 ns after RESET_N rises is served with a margin of over 300 ns.
 
 A request that reaches clk_ctrl after RESET_N falls and before that reset

@@ -38,6 +38,14 @@ EXCEPTIONS = [
      "release through their own synchronizers"),
     ("host_reset", "any",
      "the host's reset of each sensor, which reaches the captures only through pclk_reset"),
+    ("u_host.u_qspi.pad_q*", "any",
+     "QSPI input register in its block beside the pads, read by the host unit's SCLK logic, "
+     "which has a whole SCLK period"),
+    ("u_host.u_qspi.held_tail*", "any",
+     "a write's last nibble, held in the QSPI pad block behind the request toggle and read "
+     "on clk_ctrl like the rest of the held request"),
+    ("u_host.u_qspi.tail_take*", "any",
+     "enable of the held last nibble, from the host unit's SCLK logic with a whole SCLK period"),
     ("u_loader.cfg_width*", "any", QUASI_STATIC),
     ("u_loader.cfg_height*", "any", QUASI_STATIC),
     ("u_loader.head_kind*", "any", QUASI_STATIC),

@@ -48,6 +48,8 @@ module aq_host_qspi (
     logic        held_index;
     logic [23:0] held_address;
     logic [31:0] held_wdata;
+    logic [3:0]  held_tail;        // last write nibble, taken from the pads on its own edge
+    logic        held_use_tail;   // held_tail replaces the low nibble of held_wdata's last byte
 
     // Configuration sets these, and no reset touches them afterwards.
     initial begin
@@ -60,6 +62,8 @@ module aq_host_qspi (
         held_index   = 1'b0;
         held_address = '0;
         held_wdata   = '0;
+        held_tail    = '0;
+        held_use_tail = 1'b0;
     end
 
     assign req_toggle  = toggle;
@@ -68,12 +72,25 @@ module aq_host_qspi (
     assign req_pop     = held_pop;
     assign req_index   = held_index;
     assign req_address = held_address;
-    assign req_wdata   = held_wdata;
+    assign req_wdata   = {held_wdata[31:28], held_use_tail ? held_tail : held_wdata[27:24],
+                          held_wdata[23:0]};
 
     always_ff @(posedge sclk) begin
         ack_meta <= ack_toggle;
         ack_sync <= ack_meta;
     end
+
+    // INPUT REGISTER
+    // IO[3:0] is taken into pad_q beside the pads on every rising edge, and the shift logic
+    // reads pad_q, so it sees the nibble of edge n on edge n + 1. The only other load of the
+    // pads is held_tail, which takes a write's last nibble on the edge that samples it, so that
+    // a write still takes place when CS# rises right after that edge. Neither is reset.
+    logic [3:0] pad_q;
+
+    initial pad_q = '0;
+
+    always_ff @(posedge sclk)
+        pad_q <= io_in;
 
     logic channel_free;
     assign channel_free = (ack_sync == toggle);
@@ -133,10 +150,10 @@ module aq_host_qspi (
     logic       unit_end;
 
     assign edge_number        = edge_count + 6'd1;
-    assign command_next       = {command, io_in[0]};
-    assign address_next       = {address[19:0], io_in};
-    assign write_nibbles_next = {write_nibbles[27:0], io_in};
-    assign command_done       = (edge_number == 6'd8);
+    assign command_next       = {command, pad_q[0]};
+    assign address_next       = {address[19:0], pad_q};
+    assign write_nibbles_next = {write_nibbles[27:0], pad_q};
+    assign command_done       = (edge_number == 6'd9);
 
     always_comb begin
         command_valid = 1'b1;
@@ -152,8 +169,10 @@ module aq_host_qspi (
 
     assign command_burst = command_valid && (command_kind == KIND_LOG || command_kind == KIND_PREROLL);
 
+    // A read's request leaves on edge 15, once its last address nibble is in pad_q. A write's
+    // leaves on edge 22, the edge that samples its last nibble, with that nibble in held_tail.
     assign last_host_edge = kind_known &&
-        (edge_number == ((kind == KIND_WRITE) ? 6'd22 : 6'd14));
+        (edge_number == ((kind == KIND_WRITE) ? 6'd22 : 6'd15));
     assign launch_first = kind_known &&
         (edge_number == ((kind == KIND_WRITE) ? 6'(22 + DUMMY_CYCLES) : 6'(14 + DUMMY_CYCLES)));
     assign unit_end = driving && burst && (unit_nibble == 6'(UNIT_NIBBLES - 1));
@@ -211,12 +230,19 @@ module aq_host_qspi (
     logic issue_index;
 
     logic [31:0] write_word;
+    logic        tail_from_pads;
+    logic        tail_take;
 
     assign issue       = channel_free && (new_request || pending);
     assign issue_first = new_request ? new_first : pending_first;
     assign issue_pop   = new_request ? new_pop : pending_pop;
     assign issue_index = new_request ? new_index : pending_index;
-    assign write_word  = last_host_edge ? write_nibbles_next : write_nibbles;
+    // On edge 22 the write word is the six nibbles shifted in, the seventh in pad_q and the
+    // eighth on the pads; on edge 23 the eighth is in pad_q; later it has been shifted in.
+    assign tail_from_pads = last_host_edge && kind == KIND_WRITE;
+    assign tail_take      = issue && tail_from_pads;
+    assign write_word  = tail_from_pads ? {write_nibbles[23:0], pad_q, write_nibbles[3:0]}
+                       : (edge_number == 6'd23) ? write_nibbles_next : write_nibbles;
 
     always_ff @(posedge sclk) begin
         if (issue) begin
@@ -227,7 +253,10 @@ module aq_host_qspi (
             held_index   <= issue_index;
             held_address <= (last_host_edge && kind != KIND_WRITE) ? address_next : address;
             held_wdata   <= {write_word[7:0], write_word[15:8], write_word[23:16], write_word[31:24]};
+            held_use_tail <= tail_from_pads;
         end
+        if (tail_take)
+            held_tail <= io_in;
     end
 
     // SHIFT LOGIC
@@ -256,15 +285,15 @@ module aq_host_qspi (
 
             // Command and address
             if (edge_number <= 6'd8)
-                command <= command_next[6:0];
+                command <= command_next[6:0];   // edge 1 shifts in a stale bit, which edge 8 drops
             if (command_done) begin
                 kind_known <= command_valid;
                 kind       <= command_kind;
                 burst      <= command_burst;
             end
-            if (edge_number >= 6'd9 && edge_number <= 6'd14)
+            if (edge_number >= 6'd10 && edge_number <= 6'd15)
                 address <= address_next;
-            if (edge_number >= 6'd15 && edge_number <= 6'd22)
+            if (edge_number >= 6'd16 && edge_number <= 6'd23)
                 write_nibbles <= write_nibbles_next;
 
             // Output units

@@ -469,9 +469,18 @@ module aq_capture (
     skip_toggle  = 1'b0;
     skip_frame   = '0;
     skip_motion  = 1'b0;
+    free_core      = '0;
+    free_gray_core = '0;
   end
 
   always_ff @(posedge pclk) epoch_gray <= to_gray(epoch);
+
+  // The copy of ring_free takes no reset: ring_free moves one step a clk_core cycle and keeps
+  // its value through the core reset, so its Gray code changes in at most one bit a cycle.
+  always_ff @(posedge core_clk) begin
+    free_core      <= ring_free;
+    free_gray_core <= to_gray(free_core);
+  end
 
   always_ff @(posedge pclk or negedge rst_n)
     if (!rst_n) rows_gray <= '0;
@@ -491,14 +500,10 @@ module aq_capture (
       epoch_last     <= '0;
       epoch_loaded   <= 1'b0;
       ack_core       <= '0;
-      free_core      <= '0;
-      free_gray_core <= '0;
     end else begin
       ring_rows      <= from_gray(rows_sync);
       epoch_last     <= epoch_sync;
       ack_core       <= stream_epoch_ack;
-      free_core      <= ring_free;
-      free_gray_core <= to_gray(free_core);
 
       // join_number settled a PCLK cycle before the epoch it belongs to.
       if (epoch_sync == epoch_last

@@ -1014,12 +1014,13 @@ module tb_top #(
     reg_read(ID, value);
     if (value != 32'h4151_4E50) tb_error($sformatf("ID %08x after RESET_N", value));
 
-    // Earlier than that the request meets the stretched clk_ctrl reset
+    // Earlier than that the request meets the stretched clk_ctrl reset. A read's request
+    // leaves on edge 15, so CS# falls 20 ns after RESET_N rises.
     u_flash.cut_allowed = 1;
     reset_n = 0;
     #100ns;
     reset_n = 1;
-    #100ns;
+    #20ns;
     reg_read(ID, value, IN_RESET);
     #500ns;
     reg_read(ID, value);

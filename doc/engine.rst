@@ -273,7 +273,9 @@ Only the second and later flops feed logic.
   which takes at most 15 cycles, fewer than the 16-cycle scrub before the
   acknowledge.
 * ``ring_free`` has a power-up value of 0 and no reset, so an engine reset
-  leaves it counting towards 0.
+  leaves it counting towards 0. The capture unit's registered copy and its
+  Gray code take no reset either, so a clk_core reset never moves the code
+  that crosses to PCLK.
 
 Results
 =======

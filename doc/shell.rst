@@ -334,7 +334,8 @@ PCLK i         clk_core   ``up``                           two flops, cleared by
 PCLK i         clk_core   ``join_number``                  held, sampled with a new epoch
 PCLK i         clk_core   ``skip_toggle``                  two flops in the head
 PCLK i         clk_core   ``skip_frame``, ``skip_motion``  held, sampled on a seen toggle
-clk_core       PCLK i     ``ring_free``                    Gray code, two flops
+clk_core       PCLK i     ``ring_free``                    Gray code, two flops, the
+                                                           copy not reset
 clk_core       PCLK i     ``stream_epoch_ack``             two flops, two equal samples
 clk_core       PCLK i     clk_core reset                   reset synchronizer
 clk_ctrl       PCLK i     ``cfg_valid``                    two flops

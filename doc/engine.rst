@@ -269,13 +269,18 @@ Only the second and later flops feed logic.
   released, and never past the rows that have arrived, because a 1x1
   stride-2 layer 0 and every frame end release a row before the capture
   unit has written it. Its Gray code therefore changes in one bit a cycle
-  across the crossing to PCLK. After a clear it counts on round to 0,
-  which takes at most 15 cycles, fewer than the 16-cycle scrub before the
-  acknowledge.
-* ``ring_free`` has a power-up value of 0 and no reset, so an engine reset
-  leaves it counting towards 0. The capture unit's registered copy and its
-  Gray code take no reset either, so a clk_core reset never moves the code
-  that crosses to PCLK.
+  across the crossing to PCLK. After a clear it counts on round to 0, and
+  the slot's scrub, and with it the acknowledge, waits until it is 0.
+* The count is kept in Gray code, with a power-up value of 0 and no reset,
+  and a register decodes it to ``ring_free``. It holds from the assertion
+  of the engine reset until 256 cycles after its release, so that the
+  asynchronous assertion can catch only one changing bit, and the capture
+  unit, which sees the reset through its PCLK synchronizer up to three
+  edges later, compares every row start until it has dropped the stream
+  with the count of before the reset. 256 cycles (2.8 us) cover three
+  edges of a PCLK down to 1.1 MHz. The count then runs on to 0 as after a
+  clear. The capture unit's registered copy and its Gray code take no
+  reset either.
 
 Results
 =======

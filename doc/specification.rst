@@ -895,8 +895,10 @@ No port accepts a transfer while the logic behind it is in reset:
 * A capture unit in reset writes no ring row and no queue entry, and its
   ``stream_up`` is low.
 * An engine in reset starts no task, acknowledges no epoch and leaves
-  ``ring_free`` unchanged. It answers a load-bus write with the dropped
-  flag, and the loader then loads the image again.
+  ``ring_free`` unchanged, as it does for 256 clk_core cycles after the
+  reset, so that the capture unit has dropped the stream before it moves.
+  It answers a load-bus write with the dropped flag, and the loader then
+  loads the image again.
 
 * A result crossing whose clk_ctrl side is in reset answers with the
   dropped flag, as below.

@@ -205,8 +205,9 @@ Head
 
 ``aq_head`` takes the engine's ``wr_*``, ``frame_done``, ``frame_done_*``
 and ``stream_clear`` ports, the load bus (targets 0 and 3) and
-``HEAD_KIND``. After ``frame_done`` it finishes the frame's record within 64
-cycles and offers it to the result crossing. The crossing sits in another
+``HEAD_KIND``. After ``frame_done`` it finishes the frame's record within 80
+cycles, which allows for the record of the other slot being computed first,
+and offers it to the result crossing. The crossing sits in another
 band for two of the heads, so the offer is a toggle pair with registers on
 both sides. A new record is offered by loading ``rec_data`` and toggling
 ``rec_offer`` in one cycle, and only while ``rec_offer`` equals the

@@ -32,6 +32,17 @@ module aq_scheduler
   localparam logic [1:0] MODE_CHUNK = 2'd1;    // next chunk of the running row
   localparam logic [1:0] MODE_ROW = 2'd2;      // row after the running one
 
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] gray);
+    logic [3:0] value;
+    value[3] = gray[3];
+    for (int i = 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
   // LAYER TABLE
   logic   table_ready;
   logic [3:0] last_index;
@@ -95,6 +106,7 @@ module aq_scheduler
   logic [1:0][15:0] join_frame_q;
   logic [1:0]      scrub_req;
   logic [1:0]      scrub_taken;
+  logic [1:0]      scrub_ready;      // requested, and ring_free is back at 0
   logic [1:0]      scrub_done;
   logic [1:0]      clear_now;
   logic [1:0]      live;
@@ -198,18 +210,25 @@ module aq_scheduler
   end
 
   // INPUT ROWS
-  // ring_free crosses to PCLK in Gray code, so it counts up by one a cycle
+  // ring_free crosses to PCLK in Gray code, so it moves by one a cycle
   // towards the rows freed, never past the rows that have arrived, because
-  // layer 0 can release a row before the capture unit has written it. After
-  // a clear it counts on round to 0, within 15 cycles, well before the
-  // stream is acknowledged after its 16-cycle scrub. It keeps its value
-  // through an engine reset, as the capture unit expects, so it has only a
-  // power-up value.
+  // layer 0 can release a row before the capture unit has written it. The
+  // count is kept in Gray code with no reset, so that the asynchronous
+  // assertion of the engine reset can catch only one changing bit.
+  // From the reset until 256 cycles after it the count holds: the capture
+  // unit sees the reset on its PCLK up to three edges late and compares
+  // ring_free at every row start until then, and 256 cycles cover three
+  // edges of a clock down to 1.1 MHz. After a clear the count runs on round
+  // to 0, and the slot's scrub, and so its acknowledge, wait for the 0.
   logic [1:0][15:0] in_rows;
   logic [1:0][7:0]  arrived_row;
   logic [1:0][15:0] need0;
   logic [1:0][3:0]  free_target;
+  logic [1:0][3:0]  free_gray = '0;
+  logic [1:0][3:0]  free_count;
   logic [1:0][3:0]  free_q = '0;
+  logic [1:0]       free_zero;
+  logic [8:0]       settle;
   logic [1:0]       arrive;
   logic [1:0]       row0_event;
   logic [1:0]       end_event;
@@ -253,8 +272,21 @@ module aq_scheduler
       else free_target[j] <= need0[j][3:0];
     end
 
-    always_ff @(posedge clk)
-      if (free_q[j] != free_target[j]) free_q[j] <= free_q[j] + 4'd1;
+    assign free_count[j] = from_gray(free_gray[j]);
+    assign free_zero[j] = free_gray[j] == 4'd0;
+
+    always_ff @(posedge clk) begin
+      if (settle[8] && free_count[j] != free_target[j])
+        free_gray[j] <= to_gray(free_count[j] + 4'd1);
+      free_q[j] <= free_count[j];
+    end
+  end
+
+  assign scrub_ready = scrub_req & free_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) settle <= '0;
+    else if (!settle[8]) settle <= settle + 9'd1;
   end
 
   assign ring_free = free_q;
@@ -810,8 +842,8 @@ module aq_scheduler
   always_comb begin
     scrub_taken = '0;
     if (job == J_IDLE && done_count == 2'd0) begin
-      if (scrub_req[0]) scrub_taken[0] = 1'b1;
-      else if (scrub_req[1]) scrub_taken[1] = 1'b1;
+      if (scrub_ready[0]) scrub_taken[0] = 1'b1;
+      else if (scrub_ready[1]) scrub_taken[1] = 1'b1;
     end
     scrub_done = '0;
     if (scrub_last) scrub_done[scrub_stream] = 1'b1;
@@ -830,7 +862,7 @@ module aq_scheduler
       case (job)
         J_IDLE: begin
           if (done_count != 2'd0) job <= J_READ;
-          else if (scrub_req != 2'b00) job <= J_SCRUB;
+          else if (scrub_ready != 2'b00) job <= J_SCRUB;
           else if (prep_req && slot_valid && !slot_load && !start) job <= J_READ;
         end
         J_READ: job <= J_PRODUCER;
@@ -862,7 +894,7 @@ module aq_scheduler
     case (job)
       J_IDLE: begin
         scrub_index <= '0;
-        scrub_stream <= !scrub_req[0];
+        scrub_stream <= !scrub_ready[0];
         if (done_count != 2'd0) begin
           job_complete <= 1'b1;
           job_pair <= {queue_first.stream, queue_first.layer};

@@ -410,8 +410,9 @@ module aq_head #(
         // FC LAYER
         // One product a cycle, 32 cycles a record. Each 24-bit pool sum is
         // split, bits 16:0 into one MULT18X18D and bits 23:17 into the other.
-        // Frame ends of an engine's two streams are at least one pass apart,
-        // so a waiting record still finishes within 64 cycles of its end.
+        // The sequencer can start the partner's record while the last
+        // products of a record are still in the pipeline, so the slot and
+        // frame of a record are taken at its last read and go with it.
         logic [3:0] read_entry;
         logic [4:0] step;               // class in 4:3, channel in 2:0
         assign read_entry = {slot, pending_parity[slot], step[2:1]};
@@ -437,6 +438,8 @@ module aq_head #(
         logic signed [35:0] logit_zero;
         logic signed [35:0] best_logit;
         logic [1:0]  best_class;
+        logic        record_slot;
+        logic [15:0] record_frame;
 
         assign pick = pending[0] ? 2'd0 : (pending[1] ? 2'd1 : 2'd2);
 
@@ -487,6 +490,8 @@ module aq_head #(
                 best_logit      <= '0;
                 best_class      <= '0;
                 finish          <= 1'b0;
+                record_slot     <= 1'b0;
+                record_frame    <= '0;
                 finish_slot     <= 1'b0;
                 finish_frame    <= '0;
                 finish_class    <= '0;
@@ -495,8 +500,11 @@ module aq_head #(
                 finish_word3    <= '0;
             end else begin
                 // Frame end
-                if (read_done)
+                if (read_done) begin
                     pending[slot] <= 1'b0;
+                    record_slot   <= slot;
+                    record_frame  <= pending_frame[slot];
+                end
                 if (done) begin
                     pending[done_slot]        <= 1'b1;
                     pending_parity[done_slot] <= done_frame[0];
@@ -551,8 +559,8 @@ module aq_head #(
 
                 finish <= decided;
                 if (decided) begin
-                    finish_slot  <= slot;
-                    finish_frame <= pending_frame[slot];
+                    finish_slot  <= record_slot;
+                    finish_frame <= record_frame;
                     finish_class <= {2'd0, best_class};
                     finish_score <= saturate32(score_wide);
                     finish_word2 <= saturate32(37'(best_logit));

@@ -660,6 +660,74 @@ Taking the data into a flip-flop beside each pad before any logic would
 take most of that route out. It changes the host unit, a shell unit, so the
 shell must be placed again, which this run does not do.
 
+## Run P (QSPI input register, free shell)
+
+Commit d4f75a4 takes the QSPI data pads into a register on SCLK's rising
+edge before any logic (`pad_q`, placed in the region `qspi_pads` beside
+the pads) and holds a write's last nibble straight from the pads
+(`held_tail`). The host unit is a shell unit, so the shell was placed
+again: `make -k -j3 FROZEN_SHELL= SEEDS="1 2 3" THREADS=3 pnr-seeds` on a
+clean clone of d4f75a4.
+
+| Free-shell seed | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | QSPI input setup margin | Crossings |
+|---|---|---|---|---|---|---|---|---|
+| 3 (frozen) | 111.19 | 120.71 | 89.78 | 149.21 | 78.08 | 0.107 | 3.712 | within bound |
+| 1 | stopped while routing | | | | | | | |
+| 2 | stopped while routing | | | | | | | |
+
+Seed 3 routed in 2,762 s of router1 time and passed every interface
+budget; its eight QSPI data paths reach the `pad_q` flip-flops' M inputs
+in 0.672 to 0.989 ns:
+
+```
+PASS QSPI input setup: data greatest less clock least 0.739 ns on qspi_io[1], at most 4.451 ns, margin 3.712 ns
+PASS QSPI input hold: clock greatest less data least -0.422 ns on qspi_io[2], at most 4.719 ns, margin 5.141 ns
+PASS QSPI output setup: clock greatest plus data greatest 2.706 ns on qspi_io[3], at most 8.837 ns, margin 6.131 ns
+PASS QSPI enable setup: clock greatest plus enable greatest 4.010 ns on qspi_io[1], at most 8.488 ns, margin 4.478 ns
+PASS QSPI output hold: clock least plus data least 2.198 ns on qspi_io[2], at least -1.740 ns, margin 3.938 ns
+PASS sensor input setup: data greatest less clock least -0.200 ns on sen0_d[0], at most 9.246 ns, margin 9.446 ns
+```
+
+Seeds 1 and 2 were still routing (about 71,000 and 44,600 overused arcs
+after 2,030 and 2,403 s) when seed 3 had met every clock, and were stopped
+to free their cores for the release run. `make shell-freeze
+SHELL_RUN=build/pnr-seeds/seed3` wrote its 26,587 shell cells to
+`constraints/shell_placement.tsv` (31b2729).
+
+nextpnr would not pack these registers into the pads' IOLOGIC with
+`syn_useioff`, because each pad input also feeds the write's last nibble
+directly, so they sit in a fabric block of their own at (74,2) to (75,3).
+
+## Run Q (layout of the QSPI input register)
+
+`make -k -j10 THREADS=2 full-pnr full-sweep full-schedule` on a clean clone
+of 31b2729 placed and routed the strict run and four seeds of each image
+on the shell of run P and exited with success in 7,997 s, beside the
+two-second runs of d4f75a4.
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | QSPI input setup margin | Capture spread | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 104.44 | 120.25 | 91.63 | 146.84 | 77.89 | 0.027 | 3.788 | 0.496 | 0 of 26,587 |
+| classify, seed 2 | 90.92 | 118.30 | 88.90 | 148.06 | 77.73 | 0.027 | 3.757 | 0.490 | 0 |
+| classify, seed 3 | 113.96 | 120.13 | 88.91 | 146.80 | 78.25 | 0.027 | 3.716 | 0.500 | 0 |
+| classify, seed 4 | 108.17 | 119.39 | 90.31 | 146.71 | 77.49 | 0.107 | 3.788 | 0.490 | 0 |
+| locate, strict, seed 1 (committed) | 105.32 | 119.45 | 91.31 | 147.60 | 77.24 | 0.027 | 3.515 | 0.560 | 0 of 26,587 |
+| locate, seed 2 | 104.59 | 119.60 | 89.57 | 147.58 | 78.24 | 0.027 | 3.522 | 0.449 | 0 |
+| locate, seed 3 | 109.41 | 120.34 | 89.14 | 146.74 | 78.00 | 0.027 | 3.708 | 0.496 | 0 |
+| locate, seed 4 | 114.12 | 119.02 | 89.45 | 147.58 | 77.35 | 0.027 | 3.757 | 0.486 | 0 |
+
+Every clock and every interface budget is met on every run, and QSPI
+input setup, which failed every run of run O, keeps 3.5 to 3.8 ns.
+clk_core is thin on classify seed 2 (90.92 MHz, 0.112 ns of slack): the
+path runs in engine 0's scheduler from the ring-row synchronizer at
+(78,25) to logic at (19,26) and back to the frame order's `s4_key` at
+(77,11) and (64,11), 9.34 ns of routing in 11.00 ns. `make dsp-check` read
+back all 114 MULT18X18D blocks of the strict classify run with 0 problems
+(1,394 register settings), `make shell-netlist` found the shell cells of
+both images identical, and the HyperRAM eye sweep passed all 153 points.
+The defects found in the head and in ring_free after this run changed
+engine units only, so run R lays them out on the same shell.
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock

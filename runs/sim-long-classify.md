@@ -195,6 +195,20 @@ flagged 33.6 us after its clock stopped, 61 freezes with 63 held frames
 matching, 87,777 HyperRAM read pauses, 6,846 tracking chains and no fall of
 the trainer's ready. The Gray check found no breach.
 
+## QSPI input register
+
+Run as part of `make -k -j6 full-sim` on a clean clone of commit d4f75a4
+(QSPI input register, capture unit's copy of `ring_free` out of the core
+reset), the two-second run passed in 13,327 s of wall time (172 us a second,
+beside the free-shell place-and-route runs and the release layout of
+31b2729). 372 frames, 89,282 rows, 372 records and 95,550,080 pre-roll
+writes matched, no frame went over 4 ms, the worst latency was 1.105 ms to
+the log and 1.091 ms to WAKE_N (sensor 5 and sensor 1), the host's
+CLOCK_STATUS read saw sensor 2 flagged 115.6 us after its clock stopped
+(the bench reads every 5 us plus the read's wait for the link, so this
+is the time of the read, not of the flag), and the HyperRAM paused reads
+87,554 times. The Gray check found no breach.
+
 ## Trial at reduced length
 
 `make -C tb top-long-trial` runs the same bench for four frames with the

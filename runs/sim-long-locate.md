@@ -188,6 +188,16 @@ its clock stopped, 30 freezes with 32 held frames matching, host pre-roll
 reads at 20.00 MB/s, 7,247 tracking chains and no fall of the trainer's
 ready. The Gray check found no breach.
 
+### QSPI input register
+
+Run as part of `make -k -j6 full-sim` on a clean clone of commit d4f75a4,
+the two-second run passed in 13,444 s of wall time (180 us a second). 186
+records, 44,642 rows and 47,934,080 pre-roll writes matched, no frame went
+over 4 ms, the worst latency was 1.506 ms to the result log and to WAKE_N
+(sensor 1), the host saw
+sensor 2 flagged 88.3 us after its clock stopped, and the
+Gray check found no breach.
+
 ## Trial and short run
 
 `make -C tb top-locate-long-trial` runs the same bench for four frames. On

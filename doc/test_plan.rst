@@ -172,6 +172,29 @@ Short frames in CI
      - STREAM_ERROR zero after two frames and at the end, and a record for
        every frame sent, with rows and records matching the model.
      - layer arithmetic, input ring
+   * - top_partner_frame_end, top_partner_frame_end_locate
+     - Six sensors, ten frames each, on the ``narrow`` case: two 1x1
+       stride-2 layers (3 to 32 channels with ReLU, then 32 to 4, or 8 in
+       the locate image) on a 16x32 window with lines of 160 PCLK. The two
+       sensors of each engine run with the same PCLK and start together, so
+       their last-layer last rows, one pixel of about 33 cycles each, run
+       back to back.
+     - Every record against the model, and exactly one record for every
+       frame of every stream. Engine 1 must give two frame ends of its
+       slots within 40 cycles, or the case was not made.
+     - classify head, Result log
+   * - top_core_reset_row_start, top_core_reset_row_start_locate
+     - The ``narrow_s1`` case: layer 0 1x1 with stride 1 on a 16x32 window,
+       sensors at 5.4 MHz (sensor 1 without drift) with lines of 32 PCLK,
+       so the ring is empty at every row start. A clk_core reset is aimed
+       at the PCLK cycle before the first HREF sample of line 7 of sensor 1
+       (row 0 written and released, ``ring_free`` at 1) and at each of the
+       four cycles either side, and likewise at line 11, with up to three
+       tries a cycle. A PCLK reset of sensor 1 follows each.
+     - STREAM_ERROR of sensor 1 is exactly 4 after every clk_core reset and
+       0 after its PCLK reset, every aimed cycle is reached, and the stream
+       joins again and gives records.
+     - error bits 1 and 2, clk_core reset
    * - top_wake_rule
      - Nine settings of the class, threshold and stream masks, then
        WAKE_STREAM_MASK written in the cycle in which a record arrives.
@@ -284,17 +307,30 @@ Short frames in CI
      - D7
 
 The directed tests use the ``test``, ``long`` (the same scenes for 30
-frames), ``tiny`` and ``pointwise`` cases, most of them ``tiny``, whose
-frames last 267 us and whose image loads in 0.8 ms.
+frames), ``tiny``, ``pointwise``, ``narrow`` and ``narrow_s1`` cases, most
+of them ``tiny``, whose frames last 267 us and whose image loads in 0.8 ms.
+The ``narrow`` cases have a 4x8 network input, too narrow for the scene
+generator's objects and the team's calibration, so they take still scenes
+and random weights with random head weights.
 
 In every top-level run, the full-size and two-second runs included, each
 engine monitor checks from power-up that the Gray code of ``ring_free``
 changes in at most one bit per clk_core cycle in both stream slots, through
 resets and stream clears, because the capture unit takes it through a plain
-two-flop synchronizer. A breach is an error once per slot, and the closing
+two-flop synchronizer. The same check runs on each capture unit's
+``free_gray_core``, the register that the synchronizer samples, because a
+reset of that register alone can move its code where ``ring_free`` does
+not. The netlist keeps no register inside a unit, so a netlist run checks
+only the engine's port. A breach is an error once per slot, and the closing
 report gives the number of cycles with a breach. The monitor also checks
 that ``ring_free`` is 0 in a slot when its ``stream_up`` rises, because the
-capture unit starts its row count at 0 at the join. Both shipped networks and
+capture unit starts its row count at 0 at the join, and that ``ring_free``
+keeps the value it had when the engine reset asserted until 256 clk_core
+cycles after the release. That check reads only the engine's ports, so it
+can run on the netlist as well, which we have not done yet. At
+``frame_done`` the monitor requires every row of the last layer, and the
+closing checks every row of the frame, because a row that no later layer
+reads can follow ``frame_done``. Both shipped networks and
 the test network have a stride-2 layer 0, so top_smoke and most directed
 tests reach the check. The binned-row check takes only the rows and
 columns that layer 0 reads, input index ``i`` when ``(i + p) mod s < k``.
@@ -367,6 +403,31 @@ We ran each new test once on a design that must fail it, where we had one:
   no record reaches the log. top_smoke fails there on the Gray check alone,
   with changes of 1 to 3 and 3 to 5 (two bits) and 5 to 8 (three bits) in
   every slot, while its rows and records match.
+* On the RTL of commit e7f2699, whose capture units cleared their copy of
+  ``ring_free`` with the clk_core reset, top_core_reset_alone fails on the
+  Gray check of ``free_gray_core`` alone, in capture units 0, 1, 4 and 5
+  (for example ``1110 to 0000``, three bits), while its rows match.
+* host_qspi_write_edges fails on the RTL of commit e7f2699 only because a
+  read's request leaves there on edge 14. Its cut writes take effect there
+  as well, because that RTL also took the last nibble from the pads on
+  edge 22. The write checks fail on a copy of the QSPI target whose write
+  request leaves on edge 23 (self_host_write_request_late): the first
+  write cut after edge 22 is not carried out.
+* On the RTL of commit 31b2729, whose classify head took a record's slot
+  and frame at its decision, top_partner_frame_end fails. The records of
+  streams 3 to 5 reach clk_ctrl twice, the first with the partner's class
+  and logits (``record 5/0/0: 00000125 00000492 0000212c 00001c9a,
+  expected 00000005 00000000 000024c5 000024c5``). head_partner_gap_classify
+  fails there from its first pair on (``record 4/65500 (class_3): class is
+  0, the model gives 3``). The locate runs of both pass on that RTL, whose
+  box decode takes the slot and frame as it starts.
+* On the same RTL, whose scheduler cleared its ``ring_free`` target with
+  the engine reset, top_core_reset_row_start and its locate run read
+  STREAM_ERROR 6 for sensor 1 after the reset in the cycle before the first
+  HREF sample of line 7, and again at line 11, and 4 in the other 16
+  cycles. The engine monitors' hold check fails there in those two runs and
+  in top_core_reset_alone (``ring_free went from 11 at the engine reset to
+  12 during the reset``), which passes on that RTL without the check.
 * These have not been seen to fail on a bad design: the HELD and INCOMPLETE
   checks of the two freeze tests, top_late_before_lock,
   top_wake_release_adjacent and top_reset_pulse_during_write.
@@ -568,6 +629,10 @@ access at the first cycle after the reset ends and checks where it landed.
      - STREAM_STATUS and BUSY
      - STREAM_STATUS read during the reset
      - top_core_reset_alone
+   * - clk_core
+     - ``ring_free`` into the capture units
+     - Reset asserted in each of nine PCLK cycles about a row start
+     - top_core_reset_row_start
    * - clk_hram
      - pre-roll read
      - First cycle after training, and IN_RESET during the reset
@@ -600,6 +665,11 @@ access at the first cycle after the reset ends and checks where it landed.
      - every transaction
      - CS# high for 20 ns and 10 ns to the first SCLK edge
      - top_qspi_back_to_back
+   * - QSPI logic
+     - register write
+     - CS# rising 5 ns after edge 22 and after edge 21, then the next
+       access at the minimum CS# high time
+     - host_qspi_write_edges
 
 Two pairs have no test yet: the clock monitors' restart after a clk_ctrl
 reset, and a load-bus write in the first clk_core cycle after a clk_core
@@ -654,6 +724,18 @@ Unit and model tests in CI
        from the fourth cycle on, and before that the record or the empty
        answer (0, or 0xA1 and zero data). The log then drains in order.
      - result log
+   * - host_qspi_write_edges
+     - The host bench. SCRATCH writes whose CS# rises 5 ns after edge 22
+       with SCLK still high, with every value on the last nibble, back to
+       back at the minimum CS# high time and at 45 % and 55 % SCLK duty.
+       Writes cut after edge 21. Then clk_ctrl is stopped so that a second
+       write meets a busy request channel, and started again 0 to 800 ns
+       into that write.
+     - A write cut after edge 22 takes effect with every bit, and one cut
+       after edge 21 never. With the channel free a read's request leaves
+       on edge 15 and a write's on edge 22. A second write is carried out
+       when its request left before CS# rose, and otherwise discarded.
+     - register write, dummy cycles
    * - hram/hram_freeze_boundary, hram/hram_freeze_late,
        hram/hram_lost_armed, hram/hram_host_freeze,
        hram/hram_release_and_freeze
@@ -795,7 +877,7 @@ that of the classify network, and both sit at engine 1 (streams 1 and 4).
 Each pass gives its channel pairs in consecutive cycles and lasts 32 cycles,
 and inner-layer bytes with ``wr_last`` low come between the rows in some
 tests. A crossing model takes each record 1 to 8 cycles after its offer. In
-every test the bench also checks that a record is offered within 64 cycles
+every test the bench also checks that a record is offered within 80 cycles
 of its ``frame_done`` (or of the take of the record before it), that
 ``rec_offer`` toggles only after the take and ``rec_data`` changes only with
 an offer, and that ``load_taken`` follows each load-bus write by two cycles.
@@ -863,6 +945,14 @@ tests run in CI with the other unit benches.
      - Class, score and both logits against the model, with the lowest
        class on a tie and 20 saturated scores.
      - classify head
+   * - head/head_partner_gap, head/head_partner_gap_classify
+     - 80 pairs of frames, one of each slot, whose frame ends come 1 to 40
+       cycles apart, slot 0 first and then slot 1 first, so the second end
+       meets every cycle of the first record's pool reads and of the FC
+       pipeline. The engine gives one frame end a cycle, so 1 is the
+       closest pair.
+     - Every record against the model, each offered once.
+     - classify head, Result log
    * - top_locate_empty_scene
      - The locate image of the test network on the ``locate_empty`` case of
        ``make_case.py``: six streams of five frames, with the objectness bias
@@ -889,6 +979,9 @@ selftest``, run in CI), and each test above failed on its fault:
 * head_classify with the classify tie rule reversed, class 2 against 1
 * head_classify_saturating with the score not saturated
 * head_every_cell with the second stream numbered 3
+* head_partner_gap_classify with the record's slot taken at its decision
+  instead of its last pool read, a record of stream 4 with slot 0's frame
+  number
 
 The offer deadline and the ``load_taken`` check fail when the bench expects
 4 cycles and 3 cycles. top_locate_empty_scene fails on the locate image

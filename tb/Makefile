@@ -33,7 +33,8 @@ RUN := $(PYTHON) $(ROOT)/tb/run.py
 
 ENGINE_TESTS := engine_layer_kinds engine_saturation_limits engine_rgb_pass_rate engine_slot_drop
 UNIT_TESTS := band_engine0 self_band_flipped_binned host_qspi_unit host_motion host_log_head_arrival \
-              self_host_wake_bit_ignored self_host_score_rule_on_skips self_host_write_rule_ignored
+              host_qspi_write_edges self_host_wake_bit_ignored self_host_score_rule_on_skips self_host_write_rule_ignored \
+              self_host_write_request_late
 SELF_TESTS := self_engine_model self_engine_model_drop self_flipped_row self_bad_crc \
               self_fault_flip self_fault_slow_pass self_fault_early_release self_fault_no_done \
               self_fault_stale_write
@@ -49,10 +50,11 @@ DIRECTED := top_rgb_pass_rate top_qspi_first_after_reset top_qspi_back_to_back \
             top_join_wrap_core_reset top_preroll_restart_during_fill top_freeze_held_count \
             top_freeze_short_frame top_wake_release_adjacent top_late_before_lock \
             top_reset_pulse_during_write top_pclk_low_limit top_ctrl_reset_line_end \
-            top_loader_refuse_range top_pointwise_stride2 $(MOTION_TESTS)
+            top_loader_refuse_range top_pointwise_stride2 top_partner_frame_end \
+            top_core_reset_row_start $(MOTION_TESTS)
 TOP_CASES := $(CASES)/test/case.txt $(CASES)/long/case.txt $(CASES)/tiny/case.txt \
              $(CASES)/head_saturation/case.txt $(CASES)/rgb_top/case.txt $(CASES)/refused/pitch.hex \
-             $(CASES)/pointwise/case.txt
+             $(CASES)/pointwise/case.txt $(CASES)/narrow/case.txt $(CASES)/narrow_s1/case.txt
 
 .PHONY: all ci engine engine-full units selftest mult top-short top-full top-locate top-motion top-long top-long-trial full \
         top-locate-full top-locate-long top-locate-long-trial \
@@ -81,6 +83,23 @@ $(CASES)/pointwise/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 $(CASES)/pointwise_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py pointwise --head locate --streams 0-5 --frames 8 --seed 11 \
 	    --out $(CASES)/pointwise_locate
+
+# A 4x8 window. narrow has two 1x1 stride-2 layers, so that partner streams end their frames
+# about one 33-cycle task apart. narrow_s1 has a 1x1 stride-1 layer 0 and runs at 5.4 MHz with
+# 32-PCLK lines.
+$(CASES)/narrow/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py narrow --streams 0-5 --frames 10 --seed 13 --out $(CASES)/narrow
+
+$(CASES)/narrow_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py narrow --head locate --streams 0-5 --frames 10 --seed 13 \
+	    --out $(CASES)/narrow_locate
+
+$(CASES)/narrow_s1/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py narrow_s1 --streams 0-5 --frames 8 --seed 13 --out $(CASES)/narrow_s1
+
+$(CASES)/narrow_s1_locate/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
+	$(PYTHON) $(ROOT)/tb/make_case.py narrow_s1 --head locate --streams 0-5 --frames 8 --seed 13 \
+	    --out $(CASES)/narrow_s1_locate
 
 $(CASES)/head_saturation/case.txt: $(MODEL_SRC) $(ROOT)/tb/make_case.py
 	$(PYTHON) $(ROOT)/tb/make_case.py head_saturation --streams 0-5 --frames 5 --seed 7 \
@@ -214,6 +233,21 @@ $(HOST_MUTANT_BINS): $(OBJ)/%/tb: $(BUILD)/mutants/%/aq_host_regs.sv $(TB_PKG) $
 	    $(ROOT)/tb/models/aq_qspi_host.sv $< $(ROOT)/rtl/host/aq_host.sv $(ROOT)/tb/host/tb_host.sv \
 	    > $(OBJ)/$*.build.log 2>&1 || (tail -30 $(OBJ)/$*.build.log; false)
 
+# A copy of the QSPI target whose write request leaves on edge 23, one edge after its last nibble
+# as a read's does, with that nibble no longer taken from the pads.
+QSPI_MUTANT_BIN := $(OBJ)/host_write_request_late/tb
+
+$(BUILD)/mutants/host_write_request_late/aq_host_qspi.sv: $(ROOT)/rtl/host/aq_host_qspi.sv
+	$(call plant_host,-e "s/? 6'd22 : 6'd15/? 6'd23 : 6'd15/" \
+	    -e "s/assign tail_from_pads = last_host_edge \&\& kind == KIND_WRITE;/assign tail_from_pads = 1'b0;/")
+
+$(QSPI_MUTANT_BIN): $(BUILD)/mutants/host_write_request_late/aq_host_qspi.sv $(TB_PKG) \
+    $(ROOT)/tb/models/aq_qspi_host.sv $(ROOT)/tb/host/tb_host.sv $(RTL_FILES) $(ROOT)/tb/lint.vlt
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VFLAGS) $(RTL_LIBS) --top-module tb_host -Mdir $(OBJ)/host_write_request_late -o tb $(TB_PKG) \
+	    $(ROOT)/tb/models/aq_qspi_host.sv $< $(ROOT)/rtl/host/aq_host.sv $(ROOT)/tb/host/tb_host.sv \
+	    > $(OBJ)/host_write_request_late.build.log 2>&1 || (tail -30 $(OBJ)/host_write_request_late.build.log; false)
+
 # The registered multiplier at the engine's three operand widths and at 18 x 18. The planted
 # copy of the block model drops its output register, and the multiplier bench must fail on it.
 MULT_SETS := 8x8 18x17 10x17 18x18
@@ -316,7 +350,7 @@ engine-full: $(CASES)/classify_engine/case.txt
 	$(RUN) engine_full_classify
 
 units: $(SELF_CASES)
-	-$(MAKE) --no-print-directory $(OBJ)/band/tb $(OBJ)/host/tb $(HOST_MUTANT_BINS)
+	-$(MAKE) --no-print-directory $(OBJ)/band/tb $(OBJ)/host/tb $(HOST_MUTANT_BINS) $(QSPI_MUTANT_BIN)
 	$(RUN) $(UNIT_TESTS)
 
 selftest: $(SELF_CASES)
@@ -406,10 +440,13 @@ top-short: $(CASES)/test/case.txt $(BUILD)/lint_top.result
 	$(RUN) --extra lint_top=$$(cat $(BUILD)/lint_top.result) top_smoke
 
 LOCATE_TESTS := top_locate_smoke top_loader_refuse_pitch top_long_locate_short top_locate_empty_scene \
-                top_pointwise_stride2_locate $(MOTION_LOCATE_TESTS)
+                top_pointwise_stride2_locate top_partner_frame_end_locate top_core_reset_row_start_locate \
+                $(MOTION_LOCATE_TESTS)
+LOCATE_CASES := $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt \
+                $(CASES)/pointwise_locate/case.txt $(CASES)/narrow_locate/case.txt \
+                $(CASES)/narrow_s1_locate/case.txt
 
-top-locate: $(CASES)/test_locate/case.txt $(CASES)/refused/pitch.hex $(CASES)/locate_empty/case.txt \
-    $(CASES)/pointwise_locate/case.txt $(MOTION_LOCATE_CASES)
+top-locate: $(LOCATE_CASES) $(MOTION_LOCATE_CASES)
 	-$(MAKE) --no-print-directory $(OBJ)/top_locate/tb
 	$(RUN) $(LOCATE_TESTS)
 
@@ -462,10 +499,11 @@ $(DIRECTED): $(TOP_CASES)
 # time and the tests run CI_JOBS at a time.
 CI_JOBS ?= 5
 CI_BINS := $(addprefix $(OBJ)/,$(addsuffix /tb,top top_locate engine engine_ref engine_model \
-             engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered $(HOST_MUTANTS)))
+             engine_model_ref band host $(addprefix mult_,$(MULT_SETS)) mult_unregistered $(HOST_MUTANTS) \
+             host_write_request_late))
 
-ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
-    $(CASES)/pointwise_locate/case.txt $(MOTION_CASES) $(MOTION_LOCATE_CASES) $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
+ci: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(LOCATE_CASES) $(MOTION_CASES) $(MOTION_LOCATE_CASES) \
+    $(BUILD)/lint_engine.result $(BUILD)/lint_top.result
 	-$(MAKE) --no-print-directory -j4 -k $(CI_BINS) hram-bins i2c-bins loader-bins head-bins xfer-bins motion-bins
 	$(RUN) --jobs $(CI_JOBS) --extra lint_engine=$$(cat $(BUILD)/lint_engine.result) \
 	    --extra lint_top=$$(cat $(BUILD)/lint_top.result) \
@@ -477,8 +515,7 @@ full-cases: $(CASES)/classify/case.txt $(CASES)/classify_long/case.txt $(CASES)/
             $(CASES)/locate_long/case.txt
 
 # Every case that the CI tests read, for the coverage run of the sign-off checks.
-cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(CASES)/test_locate/case.txt $(CASES)/locate_empty/case.txt \
-       $(CASES)/pointwise_locate/case.txt $(MOTION_CASES) $(MOTION_LOCATE_CASES)
+cases: $(SHORT_CASES) $(SELF_CASES) $(TOP_CASES) $(LOCATE_CASES) $(MOTION_CASES) $(MOTION_LOCATE_CASES)
 
 .PHONY: cases full-cases hram-bins i2c-bins loader-bins head-bins xfer-bins motion-bins
 hram-bins:

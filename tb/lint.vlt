@@ -15,3 +15,6 @@ lint_off -rule ZERODLY -file "*/tb/*"
 
 // The engine bench samples rst_n in its synchronous monitors as well.
 lint_off -rule SYNCASYNCNET -file "*/tb/engine/tb_engine.sv"
+
+// The host bench times CS# edges as well.
+lint_off -rule SYNCASYNCNET -file "*/tb/host/tb_host.sv"

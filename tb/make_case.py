@@ -20,7 +20,7 @@ from model.image import build_image, hex_bytes, write_hex  # noqa: E402
 from model.networks import (HEAD_CLASSIFY, HEAD_LOCATE, HEAD_NAMES, TEST_ROWS,  # noqa: E402
                             bound_violations, check_bounds,
                             make_network, network_by_name)
-from model.scene import Scene  # noqa: E402
+from model.scene import Scene, StillScene  # noqa: E402
 from model.weights import LayerParameters, Parameters, team_parameters  # noqa: E402
 
 SAT_HIGH = (1 << 31) - 1
@@ -188,12 +188,51 @@ def pointwise_network(head=HEAD_CLASSIFY):
     return network
 
 
-def shorten_lines(out, line_pclk, href_start):
+def narrow_network(head=HEAD_CLASSIFY):
+    """A 4x8 input through two 1x1 stride-2 layers, so that the last row of the last layer is
+    one pixel, a task of about 33 cycles, and the frame ends of two streams that arrive
+    together reach the head about that far apart."""
+    network = make_network("narrow", head, 4, 8, [
+        (1, 2, 32, True, 2),
+        (1, 2, 8 if head == HEAD_LOCATE else 4, False, None),
+    ])
+    check_bounds(network)
+    return network
+
+
+def narrow_s1_network(head=HEAD_CLASSIFY):
+    """A 4x8 input whose layer 0 is 1x1 with stride 1, so that each input row is released soon
+    after it is written and the ring is empty whenever a row starts."""
+    network = make_network("narrow_s1", head, 4, 8, [
+        (1, 1, 32, True, 2),
+        (1, 1, 8 if head == HEAD_LOCATE else 4, False, None),
+    ])
+    check_bounds(network)
+    return network
+
+
+def narrow_parameters(network, seed):
+    """Weights at random, because the team's calibration scenes do not fit a 16-pixel window,
+    and head weights at random so that the records of two streams differ. A pool of two
+    pixels stays below 2^17 in a logit, so the biases are kept small enough that the class
+    follows the scene."""
+    parameters = random_parameters(network, seed)
+    rng = np.random.default_rng(seed)
+    weights = rng.integers(-128, 128, size=(4, 8)).astype(np.int64)
+    weights[:, network.layers[-1].cout:] = 0
+    parameters.head_weights = weights
+    parameters.head_bias = rng.integers(-(1 << 12), 1 << 12, size=4).astype(np.int64)
+    return parameters
+
+
+def shorten_lines(out, line_pclk, href_start, pclk_hz=None):
     """Rewrite the case's line timing, keeping the window and the frame's line count."""
     path = os.path.join(out, "case.txt")
     with open(path) as handle:
         lines = handle.read().splitlines()
     changed = {"line_pclk": line_pclk, "href_start": href_start}
+    if pclk_hz is not None:
+        changed["pclk_hz"] = pclk_hz
     lines = [f"{line.split()[0]} {changed[line.split()[0]]}" if line.split()[0] in changed else line
              for line in lines]
     with open(path, "w") as handle:
@@ -351,11 +390,11 @@ def corrupt_copy(source, out, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["saturation", "rgb", "tiny", "pointwise", "head_saturation",
-                                         "flipped", "flipped_binned", "bad_crc", "refused",
-                                         "locate_empty"])
+    parser.add_argument("kind", choices=["saturation", "rgb", "tiny", "pointwise", "narrow", "narrow_s1",
+                                         "head_saturation", "flipped", "flipped_binned", "bad_crc",
+                                         "refused", "locate_empty"])
     parser.add_argument("--head", choices=["classify", "locate"], default="classify",
-                        help="head of the rgb, tiny and pointwise networks")
+                        help="head of the rgb, tiny, pointwise and narrow networks")
     parser.add_argument("--source", help="case to copy for flipped and bad_crc")
     parser.add_argument("--streams", default="0,3")
     parser.add_argument("--frames", type=int, default=3)
@@ -369,9 +408,9 @@ def main():
         streams += range(int(low), int(high or low) + 1)
 
     if (gate_from_args(args) or args.scene or args.stream_scene or args.head != "classify") and \
-            args.kind not in ("rgb", "tiny", "pointwise"):
-        parser.error("scenes, gate settings and the head are taken by the rgb, tiny and pointwise "
-                     "cases only")
+            args.kind not in ("rgb", "tiny", "pointwise", "narrow", "narrow_s1"):
+        parser.error("scenes, gate settings and the head are taken by the rgb, tiny, pointwise and "
+                     "narrow cases only")
     head = HEAD_NAMES[args.head]
     if args.kind in ("flipped", "flipped_binned", "bad_crc"):
         what = {"flipped": "row", "flipped_binned": "binned", "bad_crc": "crc"}[args.kind]
@@ -401,6 +440,21 @@ def main():
         summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed,
                              args.seed, scenes=scenes, gate=gate_from_args(args))
         shorten_lines(args.out, line_pclk=250, href_start=100)
+        gate_report(summary)
+    elif args.kind in ("narrow", "narrow_s1"):
+        network = narrow_network(head) if args.kind == "narrow" else narrow_s1_network(head)
+        parameters = narrow_parameters(network, args.seed)
+        scenes = {stream: StillScene(args.seed + stream, 16, 32) for stream in streams}
+        scenes.update(scenes_from_args(args, streams, args.seed, 16, 32))
+        summary = write_case(args.out, parameters, streams, list(range(args.frames)), args.seed,
+                             args.seed, scenes=scenes, gate=gate_from_args(args))
+
+        # The stride-1 case runs its sensors near the lowest PCLK, with lines of 32 PCLK, so
+        # that a PCLK cycle spans about 17 clk_core cycles.
+        if args.kind == "narrow":
+            shorten_lines(args.out, line_pclk=160, href_start=48)
+        else:
+            shorten_lines(args.out, line_pclk=32, href_start=8, pclk_hz=5_400_000)
         gate_report(summary)
     elif args.kind == "head_saturation":
         parameters = head_saturation_parameters(args.seed)

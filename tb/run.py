@@ -45,12 +45,15 @@ TESTS = {
     "host_qspi_unit": (binary("host"), [], None),
     "host_motion": (binary("host"), ["+test=host_motion"], None),
     "host_log_head_arrival": (binary("host"), ["+test=host_log_head_arrival"], None),
+    "host_qspi_write_edges": (binary("host"), ["+test=host_qspi_write_edges"], None),
     "self_host_wake_bit_ignored": (binary("host_wake_bit_ignored"), ["+test=host_motion"],
                                    "expected 006d1802 and zero"),
     "self_host_score_rule_on_skips": (binary("host_score_rule_on_skips"), ["+test=host_motion"],
                                       "expected 006e0a02 and zero"),
     "self_host_write_rule_ignored": (binary("host_write_rule_ignored"), ["+test=host_motion"],
                                      "ENABLE 3F before: motion outputs"),
+    "self_host_write_request_late": (binary("host_write_request_late"), ["+test=host_qspi_write_edges"],
+                                     "write cut 5 ns after edge 22 not carried out"),
 
     # Registered multiplier alone, and its checks against a block model without the register
     # and against a product wanted a cycle early
@@ -112,6 +115,8 @@ TOP_TESTS = {
     "top_reset_pulse_during_write": ("tiny", []),
     "top_pclk_low_limit": ("tiny", ["+frames=8", "+low_pclk_hz=5110000"]),
     "top_pointwise_stride2": ("pointwise", []),
+    "top_partner_frame_end": ("narrow", []),
+    "top_core_reset_row_start": ("narrow_s1", []),
     "top_motion_off": ("test", []),
     "top_motion_still": ("motion_still", []),
     "top_motion_onset": ("motion_onset", []),
@@ -134,6 +139,10 @@ TESTS["top_locate_empty_scene"] = (binary("top_locate"), [
     "+case=" + CASES + "/locate_empty", "+test=top_smoke"], None)
 TESTS["top_pointwise_stride2_locate"] = (binary("top_locate"), [
     "+case=" + CASES + "/pointwise_locate", "+test=top_pointwise_stride2"], None)
+TESTS["top_partner_frame_end_locate"] = (binary("top_locate"), [
+    "+case=" + CASES + "/narrow_locate", "+test=top_partner_frame_end"], None)
+TESTS["top_core_reset_row_start_locate"] = (binary("top_locate"), [
+    "+case=" + CASES + "/narrow_s1_locate", "+test=top_core_reset_row_start"], None)
 for name in MOTION_TESTS:
     case = "test_locate" if name == "top_motion_off" else TOP_TESTS[name][0] + "_locate"
     TESTS[name + "_locate"] = (binary("top_locate"), ["+case=" + CASES + "/" + case, "+test=" + name], None)

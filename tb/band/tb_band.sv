@@ -77,8 +77,9 @@ module tb_band;
 
   aq_engine_monitor #(.ENGINE(0)) u_monitor0 (
     .clk(clk_core), .rst_n(core_rst_n), .ring_addr(ring_addr), .ring_data(ring_data),
-    .ring_rows(ring_rows), .ring_free(ring_free), .stream_up(stream_up),
-    .join_frame(join_frame), .wr_valid(wr_valid), .wr_mask(wr_mask), .wr_stream(wr_stream),
+    .ring_rows(ring_rows), .ring_free(ring_free),
+    .free_gray_core({slot[1].u_capture.free_gray_core, slot[0].u_capture.free_gray_core}),
+    .stream_up(stream_up), .join_frame(join_frame), .wr_valid(wr_valid), .wr_mask(wr_mask), .wr_stream(wr_stream),
     .wr_layer(wr_layer), .wr_last(wr_last), .wr_frame(wr_frame), .wr_row(wr_row), .wr_x(wr_x),
     .wr_channel(wr_channel), .wr_data(wr_data), .frame_done(frame_done),
     .frame_done_stream(frame_done_stream), .frame_done_frame(frame_done_frame),

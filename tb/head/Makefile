@@ -24,7 +24,7 @@ BENCHES := head_locate head_classify
 LOCATE_MUTANTS := tie_reversed x_limit lower_clamp dx_shift unsigned_objectness score_unsigned \
                   shared_slot clear_ignored offer_free data_unheld stream_number \
                   skip_over_network skip_seen_in_reset skip_words_kept
-CLASSIFY_MUTANTS := class_tie_reversed no_saturation
+CLASSIFY_MUTANTS := class_tie_reversed no_saturation partner_slot
 # Copies built in both images, the classify one named with _classify
 BOTH_MUTANTS := skip_over_network skip_seen_in_reset
 SELF_BENCHES := $(addprefix head_,$(LOCATE_MUTANTS) $(CLASSIFY_MUTANTS) $(addsuffix _classify,$(BOTH_MUTANTS)))
@@ -123,6 +123,10 @@ $(MUTANTS)/class_tie_reversed/aq_head.sv: $(RTL)
 
 $(MUTANTS)/no_saturation/aq_head.sv: $(RTL)
 	$(call plant,"s/return 32'h7FFFFFFF;/return value[31:0];/")
+
+# The record's slot taken at its decision, when the sequencer may have moved to the partner
+$(MUTANTS)/partner_slot/aq_head.sv: $(RTL)
+	$(call plant,'s/finish_slot  <= record_slot;/finish_slot  <= slot;/')
 
 # A skip record loaded over a network record finishing in the same cycle, the seen flop of the
 # skip synchronizer held in reset instead of following the toggle, and words 1 to 3 of a

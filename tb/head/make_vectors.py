@@ -85,8 +85,9 @@ class Events:
         row = int(self.rng.integers(0, self.network.layers[layer].height_out))
         self.lines.append(f"N {slot} {frame & 0xFFFF} {layer} {row} {pixels}")
 
-    def done(self, slot, frame, last, params=None, record=True):
-        self.lines.append(f"D {slot} {frame} {int(self.rng.integers(1, 9))}")
+    def done(self, slot, frame, last, params=None, record=True, delay=None):
+        delay = int(self.rng.integers(1, 9)) if delay is None else delay
+        self.lines.append(f"D {slot} {frame} {delay}")
         stream = self.engine + 3 * slot
         if self.network.head == HEAD_LOCATE:
             result = locate_head(last, self.network.width, self.network.height)
@@ -599,6 +600,37 @@ def case_skip_reset(events, rng):
     events.lines.append("G 100")
 
 
+# PARTNER FRAME ENDS
+
+PARTNER_GAP = 40
+
+
+def case_partner_gap(events, rng):
+    """Frame ends of the two slots 1 to 40 cycles apart, in both orders, so that the partner's
+    end meets every cycle of a record's computation and of its pipeline. The frame_done port
+    carries one end a cycle, so 1 is the closest pair."""
+    network = events.network
+    frames = [60, 65500]
+    for first in (0, 1):
+        for gap in range(1, PARTNER_GAP + 1):
+            ends = []
+            for slot in (first, 1 - first):
+                last = any_grid(events, rng)
+                frame = frames[slot]
+                frames[slot] = (frame + 1) & 0xFFFF
+                events.rows(slot, frame, last)
+                ends.append((slot, frame, last))
+
+            # Both lines start in the same cycle, so their delays set the gap. A slot's next
+            # frame starts well after its frame_done, as in the engine.
+            for (slot, frame, last), delay in zip(ends, (1, 1 + gap)):
+                events.done(slot, frame, last, events.params, delay=delay)
+            events.lines.append(f"G {PARTNER_GAP + 24}")
+    if network.head != HEAD_LOCATE:
+        labels = [result["label"] for result in events.records]
+        print(f"partner gap: classes {dict((c, labels.count(c)) for c in range(4))}")
+
+
 LOCATE_CASES = {
     "every_cell": case_every_cell,
     "clip_corners": case_clip_corners,
@@ -610,6 +642,7 @@ LOCATE_CASES = {
     "stream_clear": case_stream_clear,
     "skip": case_skip,
     "skip_reset": case_skip_reset,
+    "partner_gap": case_partner_gap,
 }
 
 
@@ -638,7 +671,8 @@ def main():
         print(f"{name}: {len(events.records)} records")
         if saturating:
             continue
-        for case, make in (("skip_classify", case_skip), ("skip_reset_classify", case_skip_reset)):
+        for case, make in (("skip_classify", case_skip), ("skip_reset_classify", case_skip_reset),
+                           ("partner_gap_classify", case_partner_gap)):
             events = Events(CLASSIFY, args.engine, np.random.default_rng([args.seed, zlib.crc32(case.encode())]),
                             params)
             make(events, events.rng)

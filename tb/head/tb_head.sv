@@ -80,7 +80,7 @@ module tb_head #(
   longint      done_cycle[string];
   bit          received[string];
   int          pass_cycles = 32;
-  int          record_cycles = 64;         // frame_done to the record's offer
+  int          record_cycles = 80;         // frame_done to the record's offer
   int          take_cycles = 0;            // crossing's answer, 1 to 8 cycles when 0
   int          load_answer_cycles = 2;
   longint      worst_offer = 0;
@@ -225,10 +225,16 @@ module tb_head #(
     end
   endtask
 
-  // A frame end runs beside the next line, so it can meet the partner's writes.
+  // A frame end runs beside the next line, so it can meet the partner's writes. Ends of the
+  // two slots can follow in consecutive cycles, so each is driven 1 ps after its falling edge,
+  // after the end before it has let go. The engine gives one frame end a cycle, so two in one
+  // cycle are a fault of the event file.
   task automatic end_frame(int slot, int frame, int delay);
     repeat (delay) @(negedge clk);
     @(negedge clk);
+    #1ps;
+    if (frame_done)
+      $fatal(1, "TEST FAILED: frame ends of slots %0d and %0d in one cycle", frame_done_stream, slot);
     frame_done        = 1'b1;
     frame_done_stream = 1'(slot);
     frame_done_frame  = 16'(frame);

@@ -8,7 +8,8 @@ module tb_host;
 
   bit clk_ctrl = 0;
   bit clk_core = 0;
-  always #10ns clk_ctrl = ~clk_ctrl;
+  bit ctrl_running = 1;         // cleared to stop clk_ctrl, as before PLL lock
+  always #10ns if (ctrl_running) clk_ctrl = ~clk_ctrl;
   always #5556ps clk_core = ~clk_core;
   logic rst_ctrl_n = 0;
   logic reset_request;
@@ -496,6 +497,262 @@ module tb_host;
       end
   endtask
 
+  // WRITE EDGES
+  localparam bit [23:0] SCRATCH = 24'h24;
+  localparam bit [7:0] LATE = 8'hA4;
+
+  // Rising edges since CS# fell, the edge on which the last request left, and how CS# rose
+  int edges_seen = 0;
+  int request_edge = 0;
+  int requests = 0;
+  longint rise_time = 0;
+  longint deselect_time = 0;
+  longint deselect_gap = 0;
+  int deselect_edges = 0;
+  bit deselect_sclk = 0;
+  int shortest_high = 0;        // CS# high times at the 20 ns minimum
+
+  always @(negedge qspi_cs_n) begin
+    edges_seen = 0;
+    if (deselect_time > 0 && $time - deselect_time == 20000) shortest_high++;
+  end
+  always @(posedge qspi_sclk) if (!qspi_cs_n) begin
+    edges_seen++;
+    rise_time = $time;
+  end
+  always @(u_host.req_toggle) begin
+    request_edge = edges_seen;
+    requests++;
+  end
+  always @(posedge qspi_cs_n) begin
+    deselect_time = $time;
+    deselect_edges = edges_seen;
+    deselect_gap = $time - rise_time;
+    deselect_sclk = qspi_sclk;
+  end
+
+  // With the channel free, a read's request leaves on edge 15 and a write's on edge 22.
+  function automatic void check_request(int requests_before, int edge_wanted, string what);
+    if (requests != requests_before + 1 || request_edge != edge_wanted)
+      tb_error($sformatf("%s: %0d requests, the last on edge %0d, expected one on edge %0d", what,
+                         requests - requests_before, request_edge, edge_wanted));
+  endfunction
+
+  task automatic timed_read(bit [23:0] address, bit [31:0] value);
+    int requests_before = requests;
+    expect_read(address, value, SERVED);
+    check_request(requests_before, 15, $sformatf("read of %02x", address));
+  endtask
+
+  task automatic timed_write(bit [23:0] address, bit [31:0] value);
+    int requests_before = requests;
+    write(address, value);
+    check_request(requests_before, 22, $sformatf("write of %02x", address));
+  endtask
+
+  // Every nibble differs from the last value's, so a nibble left over from it shows. A tail of
+  // -1 draws the last nibble on the wire (bits 27:24) as well.
+  function automatic bit [31:0] fresh_value(bit [31:0] last, int tail);
+    bit [31:0] value;
+    for (int n = 0; n < 8; n++) value[4 * n +: 4] = last[4 * n +: 4] ^ 4'($urandom_range(15, 1));
+    if (tail >= 0) begin
+      if (4'(tail) == last[27:24]) tb_error($sformatf("tail %x repeats the last value's", tail));
+      value[27:24] = 4'(tail);
+    end
+    return value;
+  endfunction
+
+  // The first `nibbles` host nibbles of a SCRATCH write, then CS# rises 5 ns after the edge that
+  // samples the last of them with SCLK still high, or with SCLK's fall.
+  task automatic short_write(bit [31:0] value, int nibbles, bit sclk_high);
+    bit [3:0] data[$], none[$];
+    int requests_before = requests;
+    for (int b = 0; b < 4; b++) begin
+      data.push_back(value[8 * b + 4 +: 4]);
+      data.push_back(value[8 * b +: 4]);
+    end
+    while (data.size() > nibbles) void'(data.pop_back());
+    u_qspi.deselect_high = sclk_high ? 5000 : 0;
+    u_qspi.transfer(8'h38, SCRATCH, data, 0, none);
+    u_qspi.deselect_high = 0;
+    #1ps;                       // lets the CS# watcher run when CS# rose with SCLK's fall
+    if (deselect_edges != 14 + nibbles || deselect_sclk != sclk_high || (sclk_high && deselect_gap != 5000))
+      tb_error($sformatf("write cut after %0d nibbles: CS# rose %0d ps after edge %0d with SCLK %0d", nibbles,
+                         deselect_gap, deselect_edges, deselect_sclk));
+    if (requests != requests_before && (nibbles < 8 || request_edge != 22))
+      tb_error($sformatf("write cut after %0d nibbles: request on edge %0d", nibbles, request_edge));
+  endtask
+
+  // A write cut 5 ns after edge 22, read back
+  task automatic cut_write(bit [31:0] value, inout bit [31:0] last);
+    bit [31:0] got;
+    bit [7:0] status;
+    int requests_before;
+    short_write(value, 8, 1);
+    requests_before = requests;
+    u_qspi.register_read(SCRATCH, got, status);
+    if (status != SERVED) tb_error($sformatf("read after a cut write: status %02x", status));
+    else if (got == last) tb_error($sformatf("write cut 5 ns after edge 22 not carried out, SCRATCH still %08x", got));
+    else if (got != value)
+      tb_error($sformatf("write cut 5 ns after edge 22: SCRATCH %08x, expected %08x", got, value));
+    check_request(requests_before, 15, "read after a cut write");
+    last = value;
+  endtask
+
+  task automatic stop_ctrl();
+    @(negedge clk_ctrl);
+    ctrl_running = 0;
+  endtask
+
+  // clk_ctrl stopped, so the first write's request is still unanswered on the second write's
+  // edge 22. The first must be carried out once clk_ctrl runs, and the second, which could not
+  // leave before its CS# rose, never.
+  task automatic busy_discard(bit cut, inout bit [31:0] last);
+    bit [31:0] first, second;
+    bit [7:0] status;
+    int requests_before;
+    last = fresh_value(last, -1);
+    write(SCRATCH, last);
+    stop_ctrl();
+    first = fresh_value(last, -1);
+    u_qspi.register_write(SCRATCH, first, status);
+    if (status != LATE) tb_error($sformatf("write with clk_ctrl stopped: status %02x, expected %02x", status, LATE));
+    second = fresh_value(first, -1);
+    requests_before = requests;
+    if (cut) begin
+      short_write(second, 8, 1);
+    end else begin
+      u_qspi.register_write(SCRATCH, second, status);
+      if (status != LATE)
+        tb_error($sformatf("write behind an unanswered one: status %02x, expected %02x", status, LATE));
+    end
+    expect_read(SCRATCH, 0, LATE);
+    if (requests != requests_before)
+      tb_error($sformatf("a request left on edge %0d with the channel busy", request_edge));
+    #200ns;
+    ctrl_running = 1;
+    #1us;
+    expect_read(SCRATCH, first, SERVED);
+    last = first;
+  endtask
+
+  // clk_ctrl starts again during the second write, so that its request leaves on edge 22 or
+  // later, or never. A request that left is carried out once, and one that did not is discarded.
+  int busy_outcomes[string];
+  int served_after_22 = 0;
+  int never_sent = 0;
+  longint restart_delay = -1;   // when set, clk_ctrl starts this long after the next CS# fall
+
+  always @(negedge qspi_cs_n)
+    if (restart_delay >= 0) begin
+      #(restart_delay);
+      restart_delay = -1;
+      ctrl_running = 1;
+    end
+
+  task automatic busy_release(longint delay, inout bit [31:0] last);
+    bit [31:0] first, second, value;
+    bit [7:0] status, read_status;
+    int requests_before;
+    bit left;
+    int edge_left;
+    string outcome;
+    write(SCRATCH, last);
+    stop_ctrl();
+    first = fresh_value(last, -1);
+    u_qspi.register_write(SCRATCH, first, status);
+    if (status != LATE) tb_error($sformatf("write with clk_ctrl stopped: status %02x, expected %02x", status, LATE));
+    second = fresh_value(first, -1);
+    requests_before = requests;
+    restart_delay = delay;
+    u_qspi.register_write(SCRATCH, second, status);
+    wait (ctrl_running);
+    left = requests != requests_before;
+    edge_left = left ? request_edge : 0;
+    if (requests - requests_before > 1) tb_error($sformatf("%0d requests left in one write", requests - requests_before));
+    #1us;
+    u_qspi.register_read(SCRATCH, value, read_status);
+    if (read_status != SERVED) tb_error($sformatf("read after the restart: status %02x", read_status));
+    if (status == SERVED && !left) tb_error("a write served without a request");
+    if (status != SERVED && status != LATE)
+      tb_error($sformatf("write with clk_ctrl restarted %0d ns after CS# fell: status %02x", delay / 1000, status));
+    else if (value != (left ? second : first))
+      tb_error($sformatf("clk_ctrl restarted %0d ns after CS# fell, request %0s, status %02x: SCRATCH %08x, expected %08x",
+                         delay / 1000, left ? $sformatf("on edge %0d", edge_left) : "never sent", status, value,
+                         left ? second : first));
+    if (!left) outcome = "never sent";
+    else if (status == SERVED) outcome = $sformatf("served, sent on edge %0d", edge_left);
+    else outcome = $sformatf("LATE, sent on edge %0d", edge_left);
+    busy_outcomes[outcome] = busy_outcomes.exists(outcome) ? busy_outcomes[outcome] + 1 : 1;
+    if (status == SERVED && edge_left > 22) served_after_22++;
+    if (!left) never_sent++;
+    last = value;
+  endtask
+
+  task automatic write_edges();
+    bit [31:0] value, last;
+    bit [15:0] tails;
+    longint high_times[2] = '{9000, 11000};
+    string outcomes = "";
+    #100ns;
+
+    // Writes cut 5 ns after edge 22, each read back at the minimum CS# high time. Each round
+    // puts every value on the last nibble.
+    last = 32'h0F0F_0F0F;
+    timed_write(SCRATCH, last);
+    timed_read(SCRATCH, last);
+    tails = '0;
+    for (int round = 0; round < 3; round++)
+      for (int tail = 0; tail < 16; tail++) begin
+        cut_write(fresh_value(last, tail), last);
+        tails[tail] = 1;
+      end
+    if (tails != 16'hFFFF) tb_error($sformatf("last nibbles %04x covered", tails));
+
+    // Cut writes back to back
+    for (int i = 0; i < 16; i++) begin
+      cut_write(fresh_value(last, -1), last);
+      value = fresh_value(last, -1);
+      short_write(value, 8, 1);
+      last = value;
+      cut_write(fresh_value(last, -1), last);
+    end
+
+    // Cut after the second-last nibble, with SCLK high or low: discarded
+    for (int i = 0; i < 16; i++) begin
+      short_write(fresh_value(last, -1), 7, i % 2 == 0);
+      timed_read(SCRATCH, last);
+    end
+
+    // 45 % and 55 % duty at 50 MHz
+    foreach (high_times[d]) begin
+      u_qspi.high_time = high_times[d];
+      timed_read(24'h00, 32'h4151_4E50);
+      for (int i = 0; i < 16; i++) begin
+        value = fresh_value(last, -1);
+        timed_write(SCRATCH, value);
+        timed_read(SCRATCH, value);
+        last = value;
+        cut_write(fresh_value(last, -1), last);
+        short_write(fresh_value(last, -1), 7, 1);
+        timed_read(SCRATCH, last);
+      end
+    end
+    u_qspi.high_time = 0;
+
+    // Channel busy on edge 22
+    for (int i = 0; i < 8; i++) busy_discard(i % 2 == 1, last);
+    for (longint delay = 0; delay <= 800_000; delay += 10_000) busy_release(delay, last);
+    foreach (busy_outcomes[outcome]) outcomes = {outcomes, $sformatf("\n  %s: %0d", outcome, busy_outcomes[outcome])};
+    $display("NOTE: second writes with clk_ctrl restarted during them:%s", outcomes);
+    if (served_after_22 == 0 || never_sent == 0)
+      tb_error($sformatf("%0d second writes served from a request after edge 22 and %0d never sent, both are needed",
+                         served_after_22, never_sent));
+
+    if (shortest_high < 100) tb_error($sformatf("only %0d CS# high times of 20 ns", shortest_high));
+    timed_read(24'h00, 32'h4151_4E50);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "host_qspi_unit";
@@ -504,6 +761,7 @@ module tb_host;
     if (test == "host_motion") host_motion();
     else if (test == "host_log_head_arrival") log_head_arrival();
     else if (test == "host_qspi_unit") qspi_unit();
+    else if (test == "host_qspi_write_edges") write_edges();
     else $fatal(1, "TEST FAILED: no test %s", test);
 
     $display("%0d transactions, %0d errors", u_qspi.transactions, error_count);

@@ -16,6 +16,8 @@ module aq_qspi_host (
   longint select_setup = 10000; // CS# falling to the first rising edge
   longint cs_high = 20000;      // minimum CS# high time
   longint sample_setup = 3000;  // host input setup
+  longint high_time = 0;        // SCLK high time when set, half_period otherwise
+  longint deselect_high = 0;    // when set, CS# rises this long after the last rising edge
 
   int hold_edge = 0;            // when set, a write to hold_address waits before this edge
   bit [23:0] hold_address;
@@ -50,11 +52,17 @@ module aq_qspi_host (
     int edges;
     int hold_at;
     bit [3:0] sampled;
+    longint high, low;
+    bit deselected = 0;
     bus.get(1);
     received.delete();
     hold_at = (command == WRITE && address == hold_address) ? hold_edge : 0;
     last_host_edge = 14 + host_nibbles.size();
     edges = (nibbles == 0) ? last_host_edge : last_host_edge + DUMMY + nibbles;
+    high = (high_time > 0) ? high_time : half_period;
+    low = 2 * half_period - high;
+    if (deselect_high >= high)
+      $fatal(1, "CS# rise %0d ps after the last edge is past the SCLK high time", deselect_high);
 
     // Keep CS# high for its minimum time since the last transaction
     if ($time < last_deselect + cs_high) #(last_deselect + cs_high - $time);
@@ -64,7 +72,7 @@ module aq_qspi_host (
     #(select_setup - sample_setup);
 
     for (int edge_index = 1; edge_index <= edges; edge_index++) begin
-      if (edge_index > 1) #(half_period - sample_setup);
+      if (edge_index > 1) #(low - sample_setup);
       if (edge_index == hold_at) begin
         holding = 1;
         wait (!holding);
@@ -73,7 +81,19 @@ module aq_qspi_host (
       #(sample_setup);
       sclk = 1;
       if (edge_index > last_host_edge + DUMMY) received.push_back(sampled);
-      #(half_period);
+
+      // CS# may rise while SCLK is still high after the last edge.
+      if (edge_index == edges && deselect_high > 0) begin
+        #(deselect_high);
+        cs_n = 1;
+        enable = 0;
+        last_deselect = $time;
+        deselected = 1;
+        #(high - deselect_high);
+        sclk = 0;
+        break;
+      end
+      #(high);
       sclk = 0;
 
       // Host output for the next edge
@@ -90,9 +110,11 @@ module aq_qspi_host (
       end
     end
 
-    cs_n = 1;
-    enable = 0;
-    last_deselect = $time;
+    if (!deselected) begin
+      cs_n = 1;
+      enable = 0;
+      last_deselect = $time;
+    end
     transactions++;
     bus.put(1);
   endtask

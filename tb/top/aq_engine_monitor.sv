@@ -1,6 +1,7 @@
 // Watches one engine's ports inside aq_top: rows written, input ring reads and frame ends.
 module aq_engine_monitor #(
-  parameter int ENGINE = 0
+  parameter int ENGINE = 0,
+  parameter bit CAPTURE_PROBES = 1  // 0 where the capture units' registers are not visible
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -8,6 +9,7 @@ module aq_engine_monitor #(
   input logic [1:0][7:0]  ring_data,
   input logic [1:0][3:0]  ring_rows,
   input logic [1:0][3:0]  ring_free,
+  input logic [1:0][3:0]  free_gray_core,   // each slot's capture unit, the code that crosses to PCLK
   input logic [1:0]       stream_up,
   input logic [1:0][15:0] join_frame,
   input logic             wr_valid,
@@ -59,8 +61,8 @@ module aq_engine_monitor #(
 
   // A breach that lasts is an error once for each check and slot, so that it does not use up
   // the printed errors, and its cycles are counted for the closing report.
-  localparam int RING_COUNT = 0, FREE_GRAY = 1;
-  int breaches[2][2];           // [check][slot]
+  localparam int RING_COUNT = 0, FREE_GRAY = 1, CAPTURE_GRAY = 2, FREE_HOLD = 3;
+  int breaches[4][2];           // [check][slot]
 
   function automatic void repeated_error(int check, int s, string text);
     breaches[check][s]++;
@@ -75,19 +77,31 @@ module aq_engine_monitor #(
       if (breaches[FREE_GRAY][s] > 0)
         $display("NOTE: engine %0d slot %0d: ring_free Gray code changed in more than one bit in %0d cycles",
                  ENGINE, s, breaches[FREE_GRAY][s]);
+      if (breaches[CAPTURE_GRAY][s] > 0)
+        $display("NOTE: capture unit %0d: free_gray_core changed in more than one bit in %0d cycles",
+                 sensor_of[s], breaches[CAPTURE_GRAY][s]);
+      if (breaches[FREE_HOLD][s] > 0)
+        $display("NOTE: engine %0d slot %0d: ring_free moved in %0d cycles between an engine reset and %0d cycles after it",
+                 ENGINE, s, breaches[FREE_HOLD][s], FREE_HOLD_CYCLES);
     end
+    if (!CAPTURE_PROBES)
+      $display("NOTE: engine %0d: free_gray_core of capture units %0d and %0d not checked, no probe", ENGINE,
+               sensor_of[0], sensor_of[1]);
   endfunction
 
   // RING_FREE GRAY CODE
 
   // The capture unit takes ring_free in Gray code through two plain flops, so the code may
   // change in one bit a clk_core cycle at most. This holds from power-up, through resets and
-  // stream clears alike, so the check has no enable.
+  // stream clears alike, so the check has no enable. The same rule is checked on the capture
+  // unit's own register that the synchronizer samples, because a reset of that register
+  // alone can move it where ring_free does not.
   function automatic bit [3:0] gray(bit [3:0] value);
     return value ^ (value >> 1);
   endfunction
 
   bit [3:0] free_last[2];
+  bit [3:0] capture_last[2];
   bit free_sampled = 0;
 
   always @(posedge clk) begin
@@ -99,12 +113,55 @@ module aq_engine_monitor #(
                        $sformatf("slot %0d: ring_free went from %0d to %0d in one clk_core cycle, Gray %04b to %04b (%0d bits)",
                                  s, free_last[s], ring_free[s], gray(free_last[s]), gray(ring_free[s]), bits));
       free_last[s] = ring_free[s];
+
+      bits = $countones(free_gray_core[s] ^ capture_last[s]);
+      if (CAPTURE_PROBES && free_sampled && bits > 1)
+        repeated_error(CAPTURE_GRAY, s,
+                       $sformatf("slot %0d: capture unit %0d's free_gray_core went from %04b to %04b in one clk_core cycle (%0d bits)",
+                                 s, sensor_of[s], capture_last[s], free_gray_core[s], bits));
+      capture_last[s] = free_gray_core[s];
     end
     free_sampled = 1;
   end
 
+  // RING_FREE THROUGH AN ENGINE RESET
+
+  // The capture unit sees the engine reset up to three PCLK edges late and compares ring_free
+  // at every row start until then, so ring_free must keep the value it had at the assertion
+  // until 256 clk_core cycles after the release. A change made by the edge after the last of
+  // them is first seen a cycle later, so 257 samples after the release are checked.
+  localparam int FREE_HOLD_CYCLES = 256;
+  bit [3:0] free_at_reset[2];
+  bit free_holding = 0;
+  int cycles_released = 0;
+
+  always @(negedge rst_n) begin
+    free_at_reset = '{ring_free[0], ring_free[1]};
+    free_holding = 1;
+    cycles_released = 0;
+  end
+
   always @(posedge clk) begin
-    int s, sensor, layer, frame, height, slot, index;
+    if (!rst_n && !free_holding) begin
+      free_at_reset = '{ring_free[0], ring_free[1]};
+      free_holding = 1;
+      cycles_released = 0;
+    end
+    if (free_holding) begin
+      for (int s = 0; s < 2; s++)
+        if (ring_free[s] != free_at_reset[s])
+          repeated_error(FREE_HOLD, s,
+                         $sformatf("slot %0d: ring_free went from %0d at the engine reset to %0d %s", s,
+                                   free_at_reset[s], ring_free[s],
+                                   rst_n ? $sformatf("%0d cycles after its release", cycles_released)
+                                         : "during the reset"));
+      if (rst_n) cycles_released++;
+      if (cycles_released > FREE_HOLD_CYCLES) free_holding = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    int s, sensor, layer, frame, height, slot, index, missing;
     longint row_index;
     cycle++;
     height = (top_image != null) ? top_image.height_in() : 1;
@@ -215,10 +272,17 @@ module aq_engine_monitor #(
         end else if (top_done_time.exists(frame_key(sensor_of[s], generation[s], frame))) begin
           error($sformatf("slot %0d: second frame_done for frame %0d", s, frame));
         end else begin
+          // frame_done marks the last row of the last layer. A row of an earlier layer that no
+          // later layer reads, as with a 1x1 stride-2 layer after it, may still follow, and the
+          // closing checks require every row of the frame.
           top_done_time[frame_key(sensor_of[s], generation[s], frame)] = $time;
-          if (!top_board.frame_complete(sensor_of[s] + 8 * generation[s], frame))
-            error($sformatf("slot %0d: frame_done for frame %0d with %0d rows missing", s, frame,
-                            top_board.missing_rows(sensor_of[s] + 8 * generation[s], frame)));
+          layer = top_image.layer_count - 1;
+          missing = 0;
+          for (int r = 0; r < top_image.layers[layer].height_out; r++)
+            missing += !top_board.row_complete(sensor_of[s] + 8 * generation[s], frame, layer, r);
+          if (missing > 0)
+            error($sformatf("slot %0d: frame_done for frame %0d with %0d rows of the last layer missing", s,
+                            frame, missing));
         end
       end
     end

@@ -125,11 +125,22 @@ module tb_top #(
     .rwds   (hr_rwds)
   );
 
+  // Engine N serves sensors N and N + 3, whose capture units hold the Gray code that crosses.
+  // The netlist keeps no register inside a unit.
+`ifdef AQ_NETLIST
+  localparam bit CAPTURE_PROBES = 0;
+  `define AQ_FREE_GRAY(N) '0
+`else
+  localparam bit CAPTURE_PROBES = 1;
+  `define AQ_FREE_GRAY(N) {dut.g_sensor[N + 3].u_capture.free_gray_core, dut.g_sensor[N].u_capture.free_gray_core}
+`endif
+
 `define AQ_MONITOR(N) \
-  aq_engine_monitor #(.ENGINE(N)) u_monitor``N ( \
+  aq_engine_monitor #(.ENGINE(N), .CAPTURE_PROBES(CAPTURE_PROBES)) u_monitor``N ( \
     .clk(dut.u_engine``N.clk), .rst_n(dut.u_engine``N.rst_n), \
     .ring_addr(dut.u_engine``N.ring_addr), .ring_data(dut.u_engine``N.ring_data), \
     .ring_rows(dut.u_engine``N.ring_rows), .ring_free(dut.u_engine``N.ring_free), \
+    .free_gray_core(`AQ_FREE_GRAY(N)), \
     .stream_up(dut.u_engine``N.stream_up), .join_frame(dut.u_engine``N.join_frame), \
     .wr_valid(dut.u_engine``N.wr_valid), .wr_mask(dut.u_engine``N.wr_mask), \
     .wr_stream(dut.u_engine``N.wr_stream), .wr_layer(dut.u_engine``N.wr_layer), \
@@ -301,7 +312,7 @@ module tb_top #(
   bit expect_wake[string];
   bit [31:0] arrived_word0[string];
   int arrivals_of[6];
-  bit [2:0] pending_generation[string][$];  // keys sensor/frame, in log order
+  int pending_generation[string][$];        // keys sensor/frame, in log order
   bit [31:0] read_words[string][4];
   int records_read = 0;
   int records_matched = 0;
@@ -391,7 +402,7 @@ module tb_top #(
               wake_already_low[key] = 1;
             end
           end
-          pending_generation[model_key].push_back(3'(generation));
+          pending_generation[model_key].push_back(generation);
         end
       end
     end
@@ -1808,6 +1819,51 @@ module tb_top #(
                            frames));
   endtask
 
+  // Partner sensors run with the same PCLK and line timing, so that their frames end together
+  // and each engine's head gets the two frame ends about one last-layer row task apart, which
+  // is one pixel of about 33 cycles on this network. Every frame of both streams must give
+  // exactly its own record, and the case counts as made only when engine 1 gave two frame ends
+  // within 40 cycles.
+  localparam int PARTNER_GAP = 40;
+  int partner_gap_min[3] = '{default: 1 << 30};
+  int partner_close[3];
+
+  for (genvar e = 0; e < 3; e++) begin : partner_ends
+    longint core_cycle = 0;
+    longint end_cycle[2] = '{-1, -1};
+    bit done, slot;
+    always @(posedge dut.clk_core) begin
+      core_cycle++;
+      case (e)
+        0: {done, slot} = {dut.u_engine0.frame_done, dut.u_engine0.frame_done_stream};
+        1: {done, slot} = {dut.u_engine1.frame_done, dut.u_engine1.frame_done_stream};
+        default: {done, slot} = {dut.u_engine2.frame_done, dut.u_engine2.frame_done_stream};
+      endcase
+      if (done) begin
+        if (end_cycle[!slot] >= 0 && core_cycle - end_cycle[!slot] < partner_gap_min[e])
+          partner_gap_min[e] = int'(core_cycle - end_cycle[!slot]);
+        if (end_cycle[!slot] >= 0 && core_cycle - end_cycle[!slot] <= PARTNER_GAP) partner_close[e]++;
+        end_cycle[slot] = core_cycle;
+      end
+    end
+  end
+
+  task automatic test_partner_frame_end();
+    if (top_image.layer_count != 2 || top_image.layers[1].width_out != 1)
+      tb_error($sformatf("the case has %0d layers and a last layer %0d pixels wide, the test needs 2 and 1",
+                         top_image.layer_count, top_image.layers[top_image.layer_count - 1].width_out));
+  endtask
+
+  task automatic check_partner_frame_end();
+    for (int e = 0; e < 3; e++)
+      $display("NOTE: engine %0d: %0d frame ends within %0d cycles of the partner's, closest %0d cycles",
+               e, partner_close[e], PARTNER_GAP, partner_gap_min[e]);
+    if (partner_close[1] == 0)
+      tb_error($sformatf("no frame end of sensor 1 or 4 came within %0d cycles of the partner's, so the case was not made",
+                         PARTNER_GAP));
+    check_pointwise_stride2();
+  endtask
+
   `include "long_run.svh"
 
   `include "tests_reset.svh"
@@ -1878,6 +1934,9 @@ module tb_top #(
       drift_ppm[s] = (test_name == "top_queue_high_water") ? 20000 : $urandom_range(0, 40000) - 20000;
       clock_on[s] = 1;
     end
+    if (test_name == "top_partner_frame_end")
+      for (int s = 0; s < 3; s++) drift_ppm[s + 3] = drift_ppm[s];
+    if (test_name == "top_core_reset_row_start") drift_ppm[ROW_START_SENSOR] = 0;
     if (test_name == "top_pclk_low_limit") begin
       if (!$value$plusargs("low_pclk_hz=%f", low_pclk_hz)) $fatal(1, "TEST FAILED: %s needs +low_pclk_hz", test_name);
       drift_ppm[4] = int'((0.98 * low_pclk_hz / top_case.get("pclk_hz").atoreal() - 1.0) * 1.0e6);
@@ -1909,7 +1968,7 @@ module tb_top #(
         wait (top_case_ready);
       end else begin
         wait_loaded(60000);
-        start_sensors(test_name == "top_queue_high_water");
+        start_sensors(test_name inside {"top_queue_high_water", "top_partner_frame_end"});
       end
       phase = "traffic";
       if (test_name == "top_log_overflow") hold_log = 1;
@@ -1948,6 +2007,8 @@ module tb_top #(
           "top_ctrl_reset_wake": test_ctrl_reset_wake();
           "top_ctrl_reset_line_end": test_ctrl_reset_line_end();
           "top_pointwise_stride2": test_pointwise_stride2();
+          "top_partner_frame_end": test_partner_frame_end();
+          "top_core_reset_row_start": test_core_reset_row_start();
           "top_long": test_long_run();
           default: tb_error($sformatf("no test named %s", test_name));
         endcase
@@ -1955,6 +2016,7 @@ module tb_top #(
       final_checks();
       motion_final_checks();
       if (test_name == "top_pointwise_stride2") check_pointwise_stride2();
+      if (test_name == "top_partner_frame_end") check_partner_frame_end();
       if (test_name == "top_rgb_pass_rate") begin
         if (top_board.stats[0].pass_gaps == 0 || top_board.stats[0].gap_max != 27 ||
             top_board.stats[0].gap_min != 27)

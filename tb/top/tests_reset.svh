@@ -550,3 +550,115 @@
     wait_loaded(60000);
     excuse_all(start - DEADLINE, $time);
   endtask
+
+  // A clk_core reset asserted at each PCLK cycle around the first HREF sample of line 7 of
+  // sensor 1, the start of binned row 1 with row 0 written and released and ring_free at 1,
+  // and likewise around line 11. Layer 0 is 1x1 with stride 1, so the ring is empty at every
+  // row start and the reset may set the acknowledge-loss bit alone. A PCLK reset of the sensor
+  // clears the sticky bits after each attempt, and the stream must join again.
+  localparam int ROW_START_SENSOR = 1;
+  localparam int ROW_START_SPAN = 4;          // PCLK cycles either side of the cycle before the sample
+  localparam int ROW_START_LINES[2] = '{7, 11};
+
+  // The rising PCLK edge that first samples HREF high in a line of the current frame. HREF is
+  // driven on the falling edge before it.
+  function automatic real href_sample_time(int line);
+    real period = 2.0 * sensor[ROW_START_SENSOR].u_model.half_period();
+    int positions = (line - sensor[ROW_START_SENSOR].u_model.line) * sensor[ROW_START_SENSOR].u_model.line_pclk +
+                    sensor[ROW_START_SENSOR].u_model.href_start - sensor[ROW_START_SENSOR].u_model.column;
+    return real'(sensor[ROW_START_SENSOR].u_model.last_negedge) + (positions + 1.5) * period;
+  endfunction
+
+  function automatic bit row_start_ahead(int line);
+    return dut.stream_up[ROW_START_SENSOR] && sensor[ROW_START_SENSOR].u_model.in_frame &&
+           sensor[ROW_START_SENSOR].u_model.line >= 3 && sensor[ROW_START_SENSOR].u_model.line <= line - 2;
+  endfunction
+
+  task automatic test_core_reset_row_start();
+    bit [31:0] value;
+    bit aimed;
+    real period, sample, aim;
+    longint release_at, assert_delay = 60_000, start;
+    int target = ROW_START_SENSOR, wrong = 0, attempts = 0, placed, arrivals_before;
+    int reached[2][2 * ROW_START_SPAN + 1];
+    error_allowed = '{default: 4'b0100};
+    if (top_image.layers[0].k != 1 || top_image.layers[0].stride != 1)
+      tb_error($sformatf("layer 0 of the case has k %0d and stride %0d, the test needs 1 and 1",
+                         top_image.layers[0].k, top_image.layers[0].stride));
+    period = 2.0 * sensor[ROW_START_SENSOR].u_model.half_period();
+    wait_first_records(6'h1 << target);
+
+    for (int l = 0; l < 2; l++)
+      for (int offset = -ROW_START_SPAN; offset <= ROW_START_SPAN; offset++)
+        for (int tries = 0; tries < 3 && reached[l][offset + ROW_START_SPAN] == 0; tries++) begin
+          int line = ROW_START_LINES[l];
+          phase = $sformatf("core reset at a row start: line %0d, %0d PCLK cycles, try %0d", line, offset, tries);
+
+          // Held write, then a frame in which the stream is up, early enough to aim
+          timed_write_start(RESET_CONTROL, 32'h1);
+          aimed = 0;
+          for (int waits = 0; waits < 3 && !aimed; waits++) begin
+            `WAIT_FOR(row_start_ahead(line), 4.0 * frame_period_ps(), 50ns,
+                      $sformatf("sensor %0d up and before line %0d", target, line - 1))
+            if (!row_start_ahead(line)) break;
+            sample = href_sample_time(line);
+            aim = sample + (offset - 0.5) * period;
+            release_at = longint'(aim) - assert_delay;
+            aimed = release_at > $time;
+            if (!aimed)
+              `WAIT_FOR(!sensor[ROW_START_SENSOR].u_model.in_frame, frame_period_ps(), 1us, "end of the frame")
+          end
+          if (!aimed) begin
+            tb_error($sformatf("no frame of sensor %0d in which to aim a reset at line %0d", target, line));
+            timed_write_release();
+            timed_write_finish();
+            reg_write(RESET_CONTROL, 32'h0);
+            return;
+          end
+          #(release_at - $time);
+          start = $time;
+          timed_write_release();
+          `WAIT_FOR(core_reset_time >= start, 10_000_000, 1ns, "clk_core reset")
+          assert_delay = core_reset_time - start;
+          timed_write_finish();
+          excuse_all(start - DEADLINE, start);
+          attempts++;
+
+          // Cycle in which the reset asserted: 0 is the one that ends at the sample
+          placed = int'($ceil((real'(core_reset_time) - sample) / period));
+          if (placed >= -ROW_START_SPAN && placed <= ROW_START_SPAN) reached[l][placed + ROW_START_SPAN]++;
+          #3us;
+          reg_read(STREAM_ERROR, value);
+          $display("NOTE: clk_core reset %0d PCLK cycles from the first HREF sample of line %0d (%0.1f ns before it), error bits of sensor %0d %h",
+                   placed, line, (sample - real'(core_reset_time)) / 1000.0, target, value[4 * target +: 4]);
+          if (value[4 * target +: 4] != 4'h4) begin
+            tb_error($sformatf("STREAM_ERROR of sensor %0d is %h after a clk_core reset %0d PCLK cycles from the first HREF sample of line %0d, expected 4",
+                               target, value[4 * target +: 4], placed, line));
+            wrong++;
+          end
+
+          // Release the engines, and clear the sensor's bits with its own reset
+          reg_write(RESET_CONTROL, 32'h1 << (8 + target));
+          #2us;
+          reg_write(RESET_CONTROL, 32'h0);
+          renumber[target]++;
+          reg_read(STREAM_ERROR, value);
+          if (value[4 * target +: 4] != 0)
+            tb_error($sformatf("STREAM_ERROR of sensor %0d is %h after its PCLK reset", target, value[4 * target +: 4]));
+          excuse_all(start - DEADLINE, $time);
+        end
+
+    for (int l = 0; l < 2; l++)
+      for (int o = 0; o <= 2 * ROW_START_SPAN; o++)
+        if (reached[l][o] == 0)
+          tb_error($sformatf("no clk_core reset asserted %0d PCLK cycles from the first HREF sample of line %0d",
+                             o - ROW_START_SPAN, ROW_START_LINES[l]));
+    $display("NOTE: %0d clk_core resets at row starts of sensor %0d, %0d with error bits other than 4",
+             attempts, target, wrong);
+
+    // The stream joins again and gives records
+    phase = "core reset at a row start: records after the resets";
+    arrivals_before = arrivals_of[target];
+    `WAIT_FOR(arrivals_of[target] >= arrivals_before + 2, 5.0 * frame_period_ps() + DEADLINE, 1us,
+              $sformatf("two records of sensor %0d after the last reset", target))
+  endtask

@@ -42,21 +42,23 @@ The host bench drives `aq_host` through the QSPI host model with its other input
 
 `host_log_head_arrival` first passes 512 records through the result log, so that every block RAM slot holds old data, and then offers a record while a register read of LOG_HEAD0 to LOG_HEAD3 or a one-unit result-log burst is taken, at offsets of -4 to +9 clk_ctrl cycles from the record's append, with the log empty or holding one to three records. With records held, every read must return the oldest record's word and every first unit 0xA9 with the oldest record. Into an empty log, the new record must be seen from the fourth cycle on. Each trial ends by draining the log in order.
 
+`host_qspi_write_edges` cuts SCRATCH writes short. CS# rises 5 ns after the edge that samples the last nibble, with SCLK still high and no dummy cycle clocked, and the write must take effect with every bit. Each nibble differs from the value before, and over three rounds the last nibble takes all 16 values. A write cut 5 ns after the edge that samples the second-last nibble, or at SCLK's fall after it, must leave SCRATCH as it was. These writes run back to back at the minimum CS# high time, with a read of SCRATCH between them, and again with SCLK at 45 % and 55 % duty at 50 MHz beside whole writes and reads. The bench watches `req_toggle` of the host unit. While the request channel is free, a read's request must leave on edge 15 and a write's on edge 22, and a write cut before its last nibble must send none. The test then stops clk_ctrl, as before PLL lock, so that a write answered LATE leaves the request channel busy on the next write's edge 22. That first write must be carried out once clk_ctrl runs, and the second, whole or cut, never. Last, clk_ctrl starts again 0 to 800 ns into the second write, in 10 ns steps. A second write answered SERVED, or whose request left before CS# rose, must be carried out, and one whose request never left must not. Both a write served from a request sent after edge 22 and one never sent are required. A copy of `aq_host_qspi` whose write request leaves on edge 23, one edge after its last nibble as a read's does, must fail the test (`self_host_write_request_late`).
+
 ## Top-level bench
 
 The sensors run their PCLK from power-on with a drift drawn between -2 % and +2 %, and start their frames at random phases once the loader reports the image valid. Timing (line length, HREF start and width, VSYNC lines) comes from `case.txt`, and `+pclk_hz` replaces the nominal PCLK. A stopped PCLK ends with a 2 ns runt pulse. After a restart or a PCLK-domain reset the sensor numbers its frames from 0 again, as the capture unit does, and starts a new generation at that VSYNC. A sensor can also plant one window fault in a chosen frame: a line 4 pixels short, a frame one line long, or an HREF in the blanking after the frame.
 
 The flash model serves commands 0x0B and 0x03 from the image at 0x400000 (classify) or 0x440000 (locate) and returns 0xFF elsewhere. Its clock is taken from `u_loader.flash_clk`, because the flash clock leaves through USRMCLK. The HyperRAM device model of `models/hyperram.sv` sits on the HyperRAM pins with its own bus checks. The I2C lines are only pulled up.
 
-The QSPI host keeps to the limits of the interface document by default: SCLK at 50 MHz, CS# high for 20 ns, 10 ns from CS# falling to the first edge, and sampling 3 ns before each rising edge. Every status byte is checked. A register write can be held before its last host edge and let go at a chosen moment, which the directed tests use to place a reset or a register write to within a few clk_ctrl cycles.
+The QSPI host keeps to the limits of the interface document by default: SCLK at 50 MHz, CS# high for 20 ns, 10 ns from CS# falling to the first edge, and sampling 3 ns before each rising edge. Every status byte is checked. A register write can be held before its last host edge and let go at a chosen moment, which the directed tests use to place a reset or a register write to within a few clk_ctrl cycles. The SCLK high time can be set apart from the period, and CS# can rise at a set time after the last rising edge while SCLK is still high.
 
-Each engine monitor takes the rows from `u_engineN.wr_*`. It also checks every byte the engine reads from an input ring while the addressed slot holds a row, against the model's binned row, so binning and the ring are covered without looking inside the capture unit. It also counts the rows that the scheduler releases in `ring_free` against those that arrive, and checks that the Gray code of `ring_free` changes in at most one bit per clk_core cycle in both slots, from power-up on. `ring_free` must be 0 in a slot when its `stream_up` rises. A monitor takes the generation of a stream from its sensor when the stream joins, and a record takes the generation whose frame ended last before it arrived.
+Each engine monitor takes the rows from `u_engineN.wr_*`. It also checks every byte the engine reads from an input ring while the addressed slot holds a row, against the model's binned row, so binning and the ring are covered without looking inside the capture unit. It also counts the rows that the scheduler releases in `ring_free` against those that arrive, and checks that the Gray code of `ring_free` changes in at most one bit per clk_core cycle in both slots, from power-up on. The same check runs on each capture unit's `free_gray_core`, the register that its PCLK synchronizer samples, except on the netlist, which keeps no register inside a unit. `ring_free` must be 0 in a slot when its `stream_up` rises, and it must keep the value it had when the engine reset asserted until 256 clk_core cycles after the release, so that the capture unit has dropped the stream before the count moves. That check reads only engine ports, so it also runs on the netlist (not yet tried there). A monitor takes the generation of a stream from its sensor when the stream joins, and a record takes the generation whose frame ended last before it arrived.
 
 Records are timed when the host's register file receives them in clk_ctrl and compared with `records.txt` when the host reads them over QSPI. The wake bit is judged with the wake registers as they stand in the arrival cycle, and lost-before is expected after a record of the same stream was dropped by the crossing or refused by a full log. A record read twice, one not in the model, or one that the crossing took and never delivered is an error. WAKE_N must fall within 2 clk_ctrl cycles of a waking record, never without one, and rise within 2 cycles of the write that clears the last WAKE_STATUS bit.
 
 Every byte written into the HyperRAM is checked against the latest byte that its sensor sent for that address in the pre-roll map, and a write to a stream after FROZEN has risen is an error. Slots of frames with a planted window fault are not checked.
 
-A frame is required when its sensor sent it whole, without a planted fault, and it does not overlap a disturbance of the test. For every required frame we check its rows, its binned rows, its `frame_done`, its record, and that the record reaches the log and WAKE_N falls within 4 ms of the last pixel. At the end, STREAM_ERROR must be zero for every sensor that the test did not disturb. Every wait has a time-out, and the whole run stops with the step it was in after `+timeout_ms` of simulated time (by default 80 ms plus three times the frames sent).
+A frame is required when its sensor sent it whole, without a planted fault, and it does not overlap a disturbance of the test. For every required frame we check its rows, its binned rows, its `frame_done` (which may come before a row that no later layer reads, so the monitor requires only the last layer's rows by then), its record, and that the record reaches the log and WAKE_N falls within 4 ms of the last pixel. At the end, STREAM_ERROR must be zero for every sensor that the test did not disturb. Every wait has a time-out, and the whole run stops with the step it was in after `+timeout_ms` of simulated time (by default 80 ms plus three times the frames sent).
 
 `+trace_streams` prints each join and drop with the capture unit's epoch and errors, and `+trace_rows=<sensor>` prints that sensor's rows as they are written.
 
@@ -68,6 +70,8 @@ The synthesized netlist keeps the unit ports and the nets between units only. Wi
 |---|---|---|
 | top_smoke | test | six sensors, five frames each, drift and random phases |
 | top_pointwise_stride2, top_pointwise_stride2_locate | pointwise, pointwise_locate | six sensors, eight frames each, layer 0 1x1 with stride 2 on a 64x32 window: no STREAM_ERROR bit and a record for every frame |
+| top_partner_frame_end, top_partner_frame_end_locate | narrow, narrow_locate | the partners of each engine with the same PCLK and line timing, ten frames each, two 1x1 stride-2 layers on a 16x32 window, so that the head gets the two frame ends about 33 cycles apart: a record for every frame, each with its own stream's data, and two frame ends of engine 1 within 40 cycles |
+| top_core_reset_row_start, top_core_reset_row_start_locate | narrow_s1, narrow_s1_locate | sensors at 5.4 MHz with 32-PCLK lines, layer 0 1x1 with stride 1 on a 16x32 window: a clk_core reset asserted in the PCLK cycle before the first HREF sample of line 7 of sensor 1 and in each of the four cycles either side, and likewise at line 11, STREAM_ERROR of sensor 1 exactly 4 each time, cleared by its PCLK reset, and records after the last reset |
 | top_rgb_pass_rate | rgb_top | layer 0 passes of exactly 27 cycles |
 | top_qspi_first_after_reset | none | a register read 500 ns after RESET_N rises is served, one 100 ns after a second RESET_N pulse gets IN_RESET, and one 1 us after a clk_ctrl reset is served |
 | top_qspi_back_to_back | none | 60 reads and writes at the minimum CS# high time |
@@ -108,7 +112,7 @@ The synthesized netlist keeps the unit ports and the nets between units only. Wi
 | top_motion_disturb | motion_disturb, 80 frames | a sensor stop, then clk_core, PCLK, clk_hram and clk_ctrl resets in skipped frames, on the `tiny` network |
 | top_motion_flicker | motion_flicker, 24 frames | 100 Hz bands of 8 DN (streams 0 to 2) and 80 DN (3 to 5): run list as the model |
 
-The cases are made at build time: `test` (five frames), `long` (the same scenes for 30 frames), `tiny` (a two-layer 16x8 network with 6.7 us lines, 100 frames), `head_saturation` and `rgb_top` from `make_case.py`. The motion cases are made with the gate enabled for all six sensors: `motion_still`, `motion_onset` and `motion_flicker` on the test network by the model, `motion_moving` on the `rgb` network and `motion_disturb` on the `tiny` one by `make_case.py`. Each motion test also runs in the locate image as `<test>_locate`, on the same case made with the locate head, and the test plan (Motion gate) gives what each checks.
+The cases are made at build time: `test` (five frames), `long` (the same scenes for 30 frames), `tiny` (a two-layer 16x8 network with 6.7 us lines, 100 frames), `head_saturation`, `rgb_top`, `narrow` and `narrow_s1` from `make_case.py`. The motion cases are made with the gate enabled for all six sensors: `motion_still`, `motion_onset` and `motion_flicker` on the test network by the model, `motion_moving` on the `rgb` network and `motion_disturb` on the `tiny` one by `make_case.py`. Each motion test also runs in the locate image as `<test>_locate`, on the same case made with the locate head, and the test plan (Motion gate) gives what each checks.
 
 ## Targets
 
@@ -116,7 +120,7 @@ The cases are made at build time: `test` (five frames), `long` (the same scenes 
 |---|---|
 | `make -C tb engine` | engine lint, `engine_layer_kinds`, `engine_saturation_limits`, `engine_rgb_pass_rate`, `engine_slot_drop` |
 | `make -C tb engine-full` | classify network at full size on one engine, two frames, 4 ms latency limit |
-| `make -C tb units` | `band_engine0`, its flipped-binned-byte self-test, `host_qspi_unit`, `host_log_head_arrival`, `host_motion` and its three planted copies of the host registers |
+| `make -C tb units` | `band_engine0`, its flipped-binned-byte self-test, `host_qspi_unit`, `host_log_head_arrival`, `host_qspi_write_edges` and its planted copy of the QSPI target, `host_motion` and its three planted copies of the host registers |
 | `make -C tb/motion` | the motion gate bench: five tests and seven planted copies of `aq_capture`, built in `build/tbmotion/` or under `AQ_BUILD` |
 | `make -C tb mult` | `aq_mult` at 8 x 8, 18 x 17, 10 x 17 and 18 x 18, and on a model copy without its output register, which must fail |
 | `make -C tb selftest` | the engine bench on the behavioural engine, on corrupted cases and with planted faults |

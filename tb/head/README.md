@@ -10,7 +10,7 @@ The bench first writes the weight image over the load bus in image order, with r
 |---|---|
 | `W slot frame row hex` | one row of the last layer, one pass per pixel |
 | `N slot frame layer row n` | `n` pixels of an inner layer (`wr_last` low) with random bytes |
-| `D slot frame delay` | `frame_done`, `delay` cycles after the line before ends, beside the next line |
+| `D slot frame delay` | `frame_done`, `delay` cycles after the line before ends, beside the next line. Consecutive `D` lines start together, so their delays set the cycles between the two frame ends, and two in one cycle stop the bench |
 | `C slot` | `stream_clear` for one cycle |
 | `G cycles` | idle cycles |
 | `S slot frame motion delay` | skip frame number and verdict at once, the slot's `skip_toggle` `delay` cycles after the line before ends |
@@ -27,7 +27,7 @@ Skip toggles change on the falling edge of the core clock, and a slot's frame an
 
 - Every field of every record equals the model's: stream, class, wake bit (zero at the head), head kind, lost before, SKIPPED (bit 11), MOTION (bit 12), the zero bits, frame number, score, and the box (locate) or the two logits (classify). A skip record has class 0 and words 1 to 3 zero. Each record is offered once, and every record of the file is offered.
 - The records of a stream are offered in the order of the file, so a skip record never overtakes the record that waits in its slot.
-- A record is offered at most 64 cycles after its `frame_done` (a skip record after its toggle reaches the head), or after the crossing took the record before it.
+- A record is offered at most 80 cycles after its `frame_done` (a skip record after its toggle reaches the head), or after the crossing took the record before it. The head may compute the partner's record first, which the Head units note allows for.
 - A clk_core reset clears the crossing model's side of the handshake, as in the result crossing, so a record offered and not yet taken is lost. No record may follow for a skip whose toggle met the reset.
 - `rec_offer` toggles only after the crossing has taken the previous record, and `rec_data` changes only with a new offer. The crossing model takes a record 1 to 8 cycles after its offer, or after `+take_cycles`.
 - `load_taken` follows each load-bus write by two cycles, and `head_kind` equals the parameter.
@@ -50,6 +50,7 @@ Skip toggles change on the falling edge of the core clock, and a slot's frame an
 | head_slow_crossing | the interleaved events with the crossing taking each record 4,000 cycles after its offer, so that some records wait |
 | head_skip_record, head_skip_record_classify | a network frame and a skip alone on slot 0 (the load times), seven skips of slot 1 over the frame-count wrap, skips of both slots in one cycle, a skip of slot 1 during slot 0's rows and 12 cycles after its frame end, a skip of each slot meeting its network record's load, and, with the crossing holding each record 3,000 cycles, a skip of each slot while slot 0's record waits, then network frames again. Both verdicts |
 | head_skip_core_reset, head_skip_core_reset_classify | skip toggles in the cycle of a clk_core reset and one cycle before it, toggles 2 to 29 cycles before a reset while a held record of the partner keeps the skip from the crossing, and toggles of both slots during a reset, each followed by skips of both slots that must give records, and a network frame and a skip at the end |
+| head_partner_gap, head_partner_gap_classify | 80 pairs of frames, one of each slot, whose frame ends come 1 to 40 cycles apart, slot 0 first and then slot 1 first. The second end meets every cycle of the first record's 32 pool reads and of the pipeline behind them. The engine gives one frame end a cycle, so 1 is the closest pair |
 | head_classify, head_classify_saturating | the classify head with rows all 127, all -128, zero, one channel high and at random, both slots, partly interleaved. Head weights of classes 1 and 2 are equal, so those logits tie. The second image has biases of -2^30 and 2^30, so that scores saturate |
 
-The planted faults are copies of the head with one line changed, each run on the test that must catch it: the tie rule reversed (head_tie_first), the x limit one too high (head_clip_corners), a lower clamp that passes -1 (head_clip_edges), dx shifted without its sign (head_extreme_fields), objectness compared unsigned (head_every_cell), the score not sign-extended (head_empty_scene), both slots taking every byte (head_interleaved_streams), the stream clear ignored (head_stream_clear), an offer while the previous one waits and `rec_data` loaded every cycle (head_slow_crossing events), the second stream numbered 3 (head_every_cell), the classify tie rule reversed (head_classify), the score not saturated (head_classify_saturating), a skip record loaded over a network record that finishes in the same cycle (head_skip_record, both images), the seen flop of the skip synchronizer held in reset instead of following the toggle (head_skip_core_reset, both images) and words 1 to 3 of a skip record left as the slot's last network record had them (head_skip_record). Three more runs check the bench against a wrong expectation: a 4-cycle record limit, load answers expected after three cycles, and a timed skip expected two cycles after its network record loads.
+The planted faults are copies of the head with one line changed, each run on the test that must catch it: the tie rule reversed (head_tie_first), the x limit one too high (head_clip_corners), a lower clamp that passes -1 (head_clip_edges), dx shifted without its sign (head_extreme_fields), objectness compared unsigned (head_every_cell), the score not sign-extended (head_empty_scene), both slots taking every byte (head_interleaved_streams), the stream clear ignored (head_stream_clear), an offer while the previous one waits and `rec_data` loaded every cycle (head_slow_crossing events), the second stream numbered 3 (head_every_cell), the classify tie rule reversed (head_classify), the score not saturated (head_classify_saturating), the record's slot taken at its decision instead of its last pool read (head_partner_gap_classify), a skip record loaded over a network record that finishes in the same cycle (head_skip_record, both images), the seen flop of the skip synchronizer held in reset instead of following the toggle (head_skip_core_reset, both images) and words 1 to 3 of a skip record left as the slot's last network record had them (head_skip_record). Three more runs check the bench against a wrong expectation: a 4-cycle record limit, load answers expected after three cycles, and a timed skip expected two cycles after its network record loads.

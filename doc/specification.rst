@@ -1136,8 +1136,8 @@ interface has a budget here. Figures marked *assumed* come from typical
 parts and must be checked against the chosen ones. The FPGA figures come
 from two places. Routes inside the device are the routed delays of the
 strict run of each image on the committed layout (``make pnr``, seed 1 with
-the frozen shell, ``io.txt``, read from nextpnr's SDF; run O of the
-place-and-route record, on commit 545d635). A route runs from the pad through any
+the frozen shell, ``io.txt``, read from nextpnr's SDF; run R of the
+place-and-route record, on commit d6b068d). A route runs from the pad through any
 LUTs to the register, and a register's clock to out is part of it. The I/O
 buffers and the I/O registers are the speed-8 figures of the Trellis
 timing database, because nextpnr 0.11.1 gives them no delay. nextpnr also
@@ -1509,17 +1509,17 @@ Primary network, most (*assumed*)                     -4.0
 Output buffer, LVCMOS33, most (database)              -2.193
 Host setup (*assumed*)                                -3.0
 Limit on the routed figure                            8.837
-Routed figure, classify (0.25 + 3.152)                3.402
-Setup margin                                          5.435
+Routed figure, classify (0.25 + 2.456)                2.706
+Setup margin                                          6.131
 ==================================================== =========
 
 The first nibble of a read leaves with its output enable, whose buffer
 takes at most 2.542 ns (database), so the enable path's limit is 8.488 ns.
-Its routed figure is 4.272 ns in the classify image, a margin of 4.216 ns.
+Its routed figure is 3.989 ns in the classify image, a margin of 4.499 ns.
 Output hold is the shortest of the same path. The routed figure must stay
 above the host hold (1 ns, *assumed*) less the least SCLK and output
-buffers (0.921 and 1.819 ns), that is above -1.740 ns. It is 2.240 ns, a
-margin of 3.980 ns.
+buffers (0.921 and 1.819 ns), that is above -1.740 ns. It is 2.080 ns, a
+margin of 3.820 ns.
 
 On input the target samples on the rising edge, after the SCLK low time,
 which is 9.0 ns at 50 MHz and a 45 % duty cycle. The routed figure is the
@@ -1536,18 +1536,19 @@ Data input buffer, LVCMOS33, most (database)          -0.970
 SCLK input buffer, LVCMOS33, least (database)         +0.921
 Primary network, least (*assumed*)                    0.0
 Limit on the routed figure                            4.451
-Routed figure, classify (qspi_io[0], 6.491 - 0.25)    6.241
-Setup margin                                          -1.790
+Routed figure, classify (qspi_io[0], 0.944 - 0.25)    0.694
+Setup margin                                          3.757
 ==================================================== =========
 
-The input setup budget is not met. In the locate image the routed figure
-is 5.919 ns, a margin of -1.468 ns. The QSPI pads sit at X74 to X76 of the
-top edge and the QSPI unit's registers between X104 and X120, so even a pad
-that meets a flip-flop without logic (qspi_io[0] to ``address``) takes 2.9
-to 3.3 ns of routing. Hold has the SCLK high time, 9.0 ns, less the most
-SCLK buffer and primary network (0.970 and 4.0 ns) and the flip-flop hold
-(0.232 ns), plus the least data buffer (0.921 ns), so the SCLK route less
-the data route may reach 4.719 ns. It is -2.661 ns, a margin of 7.380 ns.
+Each data pad feeds two flip-flops on SCLK's rising edge and no logic: the
+input register that the shift logic reads and the register that holds a
+write's last nibble, both in a block of their own beside the pads
+(floorplan, ``qspi_pads``). In the locate image the routed figure is
+0.697 ns, a margin of 3.754 ns. Hold has the SCLK high time, 9.0 ns, less
+the most SCLK buffer and primary network (0.970 and 4.0 ns) and the
+flip-flop hold (0.232 ns), plus the least data buffer (0.921 ns), so the
+SCLK route less the data route may reach 4.719 ns. It is -0.378 ns, a
+margin of 5.097 ns.
 
 Configuration flash
 -------------------

@@ -338,7 +338,7 @@ instances, or if the units do not add up to the utilization report of
 CCU2C, as in the README. LUT RAM (TRELLIS_DPR16X4) is counted apart and is
 not in that figure.
 
-The figures below are from the RTL of commit 545d635, with the motion
+The figures below are from the RTL of commit d6b068d, with the motion
 gate, made with::
 
     make IMAGE=locate synth unit-table
@@ -350,22 +350,22 @@ estimate:
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
 Unit                                     Count LUT4 eq each LUT4 eq  Estimate FF     EBR   Estimate MULT18 Estimate
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
-Sensor capture and binning               6     496          2,976    6,600    2,364  12    12       0      0
+Sensor capture and binning               6     495          2,970    6,600    2,364  12    12       0      0
 Clock monitor                            6     72           432      (above)  180    0     (above)  0      (above)
-Inference engine with its weights        3     8,449-8,462  25,361   27,000   20,190 141   120      108    102
+Inference engine with its weights        3     8,475-8,476  25,426   27,000   20,241 141   120      108    102
 Result head (box decode)                 3     977-984      2,943    3,600    3,489  0     6        6      6
 Sensor I2C master                        6     213          1,278    2,100    456    0     0        0      0
-HyperRAM controller, pre-roll queues     1     4,534        4,534    3,600    5,162  8     8        0      0
-Host QSPI target, registers, wake line   1     1,961        1,961    2,400    2,402  4     4        0      0
+HyperRAM controller, pre-roll queues     1     4,522        4,522    3,600    5,162  8     8        0      0
+Host QSPI target, registers, wake line   1     1,981        1,981    2,400    2,411  4     4        0      0
 Flash weight loader                      1     1,990        1,990    1,800    1,077  0     2        0      0
 Clocks and resets                        1     25           25       900      16     0     0        0      0
 Result crossing                          1     323          323      none     677    0     none     0      none
 Glue in ``aq_top``                                          22       none     60     0     none     0      none
-Total                                                       41,845   48,000   36,073 165   152      114    108
+Total                                                       41,912   48,000   36,133 165   152      114    108
 ======================================== ===== ============ ======== ======== ====== ===== ======== ====== ========
 
 The estimate has one row for the capture unit and its clock monitor, so
-6,600 stands against their sum of 3,408. The whole locate image is 6,155
+6,600 stands against their sum of 3,402. The whole locate image is 6,088
 LUT4 equivalents (13 %) under the estimate, and 13 EBR and 6 MULT18 over
 it. It also has 506 DPR16X4 of LUT RAM: 140 in each engine, 76 in the
 HyperRAM unit and 10 in the loader.
@@ -375,7 +375,7 @@ HyperRAM unit and 10 in the loader.
   it. Before the gate, at commit 837608c, it took 494 LUT4 equivalents, 418
   flip-flops and 2 EBR a sensor. That is the upper bound that the gate is
   sized against (Motion gate design note, Size and timing), and a tenth of
-  it is 49 LUT4 equivalents. With the gate it takes 496 and 394
+  it is 49 LUT4 equivalents. With the gate it takes 495 and 394
   flip-flops, because the accumulator's ``no_rw_check``, which came just
   before the gate, saves about as much as the gate adds (41 against 37 LUT4
   equivalents in maps of the unit alone, Motion gate design note,
@@ -385,9 +385,9 @@ HyperRAM unit and 10 in the loader.
   of parameters. Each has 36 MULT18 against 34: 32 lane multipliers and two
   requantizers of two each. The three engines are 21 EBR and 6 MULT18 over,
   while the heads use no EBR (6 under) and the loader none (2 under), which
-  gives 165 EBR and 114 MULT18 against 152 and 108. The engines are 1,639
+  gives 165 EBR and 114 MULT18 against 152 and 108. The engines are 1,574
   LUT4 equivalents under.
-* The HyperRAM unit is 934 LUT4 equivalents (26 %) over and the loader 190
+* The HyperRAM unit is 922 LUT4 equivalents (26 %) over and the loader 190
   (11 %) over. In the HyperRAM unit the six pre-roll queues take 1,176, the
   trainer 898 (with eye tracking since release 2.1), the stream state 843,
   the drain engine 689 and the prefetch 436. In the loader 375 CCU2C, 750 of
@@ -406,7 +406,7 @@ The engine's sub-blocks, summed over the three engines of the locate image:
 =================== ======== ====== ======= ===== ======
 Sub-block           LUT4 eq  FF     DPR16X4 EBR   MULT18
 =================== ======== ====== ======= ===== ======
-u_scheduler         7,475    5,316  327     0     0
+u_scheduler         7,543    5,367  327     0     0
 u_lanes             6,852    5,613  0       0     96
 u_act               2,778    2,085  0       84    0
 u_weights           2,433    2,655  0       48    0
@@ -415,7 +415,7 @@ u_issue             1,569    1,155  0       0     0
 u_drain             282      495    93      0     0
 u_params            123      84     0       9     0
 own cells           111      321    0       0     0
-Total               25,361   20,190 420     141   108
+Total               25,426   20,241 420     141   108
 =================== ======== ====== ======= ===== ======
 
 The join removes cells of the parts whose outputs the joined design leaves
@@ -429,12 +429,12 @@ The two images, whole design:
 ========= ====== ===== ======= ====== ======= === ======
 Image     LUT4   CCU2C LUT4 eq FF     DPR16X4 EBR MULT18
 ========= ====== ===== ======= ====== ======= === ======
-locate    30,459 5,693 41,845  36,073 506     165 114
-classify  31,732 5,658 43,048  36,484 554     165 114
+locate    30,510 5,701 41,912  36,133 506     165 114
+classify  31,820 5,669 43,158  36,595 554     165 114
 ========= ====== ===== ======= ====== ======= === ======
 
 The shell units and the result crossing have the same counts in both
-images. The classify image's engines take 25,305 LUT4 equivalents, and its heads, which
-pool and apply the FC layer, take 4,202 LUT4 equivalents and 72 DPR16X4.
-The classify heads are therefore 602 over the estimate's 3,600, which was
+images. The classify image's engines take 25,406 LUT4 equivalents, and its heads, which
+pool and apply the FC layer, take 4,209 LUT4 equivalents and 72 DPR16X4.
+The classify heads are therefore 609 over the estimate's 3,600, which was
 made for the locate image's box decode.

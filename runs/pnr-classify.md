@@ -728,6 +728,60 @@ both images identical, and the HyperRAM eye sweep passed all 153 points.
 The defects found in the head and in ring_free after this run changed
 engine units only, so run R lays them out on the same shell.
 
+## Run R (layout of the head and ring_free changes)
+
+Commit d6b068d changes the classify head and the scheduler, both engine
+units, so the shell of run P stands. `make -k -j10 THREADS=2 full-pnr
+full-sweep full-schedule` on a clean clone of d6b068d placed and routed the
+strict run and four seeds of each image and exited with success in
+8,269 s, beside the two-second runs of the same commit and a sign-off.
+
+| Run | clk_core | clk_hram | clk_ctrl | qspi_sclk | Least PCLK | Least hold margin | QSPI input setup margin | Capture spread | Shell cells moved |
+|---|---|---|---|---|---|---|---|---|---|
+| classify, strict, seed 1 (committed) | 114.36 | 117.91 | 92.20 | 148.28 | 78.25 | 0.027 | 3.757 | 0.560 | 0 of 26,587 |
+| classify, seed 2 | 112.64 | 109.99 | 89.85 | 144.91 | 77.89 | 0.027 | 3.757 | 0.560 | 0 |
+| classify, seed 3 | 109.13 | 121.43 | 88.95 | 147.75 | 77.35 | 0.027 | 3.704 | 0.496 | 0 |
+| classify, seed 4 | 114.90 | 118.89 | 90.15 | 147.30 | 77.62 | 0.107 | 3.794 | 0.500 | 0 |
+| locate, strict, seed 1 (committed) | 113.48 | 121.26 | 89.15 | 147.28 | 77.60 | 0.027 | 3.754 | 0.500 | 0 of 26,587 |
+| locate, seed 2 | 104.77 | 120.85 | 89.41 | 148.72 | 77.20 | 0.107 | 3.543 | 0.500 | 0 |
+| locate, seed 3 | 110.64 | 119.77 | 87.91 | 146.93 | 77.77 | 0.027 | 3.708 | 0.566 | 0 |
+| locate, seed 4 | 108.68 | 118.30 | 90.69 | 148.06 | 77.88 | 0.107 | 3.758 | 0.560 | 0 |
+
+Every clock, every crossing bound (124 lines on each strict run) and
+every interface budget is met on all ten runs. clk_core keeps at least
+16.4 % (locate seed 2, 104.77 MHz), where the path is again a scheduler
+across its band: engine 2's ring-row synchronizer at (99,78) to logic at
+(18,78) and back to the frame order at (62,77) to (66,78), 7.89 ns of
+routing in 9.55 ns. clk_hram keeps at least 10.0 % (classify seed 2,
+109.99 MHz), on the HyperRAM trainer's tracking logic, 6.38 ns of routing
+in 9.09 ns. The strict classify run's budgets:
+
+```
+PASS sensor input setup: data greatest less clock least -0.200 ns on sen0_d[0], at most 9.246 ns, margin 9.446 ns
+PASS sensor input hold: clock greatest less data least 0.200 ns on sen0_d[0], at most 13.305 ns, margin 13.105 ns
+PASS QSPI input setup: data greatest less clock least 0.694 ns on qspi_io[0], at most 4.451 ns, margin 3.757 ns
+PASS QSPI input hold: clock greatest less data least -0.378 ns on qspi_io[1], at most 4.719 ns, margin 5.097 ns
+PASS QSPI output setup: clock greatest plus data greatest 2.706 ns on qspi_io[3], at most 8.837 ns, margin 6.131 ns
+PASS QSPI enable setup: clock greatest plus enable greatest 3.989 ns on qspi_io[1], at most 8.488 ns, margin 4.499 ns
+PASS QSPI output hold: clock least plus data least 2.080 ns on qspi_io[2], at least -1.740 ns, margin 3.820 ns
+```
+
+`make dsp-check` read back all 114 MULT18X18D blocks of each strict run
+with 0 problems (1,393 and 1,395 register settings), `make shell-netlist`
+found the shell cells of both images identical, the HyperRAM eye sweep
+passed all 153 points, and the scheduler sweep ran. The committed
+placement picture (`runs/placement-classify.png`) is that of the strict
+classify run. `make pnr-table`, in ns:
+
+```
+SETUP SLACK   classify 1  c 2    c 3    c 4    locate 1  l 2    l 3    l 4
+clk_core         2.367   2.233  1.948  2.408    2.299   1.566  2.073  1.910
+clk_hram         1.519   0.908  1.765  1.589    1.753   1.725  1.651  1.547
+HOLD MARGIN
+clk_core         0.027   0.027  0.027  0.107    0.027   0.107  0.027  0.107
+RESULT  met
+```
+
 ## How hold is judged
 
 nextpnr 0.11.1 prints no hold check. Its timing analyser adds no clock
@@ -806,11 +860,11 @@ paired them with another LUT than in the classify run, and met every clock
 
 - Setup is nextpnr's figure, without clock skew, and hold takes an assumed
   0.30 ns of skew.
-- The scheduler still spans its engine's band. In run O its frame order
-  holds clk_core, with 14.5 % on the least seed.
-- QSPI input setup fails on every run of run O (margins -0.696 to
-  -2.871 ns), and the CS# recovery and HyperRAM write skew have no limit in
-  the I/O check.
+- The scheduler still spans its engine's band. In run R its frame order
+  holds clk_core, with 16.4 % on the least seed, and the trainer holds
+  clk_hram with 10.0 %.
+- The CS# recovery and the HyperRAM write skew have no limit in the I/O
+  check.
 - The locate image's figures are those of a shell frozen from the
   classify image.
 - The bitstreams were packed but not loaded into a device.

@@ -326,4 +326,4 @@ def test_make_case_rgb_locate_with_gate(reference, tmp_path):
     refused = subprocess.run([sys.executable, str(reference.root / "tb" / "make_case.py"),
                               "saturation", "--motion-enable", "1", "--out", str(tmp_path / "sat")],
                              capture_output=True, text=True, timeout=60)
-    assert refused.returncode != 0 and "rgb, tiny and pointwise cases only" in refused.stderr
+    assert refused.returncode != 0 and "rgb, tiny, pointwise and narrow cases only" in refused.stderr

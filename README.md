@@ -80,29 +80,34 @@ listed there, or on a listed one that now passes.
 ## Status
 
 Release 2.2 is tagged `v2.2` on commit d659345 (earlier releases are
-`v1.0`, `v1.1`, `v2.0` and `v2.1`). Main has since mended four defects of
-release 2.2 and added the checks that find them: the result log's head and
-first burst unit no longer read empty for three cycles after a record
-joins a waiting one; `ring_free` counts one step a clk_core cycle and never
-past the rows that have arrived, so a 1x1 stride-2 layer 0 no longer drops
-every frame and its Gray code changes in one bit at a time; the scheduler's
-stream clear, the capture unit's `core_ok` and the loader's `core_alive`
-come only from second synchronizer flops; and the sensor and QSPI budgets
-are checked on every routed run. The shell was placed again for
-these changes (run N) and frozen in 545d635.
+`v1.0`, `v1.1`, `v2.0` and `v2.1`). Main has since mended nine defects and
+added the checks that find them: the result log's head and first burst
+unit no longer read empty for three cycles after a record joins a waiting
+one; `ring_free` counts one step a clk_core cycle and never past the rows
+that have arrived, so a 1x1 stride-2 layer 0 no longer drops every frame
+and its Gray code changes in one bit at a time; the scheduler's stream
+clear, the capture unit's `core_ok` and the loader's `core_alive` come
+only from second synchronizer flops; the sensor and QSPI budgets are
+checked on every routed run; the QSPI data pads are taken into flip-flops
+beside the pads before any logic, so QSPI input setup is met; the capture
+unit's copy of `ring_free` takes no reset; the classify head carries each
+record's slot and frame to its decision, so two frame ends of one engine
+close together no longer give a record its partner's data; and
+`ring_free` holds through a clk_core reset and for 256 cycles after it,
+so a row that starts as the capture unit sees the reset no longer sets
+STREAM_ERROR bit 1. The shell was placed again for the QSPI change (run P)
+and frozen in 31b2729.
 
-Main is not released, because `make pnr` now fails on the QSPI input
-setup budget on every run of the new layout (Known issues, item 1). Its
-figures come from clean clones: the layout from `make -k -j12 THREADS=2
-full-pnr full-sweep full-schedule` on 545d635 (exit success in 5,630 s,
-run O), followed by `make -k full-pnr` on 0605131, which redid only the
-I/O and crossing checks and failed on QSPI input setup; the full-size and
-two-second simulations and the sign-off from `make -k -j8 full-sim
-full-signoff` on 29baa3b (exit success in 16,498 s), whose RTL,
-constraints and flow are those of 545d635. CI comes from `.ci/run` on a
-clean clone of 47169f9. The commits after 0605131 change documents, run
-records and, in 47169f9, the testbench's engine monitor. Each figure names
-the run record or command that gave it.
+Main's figures come from clean clones: the layout from `make -k -j10
+THREADS=2 full-pnr full-sweep full-schedule` on d6b068d (exit success in
+8,269 s, run R); the full-size and two-second simulations from `make -k -j6
+full-sim` on d6b068d (exit success in 18,212 s); the sign-off from `make -k
+full-signoff` on 0b538fe (exit success in 11,290 s), whose RTL, constraints
+and flow are those of d6b068d with the tests of the two last defects; and CI
+from `.ci/run` on a clean clone of 89daf68. The commits after 0b538fe change
+documents, run records and, in 89daf68, one expected message of a model
+test. Main is not tagged as a release. Each figure names the run record or
+command that gave it.
 
 ### Met
 
@@ -116,26 +121,27 @@ the run record or command that gave it.
   shows only the units of reads that ended in full, and a clock monitor
   that accepts PCLKs of 5.11 to 27 MHz.
 - Both images are built from one source and closed on one frozen shell.
-  Run O places and routes the strict run (seed 1, with bitstream) and
+  Run R places and routes the strict run (seed 1, with bitstream) and
   four seeds of each image on the shell placement committed in
   `constraints/shell_placement.tsv`. Every clock is met, hold too, on all
-  ten runs, every crossing is within its bound, and 0 of the 26,584 shell
-  cells is away from its frozen BEL in any run (`make shell-netlist`: the
-  shell netlists of both images are identical). On the committed seed:
+  ten runs, every crossing is within its bound, every interface budget is
+  met, and 0 of the 26,587 shell cells is away from its frozen BEL in any
+  run (`make shell-netlist`: the shell netlists of both images are
+  identical). On the committed seed:
 
   | Image | clk_core (90) | clk_hram (100) | clk_ctrl (50) | qspi_sclk (50) | Least PCLK (27.54) | Least hold margin |
   |---|---|---|---|---|---|---|
-  | classify | 106.71 (18.6 %) | 119.30 (19.3 %) | 89.57 | 162.63 | 78.67 | 0.107 ns |
-  | locate | 107.91 (19.9 %) | 113.79 (13.8 %) | 91.40 | 166.33 | 78.83 | 0.027 ns |
+  | classify | 114.36 (27.1 %) | 117.91 (17.9 %) | 92.20 | 148.28 | 78.25 | 0.027 ns |
+  | locate | 113.48 (26.1 %) | 121.26 (21.3 %) | 89.15 | 147.28 | 77.60 | 0.027 ns |
 
-  The other seeds reach clk_core 103.06 to 115.06 MHz and clk_hram 110.60
-  to 118.79 in the classify image, and clk_core 107.54 to 110.13 MHz and
-  clk_hram 112.88 to 117.56 in the locate image, so every run keeps at
-  least 14.5 % on clk_core and 10.6 % on clk_hram, less than release 2.2's
-  23.2 % and 19.6 %. Four runs keep 0.027 ns of hold on an EBR address
-  input. `make pnr-table` gives one table of least setup slack and hold
+  The other seeds reach clk_core 109.13 to 114.90 MHz and clk_hram 109.99
+  to 121.43 in the classify image, and clk_core 104.77 to 110.64 MHz and
+  clk_hram 118.30 to 120.85 in the locate image, so every run keeps at
+  least 16.4 % on clk_core and 10.0 % on clk_hram, less than release 2.2's
+  23.2 % and 19.6 %. Five of the eight distinct runs keep 0.027 ns of
+  hold on an EBR address input. `make pnr-table` gives one table of least setup slack and hold
   margin per clock and run for both images (run record: Place and route
-  of the classify image, Run O).
+  of the classify image, Run R).
 - The result log shows its oldest record from the fourth clk_ctrl cycle
   after it enters an empty log, and a record that joins a waiting one
   changes nothing that LOG_HEAD0 to LOG_HEAD3 or a burst's first unit
@@ -144,13 +150,36 @@ the run record or command that gave it.
   260 trials on release 2.2's RTL and passes on main.
 - `ring_free` counts up by one a clk_core cycle towards the rows layer 0
   has released, never past the rows that have arrived, and after a clear
-  counts round to 0 within 15 cycles, before the 16-cycle scrub ends.
-  `top_pointwise_stride2` and its locate run (layer 0 1x1 with stride 2,
-  six sensors of eight frames, CI) give all 48 records with no error bit;
-  on release 2.2's RTL every stream drops with STREAM_ERROR bit 1 and no
-  record arrives. Every engine monitor checks in every top-level run,
-  the full-size runs included, that `ring_free`'s Gray code changes in at
-  most one bit a cycle; top_smoke fails that check on release 2.2's RTL.
+  counts round to 0; the slot's scrub, and so its acknowledge, waits for
+  the 0. `top_pointwise_stride2` and its locate run (layer 0 1x1 with
+  stride 2, six sensors of eight frames, CI) give all 48 records with no
+  error bit; on release 2.2's RTL every stream drops with STREAM_ERROR bit
+  1 and no record arrives. Every engine monitor checks in every top-level
+  run that `ring_free`'s Gray code, and each capture unit's registered
+  Gray copy (`free_gray_core`, not on the netlist), change in at most one
+  bit a cycle; top_smoke fails the first on release 2.2's RTL, and
+  top_core_reset_alone the second on e7f2699, whose copy took the core
+  reset.
+- `ring_free` is kept in Gray code with no reset and holds from the
+  assertion of the clk_core reset until 256 cycles after its release, so
+  the capture unit, which sees the reset up to three PCLK edges late,
+  compares every row start until it drops the stream with the count of
+  before the reset. `top_core_reset_row_start` and its locate run (CI) aim
+  the reset at nine PCLK cycles around the first HREF sample of sensor
+  lines 7 and 11 (binned rows 1 and 2) and require STREAM_ERROR 0x4 each
+  time; on 31b2729 the cycle before that sample reads 0x6 at both lines. The engine monitor checks the
+  hold in every top-level run with a core reset (top_core_reset_alone
+  fails it on 31b2729).
+- The classify head takes each record's slot and frame at its last pool
+  read and carries them to the decision, so the partner's record can start
+  while the last products are in the pipeline. `head_partner_gap_classify`
+  (head bench, CI) sweeps the two slots' frame ends 1 to 40 cycles apart in
+  both orders and fails on 31b2729 (41 errors, a record with the wrong
+  class, then one offered twice); `top_partner_frame_end` (CI, two 1x1
+  stride-2 layers on a 4x8 window, partner sensors aligned) requires one
+  record a frame and fails on 31b2729 with a record of the partner's data
+  delivered twice. The locate runs of both tests pass on both commits,
+  since the box decoder never read a moved slot.
 - The scheduler's stream clear is computed from the second and third flops
   of its synchronizers, and the capture unit and the loader read the
   clk_core reset through two more flops after its reset synchronizer.
@@ -160,13 +189,19 @@ the run record or command that gave it.
   release 2.2's netlist and none on either image of main. `make formal`
   proves the registered clear equal to its expression, and each of the
   planted mutations of the new clear is caught.
-- The sensor and QSPI budgets take the routed figures of run O's strict
+- The sensor and QSPI budgets take the routed figures of run R's strict
   runs, and `make pnr` and `make pnr-seeds` fail when a figure passes its
   limit or a budgeted pin cannot be traced (`flow/io_budgets.tsv`,
   specification, Interface timing). On the strict classify run sensor
-  setup keeps 9.446 ns and hold 13.105 ns, QSPI output setup 5.435 ns,
-  enable 4.216 ns, output hold 3.980 ns and input hold 7.380 ns. QSPI input
-  setup fails (Known issues, item 1).
+  setup keeps 9.446 ns and hold 13.105 ns, QSPI input setup 3.757 ns (the
+  pads reach their flip-flops in 0.628 to 0.944 ns), input hold 5.097 ns,
+  output setup 6.131 ns, enable 4.499 ns and output hold 3.820 ns; over
+  the ten runs QSPI input setup keeps 3.543 to 3.794 ns. A write's last
+  nibble is taken from the pads on edge 22, and a read's request leaves on
+  edge 15. `host_qspi_write_edges` (host bench, CI) cuts writes 5 ns after
+  edges 21 and 22, at 45 and 55 % duty and with clk_ctrl stopped, and
+  checks the request edges; a planted copy whose write request leaves on
+  edge 23 fails it.
 - The motion gate (motion gate design note): per-tile green sums in each
   capture unit, skip records with the gate's verdict from the heads, and
   MOTION_CONTROL and the MOTION wake in the host unit. Its bench
@@ -190,12 +225,12 @@ the run record or command that gave it.
   duty rows and 0.2 ns of phase error between PLL outputs in (both
   *assumed*), the tap-by-tap model (`python3 -m model.hram_eye`) gives a
   write margin of +0.046 ns and a worst read run of 29 taps against the 9
-  needed (review rows H2 and T1 to T10). The capture spread of run O's
-  routes is at most 0.631 ns against 0.7.
+  needed (review rows H2 and T1 to T10). The capture spread of run R's
+  routes is at most 0.566 ns against 0.7.
 - The unit bench's duty sweep (`make -C tb/hram sweep-duty`, 2,418 points)
   passes on this capture and fails 193 of 834 on release 1.1's (run record:
   HyperRAM eye sweep, run on the capture change before release 2.1). The
-  153-point eye sweep of `make full-sweep` on 545d635 passes all 153
+  153-point eye sweep of `make full-sweep` on d6b068d passes all 153
   points, each trained in 992 to 1,033 us without a restart (run record:
   HyperRAM eye sweep).
 - Probe rounds cut short by the device, a clk_hram reset inside a probe
@@ -203,25 +238,25 @@ the run record or command that gave it.
   own (`hram_eye_track_pause`, `hram_eye_track_pause_apart`,
   `hram_reset_taps`, `hram_eye_track_edge_low` and `_high`, review rows T6,
   T8 and T9), each seen to fail on a planted copy.
-- The classify image's two-second run on 29baa3b passes: 372 frames (62 a
+- The classify image's two-second run on d6b068d passes: 372 frames (62 a
   sensor) over 2.26 s of traffic, every row, record and pre-roll write
   matching, no frame over 4 ms, worst 1.105 ms to the log and 1.091 ms to
-  WAKE_N, lane use 99.30 %, sensor 2 flagged after 34 us, 61 freezes with
-  63 held frames read back, 87,777 HyperRAM read pauses, 6,846 chains of
-  probe rounds, no fall of the trainer's ready and no breach of the Gray
-  check (run record: Two-second run of the classify image). Every figure
-  equals release 2.2's.
-- The locate image's two-second run on 29baa3b passes: 186 frames (31 a
+  WAKE_N, lane use 99.30 %, sensor 2 seen flagged 116 us after its clock
+  stopped, 61 freezes with 63 held frames read back, 87,554 HyperRAM read
+  pauses, 6,846 chains of probe rounds, no fall of the trainer's ready and
+  no breach of the Gray check (run record: Two-second run of the classify
+  image). Every figure equals that of d4f75a4.
+- The locate image's two-second run on d6b068d passes: 186 frames (31 a
   sensor) over 2.39 s of traffic at 15 fps with drift of -2 to +2 %, a
-  stopped and rejoined sensor flagged after 88 us, 30 freezes and host
-  reads at 20 MB/s, all 186 records and 44,642 rows matching, worst
+  stopped and rejoined sensor seen flagged after 88 us, 30 freezes and
+  host reads at 20 MB/s, all 186 records and 44,642 rows matching, worst
   1.506 ms to the result log and to WAKE_N against the scheduler model's
-  1.636 ms, 7,247 chains of probe rounds and no fall of the trainer's
+  1.636 ms, 7,248 chains of probe rounds and no fall of the trainer's
   ready (run record: Full-size and two-second runs of the locate image).
-- The classify image at full size on 29baa3b matches all 4,320 layer rows,
+- The classify image at full size on d6b068d matches all 4,320 layer rows,
   18 records and 4,915,200 pre-roll bytes, worst latency 0.903 ms (run
   record: Full-size classify simulation).
-- The locate image at full size on 29baa3b (three frames from each of six
+- The locate image at full size on d6b068d (three frames from each of six
   sensors at 15 fps) matches all 4,320 layer rows and 18 records, boxes
   included, with a worst latency of 1.443 ms (run record: Full-size and
   two-second runs of the locate image).
@@ -247,34 +282,34 @@ the run record or command that gave it.
   configuration and bitstream (`make dsp-check`, run by `make pnr`): all
   114 blocks of each image, 108 with the output register on CLK0
   (clk_core) and the 6 head blocks without, as the RTL asks, and no
-  problem (run record: Place and route of the classify image, Run O).
+  problem (run record: Place and route of the classify image, Run R).
 - The registered multiplier is tested at the engine's three operand widths
   and at 18 x 18 (`make -C tb mult`), and the drain and prefetch fixes of
   release 1.1 have tests that fail on planted copies (test plan).
 - Every domain's reset is tested alone in mid-traffic with an access in the
   first cycle after it at every port it serves (test plan).
-- Per-unit resources from the synthesis of 545d635, beside the
+- Per-unit resources from the synthesis of d6b068d, beside the
   requirements' estimate (`make IMAGE=locate unit-table`, units design
-  note, Resources by unit): the locate image takes 41,845 LUT4
+  note, Resources by unit): the locate image takes 41,912 LUT4
   equivalents against 48,000, 165 EBR against 152 and 114 MULT18 against
-  108, and the classify image 43,048 LUT4 equivalents.
-- Simulation sign-off of both images in `make full-signoff` on 29baa3b:
-  line coverage 98.0 % (3,726 of 3,801 lines over the builds of both
-  images, target 90 %) with all 101 of its tests passing; the netlist smoke
+  108, and the classify image 43,158 LUT4 equivalents.
+- Simulation sign-off of both images in `make full-signoff` on 0b538fe:
+  line coverage 98.0 % (3,753 of 3,828 lines over the builds of both
+  images, target 90 %) with all 106 of its tests passing; the netlist smoke
   test of each image passes (30 records and 480 rows match on the classify
   netlist, 144 records and 2,304 rows on the locate netlist), and so does
   the four-state run of each image (22 control signals known from 0.12 us,
   no X or Z) (run record: Simulation sign-off checks).
-- CI (`.ci/run` on a clean clone of 47169f9 with an empty HOME) passes:
-  876 checks passed, none failed, and no known miss is left. It took
-  30 min, beside the two two-second runs (35 min on 33a8ad1). CI on
-  90e47b8 had failed one pytest test and three planted-fault rows whose
-  lines the stream clear's change had moved; both were mended before
-  33a8ad1.
+- CI (`.ci/run` on a clean clone of 89daf68 with an empty HOME) passes:
+  885 checks passed, none failed, and no known miss is left. It took
+  33 min, beside the two two-second runs and the sign-off. CI on 2c9adf8
+  had failed one pytest test, whose expected refusal text of
+  `tb/make_case.py` the new narrow cases had changed; it was mended in
+  89daf68.
 - Scheduler model: worst latency 1.184 ms (classify) and 1.636 ms (locate)
   over 3,600 cases each, no overflow, deadlock or miss, and a stopped
   stream never delays its partner (run record: Row scheduler sweep; run
-  again unchanged by `make full-schedule` on 545d635).
+  again unchanged by `make full-schedule` on d6b068d).
 - The HyperRAM phase hand-over is designed and reviewed before any RTL
   (HyperRAM design note, Phase hand-over, rows T11 to T15), and not built.
 
@@ -283,45 +318,50 @@ the run record or command that gave it.
 Missed targets, failing tests, unbuilt parts and known weaknesses of
 main:
 
-1. QSPI input setup is not met. On the layout of 545d635 the QSPI data
-   pads reach the SCLK registers through routing and LUTs in up to 6.241 ns
-   (strict classify run, `qspi_io[0]` to `command_valid`) less the SCLK
-   insertion, against the 4.451 ns that the input budget leaves at a 45 %
-   SCLK duty cycle: a margin of -1.790 ns, and -0.696 to -2.871 ns over the
-   ten runs of run O, so `make pnr` fails. The pads sit at X74 to X76 of
-   the top edge and the QSPI unit's registers between X104 and X120, so even
-   a pad that meets a flip-flop without logic takes 2.9 to 3.3 ns. A strict
-   classify run of release 2.2's inputs (d690b2f, seed 1, its frozen shell)
-   passes the same check by 0.098 ns. Taking each data pad into a flip-flop beside it before any logic
-   would take most of the route out, but it changes the host unit, a shell
-   unit, and needs the shell placed again; it is not done.
-2. The capture unit's copy of `ring_free` (its clk_core registers of the
-   count and of its Gray code) is cleared at once by the clk_core reset,
-   while the engine's `ring_free` keeps its value, so after a core reset
-   PCLK can sample a code that `ring_free` never held. The capture unit now
-   sees the core reset two PCLK cycles later than in release 2.2, because
-   `core_ok` passes two more flops, so a row that starts in that window can
-   find its slot full and set STREAM_ERROR bit 1 beside bit 2; the frame is
-   lost to the reset either way. Keeping that copy out of the core reset
-   mends it, and is a shell change. That `ring_free` is back at 0 by the
-   acknowledge after a clear rests on reasoning (at most 15 steps against
-   the 16-cycle scrub): `make formal` leaves the task outcomes free, so it
-   cannot prove it. The engine monitor checks it in every top-level run of
-   the CI (`ring_free` is 0 when `stream_up` rises), but that check came
-   after the full-size and two-second runs of 29baa3b. The Gray check
-   watches the scheduler's port, not the capture unit's register, and
-   zero-delay simulation cannot show a torn sample.
-3. The layout of 545d635 keeps less room than release 2.2's: clk_core at
-   least 14.5 % and clk_hram at least 10.6 % over the ten runs, against
-   23.2 % and 19.6 %. The least clk_core path is again the frame order of
-   a scheduler across its engine's band.
+1. The `ring_free` hold after a clk_core reset rests on time: 256
+   clk_core cycles cover three edges of a PCLK down to 1.1 MHz, and the
+   capture unit drops the stream within three edges of the reset's
+   assertion. A PCLK slower than that which the clock monitor has not yet
+   marked lost (it marks a clock lost after a 20 us window with fewer than
+   50 edges) is not covered. That `ring_free` is 0 at the acknowledge is
+   now by construction (the scrub waits for it), but `make formal` does not
+   prove it, because it leaves the task outcomes free; the engine monitor
+   checks it in every top-level run. The hold check and the capture-side
+   Gray check came after the full-size and two-second runs of d6b068d,
+   which ran with the monitor of that commit. Zero-delay simulation cannot
+   show a torn sample of the Gray code at the PCLK synchronizer, and the
+   capture-side check does not run on the netlist.
+2. The classify head's record is bounded at 80 clk_core cycles after
+   `frame_done` where it was 64, because the partner's record may be
+   computed first; the head bench measured at most 44 cycles from a
+   record's ready time, which counts a waiting record from the previous
+   take. `top_partner_frame_end` reaches one alignment of the partner
+   sensors (closest frame ends 32 cycles apart); the 1 to 40-cycle sweep is
+   in the head bench alone. On a network whose later stride-2 layer skips
+   rows, the engine writes a row that no later layer reads (layer 0's last
+   row in that test) after the frame's `frame_done` and record; the top
+   monitor now requires the last layer's rows at `frame_done` and every row
+   by the end, while the engine bench's description still says every row of
+   every layer comes before `frame_done`.
+3. The layout of d6b068d keeps less room than release 2.2's: clk_core at
+   least 16.4 % and clk_hram at least 10.0 % over the ten runs, against
+   23.2 % and 19.6 %. The least clk_core path is again a scheduler's frame
+   order across its engine's band, and the least clk_hram path the
+   trainer's tracking logic. Of run P's free-shell seeds only seed 3 was
+   routed; seeds 1 and 2 were stopped while routing.
 4. `host_log_head_arrival` covers the host unit alone. A record that
    becomes the oldest by a removal, later units of a burst and records
    through the result crossing from six streams are not swept. The
    synchronizer check takes a register with no asynchronous clear as
    cleared with most registers of its clock, accepts a second flop with a
    clock enable, and recognizes a Gray pointer by its name. The I/O budget
-   check has no limit for the CS# recovery or the HyperRAM write skew.
+   check has no limit for the CS# recovery or the HyperRAM write skew. A
+   read's request now leaves on SCLK edge 15, so one clk_ctrl cycle of
+   margin is left before its status byte (interface, Dummy cycles).
+   `host_qspi_write_edges` fails on e7f2699 only on that request edge, an
+   internal timing, because that commit already took a write's last nibble
+   from the pads; the cut-write part is shown to fail only on a planted
+   copy, and cut writes are not run at the top level.
 5. The motion gate is built, but parts of its check are not: no
    two-second run has the gate on, the full-size gated run covers the
    classify image only, for twelve frames a sensor without stops or
@@ -363,21 +403,21 @@ main:
    and clk_core reset synchronizers are reported but not bounded.
 10. Both images take 165 EBR and 114 MULT18 against the requirements'
    estimate of 152 and 108 (each engine's third parameter EBR and its two
-   requantizers), and the HyperRAM unit is 934 LUT4 equivalents (26 %)
+   requantizers), and the HyperRAM unit is 922 LUT4 equivalents (26 %)
    over its estimate, most of it the trainer's eye tracking and the six
-   pre-roll queues. bottom_left, which holds the loader, uses 2,232 of its
-   2,600 LUTs (86 %) in the locate image.
+   pre-roll queues. bottom_left, which holds the loader, uses 2,248 of its
+   2,600 LUTs (86 %) in both images (run R).
 11. The two-second runs cannot resume from a checkpoint, because Verilator
     5.046 refuses `--savable` with `--timing`, and each was run once, on
-    seed 1. They ran before the monitor's check that `ring_free` is 0 when
-    a stream comes up.
+    seed 1. Their stopped sensor's loss is timed by the host's CLOCK_STATUS
+    read, which waits for the link, not by the flag itself.
 12. The MULT18X18D output register's clock-enable selection, and the reset
    selection of slots 1 and 5, have no bits in the Trellis database, so
    neither the configuration nor the bitstream shows them. The freeze
    feeds a frozen flip-flop through M where the packer pairs it with
    another LUT than in the frozen run, and that was read in a
    configuration, not simulated. No bitstream was loaded into a device.
-13. CI took 30 min on 47169f9 beside the two two-second runs, over the
+13. CI took 33 min on 89daf68 beside the two two-second runs, over the
     twenty minutes it aims at, and its simulation lane set that time; it
     was not timed on an idle machine. Verilator 5.046 does not count the
     lines inside two functions of the head, so the coverage figure is

@@ -221,6 +221,30 @@ must. `aq_host_log.sv` and `aq_capture.sv` are covered in full,
 `aq_scheduler.sv` at 98.5 % and `aq_loader.sv` at 98.0 %. The least
 covered files and their figures are those of release 2.2.
 
+## Head and ring_free changes
+
+`make -k full-signoff` on a clean clone of commit 0b538fe (the RTL of
+d6b068d with the tests of the partner records, the `ring_free` hold, the
+QSPI write edges and the capture-side Gray check) ran the sign-off beside
+the layout and the two-second runs of d6b068d and two CI runs, and exited
+with success in 11,290 s.
+
+| Target | Result | Figure |
+|---|---|---|
+| coverage | passes: 106 of 106 tests, 13 on the locate build | 3,753 of 3,828 lines, 98.0 % (target 90 %) |
+| netlist-smoke-classify | passes | 480 rows and 30 records match, 10 WAKE_N falls |
+| netlist-smoke-locate | passes | 2,304 rows and 144 records match, 51 WAKE_N falls |
+| four-state-classify | passes | 22 signals known from 0.12 us, 532,569 samples, no X or Z |
+| four-state-locate | passes | 22 signals, 531,801 samples, no X or Z |
+
+The planted copies of the primitive models and of `aq_host_regs.sv`
+failed as they must. `aq_capture.sv` and `aq_host_log.sv` are covered in
+full, `aq_scheduler.sv` at 98.6 %, `aq_host_qspi.sv` at 99.3 % and
+`aq_head.sv` at 95.3 %, whose missed lines are the bodies of `saturate32`
+and `clamp` (see Coverage) and the classify pooling branch for a byte
+pair that starts at an odd channel, which no test in the coverage run
+reaches (the head bench is not in it).
+
 ## Four-state run
 
 `signoff/four_state/tb_four_state.sv` runs `aq_top` with our primitive

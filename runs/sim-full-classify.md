@@ -71,6 +71,17 @@ breach, and the worst latency to the result log was 0.903 ms (sensor 5).
 The locate full-size run passed in 1,461 s with 18 records and 4,320 rows
 matching and a worst latency of 1.443 ms.
 
+## Head and ring_free changes
+
+In `make -k -j6 full-sim` on a clean clone of commit d6b068d, `make -C tb
+top-full` passed in 1,744 s beside the layout of the same commit: all
+4,320 layer rows, 2,160 binned rows, 18 records and 4,915,200 pre-roll
+bytes matched, the Gray check found no breach, and the worst latency to
+the result log was 0.903 ms (sensor 5), as on d4f75a4. The locate
+full-size run passed in 3,240 s with 18 records and 4,320 rows matching
+and a worst latency of 1.443 ms. Both ran with the engine monitor of
+d6b068d, before its `ring_free` hold and capture-side Gray checks.
+
 ## Latency
 
 Latency runs from the sensor's last pixel to the record's arrival in clk_ctrl, which is where the result log and the wake rule take it, and to the fall of WAKE_N. Only streams 1 and 4 have waking records in this case, because the scenes of the others give class 0. WAKE_N fell for each of their six records, none while WAKE_N was already low. Figures of the second run, against the 4 ms deadline:

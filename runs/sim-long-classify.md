@@ -209,6 +209,21 @@ CLOCK_STATUS read saw sensor 2 flagged 115.6 us after its clock stopped
 is the time of the read, not of the flag), and the HyperRAM paused reads
 87,554 times. The Gray check found no breach.
 
+## Head and ring_free changes
+
+Run as part of `make -k -j6 full-sim` on a clean clone of commit d6b068d,
+which exited with success in 18,212 s, the two-second run passed in
+16,550 s of wall time (153 us a second, beside the layout of the same
+commit, the sign-off of 0b538fe and two CI runs). Every figure of its
+summary equals that of d4f75a4: 372 frames, 89,282 rows, 372 records and
+95,550,080 pre-roll writes matching, no frame over 4 ms, worst 1.1051 ms
+to the log and 1.0907 ms to WAKE_N, lane use 99.30 %, sensor 2 seen
+flagged 115.6 us after its clock stopped, 61 freezes with 63 held frames
+matching, 87,554 HyperRAM read pauses, 6,846 tracking chains and no fall
+of the trainer's ready. The Gray check found no breach. It ran with the
+engine monitor of d6b068d, before its `ring_free` hold and capture-side
+Gray checks.
+
 ## Trial at reduced length
 
 `make -C tb top-long-trial` runs the same bench for four frames with the

@@ -198,6 +198,20 @@ over 4 ms, the worst latency was 1.506 ms to the result log and to WAKE_N
 sensor 2 flagged 88.3 us after its clock stopped, and the
 Gray check found no breach.
 
+### Head and ring_free changes
+
+Run as part of `make -k -j6 full-sim` on a clean clone of commit d6b068d,
+the two-second run passed in 16,208 s of wall time (166 us a second).
+Every figure of its summary equals that of d4f75a4: 186 records, 44,642
+rows and 47,934,080 pre-roll writes matching, no frame over 4 ms, worst
+1.5059 ms to the result log and to WAKE_N, lane use 99.65 %, sensor 2 seen
+flagged 88.3 us after its clock stopped, 30 freezes with 32 held frames
+matching, 7,248 tracking chains and no fall of the trainer's ready. The
+Gray check found no breach. The full-size run of the same command passed
+in 3,240 s with 18 records and 4,320 rows matching and a worst latency of
+1.443 ms. Both ran with the engine monitor of d6b068d, before its
+`ring_free` hold and capture-side Gray checks.
+
 ## Trial and short run
 
 `make -C tb top-locate-long-trial` runs the same bench for four frames. On
